@@ -1,0 +1,466 @@
+Hessian-TSA interface
+=====================
+
+Hessian-TSA captures a repeating transmitter test pattern and its symbol labels, then runs a 15-tap,
+T/2-spaced, 2x2 complex LMS equalizer with pilot-aided phase recovery over the stored pattern. On the last
+pass it accumulates signal and error power per polarization, less a noise power that you write. This
+document gives everything that can be seen at the ports and registers, in enough detail to verify the
+block from it. The arithmetic is given exactly, and the reference model in ``model/`` follows it bit for bit.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.09375 GHz, 1/128 of the symbol rate
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core domain reset, active low
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - Fabric clock, 400 MHz, asynchronous to the core clock
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - Fabric domain reset, active low (AHB-Lite ``HRESETn``)
+   * - ``cap_valid``, ``cap_ready``
+     - in, out
+     - 1, 1
+     - core
+     - Sample stream handshake
+   * - ``cap_data``
+     - in
+     - 128
+     - core
+     - One sample beat, four T/2 samples
+   * - ``lbl_valid``, ``lbl_ready``
+     - in, out
+     - 1, 1
+     - core
+     - Label stream handshake
+   * - ``lbl_data``
+     - in
+     - 16
+     - core
+     - One label beat, labels of two symbols
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - fabric
+     - AHB-Lite slave inputs
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - out
+     - 32, 1, 1
+     - fabric
+     - AHB-Lite slave outputs, each straight from a register
+   * - ``irq_done``
+     - out
+     - 1
+     - fabric
+     - Done interrupt, active high level, from a register
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Bypasses the reset synchronizers and opens every clock gate. Held at 0 in functional mode
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable. Held at 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     -
+     - Scan chains. ``scan_out`` is low in the RTL and is driven once the chains are stitched
+
+Both streams use valid and ready. A beat transfers at a rising edge of ``core_clk`` at which both are high.
+``cap_ready`` and ``lbl_ready`` come straight from registers. The sender may raise ``valid`` at any time and
+must hold the beat until it transfers.
+
+Pattern, beats and positions
+----------------------------
+
+The pattern repeats every ``N`` symbols, where ``N`` is a multiple of 128 from 128 to 8,192. You program
+``N`` as ``PATTERN_BLOCKS`` = ``N`` / 128, called ``R`` below. Positions in a stream count from the symbol that
+the stream's beat 0 starts with, modulo ``N``.
+
+The core clock runs at 1/128 of the symbol rate, so the front end can pass two of the 128 symbols of each
+core cycle. Beat ``k`` of a capture, for ``k`` from 0 to ``N``/2 - 1, carries the symbols at stream positions
+``P(k)`` and ``P(k)`` + 1, where
+
+.. code-block:: text
+
+   P(k) = 128 * (k mod R) + 2 * floor(k / R)
+
+This is what a front end delivers when it takes the pair at offset 2 * floor(``k`` / ``R``) within each core
+cycle's 128 symbols, so that the offset steps by two at each repeat of the pattern. Over ``N``/2 beats every
+position is delivered exactly once. Both streams follow this rule, each from its own beat 0. The block
+writes beats in arrival order and maps positions to beats when it reads. The pair that holds position ``p``
+is ``q`` = floor(``p`` / 2), and it arrived as beat
+
+.. code-block:: text
+
+   K(q) = R * (q mod 64) + floor(q / 64)
+
+Note that two symbols 128 positions apart arrive in neighbouring beats, and that the symbols of one block of
+128 positions arrive across the whole capture. The analysis therefore takes the carrier phase to drift
+little over the capture time, as it does when the transmitter and the receiver share a laser.
+
+Sample beat
+   Four T/2 samples of two symbols. Slot ``s`` (0 to 3) lies in ``cap_data[32*s+31:32*s]`` and is the T/2
+   sample ``u`` = 2 * ``P(k)`` + ``s``. Within a slot, XI is bits 7:0, XQ bits 15:8, YI bits 23:16 and YQ bits
+   31:24, each a two's complement integer. Sample ``u`` = 2 * ``p`` is taken at symbol ``p`` and ``u`` = 2 * ``p``
+   + 1 half a symbol later.
+
+Label beat
+   The labels of positions ``P(k)`` and ``P(k)`` + 1. The first symbol's X label is ``lbl_data[3:0]`` and its
+   Y label ``lbl_data[7:4]``, the second symbol's ``lbl_data[11:8]`` and ``lbl_data[15:12]``. A label ``l`` is a
+   16-QAM point with in-phase level 2 * ``l[1:0]`` - 3 and quadrature level 2 * ``l[3:2]`` - 3.
+
+Alignment
+   Sample position ``p`` has the label at label position ``m`` = (``p`` + ``LABEL_OFFSET``) mod ``N``. Symbol
+   ``p`` is a pilot when ``m`` mod 64 equals ``PILOT_OFFSET``.
+
+Storage
+   Sample beat ``k`` is written to sample bank floor(``k`` / 256), row ``k`` mod 256. Label beats are packed
+   eight to a word: label beat ``j`` lies in bits 16 * (``j`` mod 8) + 15 to 16 * (``j`` mod 8) of label word
+   floor(``j`` / 8), which is written to label bank floor(word / 256), row word mod 256.
+
+Operations
+----------
+
+You start an operation by a write to ``CTRL``. Only one operation runs at a time, and ``STATUS.BUSY`` is set
+from the cycle of the write until the operation has ended.
+
+Capture
+   The block raises ``cap_ready`` and ``lbl_ready`` and takes ``N``/2 sample beats and ``N``/2 label beats.
+   Each ready falls once its stream has delivered ``N``/2 beats. The streams are independent, and either may
+   stall. The capture is done once both have delivered every beat and the last label word is written. While no
+   capture runs, both ready outputs are low.
+
+Analysis
+   The block runs ``PASS_COUNT`` passes (1 to 16) of ``PASS_LENGTH`` symbols (1,024 to 8,192) over the stored
+   pattern. Pass symbol ``i`` (0 to ``PASS_LENGTH`` - 1) processes position ``p`` = ``i`` mod ``N``. The
+   equalizer taps start from their initial values at the first pass and carry over from pass to pass. The
+   phase recovery restarts at every pass. Power is accumulated on the last pass only. Each symbol takes exactly
+   120 / ``LANES`` core cycles, and a pass adds at most 64 core cycles of overhead.
+
+An operation that ends normally sets ``STATUS.DONE``. An analysis that ends normally also loads the result
+registers. The block reads stored words that a capture never wrote as they are, so run a capture first.
+
+Analysis arithmetic
+-------------------
+
+All quantities are integers. ``>>>`` is an arithmetic right shift, which rounds towards minus infinity.
+``sat16(v)`` limits ``v`` to the range -32,768 to 32,767. Complex quantities have a real and an imaginary
+part, each computed as shown. ``x_X[u]`` = XI + j XQ and ``x_Y[u]`` = YI + j YQ of T/2 sample ``u``, and sample
+indices are taken modulo 2 * ``N``.
+
+Coefficients
+   Sixty complex coefficients of 16 bits per part: ``h_XX[t]``, ``h_XY[t]``, ``h_YX[t]`` and ``h_YY[t]`` for
+   ``t`` from 0 to 14. The first letter names the output polarization and the second the input. At the start
+   of an analysis ``h_XX[7]`` and ``h_YY[7]`` are ``TAP_INIT`` + j0 and all others are zero.
+
+Filter
+   For symbol ``p``, with the coefficients as they stand after the updates from every symbol of the earlier
+   passes and from the symbols up to ``i`` - 2 of this pass:
+
+   .. code-block:: text
+
+      acc_X = sum over t of h_XX[t] * x_X[2p + 7 - t] + h_XY[t] * x_Y[2p + 7 - t]
+      acc_Y = sum over t of h_YX[t] * x_X[2p + 7 - t] + h_YY[t] * x_Y[2p + 7 - t]
+      y_X = sat16(acc_X >>> 10), y_Y = sat16(acc_Y >>> 10)       (each part)
+
+   With ``TAP_INIT`` = 16,384 the output is the input sample at 16 times its scale.
+
+Phase rotation
+   Each polarization has a phase index ``k`` from 0 to 255. With ``S(k)`` and ``C(k)`` from the table
+   below, the rotated output is
+
+   .. code-block:: text
+
+      z_r = sat16((y_r * C + y_i * S) >>> 14)
+      z_i = sat16((y_i * C - y_r * S) >>> 14)
+
+Error
+   The reference point of a label is ``D`` = (``a`` * ``REF_AMPLITUDE``, ``b`` * ``REF_AMPLITUDE``), where ``a``
+   and ``b`` are its levels. The error is ``e`` = (sat16(``D_r`` - ``z_r``), sat16(``D_i`` - ``z_i``)), and the
+   error turned back into the filter's frame is
+
+   .. code-block:: text
+
+      v_r = sat16((e_r * C - e_i * S) >>> 14)
+      v_i = sat16((e_i * C + e_r * S) >>> 14)
+
+Tap update
+   An active symbol (below) updates every coefficient, each with the error ``v`` of its own output
+   polarization and the sample that it multiplied in the filter of that symbol:
+
+   .. code-block:: text
+
+      g_r = v_r * x_r + v_i * x_i
+      g_i = v_i * x_r - v_r * x_i
+      h = sat16(h + ((g + r) >>> STEP_SHIFT))                       (each part)
+
+   where ``r`` = floor(2^``STEP_SHIFT`` / 2) rounds the step to the nearest integer. A truncated step would
+   pull every coefficient down by half a unit per symbol. The update from symbol ``i`` is used first by the
+   filter of symbol ``i`` + 2. The updates from the last two symbols of a pass are applied before the first
+   symbol of the next pass.
+
+Phase estimate
+   At a pilot, with levels ``a`` and ``b`` of its label in that polarization and the unrotated output ``y``,
+   ``w`` = (``y_r`` * ``a`` + ``y_i`` * ``b``, ``y_i`` * ``a`` - ``y_r`` * ``b``). Each polarization keeps an
+   average ``A`` and the phase index ``k``:
+
+   * only pilots that lie clear of the seam (below) take part;
+   * the first such pilot of a segment sets ``A`` = ``w``, and the segment is then locked;
+   * a later one sets ``A`` = ``A`` + ((``w`` - ``A``) >>> 2), each part;
+   * after either, ``k`` = ``angle(A)``, which applies from the next symbol on. The pilot itself is rotated
+     with the index that stood before it.
+
+   ``angle(A)`` quantizes the angle of ``A`` to 256 steps without rounding ambiguity:
+
+   .. code-block:: text
+
+      x = |A_r|, y = |A_i|; if y > x then swap x and y and set swapped
+      n = number of entries T[0..31] with y * 32768 >= x * T[n]
+      a = 64 - n if swapped, else n
+      k = a        if A_r >= 0 and A_i >= 0
+      k = 128 - a  if A_r <  0 and A_i >= 0
+      k = 128 + a  if A_r <  0 and A_i <  0
+      k = (256 - a) mod 256 otherwise
+
+Segments and activity
+   A segment starts at pass symbol 0 and at every later symbol with ``p`` = 0. At its start the segment is
+   unlocked, ``A`` = 0 and ``k`` = 0 in both polarizations. Position ``p`` lies clear of the seam when 4 <=
+   ``p`` <= ``N`` - 4, so that its 15 samples do not wrap around the store. A symbol is active when it lies
+   clear of the seam and its segment was locked by a pilot at an earlier symbol. Only active symbols update the
+   taps and count in the power figures. This keeps symbols that a stale or missing phase estimate would rotate
+   wrongly out of both.
+
+Power
+   On the last pass each active symbol adds, per polarization,
+
+   .. code-block:: text
+
+      SIGNAL += z_r * z_r + z_i * z_i - NOISE_POWER
+      ERROR  += e_r * e_r + e_i * e_i - NOISE_POWER
+
+   in 48-bit two's complement accumulators that wrap, and ``SYMBOLS_COUNTED`` counts the active symbols. The
+   figures are sums, so you divide by ``SYMBOLS_COUNTED`` for mean powers. The ratio ``SIGNAL`` / ``ERROR``
+   is the SNR of the transmitter.
+
+Tables
+   ``S(k)`` = ``Q[k]`` for ``k`` <= 64, ``Q[128 - k]`` for 64 < ``k`` <= 128, -``Q[k - 128]`` for 128 < ``k`` <=
+   192 and -``Q[256 - k]`` above, with ``Q[i]`` = floor(16384 * sin(2 pi i / 256) + 0.5). ``C(k)`` = ``S((k + 64)
+   mod 256)``. ``T[n]`` = floor(32768 * tan((2n + 1) pi / 256) + 0.5). ``Q`` runs 0, 402, 804, ... 16379, 16384 and
+   ``T`` runs 402, 1207, 2013, ... 30440, 31973.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. Fields not shown read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5453_4131
+     - Block identifier
+   * - 0x004
+     - ``CAPS``
+     - RO
+     - ``LANES``
+     - [3:0] ``LANES``, [7:4] revision (0 for the base revision)
+   * - 0x008
+     - ``CTRL``
+     - WO
+     -
+     - [0] ``CAPTURE`` and [1] ``ANALYZE``, write 1 to start. Reads as zero
+   * - 0x00C
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``BUSY``, [1] ``DONE`` (write 1 to clear), [2] ``ABORTED`` (write 1 to clear), [3] ``CORE_RESET``
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [0] raises ``irq_done`` while ``STATUS.DONE`` is set
+   * - 0x014
+     - ``PATTERN_BLOCKS``
+     - RW
+     - 64
+     - [6:0] ``R`` = ``N`` / 128, 1 to 64
+   * - 0x018
+     - ``LABEL_OFFSET``
+     - RW
+     - 0
+     - [12:0] label position of sample position 0, below ``N``
+   * - 0x01C
+     - ``PILOT_OFFSET``
+     - RW
+     - 0
+     - [5:0] label position of the pilots modulo 64
+   * - 0x020
+     - ``PASS_COUNT``
+     - RW
+     - 1
+     - [4:0] 1 to 16
+   * - 0x024
+     - ``PASS_LENGTH``
+     - RW
+     - 8192
+     - [13:0] 1,024 to 8,192 symbols
+   * - 0x028
+     - ``STEP_SHIFT``
+     - RW
+     - 12
+     - [4:0] LMS step as a right shift
+   * - 0x02C
+     - ``REF_AMPLITUDE``
+     - RW
+     - 512
+     - [13:0] amplitude of level 1 at the filter output
+   * - 0x030
+     - ``NOISE_POWER``
+     - RW
+     - 0
+     - [23:0] receiver noise power per symbol and polarization, in output units squared
+   * - 0x034
+     - ``TAP_INIT``
+     - RW
+     - 0x4000
+     - [15:0] initial centre taps, two's complement, 16,384 is 1.0
+   * - 0x040, 0x044
+     - ``SIGNAL_X_LO``, ``SIGNAL_X_HI``
+     - RO
+     - 0
+     - Bits 31:0, and bits 47:32 sign-extended to 32 bits
+   * - 0x048, 0x04C
+     - ``ERROR_X_LO``, ``ERROR_X_HI``
+     - RO
+     - 0
+     - As above
+   * - 0x050, 0x054
+     - ``SIGNAL_Y_LO``, ``SIGNAL_Y_HI``
+     - RO
+     - 0
+     - As above
+   * - 0x058, 0x05C
+     - ``ERROR_Y_LO``, ``ERROR_Y_HI``
+     - RO
+     - 0
+     - As above
+   * - 0x060
+     - ``SYMBOLS_COUNTED``
+     - RO
+     - 0
+     - [13:0] active symbols of the last pass
+   * - 0x080 to 0x0BC
+     - reserved
+     - RO
+     - 0
+     - Per-tributary results of the final RTL drop. Read as zero in the base revision, writes ignored
+
+Every other address reads as zero and ignores writes, with an OKAY response. The result registers keep their
+values until the next analysis ends normally or the fabric domain resets.
+
+Bus responses
+-------------
+
+The slave takes a transfer at a rising edge of ``fabric_clk`` at which ``hsel``, ``htrans[1]`` and ``hready``
+are high. A read returns its data with no wait state. A write takes ``hwdata`` at the end of its data
+phase. IDLE and BUSY transfers get a zero-wait OKAY response. The slave answers with a two-cycle ERROR response
+(``hresp`` high, ``hreadyout`` low in the first cycle and high in the second), and the access has no effect,
+in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - ERROR when
+   * - Any
+     - ``hsize`` is not 2 (word) or ``haddr[1:0]`` is not zero
+   * - Write to 0x014 to 0x034
+     - ``STATUS.BUSY`` is set, or the value is outside the field's range (``PATTERN_BLOCKS`` 0 or above 64,
+       ``PASS_COUNT`` 0 or above 16, ``PASS_LENGTH`` below 1,024 or above 8,192)
+   * - Write to ``CTRL`` with a bit set
+     - ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` is set, both bits are set, or ``ANALYZE`` is set while
+       ``LABEL_OFFSET`` >= ``N``
+
+A write to ``CTRL`` with neither bit set does nothing and answers OKAY. Writes to read-only registers are
+ignored with OKAY. ``STATUS`` is the only register that a write can change while ``BUSY`` is set.
+
+Where requests meet
+-------------------
+
+A write that starts an operation sets ``BUSY`` in the same cycle, and the configuration registers then
+refuse writes until the operation ends. The core copies the configuration when it sees the request, so an
+operation never sees a mix of old and new values. Writing 1 to ``DONE`` in the cycle in which an operation
+ends leaves ``DONE`` set, because the set wins over the clear. The same holds for ``ABORTED``. A read of the
+result registers in the cycle in which an analysis ends returns either the old or the new values of each
+register, not necessarily of the same analysis across registers. Read them after ``DONE``.
+
+Resets
+------
+
+Both resets are active low and may assert at any time. Each is synchronized into its own domain, at both
+assertion and release, and into the other domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Stops any capture or analysis. ``cap_ready`` and ``lbl_ready`` fall from a register at the third
+       ``core_clk`` edge after the pin falls at the latest. A beat that transfers before that is taken, and the
+       core logic resets one cycle after the ready outputs fall. In the fabric domain ``STATUS.CORE_RESET``
+       sets within three ``fabric_clk`` edges. A running operation then ends, ``BUSY`` clears and ``ABORTED``
+       sets. Configuration and results survive. Starts are refused with ERROR until ``CORE_RESET`` clears,
+       two to three ``fabric_clk`` edges after the core domain has left reset
+   * - ``fabric_rst_n`` alone
+     - Every register returns to its reset value, and ``irq_done`` falls. The core sees the reset within
+       three ``core_clk`` edges, stops any operation and returns to idle with both ready outputs low. A
+       transfer whose address phase arrives while the fabric logic is in reset, including the first cycle
+       after ``fabric_rst_n`` rises, is taken and held with ``hreadyout`` low until the logic has left reset,
+       and then completes normally
+   * - Both
+     - Every register returns to its reset value
+
+Each reset must stay low for at least 20 ns while both clocks run. That covers the synchronizers of both
+domains and both ends of each handshake between them. The block leaves reset within four cycles of the
+domain's clock after the pin rises, and an access in the first cycle after the rise completes, stalled as
+above. Two configurations need no reset: the stored samples and labels, which a core reset leaves as they
+are, and the equalizer taps, which an analysis initializes.
+
+Test mode
+---------
+
+With ``test_mode`` high the reset synchronizers pass each reset pin straight through and every clock gate is
+open. The scan chains shift with ``scan_en`` high and both clocks at 100 MHz. Functional behaviour is
+specified with ``test_mode`` and ``scan_en`` low.
