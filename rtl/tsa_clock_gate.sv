@@ -1,0 +1,18 @@
+// Clock gate
+
+module tsa_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Latch the enable while the clock is low
+  ICGx2_ASAP7_75t_R u_icg (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk)
+  );
+
+endmodule
