@@ -1,0 +1,54 @@
+# Hessian-TSA build
+
+SHELL := /bin/bash
+CONFIG := signoff/hessian_tsa.toml
+FORCE:
+
+# Record a stage's committed inputs by content
+# A fresh checkout gives every file a new date, so stages depend on these sums instead and are redone only when
+# an input changed.
+define stamp
+build/stamps/$(1).sum: FORCE
+	@mkdir -p build/stamps
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+$(eval $(call stamp,synth,design.json $(RTL_FILES) constraints/hessian_tsa.sdc tools/synth.tcl))
+$(eval $(call stamp,floorplan,flow/floorplan.json flow/floorplan.tcl flow/libraries.tcl constraints/hessian_tsa.sdc))
+$(eval $(call stamp,pdn,flow/pdn.tcl))
+$(eval $(call stamp,scan,flow/scan_swap.tcl))
+$(eval $(call stamp,place,flow/place.tcl constraints/hessian_tsa.sdc))
+$(eval $(call stamp,report,flow/report.tcl))
+
+include tools/tools.mk
+
+.PHONY: test model-test bench flow-ci early check-floorplan picture
+
+# Run what CI runs
+test: model-test bench flow-ci eqcheck early check-floorplan
+	@echo "test: every step passed"
+
+# Check the reference model
+model-test:
+	python3 -m pytest -q model
+
+# Run the bench on the RTL through sign-off, with mutants
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+# Lay out through placement, with both modes' constraints read strictly
+flow-ci: constraints place-report
+
+# Judge the placed design's constraints and taps
+early: build/flow/3_place.def
+	signoff run $(CONFIG) --early build/flow/3_place.def --out build/signoff/early
+
+# Draw the placed layout
+picture: build/flow/3_place.png
+
+build/flow/3_place.png: build/flow/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl
+
+build/flow/3_place.def: build/flow/3_place.odb ;
