@@ -52,3 +52,8 @@ build/flow/3_place.png: build/flow/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl
 
 build/flow/3_place.def: build/flow/3_place.odb ;
+
+# Hold the placed design to the floorplan and scan targets, and show the check failing on broken copies
+check-floorplan: build/flow/3_place.def
+	python3 flow/check_floorplan.py --def build/flow/3_place.def
+	python3 tests/floorplan_check/run.py build/flow/3_place.def
