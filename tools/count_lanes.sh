@@ -41,15 +41,25 @@ for lanes in 3 4 5 6; do
     exit 1
   fi
   logic_area=$(awk -v total="$area" -v sram="$sram_area" 'BEGIN { printf "%.1f", total - sram }')
-  slack=$(awk '$1 == "worst" && $2 == "slack" { printf "%.1f", $3 }' "$folder.log")
+
+  # Read the slack of the core clock by the estimate of the layout
+  estimate=$(grep -m1 '\[FLOW-040\]' "$folder.log" || true)
+  if [[ $estimate =~ missed\ by\ ([0-9]+)\ ps ]]; then
+    slack=-${BASH_REMATCH[1]}
+  elif [[ $estimate =~ met\ with\ ([0-9]+)\ ps ]]; then
+    slack=${BASH_REMATCH[1]}
+  else
+    slack=none
+  fi
   echo "lanes $lanes: $cells cells, $flops flops, standard cell area $logic_area um2, total $area um2," \
-    "worst slack $slack ps, $((SECONDS - start)) s"
+    "estimated slack $slack ps, $((SECONDS - start)) s"
   echo "$lanes $cells $flops $logic_area $area $slack" >> "$table"
 done
 
 # Print the table
 echo
-printf '%-6s %-8s %-8s %-22s %-20s %s\n' lanes cells flops "standard cells (um2)" "with SRAMs (um2)" "worst slack (ps)"
+printf '%-6s %-8s %-8s %-22s %-20s %s\n' lanes cells flops "standard cells (um2)" "with SRAMs (um2)" \
+  "estimated slack (ps)"
 while read -r lanes cells flops logic_area area slack; do
   printf '%-6s %-8s %-8s %-22s %-20s %s\n' "$lanes" "$cells" "$flops" "$logic_area" "$area" "$slack"
 done < "$table"

@@ -55,23 +55,29 @@ gatesyn ref --top "$top" "${library_options[@]}" --remove-port scan_out \
   tail -20 "$work/ref.log"
   exit 1
 }
+
 # Show the findings beyond the names in use
 # Under golden_x: free the netlist has to agree whatever an x of the reference holds, so x needs no setting.
 grep -Ev '^(wire|memory|module|file) ' "$work/in/findings.txt" | sed 's/^/eqcheck: finding: /' || true
 
-# Copy the netlist without the scan outputs
+# Copy the netlist with scan_out turned into a wire
+# The net stays, since the last flop of a stitched chain may drive it and its own logic.
 python3 - "$netlist" "$work/in/net.v" <<'EOF'
 import re
 import sys
 
 text = open(sys.argv[1]).read()
-text, ports = re.subn(r",\s*scan_out\s*\)\s*;", ");", text, count=1)
-text, declarations = re.subn(r"^\s*output\s+\[7:0\]\s+scan_out\s*;\n", "", text, count=1, flags=re.M)
-text, pins = re.subn(r"\(\s*scan_out\[\d+\]\s*\)", "()", text)
-if ports != 1 or declarations != 1:
+header = re.search(r"\bmodule\s+\w+\s*\((.*?)\);", text, re.S)
+ports = [port.strip() for port in header.group(1).split(",")] if header else []
+if "scan_out" not in ports:
+    sys.exit(f"eqcheck: {sys.argv[1]} has no port scan_out")
+ports.remove("scan_out")
+text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
+text, declarations = re.subn(r"^(\s*)output(\s+\[7:0\]\s+scan_out\s*;)", r"\1wire\2", text, count=1, flags=re.M)
+if declarations != 1:
     sys.exit(f"eqcheck: cannot take scan_out off {sys.argv[1]}")
 open(sys.argv[2], "w").write(text)
-print(f"eqcheck: copied the netlist without scan_out ({pins} pins left open)")
+print("eqcheck: copied the netlist with scan_out as a wire")
 EOF
 
 # Copy the synthesis stages as hints
