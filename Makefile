@@ -48,8 +48,8 @@ early: build/flow/3_place.def
 # Draw the placed layout
 picture: build/flow/3_place.png
 
-build/flow/3_place.png: build/flow/3_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl
+build/flow/3_place.png: build/flow/3_place.def flow/picture.py
+	python3 flow/picture.py --def build/flow/3_place.def --output build/flow/3_place.png
 
 build/flow/3_place.def: build/flow/3_place.odb ;
 
