@@ -393,8 +393,9 @@ Bus responses
 -------------
 
 The slave takes a transfer at a rising edge of ``fabric_clk`` at which ``hsel``, ``htrans[1]`` and ``hready``
-are high. A read returns its data with no wait state. A write takes ``hwdata`` at the end of its data
-phase. IDLE and BUSY transfers get a zero-wait OKAY response. The slave answers with a two-cycle ERROR response
+are high. A read returns its data with no wait state. A write takes one wait state, so that its response can
+depend on the written value, and takes ``hwdata`` at the end of its data phase. IDLE and BUSY transfers get a
+zero-wait OKAY response. The slave answers with a two-cycle ERROR response
 (``hresp`` high, ``hreadyout`` low in the first cycle and high in the second), and the access has no effect,
 in these cases:
 
@@ -413,7 +414,8 @@ in these cases:
        ``LABEL_OFFSET`` >= ``N``
 
 A write to ``CTRL`` with neither bit set does nothing and answers OKAY. Writes to read-only registers are
-ignored with OKAY. ``STATUS`` is the only register that a write can change while ``BUSY`` is set.
+ignored with OKAY. ``STATUS`` and ``IRQ_ENABLE`` are the only registers that a write can change while ``BUSY``
+is set.
 
 Where requests meet
 -------------------
@@ -448,7 +450,8 @@ assertion and release, and into the other domain.
        three ``core_clk`` edges, stops any operation and returns to idle with both ready outputs low. A
        transfer whose address phase arrives while the fabric logic is in reset, including the first cycle
        after ``fabric_rst_n`` rises, is taken and held with ``hreadyout`` low until the logic has left reset,
-       and then completes normally
+       and then completes normally. A write whose data phase is under way when ``fabric_rst_n`` falls may or
+       may not take effect, since the logic sees the reset two edges later
    * - Both
      - Every register returns to its reset value
 

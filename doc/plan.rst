@@ -1,0 +1,256 @@
+Hessian-TSA plan
+================
+
+Hessian-TSA is the transmitter SNR compliance analyzer of a coherent DSP for DP-16QAM at 140 GBd. It
+captures a repeating test pattern from the DSP's reference receive path together with the transmitted
+symbol labels, and then measures how well a short adaptive equalizer recovers the pattern. The block is one
+flat level, ``hessian_tsa``, in ASAP7 at a core clock of 1.09375 GHz, with about 50,000 cells and 18 SRAM
+macros. doc/interface.rst specifies what is seen at the ports and registers. This document gives the
+implementation: units, memories, schedule, clocks, floorplan and budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Content
+   * - Capture writer
+     - ``tsa_capture``
+     - core
+     - Registers the sample and label beats at the pins, packs eight label beats into a word and issues the
+       bank writes in arrival order
+   * - Bank read mux and sample window
+     - ``tsa_window``
+     - core
+     - Bank address, enable and write registers, the mapping from pattern position to arrival beat, the
+       two-stage 16:1 sample read mux, the label read path and the T/2 sample window
+   * - MAC lane array
+     - ``tsa_lanes``, ``tsa_lane``
+     - core
+     - ``LANES`` complex multiply-accumulate lanes for filter and tap update, each with its slice of the
+       coefficient file in flops
+   * - Pilot phase
+     - ``tsa_phase``
+     - core
+     - Pilot phase estimate per polarization, rotation, error, and the error turned back for the update
+   * - Power statistics
+     - ``tsa_power``
+     - core
+     - Signal and error power per polarization on the last pass, less the noise power
+   * - Register file and sequencer
+     - ``tsa_regs``, ``tsa_sequencer``
+     - fabric, core
+     - AHB-Lite slave and registers, the pass sequencer, and both ends of the request handshake
+   * - Wrappers
+     - ``tsa_sram``, ``tsa_clock_gate``, ``tsa_sync``, ``tsa_reset_sync``
+     -
+     - ``fakeram_256x128``, the kit's ICG cell with test enable, two-flop synchronizer, reset synchronizer
+
+``LANES`` is a parameter of the top from 3 to 6. It sets the size of the block and its throughput, since a
+symbol costs 120 complex multiply-accumulates and a slot takes 120 / ``LANES`` core cycles. The value is set
+from the cell counts of the first synthesis, recorded in runs/.
+
+Memories
+--------
+
+All 18 banks are the kit's ``fakeram_256x128`` (16.72 x 84 um, one port, pins on the west edge in M4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Banks
+     - Word
+     - Capacity
+   * - Samples
+     - 16
+     - One beat, four T/2 samples of 32 bits
+     - 4,096 words, 8,192 symbols
+   * - Labels
+     - 2
+     - Eight beats of two 8-bit symbol labels
+     - 512 words, 8,192 symbols
+
+Capture writes beats in arrival order, one sample word a cycle and one label word every eighth label beat.
+Only one bank of each store is enabled in a cycle. A pattern of ``N`` symbols arrives in the stepped order of
+doc/interface.rst, so the read side maps each pattern position to its arrival beat. For pair ``q`` the beat
+is ``R`` * (``q`` mod 64) + floor(``q`` / 64). The window unit keeps two counters, the pair's block and its
+place in the block, and adds ``R`` to a running address, so no multiplier is needed.
+
+The macro's read data is unknown in the cycle after a cycle without enable, so the read pipeline takes it
+exactly one cycle after the enable. The kit's simulation model ORs a write into the old word. The project's
+own model, tb/models/fakeram_256x128.sv, replaces the word and is the one named for sign-off.
+
+Pipeline and schedule
+---------------------
+
+In the slot of symbol ``n`` the lanes first compute the 60 filter products of symbol ``n`` and then the 60
+tap updates from symbol ``n`` - 1, whose error the phase unit finished while the filter half ran. Each lane
+takes one complex coefficient a cycle, so a half slot lasts 60 / ``LANES`` cycles. An update from symbol
+``n`` is written in slot ``n`` + 1 and used first by the filter of symbol ``n`` + 2, which is the latency that
+the requirements fix.
+
+Each lane owns 60 / ``LANES`` consecutive coefficients in the order XX, XY, YX, YY and tap 0 to 14. At 3 and
+5 lanes a slice holds taps of both outputs, so every lane keeps one accumulator for each output polarization
+and each coefficient takes the error of its own output (DR-1). The lane multiplier, a 16-bit coefficient or
+error by an 8-bit sample, is pipelined over two stages ahead of the accumulator.
+
+A sample read reaches the lanes in five cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 0
+     - Bank address, enable and write enable, in the bank's channel
+   * - 1
+     - Macro captures the address
+   * - 2
+     - First-stage 2:1 mux, one per pair of banks, in the channel
+   * - 3
+     - Second-stage 8:1 mux at the east end of the band
+   * - 4
+     - Window register in the east region
+   * - 5
+     - Lane operand register
+
+Each first-stage register keeps only the 64-bit half of the word that holds the wanted symbol's two
+samples, which saves 512 flops against a full 2:1 mux. The two label banks face the east region and are read
+through their own 2:1 mux and register there, two cycles after the bank registers, well inside the limit.
+
+Phase recovery restarts at each pass and at each wrap of the store, and counts no symbol until a pilot clear
+of the seam has given an estimate. A wrap would otherwise rotate the symbols before the first pilot by a phase
+from the other end of the store and count them as transmitter error.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Domain
+   * - ``core_clk``
+     - 1.09375 GHz, SDC period 914.28 ps
+     - Everything but the AHB slave
+   * - ``fabric_clk``
+     - 400 MHz, asynchronous
+     - AHB-Lite slave, registers, interrupt
+
+Each reset pin is synchronized into its own domain at both assertion and release, and into the other domain.
+All registers take a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. In the core
+the ready outputs fall from their register one cycle before the logic behind them resets, so a neighbour
+never sees them change between clock edges and every beat that it counts as sent is taken. The AHB slave
+captures the address phase in registers without reset and stalls the data phase until its logic has left
+reset, so an access in the first cycle after reset is not lost even when another slave drives ``hready``.
+
+Requests cross as a level request and acknowledge. Configuration crosses as held data qualified by the
+synchronized request, and results as held data qualified by the synchronized acknowledge. The register file
+sets its busy flag with the request and refuses configuration writes while it is set. A core reset seen in the
+fabric domain clears busy and records the abort, so a start written during a core reset can never leave the
+block busy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+   * - ``func``
+     - ``core_clk`` 914.28 ps, ``fabric_clk`` 2.5 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - both at 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1, resets inactive
+
+Scan is full. Every flop but those of the reset synchronizers is on one of 8 chains, and no chain mixes the two
+clocks or ends on a synchronizer's first stage. Flops are swapped to scan flops after the floorplan and
+stitched by location after the first global placement. ``test_mode`` bypasses the reset synchronizers and
+opens the clock gates through their test enable.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Samples enter at the west edge and are written across two rows of eight
+sample banks along the north and south edges. Reads converge through the channels and the band between the
+rows onto the east region, which holds the window, the lanes, the phase and power units, the register file and
+the sequencer.
+
+.. code-block:: text
+
+    north edge:                                 lbl_* pins
+    +----------------------------------------------+-----------------+
+    |S0|ch|S1 S2|ch|S3 S4|ch|S5 S6|ch|S7 L0       |  label writer   |
+    |==band: capture writer, write trunk, 8:1 mux==| window, lanes,  |
+    |S8|ch|S9 10|ch|11 12|ch|13 14|ch|15 L1       | phase, power    |
+    +----------------------------------------------+ regs, sequencer |
+    west edge: cap_* pins      core_clk            |   AHB pins      |
+                                                   +-----------------+
+
+The north row uses orientations N and FN and the south row FS and S, so that the read data pins of every
+bank face the band and its clock pin faces the die edge. Banks pair back to back, and each of the four
+channels of a row takes the pins of two banks, with their address and control registers, their hold delay
+cells and the first read mux stage. Placement blockages keep the placer out of each channel's pin escape.
+
+Utilization is the area of standard cells and macros over the core area, as the placer and sign-off count it.
+The core is sized at 51% on the synthesized base netlist with scan flops, with a width to height ratio of
+1.6. The 18 macros (25,281 um2) are most of that area, and the core height must hold two 84 um macro rows and
+the band. The floorplan description flow/floorplan.json holds the outline, the pin positions and the macro
+locations. It is written once by flow/make_floorplan.py and committed, and the final drop reuses it unchanged.
+runs/ records the figures of the first synthesis and the resulting outline.
+
+The power grid has followpin rails on M1 and M2, straps on M5 and M6 with a macro grid on M5 over each bank's
+M4 supply pins, and the main mesh on M8 and M9, where the supply pins stand. Signals use M1 to M7.
+
+The core clock enters at the middle of the south edge. Its root buffer sits at the centre of the core and
+the tree reaches the 18 macro clock pins along the north and south edges together with every register. The
+macros are balanced on the register tree, not on a tree of their own.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Core clock
+     - 914.28 ps, setup uncertainty 30 ps, hold 8 ps
+   * - Fabric clock
+     - 2.5 ns, setup uncertainty 75 ps, hold 8 ps
+   * - Scan shift
+     - 10 ns on both clocks, scan ports 3.0 ns in and out
+   * - Capture ports
+     - 365 ps in and out, registered at the pins
+   * - Label ports
+     - 455 ps in and out, registered at the pins
+   * - AHB-Lite and interrupt
+     - 1.1 ns in and out, outputs straight from registers
+   * - Crossings and reset inputs
+     - ``set_max_delay`` of 0.9 ns at most
+   * - Corners
+     - Setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF, macros with 10% derate as typical-only views
+   * - Core clock tree
+     - Insertion at most 350 ps and skew within 80 ps at SS, over registers and macro clock pins
+   * - Vt
+     - SLVT on at most 35% of cells
+   * - Static IR drop
+     - 3% per rail, 2.0 mW on every macro
+
+A macro input needs about 63 ps of hold after its clock edge at FF (50 ps in the model, 10% derate and 8 ps
+uncertainty), against 29 to 38 ps of scan flop clock-to-output. The platform bars the delay cells, so the
+flow frees HB2xp67 to HB4xp67 for hold repair, one or two per input (DR-7).
+
+Final RTL drop
+--------------
+
+The drop adds signal and error power per tributary (XI, XQ, YI, YQ): squarers, accumulators and result
+registers at the reserved addresses 0x080 to 0x0BC, about 8% more logic. It is kept as a patch in eco/ that
+make applies to a copy of the frozen RTL, model and testbench, and it is rebuilt on the frozen floorplan
+description, so that its outline, pins and macro placement equal the base revision's.
