@@ -24,11 +24,13 @@
   "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "hessian_tsa_tb",
-    "files": ["tb/hessian_tsa_tb.sv"],
+    "files": ["tb/tsa_ahb_master.sv", "tb/tsa_stream_source.sv", "tb/hessian_tsa_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": ["+test=workload", "+test=registers", "+test=stalls +seed=7", "+test=core_reset",
+                 "+test=fabric_reset", "+test=both_resets +seed=7", "+test=ready_reset", "+test=seam",
+                 "+test=back_to_back"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
