@@ -126,9 +126,11 @@ module tsa_capture (
   assign sample_write_data = sample_beat_data;
 
   // Pack eight label beats per word
-  always_ff @(posedge clk) begin
-    if (label_beat_valid) begin
-      label_packed[16*label_beat_index[2:0] +: 16] <= label_beat_data;
+  for (genvar slot = 0; slot < 8; slot++) begin : g_label_slot
+    always_ff @(posedge clk) begin
+      if (label_beat_valid && label_beat_index[2:0] == 3'(slot)) begin
+        label_packed[16*slot+:16] <= label_beat_data;
+      end
     end
   end
 

@@ -311,7 +311,7 @@ module tsa_regs #(
 
   always_comb begin
     irq_enable_next = irq_enable;
-    if (write_ok && in_block && write_word == WORD_IRQ_ENABLE && !busy) begin
+    if (write_ok && in_block && write_word == WORD_IRQ_ENABLE) begin
       irq_enable_next = hwdata[0];
     end
   end

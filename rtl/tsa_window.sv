@@ -309,7 +309,7 @@ module tsa_window #(
   // Take the symbol's labels
   // The label banks sit beside the east region, so one register after the macro is enough.
   assign label_macro_data = label_macro_read_bank ? label_bank_read_data[255:128] : label_bank_read_data[127:0];
-  assign label_beat       = label_macro_data[16*label_macro_read_slot+:16];
+  assign label_beat       = label_macro_data[{label_macro_read_slot, 4'b0000}+:16];
 
   always_ff @(posedge clk) begin
     if (label_macro_read) begin
