@@ -132,12 +132,22 @@ if {$::MODE eq "shift"} {
     set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
 }
 
-# Leave the scan outputs untimed in the functional mode once the chains drive them, because only a shift reads them
-# Until the chains are stitched, the scan inputs share the net scan_tie_lo, the outputs are constant and the
-# exception would match no path.
+# Time the scan outputs in the functional mode with their shift budget
+# The last flop of each chain is a functional register, so its output port switches in this mode too.
+if {$::MODE eq "func"} {
+    set_load 4 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core_outside -max 3000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+    set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+    set_output_delay {*}$fabric_outside -max 3000 [get_ports {scan_out[7]}]
+    set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
+}
+
+# Hold the scan inputs low in the functional mode once the chains read them
+# With scan_en low no flop takes its scan input, and the tester or the chip's test controller holds the ports.
+# Until the chains are stitched the scan inputs drive nothing and the case would match no path.
 set stitched [expr {[llength [get_pins -quiet */SI]] && ![llength [get_nets -quiet scan_tie_lo]]}]
 if {$::MODE eq "func" && $stitched} {
-    set_false_path -to [get_ports {scan_out[*]}]
+    set_case_analysis 0 [get_ports {scan_in[*]}]
 }
 
 # Bound the reset inputs, which assert asynchronously and release through their synchronizers
