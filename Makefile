@@ -20,14 +20,20 @@ $(eval $(call stamp,floorplan,flow/floorplan.json flow/floorplan.tcl flow/librar
 $(eval $(call stamp,pdn,flow/pdn.tcl))
 $(eval $(call stamp,scan,flow/scan_swap.tcl))
 $(eval $(call stamp,place,flow/place.tcl constraints/hessian_tsa.sdc))
+$(eval $(call stamp,stitch,flow/scan_stitch.tcl))
 $(eval $(call stamp,report,flow/report.tcl))
+$(eval $(call stamp,cts,flow/cts.tcl flow/corners.tcl constraints/hessian_tsa.sdc))
+$(eval $(call stamp,route,flow/route.tcl flow/corners.tcl))
+$(eval $(call stamp,finish,flow/finish.tcl flow/corners.tcl))
+$(eval $(call stamp,gds,flow/merge_gds.py))
+$(eval $(call stamp,clock_report,flow/clock_report.tcl flow/libraries.tcl))
 
 include tools/tools.mk
 
-.PHONY: test model-test bench flow-ci early check-floorplan picture
+.PHONY: test model-test bench flow-ci early check-floorplan picture gds
 
 # Run what CI runs
-test: model-test bench flow-ci eqcheck early check-floorplan
+test: model-test bench flow-ci eqcheck early check-floorplan scan-shift xcheck
 	@echo "test: every step passed"
 
 # Check the reference model
@@ -38,12 +44,12 @@ model-test:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
 
-# Lay out through placement, with both modes' constraints read strictly
-flow-ci: constraints place-report
+# Lay out through placement and scan stitching, with both modes' constraints read strictly
+flow-ci: constraints place-report stitch
 
 # Judge the placed design's constraints and taps
-early: build/flow/3_place.def
-	signoff run $(CONFIG) --early build/flow/3_place.def --out build/signoff/early
+early: build/flow/3_stitch.def
+	signoff run $(CONFIG) --early build/flow/3_stitch.def --out build/signoff/early
 
 # Draw the placed layout
 picture: build/flow/3_place.png
@@ -54,6 +60,12 @@ build/flow/3_place.png: build/flow/3_place.def flow/picture.py
 build/flow/3_place.def: build/flow/3_place.odb ;
 
 # Hold the placed design to the floorplan and scan targets, and show the check failing on broken copies
-check-floorplan: build/flow/3_place.def
-	python3 flow/check_floorplan.py --def build/flow/3_place.def
-	python3 tests/floorplan_check/run.py build/flow/3_place.def
+check-floorplan: build/flow/3_stitch.def
+	python3 flow/check_floorplan.py --def build/flow/3_stitch.def --chains-stitched
+	python3 tests/floorplan_check/run.py build/flow/3_stitch.def
+
+# Stream the final layout to GDS with the cells' own layouts
+gds: build/flow/6_final.gds
+
+build/flow/6_final.gds: build/flow/6_final.def build/stamps/gds.sum
+	python3 flow/merge_gds.py --def build/flow/6_final.def --output build/flow/6_final.gds
