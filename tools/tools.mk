@@ -4,7 +4,8 @@ SYNTHESIS := gatesyn
 LAYOUT := laypnr -exit -threads 8
 STRICT_LAYOUT := laypnr --no-guess -exit -threads 8
 
-.PHONY: synth constraints floorplan pdn scan place place-report eqcheck lanes
+.PHONY: synth constraints floorplan pdn scan place stitch place-report eqcheck lanes scan-shift xcheck cts route \
+	finish clock-report
 
 # Synthesize at the slow corner
 synth: build/synth/hessian_tsa.v
@@ -22,6 +23,7 @@ floorplan: build/flow/2_floorplan.odb
 pdn: build/flow/2_pdn.odb
 scan: build/flow/2_scan.odb
 place: build/flow/3_place.odb
+stitch: build/flow/3_stitch.odb
 
 build/flow/2_floorplan.odb: build/synth/hessian_tsa.v build/stamps/floorplan.sum
 	mkdir -p build/flow
@@ -36,14 +38,57 @@ build/flow/2_scan.odb: build/flow/2_pdn.odb build/stamps/scan.sum
 build/flow/3_place.odb: build/flow/2_scan.odb build/stamps/place.sum
 	$(LAYOUT) -log build/flow/3_place.log flow/place.tcl
 
+build/flow/3_stitch.odb: build/flow/3_place.odb build/stamps/stitch.sum
+	$(LAYOUT) -log build/flow/3_stitch.log flow/scan_stitch.tcl
+
+build/flow/3_stitch.def build/flow/3_stitch.v build/flow/scan_chains.txt: build/flow/3_stitch.odb ;
+
+# Build the clock tree, route and write the final views, each stage from the database of the one before
+cts: build/flow/4_cts.odb
+route: build/flow/5_route.odb
+finish: build/flow/6_final.odb
+
+build/flow/4_cts.odb: build/flow/3_stitch.odb build/stamps/cts.sum
+	$(LAYOUT) -log build/flow/4_cts.log flow/cts.tcl
+
+build/flow/5_route.odb: build/flow/4_cts.odb build/stamps/route.sum
+	$(LAYOUT) -log build/flow/5_route.log flow/route.tcl
+
+build/flow/6_final.odb: build/flow/5_route.odb build/stamps/finish.sum
+	$(LAYOUT) -log build/flow/6_finish.log flow/finish.tcl
+
+build/flow/6_final.def build/flow/6_final.v: build/flow/6_final.odb ;
+
+# Measure the core clock's insertion delay and skew and the SLVT share, then see a 10 ps skew limit fail
+clock-report: build/flow/6_final.odb build/stamps/clock_report.sum
+	CLOCK_REPORT_DB=build/flow/6_final.odb $(LAYOUT) -log build/flow/6_clock_report.log flow/clock_report.tcl
+	if CLOCK_REPORT_DB=build/flow/6_final.odb SKEW_LIMIT_PS=10 $(LAYOUT) -log build/flow/6_clock_report_tight.log \
+	  flow/clock_report.tcl > /dev/null 2>&1; then echo "clock-report: a 10 ps skew limit passed"; exit 1; fi
+	grep "^clock report: FAIL skew" build/flow/6_clock_report_tight.log
+
 # Report timing and utilization of the placement
 place-report: build/flow/3_place.odb build/stamps/report.sum
 	$(LAYOUT) -log build/flow/3_report.log flow/report.tcl
 
 # Prove the placed netlist equal to the RTL
-eqcheck: build/flow/3_place.odb
-	tools/eqcheck.sh build/flow/3_place.v build/synth build/eqcheck
+eqcheck: build/flow/3_stitch.odb
+	tools/eqcheck.sh build/flow/3_stitch.v build/synth build/eqcheck
 
 # Count cells at three to six lanes, apart from the main synthesis
 lanes:
 	tools/count_lanes.sh build/lanes_synth
+
+# Shift a pattern through every chain of the stitched netlist, then see a copy with two links swapped fail
+scan-shift: build/flow/3_stitch.odb
+	tools/scan_shift.sh build/flow/3_stitch.v build/flow/scan_chains.txt build/scan_shift
+	python3 tests/scan_shift/swap_links.py build/flow/3_stitch.v build/flow/scan_chains.txt build/scan_shift/swapped.v
+	tools/scan_shift.sh build/scan_shift/swapped.v build/flow/scan_chains.txt build/scan_shift/swapped \
+	  > build/scan_shift/swapped.log 2>&1 || true
+	grep "^scan_shift: 7 passed, 1 failed" build/scan_shift/swapped.log
+
+# Check the control outputs for unknowns after reset, then see a copy with a reset cut fail
+xcheck: build/flow/3_stitch.odb
+	tools/xcheck.sh build/flow/3_stitch.v build/xcheck
+	python3 tests/xcheck/cut_reset.py build/flow/3_stitch.v build/xcheck/cut.v
+	tools/xcheck.sh build/xcheck/cut.v build/xcheck/cut > build/xcheck/cut.log 2>&1 || true
+	grep -E "checked, [1-9][0-9]* with an unknown control output" build/xcheck/cut.log
