@@ -39,6 +39,9 @@ class Case:
     step_shift: int = 12
     tap_init: int = 0x4000
 
+    # Set REF_AMPLITUDE and NOISE_POWER for this filter gain, or for the gain of TAP_INIT when it is zero
+    target_gain: float = 0.0
+
     # Set level 1 at 28 rather than 32, because a corner point near 45 degrees would clip at 8 bits
     level_scale: float = 28.0
     transmitter_noise: float = 4.5
@@ -49,7 +52,7 @@ class Case:
         return 128 * self.pattern_blocks
 
     def config(self):
-        gain = self.tap_init / 1024
+        gain = self.target_gain or self.tap_init / 1024
         return tsa_model.Config(
             pattern_blocks=self.pattern_blocks,
             label_offset=(self.sample_start - self.label_start) % self.length,
@@ -65,15 +68,20 @@ class Case:
 
 # Vary STEP_SHIFT around its reset value of 12 so that the shift itself is exercised.
 # Place the seam case's first pilot at sample position 63 through (63 + sample_start) mod 64.
+# Run the seam case at twice the input scale, where the pilot averages stay below 1,000, so that an error of a
+# unit or two in their magnitudes moves the phase index.
+# Ask the full case for 100 times the input scale, more than the largest TAP_INIT gives. The taps beside the
+# centre then grow until the filter reaches it, and the pilot averages pass 2^15.
 CASES = {
     "workload": Case("workload", 16, 4, 2048, sample_start=517, label_start=1301, pilot_phase=37,
                      carrier_degrees=35.0, drift_degrees=2.5, seed=1, step_shift=12),
     "short": Case("short", 2, 2, 1024, sample_start=45, label_start=200, pilot_phase=5,
-                  carrier_degrees=-50.0, drift_degrees=1.5, seed=2, step_shift=10),
+                  carrier_degrees=215.0, drift_degrees=1.5, seed=2, step_shift=10),
     "seam": Case("seam", 8, 2, 3000, sample_start=300, label_start=777, pilot_phase=(63 + 300) % 64,
-                 carrier_degrees=90.0, drift_degrees=2.0, seed=3, step_shift=11),
-    "full": Case("full", 64, 1, 1024, sample_start=6001, label_start=2345, pilot_phase=50,
-                 carrier_degrees=160.0, drift_degrees=3.0, seed=4, step_shift=13, tap_init=0x3800),
+                 carrier_degrees=90.0, drift_degrees=2.0, seed=3, step_shift=11, tap_init=0x0800),
+    "full": Case("full", 64, 4, 1024, sample_start=6001, label_start=2345, pilot_phase=50,
+                 carrier_degrees=160.0, drift_degrees=3.0, seed=4, step_shift=9, tap_init=0x7FFF,
+                 target_gain=100.0),
 }
 
 

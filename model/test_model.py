@@ -161,7 +161,7 @@ def test_identity_channel_gives_zero_error():
 
 
 def test_phase_recovery_removes_a_carrier_offset():
-    # Take a large LMS step, because the truncating update biases every tap at the default step
+    # Take a large LMS step, so that the taps settle within one short pass
     store, config = clean_case(2, 100.0, 24, ref_amplitude=384, step_shift=8)
     result = tsa_model.analyze(store, config)
     assert result.snr_db("x") > 30
