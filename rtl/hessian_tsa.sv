@@ -34,7 +34,6 @@ module hessian_tsa #(
 );
 
   logic                core_reset_early;
-  logic                core_reset_delayed;
   logic                core_reset;
   logic                fabric_reset;
   logic                core_reset_in_fabric;
@@ -124,41 +123,41 @@ module hessian_tsa #(
   logic [13:0]         symbols_counted;
 
   // Synchronize each reset into both domains
-  tsa_reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .reset     (core_reset_early)
+  // The core logic resets from a third stage, so the ready outputs fall one cycle before the logic behind them.
+  tsa_reset_sync #(
+    .DELAYED (1'b1)
+  ) u_core_reset_sync (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
+    .reset         (core_reset_early),
+    .reset_delayed (core_reset)
   );
 
   tsa_reset_sync u_fabric_reset_sync (
     .clk       (fabric_clk),
     .rst_n     (fabric_rst_n),
     .test_mode (test_mode),
-    .reset     (fabric_reset)
+    .reset     (fabric_reset),
+    .reset_delayed ()
   );
 
   tsa_reset_sync u_core_reset_to_fabric (
     .clk       (fabric_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .reset     (core_reset_in_fabric)
+    .reset     (core_reset_in_fabric),
+    .reset_delayed ()
   );
 
   tsa_reset_sync u_fabric_reset_to_core (
     .clk       (core_clk),
     .rst_n     (fabric_rst_n),
     .test_mode (test_mode),
-    .reset     (fabric_reset_in_core)
+    .reset     (fabric_reset_in_core),
+    .reset_delayed ()
   );
 
-  // Delay the core reset by one cycle
-  // The ready outputs reset from the early copy, so they fall one cycle before the logic behind them resets.
-  always_ff @(posedge core_clk) begin
-    core_reset_delayed <= core_reset_early;
-  end
-
-  assign core_reset = test_mode ? !core_rst_n : core_reset_delayed;
 
   // Answer the bus on the fabric clock
   tsa_regs #(

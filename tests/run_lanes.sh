@@ -12,8 +12,10 @@ mapfile -t bench_files < <(python3 -c 'import json; [print(f) for f in json.load
 bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 model_files=(tb/models/*.sv)
 
-# take the kit's clock gate cell from the platform, as it stands on this machine
-cell_models=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# take the kit's cells that the RTL instantiates from the platform, as it stands on this machine
+stdcell=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell
+cell_models=("$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+  "$stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v")
 
 failed=0
 for lanes in 3 5; do
@@ -39,7 +41,7 @@ for lanes in 3 5; do
 
   verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module "$bench_top" --Mdir "$folder/obj" \
-    "$cell_models" "${model_files[@]}" "${rtl_files[@]}" "${sources[@]}" > "$folder/build.log" 2>&1 || {
+    "${cell_models[@]}" "${model_files[@]}" "${rtl_files[@]}" "${sources[@]}" > "$folder/build.log" 2>&1 || {
     echo "lanes $lanes: FAIL, the build stopped; see $folder/build.log"
     tail -20 "$folder/build.log"
     exit 1
