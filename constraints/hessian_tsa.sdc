@@ -132,14 +132,13 @@ if {$::MODE eq "shift"} {
     set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
 }
 
-# Time the scan outputs in the functional mode with their shift budget
-# The last flop of each chain is a functional register, so its output port switches in this mode too.
+# Time the scan outputs in the functional mode within one cycle of their chain's clock
+# The last flop of each chain is a functional register, so its output port switches in this mode too. Nothing
+# reads it there, and the specification gives it no functional budget, so it only has to settle within the cycle.
 if {$::MODE eq "func"} {
     set_load 4 [get_ports {scan_out[*]}]
-    set_output_delay {*}$core_outside -max 3000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-    set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-    set_output_delay {*}$fabric_outside -max 3000 [get_ports {scan_out[7]}]
-    set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
+    set_output_delay {*}$core_outside 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+    set_output_delay {*}$fabric_outside 0 [get_ports {scan_out[7]}]
 }
 
 # Hold the scan inputs low in the functional mode once the chains read them
