@@ -15,12 +15,19 @@ foreach port [$block getBTerms] {
         continue
     }
     set bare 0
+    set buffers {}
     foreach pin [$net getITerms] {
         if {![string match BUF* [[[$pin getInst] getMaster] getName]]} {
             set bare 1
+        } else {
+            lappend buffers [[$pin getInst] getName]
         }
     }
-    if {$bare} {
+    if {!$bare} {
+        foreach buffer $buffers {
+            set_dont_touch [get_cells $buffer]
+        }
+    } else {
         set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name port_buffer \
             -net_name port_net]
         set_dont_touch $buffer
