@@ -30,7 +30,7 @@ $(eval $(call stamp,clock_report,flow/clock_report.tcl flow/libraries.tcl))
 
 include tools/tools.mk
 
-.PHONY: test model-test bench flow-ci early check-floorplan picture gds
+.PHONY: test model-test bench flow-ci early check-floorplan picture gds signoff
 
 # Run what CI runs
 test: model-test bench flow-ci eqcheck early check-floorplan scan-shift xcheck
@@ -40,9 +40,9 @@ test: model-test bench flow-ci eqcheck early check-floorplan scan-shift xcheck
 model-test:
 	python3 -m pytest -q model
 
-# Run the bench on the RTL through sign-off, with mutants
+# Run the bench on the RTL through sign-off, with mutants and coverage
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Lay out through placement and scan stitching, with both modes' constraints read strictly
 flow-ci: constraints place-report stitch
@@ -69,3 +69,7 @@ gds: build/flow/6_final.gds
 
 build/flow/6_final.gds: build/flow/6_final.def build/stamps/gds.sum
 	python3 flow/merge_gds.py --def build/flow/6_final.def --output build/flow/6_final.gds
+
+# Rebuild through GDS, run the project's own checks, then the whole sign-off
+signoff: gds clock-report check-floorplan scan-shift xcheck
+	signoff run $(CONFIG) --out build/signoff/full

@@ -284,6 +284,10 @@ def main():
         if master == SRAM:
             sram_cells.append((x, y, width, height, orientation))
             continue
+
+        # Skip filler and decap cells, which would grey out the whole core after routing
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         left, top, right, bottom = box(x, y, x + width, y + height)
         column, across = span(left, right)
         row, down = span(top, bottom)
