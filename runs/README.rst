@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is a run that decided something. The record beside it gives the reports' lines, the diagnosis and
+the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - lanes.rst, LANES 3 to 6, RTL of 2d2a070
+     - synthesis
+     - -3 to -39 (estimate)
+     -
+     -
+     -
+     -
+     - 35,903 to 45,529 cells
+   * - place-lanes6.rst, flow of 6132b8b
+     - placement, ideal clocks
+     - +10.9
+     - 0
+     - -5.5 (no hold repair)
+     - not routed
+     - not routed
+     - 51.82%
+   * - signoff-base.rst, first run
+     - sign-off, FAIL
+     - -2,256 (scan outputs)
+     - -16,430
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 52.40%
+   * - signoff-base.rst, third run, 89a881e
+     - sign-off, OPEN
+     - +22.3
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 52.36%
