@@ -63,7 +63,8 @@ that shows the case. Bench runs are ``+test=NAME`` of tb/hessian_tsa_tb.sv.
      - Hold at macro inputs needs about 63 ps at FF. With the delay cells barred, repair takes 3 to 7 BUFx2
        per input, 7,500 to 17,000 cells.
      - The flow frees HB2xp67 to HB4xp67 for hold repair, one or two per input, placed in the channels.
-     - Hold-buffer count and FF hold slack of the first routed run (not yet run)
+     - The routed base layout: 670 delay cells and 1,132 BUFx2 for hold, FF hold slack +6.7 ps
+       (runs/signoff-base.rst)
    * - DR-8
      - Medium
      - The plan expected the routed drop near 55% by its count of cells and macros over the core. Base 51%
@@ -71,7 +72,7 @@ that shows the case. Bench runs are ``+test=NAME`` of tb/hessian_tsa_tb.sv.
        but gives a core too short for two macro rows.
      - The plan keeps the count of cells and macros, expects 52 to 54% for the drop, and the floorplan check
        reports both counts.
-     - flow/check_floorplan.py on the placed base layout
+     - flow/check_floorplan.py on the placed base layout (51.82% placed, 52.36% routed)
    * - DR-9
      - High
      - Capture beats are 128 symbols apart, because the core clock is 1/128 of the symbol rate. For ``N`` =
