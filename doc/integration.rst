@@ -71,6 +71,6 @@ If ``STATUS.ABORTED`` is set instead, a core reset ended the operation. Clear it
 Hand-off views
 --------------
 
-``make views`` builds the GDS, the LEF abstract, Liberty timing views for each corner, the netlist, the SPEF
-and the SDC of each mode from a clean checkout. Until the block is routed and signed off, the README states
-which of them exist.
+``make signoff`` builds the GDS (build/flow/6_final.gds) and the routed netlist (build/flow/6_final.v) from a
+clean checkout. The LEF abstract, the Liberty timing views of each corner, the SPEF and the SDC of each mode
+are not built yet. The README says which views exist.
