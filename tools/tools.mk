@@ -4,7 +4,7 @@ SYNTHESIS := gatesyn
 LAYOUT := laypnr -exit -threads 8
 STRICT_LAYOUT := laypnr --no-guess -exit -threads 8
 
-.PHONY: synth constraints floorplan pdn scan place stitch place-report eqcheck lanes scan-shift xcheck cts route \
+.PHONY: synth constraints floorplan pdn scan place stitch place-report equivalence lanes scan-shift xcheck cts route \
 	finish clock-report
 
 # Synthesize at the slow corner
@@ -71,7 +71,7 @@ place-report: build/flow/3_place.odb build/stamps/report.sum
 	$(LAYOUT) -log build/flow/3_report.log flow/report.tcl
 
 # Prove the placed netlist equal to the RTL
-eqcheck: build/flow/3_stitch.odb
+equivalence: build/flow/3_stitch.odb
 	tools/eqcheck.sh build/flow/3_stitch.v build/synth build/eqcheck
 
 # Count cells at three to six lanes, apart from the main synthesis
