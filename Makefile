@@ -33,7 +33,7 @@ include tools/tools.mk
 .PHONY: test model-test bench flow-ci early check-floorplan picture gds signoff
 
 # Run what CI runs
-test: model-test bench flow-ci eqcheck early check-floorplan scan-shift xcheck
+test: model-test bench flow-ci equivalence early check-floorplan scan-shift xcheck
 	@echo "test: every step passed"
 
 # Check the reference model

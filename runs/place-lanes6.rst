@@ -7,7 +7,7 @@ gave the first placed timing against the target of -46 ps (5% of the core period
 
 The commands were ``make synth``, ``python3 flow/make_floorplan.py --netlist build/synth/hessian_tsa.v
 --output flow/floorplan.json`` (once, to size the core), ``make place-report``, ``make check-floorplan`` and
-``make eqcheck``. The RTL is that of commit be13a14 and the flow that of commit 6132b8b. The whole flow takes
+``make equivalence``. The RTL is that of commit be13a14 and the flow that of commit 6132b8b. The whole flow takes
 about 30 seconds on 8 threads.
 
 Results

@@ -36,7 +36,7 @@ where the run column names another record.
 | Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418, 1 fabric chain of 372, shift simulated | `make scan-shift` |
 | Static IR drop | 3% per rail | 1.30% (SRAM power is an estimate) | runs/signoff-base.rst |
 | DRC, LVS | clean | 0 violations, LVS passes | runs/signoff-base.txt |
-| Equivalence of the stitched netlist with the RTL | proved | proved | `make eqcheck` |
+| Equivalence of the stitched netlist with the RTL | proved | proved | `make equivalence` |
 
 ## What is closed and what is open
 
