@@ -92,3 +92,10 @@ xcheck: build/flow/3_stitch.odb
 	python3 tests/xcheck/cut_reset.py build/flow/3_stitch.v build/xcheck/cut.v
 	tools/xcheck.sh build/xcheck/cut.v build/xcheck/cut > build/xcheck/cut.log 2>&1 || true
 	grep -E "checked, [1-9][0-9]* with an unknown control output" build/xcheck/cut.log
+
+# Shift through every chain of the routed netlist, and check it for unknowns after reset
+scan-shift-final: build/flow/6_final.odb
+	tools/scan_shift.sh build/flow/6_final.v build/flow/scan_chains.txt build/scan_shift_final
+
+xcheck-final: build/flow/6_final.odb
+	tools/xcheck.sh build/flow/6_final.v build/xcheck_final
