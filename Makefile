@@ -30,7 +30,7 @@ $(eval $(call stamp,clock_report,flow/clock_report.tcl flow/libraries.tcl))
 
 include tools/tools.mk
 
-.PHONY: test model-test bench flow-ci early check-floorplan picture gds signoff
+.PHONY: test model-test bench flow-ci early check-floorplan picture gds signoff scan-shift-final xcheck-final
 
 # Run what CI runs
 test: model-test bench flow-ci equivalence early check-floorplan scan-shift xcheck
@@ -71,5 +71,5 @@ build/flow/6_final.gds: build/flow/6_final.def build/stamps/gds.sum
 	python3 flow/merge_gds.py --def build/flow/6_final.def --output build/flow/6_final.gds
 
 # Rebuild through GDS, run the project's own checks, then the whole sign-off
-signoff: gds clock-report check-floorplan scan-shift xcheck
+signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xcheck-final
 	signoff run $(CONFIG) --out build/signoff/full

@@ -80,6 +80,9 @@ The hold buffer count answers DR-7. Hold repair used 670 delay cells and 1,132 B
 estimate of 2,500 to 5,000 cells, and every macro input meets hold at FF. The core clock's mean arrival at SS
 is 256 ps by sign-off's count, and the 18 SRAM clock pins hang on the register tree at 252 to 274 ps.
 
+The scan shift simulation passes all eight chains on the routed netlist (build/flow/6_final.v), and the
+four-state run finds no unknown control output after reset on it; ``make signoff`` runs both.
+
 What was not checked: the DRC deck ran on 139 of the die's 693 windows, as the sign-off command samples them.
 The kit has no antenna rules, so antennas were not judged. The SRAMs' power and their timing rest on the
 typical-only Liberty view with a 10% derate, so IR drop, power and the macro paths are estimates. No LEF,
