@@ -68,16 +68,20 @@ if {$::MODE eq "shift"} {
     set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
 }
 
-# Drive the clocks, resets and functional inputs, and load the functional outputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_clk core_rst_n fabric_clk fabric_rst_n}]
+# Drive the clocks, except when the hand-off timing views are written
+# A driving cell on a clock port adds its delay to every arc of a timing model, so the views leave it out.
+if {![info exists ::TIMING_VIEW] || !$::TIMING_VIEW} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_clk fabric_clk}]
+}
+
+# Drive the resets and functional inputs, and load the functional outputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_rst_n fabric_rst_n}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {cap_valid cap_data[*] lbl_valid lbl_data[*] hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set_load 4 [get_ports {cap_ready lbl_ready hrdata[*] hreadyout hresp irq_done}]
 
 # Drive and load the scan ports
-if {$::MODE eq "shift"} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {scan_in[*]}]
-    set_load 4 [get_ports {scan_out[*]}]
-}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {scan_in[*]}]
+set_load 4 [get_ports {scan_out[*]}]
 
 # Count port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -117,29 +121,21 @@ if {$::TEST_PINS eq "free"} {
     set_input_delay {*}$core_outside 0 [get_ports {scan_en test_mode}]
 }
 
-# Scan ports on their chain's clock while shifting
-# Chain 7 holds the fabric registers and chains 0 to 6 the core registers.
-if {$::MODE eq "shift"} {
-    set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-    set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-    set_input_delay {*}$core_outside -max 3000 $core_scan_in
-    set_input_delay {*}$core_outside -min 0 $core_scan_in
-    set_output_delay {*}$core_outside -max 3000 $core_scan_out
-    set_output_delay {*}$core_outside -min 0 $core_scan_out
-    set_input_delay {*}$fabric_outside -max 3000 [get_ports {scan_in[7]}]
-    set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[7]}]
-    set_output_delay {*}$fabric_outside -max 3000 [get_ports {scan_out[7]}]
-    set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
-}
-
-# Time the scan outputs in the functional mode within one cycle of their chain's clock
-# The last flop of each chain is a functional register, so its output port switches in this mode too. Nothing
-# reads it there, and the specification gives it no functional budget, so it only has to settle within the cycle.
-if {$::MODE eq "func"} {
-    set_load 4 [get_ports {scan_out[*]}]
-    set_output_delay {*}$core_outside 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-    set_output_delay {*}$fabric_outside 0 [get_ports {scan_out[7]}]
-}
+# Scan ports within 30% of their chain's clock period, in both modes
+# Chain 7 holds the fabric registers and chains 0 to 6 the core registers. In the functional mode the last flop
+# of each chain is a functional register that still switches its scan output, so that output keeps the budget.
+set core_scan_budget [expr {floor(0.3 * $core_period)}]
+set fabric_scan_budget [expr {floor(0.3 * $fabric_period)}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
 
 # Hold the scan inputs low in the functional mode once the chains read them
 # With scan_en low no flop takes its scan input, and the tester or the chip's test controller holds the ports.
