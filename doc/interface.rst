@@ -294,7 +294,7 @@ The registers are 32 bits wide at word addresses. Fields not shown read as zero 
      - ``CAPS``
      - RO
      - ``LANES``
-     - [3:0] ``LANES``, [7:4] revision (0 for the base revision)
+     - [3:0] ``LANES``, [7:4] revision (0 for the base revision, 1 for the final RTL drop)
    * - 0x008
      - ``CTRL``
      - WO
@@ -384,7 +384,8 @@ The registers are 32 bits wide at word addresses. Fields not shown read as zero 
      - reserved
      - RO
      - 0
-     - Per-tributary results of the final RTL drop. Read as zero in the base revision, writes ignored
+     - Per-tributary results of the final RTL drop (see `Final RTL drop`_). Read as zero in the base
+       revision, writes ignored
 
 Every other address reads as zero and ignores writes, with an OKAY response. The result registers keep their
 values until the next analysis ends normally or the fabric domain resets.
@@ -467,3 +468,70 @@ Test mode
 With ``test_mode`` high the reset synchronizers pass each reset pin straight through and every clock gate is
 open. The scan chains shift with ``scan_en`` high and both clocks at 100 MHz. Functional behaviour is
 specified with ``test_mode`` and ``scan_en`` low.
+
+Final RTL drop
+--------------
+
+The revision ``hessian_tsa_snr`` adds signal and error power per tributary (XI, XQ, YI, YQ), so that you can
+read the SNR of each of the transmitter's four modulators. It has the same ports, and every base figure and
+register behaves as above. ``CAPS`` reads revision 1. On the last pass each active symbol also adds, for each
+polarization,
+
+.. code-block:: text
+
+   SIGNAL_I += z_r * z_r - NOISE_I        SIGNAL_Q += z_i * z_i - NOISE_Q
+   ERROR_I  += e_r * e_r - NOISE_I        ERROR_Q  += e_i * e_i - NOISE_Q
+
+with ``NOISE_Q`` = ``NOISE_POWER`` >> 1 and ``NOISE_I`` = ``NOISE_POWER`` - ``NOISE_Q``. The I tributary of
+a polarization is the real part of ``z`` and ``e``, and the Q tributary the imaginary part. Each figure is a
+48-bit two's complement accumulator that wraps, like the base figures, so ``SIGNAL_XI`` + ``SIGNAL_XQ`` equals
+``SIGNAL_X`` modulo 2^48, and the same holds for every other pair. The symbols counted are those of
+``SYMBOLS_COUNTED``. Each squared part is at most 2^30, so a pass of 8,192 symbols cannot wrap a figure.
+
+The per-tributary figures are loaded with the base results when an analysis ends normally, and keep their
+values until the next analysis ends normally or the fabric domain resets. They take the addresses that the
+base revision reserves, each as a low word with bits 31:0 and a high word with bits 47:32 sign-extended to 32
+bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+   * - 0x080, 0x084
+     - ``SIGNAL_XI_LO``, ``SIGNAL_XI_HI``
+     - RO
+     - 0
+   * - 0x088, 0x08C
+     - ``ERROR_XI_LO``, ``ERROR_XI_HI``
+     - RO
+     - 0
+   * - 0x090, 0x094
+     - ``SIGNAL_XQ_LO``, ``SIGNAL_XQ_HI``
+     - RO
+     - 0
+   * - 0x098, 0x09C
+     - ``ERROR_XQ_LO``, ``ERROR_XQ_HI``
+     - RO
+     - 0
+   * - 0x0A0, 0x0A4
+     - ``SIGNAL_YI_LO``, ``SIGNAL_YI_HI``
+     - RO
+     - 0
+   * - 0x0A8, 0x0AC
+     - ``ERROR_YI_LO``, ``ERROR_YI_HI``
+     - RO
+     - 0
+   * - 0x0B0, 0x0B4
+     - ``SIGNAL_YQ_LO``, ``SIGNAL_YQ_HI``
+     - RO
+     - 0
+   * - 0x0B8, 0x0BC
+     - ``ERROR_YQ_LO``, ``ERROR_YQ_HI``
+     - RO
+     - 0
+
+Writes to these addresses are ignored with OKAY, as for the other read-only registers. A read in the cycle in
+which an analysis ends follows the rule for the base result registers under `Where requests meet`_.

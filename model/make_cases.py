@@ -46,6 +46,7 @@ class Case:
     level_scale: float = 28.0
     transmitter_noise: float = 4.5
     receiver_noise: float = 3.0
+    noise_trim: int = 0
 
     @property
     def length(self):
@@ -61,13 +62,15 @@ class Case:
             pass_length=self.pass_length,
             step_shift=self.step_shift,
             ref_amplitude=round(self.level_scale * gain),
-            noise_power=round(2 * self.receiver_noise**2 * gain**2),
+            noise_power=round(2 * self.receiver_noise**2 * gain**2) + self.noise_trim,
             tap_init=self.tap_init,
         )
 
 
 # Vary STEP_SHIFT around its reset value of 12 so that the shift itself is exercised.
 # Place the seam case's first pilot at sample position 63 through (63 + sample_start) mod 64.
+# Make the short case's NOISE_POWER odd, so that the I and Q tributaries of the final RTL drop subtract
+# different halves of it.
 # Run the seam case at twice the input scale, where the pilot averages stay below 1,000, so that an error of a
 # unit or two in their magnitudes moves the phase index.
 # Ask the full case for 100 times the input scale, more than the largest TAP_INIT gives. The taps beside the
@@ -76,7 +79,7 @@ CASES = {
     "workload": Case("workload", 16, 4, 2048, sample_start=517, label_start=1301, pilot_phase=37,
                      carrier_degrees=35.0, drift_degrees=2.5, seed=1, step_shift=12),
     "short": Case("short", 2, 2, 1024, sample_start=45, label_start=200, pilot_phase=5,
-                  carrier_degrees=215.0, drift_degrees=1.5, seed=2, step_shift=10),
+                  carrier_degrees=215.0, drift_degrees=1.5, seed=2, step_shift=10, noise_trim=1),
     "seam": Case("seam", 8, 2, 3000, sample_start=300, label_start=777, pilot_phase=(63 + 300) % 64,
                  carrier_degrees=90.0, drift_degrees=2.0, seed=3, step_shift=11, tap_init=0x0800),
     "full": Case("full", 64, 4, 1024, sample_start=6001, label_start=2345, pilot_phase=50,
@@ -172,6 +175,7 @@ def generate(case, output):
     write_hex(folder / "samples.hex", sample_beat_words, [32] * len(sample_beat_words))
     write_hex(folder / "labels.hex", label_beat_words, [4] * len(label_beat_words))
     write_hex(folder / "expected.hex", result.words(), [12, 12, 12, 12, 4])
+    write_hex(folder / "expected_tributary.hex", result.tributary_words(), [12] * 8)
 
     # Read the files back into a second store
     reloaded_config, reloaded_store = tsa_model.load_case(folder)

@@ -1,6 +1,7 @@
 # Reference model self-checks
 
 import cmath
+import dataclasses
 import math
 import pathlib
 import random
@@ -198,4 +199,35 @@ def test_short_case_regenerates_and_reproduces():
     assert tsa_model.read_hex(CASES / "short" / "samples.hex") == sample_beat_words
     assert tsa_model.read_hex(CASES / "short" / "labels.hex") == label_beat_words
     assert config == case.config()
-    assert tsa_model.analyze(store, config).words() == tsa_model.read_hex(CASES / "short" / "expected.hex")
+    result = tsa_model.analyze(store, config)
+    assert result.words() == tsa_model.read_hex(CASES / "short" / "expected.hex")
+    assert result.tributary_words() == tsa_model.read_hex(CASES / "short" / "expected_tributary.hex")
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.CASES))
+def test_committed_tributaries_add_up_to_each_polarization(name):
+    expected = tsa_model.read_hex(CASES / name / "expected.hex")
+    tributary = tsa_model.read_hex(CASES / name / "expected_tributary.hex")
+    assert len(tributary) == 8
+    mask = (1 << 48) - 1
+
+    # Pair the in-phase and quadrature sums of each polarization figure
+    for figure, (in_phase, quadrature) in enumerate(((0, 2), (1, 3), (4, 6), (5, 7))):
+        assert (tributary[in_phase] + tributary[quadrature]) & mask == expected[figure]
+
+
+def test_tributaries_split_an_odd_noise_power():
+    store, config = clean_case(2, 0.0, 32, ref_amplitude=512)
+    even = tsa_model.analyze(store, config)
+    odd = tsa_model.analyze(store, dataclasses.replace(config, noise_power=3))
+    count = odd.symbols_counted
+    mask = (1 << 48) - 1
+
+    # Take two units from the in-phase sums and one from the quadrature sums
+    for index, units in enumerate((2, 2, 1, 1, 2, 2, 1, 1)):
+        assert odd.tributaries[index] == (even.tributaries[index] - units * count) & mask
+
+
+def test_short_case_has_an_odd_noise_power():
+    config, _ = tsa_model.load_case(CASES / "short")
+    assert config.noise_power % 2 == 1

@@ -29,6 +29,16 @@ CONFIG_FIELDS = (
     "noise_power",
     "tap_init",
 )
+TRIBUTARY_NAMES = (
+    "SIGNAL_XI",
+    "ERROR_XI",
+    "SIGNAL_XQ",
+    "ERROR_XQ",
+    "SIGNAL_YI",
+    "ERROR_YI",
+    "SIGNAL_YQ",
+    "ERROR_YQ",
+)
 
 # Build the sine and tangent tables
 QUARTER_SINE = [math.floor(16384 * math.sin(2 * math.pi * i / 256) + 0.5) for i in range(65)]
@@ -146,9 +156,13 @@ class Result:
     signal_y: int
     error_y: int
     symbols_counted: int
+    tributaries: tuple = (0,) * 8
 
     def words(self):
         return [self.signal_x, self.error_x, self.signal_y, self.error_y, self.symbols_counted]
+
+    def tributary_words(self):
+        return list(self.tributaries)
 
     def snr_db(self, polarization):
         signal = signed(getattr(self, "signal_" + polarization), RESULT_BITS)
@@ -240,6 +254,8 @@ def analyze(store, config):
     rounding = (1 << step_shift) >> 1
     reference = config.ref_amplitude
     noise_power = config.noise_power
+    noise_quadrature = noise_power >> 1
+    noise_in_phase = noise_power - noise_quadrature
 
     # Read the store through the beat mapping
     sample_real = [[0] * (2 * length) for _ in range(2)]
@@ -269,6 +285,10 @@ def analyze(store, config):
     update_two_back = None
     power = [0, 0, 0, 0]
     counted = 0
+
+    # Sum each tributary apart for the final RTL drop
+    # The order is that of its registers, SIGNAL_XI, ERROR_XI, SIGNAL_XQ and ERROR_XQ, then the same for Y.
+    tributary = [0] * 8
     locked = False
     average = [[0, 0], [0, 0]]
     phase = [0, 0]
@@ -397,6 +417,10 @@ def analyze(store, config):
                     e_real, e_imag = error[output]
                     power[2 * output] += z_real * z_real + z_imag * z_imag - noise_power
                     power[2 * output + 1] += e_real * e_real + e_imag * e_imag - noise_power
+                    tributary[4 * output] += z_real * z_real - noise_in_phase
+                    tributary[4 * output + 1] += e_real * e_real - noise_in_phase
+                    tributary[4 * output + 2] += z_imag * z_imag - noise_quadrature
+                    tributary[4 * output + 3] += e_imag * e_imag - noise_quadrature
                 counted += 1
 
     return Result(
@@ -405,6 +429,7 @@ def analyze(store, config):
         signal_y=power[2] & RESULT_MASK,
         error_y=power[3] & RESULT_MASK,
         symbols_counted=counted,
+        tributaries=tuple(value & RESULT_MASK for value in tributary),
     )
 
 
@@ -457,6 +482,8 @@ def main():
     for name, value in zip(("SIGNAL_X", "ERROR_X", "SIGNAL_Y", "ERROR_Y"), result.words()):
         print(f"{name} {value:012x} ({signed(value, RESULT_BITS)})")
     print(f"SYMBOLS_COUNTED {result.symbols_counted}")
+    for name, value in zip(TRIBUTARY_NAMES, result.tributary_words()):
+        print(f"{name} {value:012x} ({signed(value, RESULT_BITS)})")
 
     # Compare with the expected figures
     if arguments.check:
@@ -465,6 +492,11 @@ def main():
             print("MISMATCH with expected.hex: " + " ".join(f"{value:x}" for value in expected))
             return 1
         print("results equal expected.hex")
+        expected = read_hex(pathlib.Path(arguments.case) / "expected_tributary.hex")
+        if expected != result.tributary_words():
+            print("MISMATCH with expected_tributary.hex: " + " ".join(f"{value:x}" for value in expected))
+            return 1
+        print("results equal expected_tributary.hex")
     return 0
 
 
