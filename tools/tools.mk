@@ -5,7 +5,7 @@ LAYOUT := laypnr -exit -threads 8
 STRICT_LAYOUT := laypnr --no-guess -exit -threads 8
 
 .PHONY: synth constraints floorplan pdn scan place stitch place-report equivalence lanes scan-shift xcheck cts route \
-	finish clock-report
+	finish clock-report views views-base views-snr
 
 # Synthesize at the slow corner
 synth: build/synth/hessian_tsa.v
@@ -99,3 +99,108 @@ scan-shift-final: build/flow/6_final.odb
 
 xcheck-final: build/flow/6_final.odb
 	tools/xcheck.sh build/flow/6_final.v build/xcheck_final
+
+# Lay out the final RTL drop on the base's floorplan and grid, then through the base's stage scripts in build/snr
+SNR_LAYOUT := cd build/snr && laypnr -exit -threads 8
+
+.PHONY: snr-synth snr
+
+snr-synth: build/snr/build/synth/hessian_tsa.v
+snr: build/snr/build/flow/6_final.odb
+
+build/snr/build/synth/hessian_tsa.v: build/snr/rtl/applied build/stamps/snr_synth.sum
+	$(SYNTHESIS) tools/synth.tcl eco/hessian_tsa_snr.json build/snr/build/synth
+
+build/snr/build/flow/2_base_pdn.def: build/flow/2_pdn.odb build/stamps/snr_floorplan.sum
+	mkdir -p build/snr/build/flow
+	$(LAYOUT) -log build/snr/build/flow/2_export.log eco/export_floorplan.tcl
+
+build/snr/build/flow/2_pdn.odb: build/snr/build/synth/hessian_tsa.v build/snr/build/flow/2_base_pdn.def
+	$(LAYOUT) -log build/snr/build/flow/2_floorplan.log eco/floorplan.tcl
+	ln -sfn $(CURDIR)/flow build/snr/flow
+	ln -sfn $(CURDIR)/constraints build/snr/constraints
+
+build/snr/build/flow/2_scan.odb: build/snr/build/flow/2_pdn.odb build/stamps/scan.sum
+	$(SNR_LAYOUT) -log build/flow/2_scan.log flow/scan_swap.tcl
+
+build/snr/build/flow/3_place.odb: build/snr/build/flow/2_scan.odb build/stamps/place.sum
+	$(SNR_LAYOUT) -log build/flow/3_place.log flow/place.tcl
+
+build/snr/build/flow/3_stitch.odb: build/snr/build/flow/3_place.odb build/stamps/stitch.sum
+	$(SNR_LAYOUT) -log build/flow/3_stitch.log flow/scan_stitch.tcl
+
+build/snr/build/flow/3_stitch.def build/snr/build/flow/3_stitch.v build/snr/build/flow/scan_chains.txt: \
+	build/snr/build/flow/3_stitch.odb ;
+
+build/snr/build/flow/4_cts.odb: build/snr/build/flow/3_stitch.odb build/stamps/cts.sum
+	$(SNR_LAYOUT) -log build/flow/4_cts.log flow/cts.tcl
+
+build/snr/build/flow/5_route.odb: build/snr/build/flow/4_cts.odb build/stamps/route.sum
+	$(SNR_LAYOUT) -log build/flow/5_route.log flow/route.tcl
+
+build/snr/build/flow/6_final.odb: build/snr/build/flow/5_route.odb build/stamps/finish.sum
+	$(SNR_LAYOUT) -log build/flow/6_finish.log flow/finish.tcl
+
+build/snr/build/flow/6_final.def build/snr/build/flow/6_final.v: build/snr/build/flow/6_final.odb ;
+
+# Measure the final drop's clock insertion delay, skew and SLVT share
+.PHONY: snr-clock-report snr-scan-shift snr-xcheck
+
+snr-clock-report: build/snr/build/flow/6_final.odb build/stamps/clock_report.sum
+	CLOCK_REPORT_DB=build/snr/build/flow/6_final.odb $(LAYOUT) -log build/snr/build/flow/6_clock_report.log \
+	  flow/clock_report.tcl
+
+# Shift through every chain of the final drop's routed netlist, and check it for unknowns after reset
+snr-scan-shift: build/snr/build/flow/6_final.odb
+	tools/scan_shift.sh build/snr/build/flow/6_final.v build/snr/build/flow/scan_chains.txt build/snr/scan_shift
+
+snr-xcheck: build/snr/build/flow/6_final.odb
+	tools/xcheck.sh build/snr/build/flow/6_final.v build/snr/xcheck
+
+# Write a revision's hand-off views from its routed database, GDS and netlist
+# Each corner's timing model comes from a session of its own, since a session with several corners gives the fast
+# view the slow clock-to-output. The router's stamp is taken off the Liberty and LEF files, which are committed.
+define view_corner
+build/views/$(1)/$(1)_$(4).lib: $(2)/6_final.odb build/stamps/views.sum
+	mkdir -p build/views/$(1)
+	VIEWS_DB=$(2)/6_final.odb VIEWS_DIR=build/views/$(1) VIEWS_REVISION=$(1) VIEWS_CORNER=$(3) \
+	  $(LAYOUT) -log build/views/$(1)/$(1)_$(4).log flow/views.tcl
+	sed -i '1{/generated-by: laypnr/d}' build/views/$(1)/$(1)_$(4).lib
+
+build/views/$(1)/$(1)_$(4).spef: build/views/$(1)/$(1)_$(4).lib ;
+endef
+
+define view_revision
+$(call view_corner,$(1),$(2),slow,ss)
+$(call view_corner,$(1),$(2),typical,tt)
+$(call view_corner,$(1),$(2),fast,ff)
+
+build/views/$(1)/$(1).lef: $(2)/6_final.odb build/stamps/views.sum
+	mkdir -p build/views/$(1)
+	VIEWS_DB=$(2)/6_final.odb VIEWS_DIR=build/views/$(1) VIEWS_REVISION=$(1) \
+	  $(LAYOUT) -log build/views/$(1)/$(1)_abstract.log flow/abstract.tcl
+	sed -i '1{/generated-by: laypnr/d}' build/views/$(1)/$(1).lef
+
+build/views/$(1)/$(1)_func.sdc build/views/$(1)/$(1)_shift.sdc: build/views/$(1)/$(1).lef ;
+
+build/views/$(1)/$(1).gds: $(2)/6_final.gds
+	mkdir -p build/views/$(1)
+	cp $(2)/6_final.gds build/views/$(1)/$(1).gds
+
+build/views/$(1)/$(1).v: $(2)/6_final.v
+	mkdir -p build/views/$(1)
+	cp $(2)/6_final.v build/views/$(1)/$(1).v
+endef
+
+view_files = $(addprefix build/views/$(1)/$(1),.gds .v .lef _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef \
+	_func.sdc _shift.sdc)
+
+$(eval $(call view_revision,hessian_tsa,build/flow))
+$(eval $(call view_revision,hessian_tsa_snr,build/snr/build/flow))
+
+# Write the views of both revisions
+views: views-base views-snr
+
+views-base: $(call view_files,hessian_tsa)
+
+views-snr: $(call view_files,hessian_tsa_snr)
