@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 CONFIG := signoff/hessian_tsa.toml
+SNR_CONFIG := signoff/hessian_tsa_snr.toml
 FORCE:
 
 # Record a stage's committed inputs by content
@@ -27,10 +28,32 @@ $(eval $(call stamp,route,flow/route.tcl flow/scenes.tcl))
 $(eval $(call stamp,finish,flow/finish.tcl flow/scenes.tcl))
 $(eval $(call stamp,gds,flow/merge_gds.py))
 $(eval $(call stamp,clock_report,flow/clock_report.tcl flow/libraries.tcl))
+$(eval $(call stamp,views,flow/views.tcl flow/abstract.tcl flow/libraries.tcl constraints/hessian_tsa.sdc))
+
+# Apply the final RTL drop to copies of the frozen RTL and bench
+$(eval $(call stamp,snr_rtl,eco/snr_rtl.patch $(wildcard rtl/*.sv)))
+$(eval $(call stamp,snr_bench,eco/snr_bench.patch $(wildcard tb/*.sv)))
+$(eval $(call stamp,snr_synth,eco/hessian_tsa_snr.json constraints/hessian_tsa.sdc tools/synth.tcl))
+$(eval $(call stamp,snr_floorplan,eco/export_floorplan.tcl eco/floorplan.tcl flow/libraries.tcl flow/floorplan.json))
+
+build/snr/rtl/applied: build/stamps/snr_rtl.sum
+	rm -rf build/snr/rtl
+	mkdir -p build/snr
+	cp -r rtl build/snr/
+	patch -d build/snr -p1 --forward --no-backup-if-mismatch < eco/snr_rtl.patch
+	touch $@
+
+build/snr/tb/applied: build/stamps/snr_bench.sum
+	rm -rf build/snr/tb
+	mkdir -p build/snr
+	cp -r tb build/snr/
+	patch -d build/snr -p1 --forward --no-backup-if-mismatch < eco/snr_bench.patch
+	touch $@
 
 include tools/tools.mk
 
-.PHONY: test model-test bench flow-ci early check-floorplan picture gds signoff scan-shift-final xcheck-final
+.PHONY: test model-test bench flow-ci early check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
+	snr-check-floorplan compare-layouts
 
 # Run what CI runs
 test: model-test bench flow-ci equivalence early check-floorplan scan-shift xcheck
@@ -70,6 +93,25 @@ gds: build/flow/6_final.gds
 build/flow/6_final.gds: build/flow/6_final.def build/stamps/gds.sum
 	python3 flow/merge_gds.py --def build/flow/6_final.def --output build/flow/6_final.gds
 
-# Rebuild through GDS, run the project's own checks, then the whole sign-off
-signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xcheck-final
-	signoff run $(CONFIG) --out build/signoff/full
+# Stream the final drop's layout to GDS
+snr-gds: build/snr/build/flow/6_final.gds
+
+build/snr/build/flow/6_final.gds: build/snr/build/flow/6_final.def build/stamps/gds.sum
+	python3 flow/merge_gds.py --def build/snr/build/flow/6_final.def --output build/snr/build/flow/6_final.gds
+
+# Hold the final drop's placement to the same floorplan and scan targets
+snr-check-floorplan: build/snr/build/flow/3_stitch.def
+	python3 flow/check_floorplan.py --def build/snr/build/flow/3_stitch.def --design eco/hessian_tsa_snr.json \
+	  --chains-stitched
+
+# Compare the final drop's pins and SRAMs with the base's, then see broken copies fail
+compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def
+	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/snr/build/flow/6_final.def
+	python3 tests/compare_layouts/run.py build/flow/6_final.def --scratch build/compare_layouts
+
+# Rebuild both revisions through GDS, run the project's own checks, then the whole sign-off of each
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xcheck-final \
+	snr-gds snr-clock-report snr-check-floorplan snr-scan-shift snr-xcheck compare-layouts views
+	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS)
+	signoff run $(SNR_CONFIG) --out build/signoff/snr $(SIGNOFF_FLAGS)
