@@ -53,3 +53,11 @@ reason = "configuration is held while the fabric's busy flag is set, and the cor
 scheme = "qualified"
 from = ["u_power.symbols_counted", "u_power.g_figure[*].sum"]
 reason = "results are held in the core until the fabric loads them on the synchronized acknowledge"
+
+[[rebuilt]]
+committed = "views/hessian_tsa/hessian_tsa.lef"
+built = "build/views/hessian_tsa/hessian_tsa.lef"
+
+[[rebuilt]]
+committed = "views/hessian_tsa/hessian_tsa_*.lib"
+built = "build/views/hessian_tsa/hessian_tsa_*.lib"
