@@ -60,3 +60,22 @@ scheme = "qualified"
 from = ["u_power.symbols_counted", "u_power.g_figure[*].sum", "u_power.g_tributary[*].g_part[*].low",
         "u_power.g_tributary[*].g_part[*].high"]
 reason = "results, the per-tributary ones too, are held in the core until the fabric loads them on the synchronized acknowledge"
+
+[[rebuilt]]
+committed = "views/hessian_tsa_snr/hessian_tsa_snr.lef"
+built = "build/views/hessian_tsa_snr/hessian_tsa_snr.lef"
+
+[[rebuilt]]
+committed = "views/hessian_tsa_snr/hessian_tsa_snr_*.lib"
+built = "build/views/hessian_tsa_snr/hessian_tsa_snr_*.lib"
+
+# cost of the drop: about 8% more logic, routed utilization 52 to 54% as the design review's DR-8 expects
+[[goal]]
+figure = "synth_cells"
+min = 46404
+max = 51044
+
+[[goal]]
+figure = "utilisation_pct"
+min = 52
+max = 55
