@@ -225,7 +225,7 @@ Timing budgets
    * - Fabric clock
      - 2.5 ns, setup uncertainty 75 ps, hold 8 ps
    * - Scan shift
-     - 10 ns on both clocks, scan ports 3.0 ns in and out
+     - 10 ns on both clocks, scan ports 30% of the chain's clock period in and out in both modes
    * - Capture ports
      - 365 ps in and out, registered at the pins
    * - Label ports
@@ -250,7 +250,18 @@ flow frees HB2xp67 to HB4xp67 for hold repair, one or two per input (DR-7).
 Final RTL drop
 --------------
 
-The drop adds signal and error power per tributary (XI, XQ, YI, YQ): squarers, accumulators and result
-registers at the reserved addresses 0x080 to 0x0BC, about 8% more logic. It is kept as a patch in eco/ that
-make applies to a copy of the frozen RTL, model and testbench, and it is rebuilt on the frozen floorplan
-description, so that its outline, pins and macro placement equal the base revision's.
+The drop adds signal and error power per tributary (XI, XQ, YI, YQ) with result registers at the reserved
+addresses 0x080 to 0x0BC. It reuses the squares of the real and imaginary parts that the power unit already
+forms, subtracts the larger or smaller half of the noise power in a registered stage, and accumulates each
+figure in two registered 24-bit halves with a registered carry, so that no new path is longer than the base's
+own 48-bit sums. The fabric loads the eight figures with the base results on the synchronized acknowledge.
+Synthesis counts 6.2% more cells than for the base.
+
+The drop is kept as the patch eco/snr_rtl.patch (and eco/snr_bench.patch for its bench), which make applies
+to copies of the frozen RTL and testbench in build/snr. The model computes the per-tributary figures in every
+case, and only the drop's bench reads them. The drop's layout starts from the base's grid database:
+eco/export_floorplan.tcl writes it without its standard cells and signal nets, and eco/floorplan.tcl reads
+that into the drop's netlist, which takes the outline, rows, tracks, pins, the SRAMs with their halos and
+blockages, and the power grid unchanged. The base's own stage scripts then take the drop through scan,
+placement, clock tree, routing and finishing. flow/compare_layouts.py and sign-off's frozen check hold its
+pins and SRAMs to the base's.
