@@ -53,10 +53,10 @@ build/snr/tb/applied: build/stamps/snr_bench.sum
 include tools/tools.mk
 
 .PHONY: test model-test bench flow-ci early check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
-	snr-check-floorplan compare-layouts
+	snr-check-floorplan compare-layouts bench-snr early-snr
 
 # Run what CI runs
-test: model-test bench flow-ci equivalence early check-floorplan scan-shift xcheck
+test: model-test bench flow-ci equivalence early check-floorplan scan-shift xcheck bench-snr early-snr snr-check-floorplan
 	@echo "test: every step passed"
 
 # Check the reference model
@@ -66,6 +66,14 @@ model-test:
 # Run the bench on the RTL through sign-off, with mutants and coverage
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+
+# Run the final drop's bench on its patched RTL, with mutants and coverage
+bench-snr: build/snr/rtl/applied build/snr/tb/applied
+	signoff run $(SNR_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/snr_bench
+
+# Judge the final drop's placed constraints and taps
+early-snr: build/snr/build/flow/3_stitch.def
+	signoff run $(SNR_CONFIG) --early build/snr/build/flow/3_stitch.def --out build/signoff/snr_early
 
 # Lay out through placement and scan stitching, with both modes' constraints read strictly
 flow-ci: constraints place-report stitch
@@ -112,6 +120,6 @@ compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def
 # Rebuild both revisions through GDS, run the project's own checks, then the whole sign-off of each
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xcheck-final \
-	snr-gds snr-clock-report snr-check-floorplan snr-scan-shift snr-xcheck compare-layouts views
+	build/snr/tb/applied snr-gds snr-clock-report snr-check-floorplan snr-scan-shift snr-xcheck compare-layouts views
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS)
 	signoff run $(SNR_CONFIG) --out build/signoff/snr $(SIGNOFF_FLAGS)
