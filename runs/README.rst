@@ -47,3 +47,19 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      - 0
      - 0
      - 52.36%
+   * - closure-base.rst, revised limits, cc58b43
+     - sign-off, PASS
+     - +21.8
+     - 0
+     - +1.6 (FF, shift)
+     - 0
+     - 0
+     - 52.37%
+   * - drop-snr.rst, final drop, 60577e1
+     - sign-off, FAIL (no record yet)
+     - +23.4
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 53.27%
