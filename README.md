@@ -7,56 +7,57 @@ error power per polarization less a calibrated noise power. The block is one fla
 clock of 1.09375 GHz, an AHB-Lite register interface on a 400 MHz fabric clock, six MAC lanes, about 46,400
 cells at synthesis and 18 `fakeram_256x128` macros.
 
-![Routed layout, coloured by unit](runs/route-base.png)
+It comes in two revisions with the same outline, pins, SRAM placement and power grid. The base revision
+`hessian_tsa` is built from rtl/, frozen at commit 11ae5bc. The final RTL drop `hessian_tsa_snr` adds signal
+and error power per tributary (XI, XQ, YI, YQ); it is the patch eco/snr_rtl.patch on a copy of the frozen RTL,
+laid out on the base's floorplan database.
 
-The base revision is routed and its RTL is frozen. It is **not signed off**: the whole sign-off run ends
-SIGNOFF OPEN, with every check passed but `sdc`, whose open items come from the locked limits (below). The
-final RTL drop has not been started.
+![Routed base layout, coloured by unit](runs/route-base.png)
+
+Both revisions are **signed off**: each whole sign-off run ends SIGNOFF PASS.
 
 ## Targets and results
 
-The figures come from commit 89a881e, the layout of the whole sign-off run in runs/signoff-base.rst, except
-where the run column names another record.
+The figures come from `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 48bf383, which ended
+SIGNOFF PASS for both revisions (runs/signoff-record.txt, runs/signoff.csv). The earlier runs of
+runs/closure-base.rst (commit cc58b43) and runs/drop-snr.rst (commit 60577e1) gave the same figures.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Power figures against the reference model | bit-exact | bit-exact in all 10 bench runs | runs/signoff-base.txt |
-| `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.07 | runs/signoff-base.txt |
-| Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | runs/lanes.rst |
-| Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | runs/signoff-base.txt |
-| Line and branch coverage | 90% | 99.8%, 97.8% | runs/signoff-base.rst |
-| Placed core WNS, func, SS, ideal clocks | no worse than -46 ps | +10.9 ps | runs/place-lanes6.rst |
-| Setup slack, func and shift, SS | not negative | +22.3 ps, +445.3 ps | runs/signoff-base.rst |
-| Hold slack, SS, TT and FF | not negative | +6.7 ps (FF) | runs/signoff-base.rst |
-| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 287.3 ps, 38.2 ps | `make clock-report` |
-| SLVT share | at most 35% of cells | 6.4% | `make clock-report` |
-| Utilization, cells and macros over the core | 51% for the base | 51.82% placed, 52.36% routed | runs/signoff-base.rst |
-| Outline | 1.6:1 | 325.30 x 203.31 um die | `make check-floorplan` |
-| Pin edges, macro rows and orientations, layers | as planned | all pass | `make check-floorplan` |
-| Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418, 1 fabric chain of 372, shift simulated | `make scan-shift` |
-| Static IR drop | 3% per rail | 1.30% (SRAM power is an estimate) | runs/signoff-base.rst |
-| DRC, LVS | clean | 0 violations, LVS passes | runs/signoff-base.txt |
-| Equivalence of the stitched netlist with the RTL | proved | proved | `make equivalence` |
+| Target | Specification | Base | Drop | Run |
+|---|---|---|---|---|
+| Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 10 bench runs | bit-exact in all 10 bench runs, per tributary too | sign-off `bench` |
+| `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | sign-off `goals` |
+| Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | 6 | runs/lanes.rst |
+| Cells at synthesis | about 50,000; drop about 8% more | 46,404 | 49,286 (+6.2%) | sign-off `size` |
+| Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | sign-off `mutants` |
+| Line and branch coverage | 90% | 99.8%, 97.8% | 99.8%, 97.8% | sign-off `coverage` |
+| Setup slack, func and shift, SS | not negative | +21.8 ps, +442.6 ps | +23.4 ps, +380.2 ps | sign-off `slack` |
+| Hold slack, func and shift, FF | not negative | +7.5 ps, +1.6 ps | +7.9 ps, +7.9 ps | sign-off `slack` |
+| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 288.0 ps, 37.7 ps | 283.1 ps, 35.2 ps | `make clock-report`, `make snr-clock-report` |
+| SLVT share | at most 35% of cells | 6.4% | 8.0% | the same |
+| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 51.90%, 52.37% | 52.76%, 53.27% | `make check-floorplan`, sign-off `placement` |
+| Outline | 1.6:1, frozen at RTL freeze | 325.30 x 203.31 um | the same | sign-off `goals` |
+| Pin edges, macro rows and orientations, layers | as planned | all pass | all pass | `make check-floorplan`, `make snr-check-floorplan` |
+| Drop's pins and macros against the base's | equal | | 259 pins and 18 SRAMs equal | `make compare-layouts`, sign-off `frozen` |
+| Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418 flops, fabric chain of 372 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 756 | `make scan-shift-final`, `make snr-scan-shift` |
+| Static IR drop | 3% per rail | 1.30% (SRAM power is an estimate) | 1.22% | sign-off `ir` |
+| DRC, LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | sign-off `drc`, `lvs` |
+| Equivalence with the RTL | proved | proved | proved | sign-off `equiv`, `make equivalence` |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its cases, the RTL at full size (frozen at commit 11ae5bc,
-runs/rtl-freeze.rst), the bench with mutants and coverage, the constraints of both modes, the layout flow
-through routing and GDS, the project's own checks, and every sign-off check but one.
+Closed: the specification with the drop's section, the reference model and its cases, the RTL of both
+revisions at full size, the bench of each with mutants and coverage, the constraints of both modes, the layout
+of both revisions through GDS, the comparison of the drop's pins and SRAMs with the base's, the hand-off views
+of both (`make views`), and every sign-off check of both.
 
-Open:
+Open, and written down where it applies:
 
-- `sdc` in the whole sign-off run. The locked limits give no `[[timing.port]]` entry for the clock and reset
-  inputs, and their port entries hold only one mode each: the functional ports are listed for func, where the
-  SDC also times them in shift, and the scan ports for shift, where the SDC also times `scan_out` in func.
-  signoff/pending lists each item. No entry can be added to a locked file, so the block cannot reach SIGNOFF
-  PASS until the limits gain those entries.
-- The hand-off views other than GDS and netlist (LEF abstract, Liberty timing models, SPEF, SDC per mode) are
-  not built yet, and `make views` does not exist yet.
-- The final RTL drop (per-tributary power, as a patch in eco/) and the comparison of its pins and macros
-  with the base revision's are not started.
-- The DRC deck ran on a sample of the die's windows, as the sign-off command chooses them. The kit has no
-  antenna rules. SRAM timing and power rest on the typical-only view with a 10% derate.
+- The DRC deck runs on a sample of the die's windows, as the sign-off command chooses them. The kit has no
+  antenna rules, so antennas are not judged.
+- SRAM timing and power rest on the typical-only Liberty view with a 10% derate, so the SRAM paths, the
+  power and the IR drop are estimates (doc/integration.rst lists them).
+- The timing models cover the functional mode only, and the three SPEF files carry the same parasitics,
+  since the kit has one set of extraction rules.
 
 ## Using it
 
@@ -65,13 +66,15 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the model's self-checks, the bench with mutants and coverage through `signoff`, the flow through scan stitching, equivalence, `signoff --early` on the stitched DEF, the floorplan and scan check, the scan shift and the four-state check |
-| `make signoff` | Rebuilds through GDS, runs the clock report and the project's own checks, then the whole sign-off |
+| `make test` | What CI runs: the model's self-checks, the bench of each revision with mutants and coverage through `signoff`, the base flow through scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision, the floorplan and scan checks, the scan shift and the four-state check |
+| `make signoff` | Rebuilds both revisions through GDS and their views, runs the clock reports and the project's own checks, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to both) |
+| `make views` | The hand-off views of both revisions under build/views/ (views/README.rst) |
+| `make compare-layouts` | The drop's pins and SRAMs against the base's, then broken copies that must fail |
 | `make picture` | The layout picture of the placed DEF (`python3 flow/picture.py --def X --output Y` draws any DEF) |
 | `make lanes` | Synthesis at 3 to 6 lanes, the counts of runs/lanes.rst |
 | `tests/run_lanes.sh` | The RTL at 3 and 5 lanes against the model (DR-1) |
 | `python3 model/make_cases.py` | Regenerates tests/cases from the reference model |
 
 Documents: doc/plan.rst (the implementation, floorplan and clocking), doc/interface.rst (ports, registers,
-arithmetic and resets), doc/integration.rst and doc/design_review.rst. runs/ keeps the run records and their
-table. Tool commands live in tools/.
+arithmetic, resets and the final drop), doc/integration.rst (placement, views, IR share and what the drop
+cost) and doc/design_review.rst. runs/ keeps the run records and their table. Tool commands live in tools/.
