@@ -75,6 +75,12 @@ class Case:
 # unit or two in their magnitudes moves the phase index.
 # Ask the full case for 100 times the input scale, more than the largest TAP_INIT gives. The taps beside the
 # centre then grow until the filter reaches it, and the pilot averages pass 2^15.
+# Turn the sweep case's carrier by 64 whole turns over the capture. Each pair then meets the carrier phase of
+# its block, which steps by 360 / R = 45 degrees from block to block, so the pilot averages visit every octant
+# in both polarizations. TAP_INIT is 0, so the first pilot of the first pass sees a zero filter output and
+# sets an average of zero, whose parts are equal. The gain of a quarter keeps the averages below 200, where
+# an error of one unit in a division step moves the phase index.
+# Ask the large case for 200 times an input scale of 40, which drives the pilot averages past 2^16.
 CASES = {
     "workload": Case("workload", 16, 4, 2048, sample_start=517, label_start=1301, pilot_phase=37,
                      carrier_degrees=35.0, drift_degrees=2.5, seed=1, step_shift=12),
@@ -85,6 +91,12 @@ CASES = {
     "full": Case("full", 64, 4, 1024, sample_start=6001, label_start=2345, pilot_phase=50,
                  carrier_degrees=160.0, drift_degrees=3.0, seed=4, step_shift=9, tap_init=0x7FFF,
                  target_gain=100.0),
+    "sweep": Case("sweep", 8, 2, 2048, sample_start=900, label_start=123, pilot_phase=20,
+                  carrier_degrees=10.0, drift_degrees=64 * 360.0, seed=18, step_shift=11, tap_init=0,
+                  target_gain=0.25),
+    "large": Case("large", 4, 8, 1024, sample_start=77, label_start=150, pilot_phase=9,
+                  carrier_degrees=190.0, drift_degrees=2.0, seed=6, step_shift=9, tap_init=0x7FFF,
+                  target_gain=200.0, level_scale=40.0),
 }
 
 
