@@ -63,3 +63,19 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      - 0
      - 0
      - 53.27%
+   * - signoff-record.txt, both revisions with --record, 48bf383
+     - sign-off, PASS both
+     - +21.8 base, +23.4 drop
+     - 0
+     - +1.6 base, +7.9 drop (FF)
+     - 0
+     - 0
+     - 52.37%, 53.27%
+   * - release-1.0.rst, both revisions with --release, f2481f7
+     - release, PASS both
+     - +21.8 base, +23.4 drop
+     - 0
+     - +1.6 base, +7.9 drop (FF)
+     - 0
+     - 0
+     - 52.37%, 53.27%

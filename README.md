@@ -14,22 +14,24 @@ laid out on the base's floorplan database.
 
 ![Routed base layout, coloured by unit](runs/route-base.png)
 
-Both revisions are **signed off**: each whole sign-off run ends SIGNOFF PASS.
+Both revisions are **signed off**: each whole sign-off run ends SIGNOFF PASS. **Release 1.0 is commit
+f2481f7**, on which `signoff run --release` passed for both revisions from a clean checkout
+(runs/release-1.0.rst).
 
 ## Targets and results
 
-The figures come from `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 48bf383, which ended
-SIGNOFF PASS for both revisions (runs/signoff-record.txt, runs/signoff.csv). The earlier runs of
-runs/closure-base.rst (commit cc58b43) and runs/drop-snr.rst (commit 60577e1) gave the same figures.
+The figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
+f2481f7, which ended SIGNOFF PASS for both revisions (runs/release-1.0.txt). The recorded figures of
+runs/signoff.csv come from commit 48bf383 (runs/signoff-record.txt), and the release run matched them.
 
 | Target | Specification | Base | Drop | Run |
 |---|---|---|---|---|
-| Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 10 bench runs | bit-exact in all 10 bench runs, per tributary too | sign-off `bench` |
+| Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 12 bench runs | bit-exact in all 12 bench runs, per tributary too | sign-off `bench` |
 | `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | sign-off `goals` |
 | Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | 6 | runs/lanes.rst |
 | Cells at synthesis | about 50,000; drop about 8% more | 46,404 | 49,286 (+6.2%) | sign-off `size` |
 | Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | sign-off `mutants` |
-| Line and branch coverage | 90% | 99.8%, 97.8% | 99.8%, 97.8% | sign-off `coverage` |
+| Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | sign-off `coverage` |
 | Setup slack, func and shift, SS | not negative | +21.8 ps, +442.6 ps | +23.4 ps, +380.2 ps | sign-off `slack` |
 | Hold slack, func and shift, FF | not negative | +7.5 ps, +1.6 ps | +7.9 ps, +7.9 ps | sign-off `slack` |
 | Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 288.0 ps, 37.7 ps | 283.1 ps, 35.2 ps | `make clock-report`, `make snr-clock-report` |
@@ -58,6 +60,13 @@ Open, and written down where it applies:
   power and the IR drop are estimates (doc/integration.rst lists them).
 - The timing models cover the functional mode only, and the three SPEF files carry the same parasitics,
   since the kit has one set of extraction rules.
+- Nine mutants survive across three draws (four in the default draw that sign-off judges, five more in two
+  extra draws). Each changes a register that no legal stimulus shows at the ports; runs/mutants.rst gives the
+  reason for each.
+- The worst hold slack of the base is +1.6 ps at FF in shift mode, from `scan_in[7]` through its port buffer
+  to the first flop of the fabric chain. It meets the 8 ps uncertainty, with little to spare.
+- The drop's bench took up to 59 s of simulation in CI, over the 40 s that sign-off advises for its gate and
+  mutant runs; those runs finished within their time.
 
 ## Using it
 
