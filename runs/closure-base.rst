@@ -37,7 +37,9 @@ the whole run ended::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS hessian_tsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The project's own scripts passed in the same ``make signoff``: the clock report (insertion 288.0 ps, skew
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 48bf383 reproduced every figure and wrote
+runs/signoff.csv (runs/signoff-record.txt), and the release run on commit f2481f7 matched them again
+(runs/release-1.0.rst). The project's own scripts passed in the same ``make signoff``: the clock report (insertion 288.0 ps, skew
 37.7 ps, SLVT 6.4%), the floorplan and scan check, and the scan shift and four-state runs on the stitched and
 routed netlists.
 

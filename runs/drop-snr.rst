@@ -26,6 +26,9 @@ sign-off ran with the bench of eco/snr_bench.patch before that patch was committ
     levels, faults
 
 The only failure was the missing first record of the drop's figures, which a run with ``--record`` writes.
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 48bf383 then ended SIGNOFF PASS for the drop
+with 30 checks and the same figures (runs/signoff-record.txt), and the release run on commit f2481f7 passed
+31 checks (runs/release-1.0.rst).
 The project's own scripts passed on the drop in the same build: flow/compare_layouts.py (259 pins and 18
 SRAMs equal to the base's), the floorplan and scan check (52.76% placed, eight chains of 756 to 1,486 flops),
 the clock report (insertion 283.1 ps, skew 35.2 ps, SLVT 8.0%), and the scan shift and four-state runs on
