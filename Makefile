@@ -21,6 +21,8 @@ $(eval $(call stamp,floorplan,flow/floorplan.json flow/floorplan.tcl flow/librar
 $(eval $(call stamp,pdn,flow/pdn.tcl))
 $(eval $(call stamp,scan,flow/scan_swap.tcl))
 $(eval $(call stamp,place,flow/place.tcl constraints/hessian_tsa.sdc))
+$(eval $(call stamp,spares,flow/spares.tcl flow/spare_plan.py flow/spare_layout.py flow/libraries.tcl))
+$(eval $(call stamp,spare_map,flow/spare_map.py flow/spare_layout.py))
 $(eval $(call stamp,stitch,flow/scan_stitch.tcl))
 $(eval $(call stamp,report,flow/report.tcl))
 $(eval $(call stamp,cts,flow/cts.tcl flow/scenes.tcl constraints/hessian_tsa.sdc))
@@ -53,10 +55,11 @@ build/snr/tb/applied: build/stamps/snr_bench.sum
 include tools/tools.mk
 
 .PHONY: test model-test bench flow-ci early check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
-	snr-check-floorplan compare-layouts bench-snr early-snr
+	snr-check-floorplan compare-layouts bench-snr early-snr spare-check spare-maps
 
 # Run what CI runs
-test: model-test bench flow-ci equivalence early check-floorplan scan-shift xcheck bench-snr early-snr snr-check-floorplan
+test: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-snr early-snr \
+	snr-check-floorplan
 	@echo "test: every step passed"
 
 # Check the reference model
@@ -94,6 +97,25 @@ build/flow/3_place.def: build/flow/3_place.odb ;
 check-floorplan: build/flow/3_stitch.def
 	python3 flow/check_floorplan.py --def build/flow/3_stitch.def --chains-stitched
 	python3 tests/floorplan_check/run.py build/flow/3_stitch.def
+
+# Show the spare map and finder working on the stitched layout, and failing on bad inputs
+spare-check: build/flow/3_stitch.def
+	python3 tests/spares/run.py build/flow/3_stitch.def --bare build/flow/3_place.def --out build/spares_test
+
+# Map each revision's spares on its routed layout, for the hand-off views
+spare-maps: build/views/hessian_tsa/hessian_tsa_spares.csv build/views/hessian_tsa_snr/hessian_tsa_snr_spares.csv
+
+views-base: build/views/hessian_tsa/hessian_tsa_spares.csv
+
+views-snr: build/views/hessian_tsa_snr/hessian_tsa_snr_spares.csv
+
+build/views/hessian_tsa/hessian_tsa_spares.csv: build/flow/6_final.def build/stamps/spare_map.sum
+	mkdir -p build/views/hessian_tsa
+	python3 flow/spare_map.py --def build/flow/6_final.def --revision hessian_tsa --output $@
+
+build/views/hessian_tsa_snr/hessian_tsa_snr_spares.csv: build/snr/build/flow/6_final.def build/stamps/spare_map.sum
+	mkdir -p build/views/hessian_tsa_snr
+	python3 flow/spare_map.py --def build/snr/build/flow/6_final.def --revision hessian_tsa_snr --output $@
 
 # Stream the final layout to GDS with the cells' own layouts
 gds: build/flow/6_final.gds

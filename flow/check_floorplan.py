@@ -28,6 +28,7 @@ PIN_EDGES = [
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDF")
+SPARE_PREFIX = "spare_"
 
 
 class Unreadable(Exception):
@@ -646,6 +647,9 @@ def check_scan(report, layout, netlist, clocks, synchronizers, chains_stitched):
     for name, component in layout["components"].items():
         if SEQUENTIAL.match(component["master"]):
             flops[name] = component["master"]
+    spares = sorted(name for name in flops if name.startswith(SPARE_PREFIX))
+    for name in spares:
+        del flops[name]
     kept = {name for name in flops if any(name.startswith(path + ".") for path in synchronizers)}
     missing = [path for path in synchronizers if not any(name.startswith(path + ".") for name in kept)]
     plain = sorted(name for name, master in flops.items() if not SCAN_FLOP.match(master) and name not in kept)
@@ -671,6 +675,21 @@ def check_scan(report, layout, netlist, clocks, synchronizers, chains_stitched):
                   f"{len(scan)} scan flops ({by_clock}), {len(kept)} reset synchronizer flops kept plain, "
                   f"{len(plain)} other plain flops"
                   + ("" if not faults else "; " + "; ".join(faults)))
+
+    # Hold each spare flop off the chains, its data, scan input and enable tied low and its output open
+    faults = []
+    for name in spares:
+        if netlist.source(netlist.net_of.get((name, "CLK"))) not in clocks:
+            faults.append(f"{name} has no clock from a clock port")
+        for pin in ("D", "SI", "SE"):
+            driver = netlist.driver.get(netlist.net_of.get((name, pin)))
+            if not driver or driver[0] == "PIN" or not netlist.master(driver[0])["name"].startswith("TIELO"):
+                faults.append(f"{name} {pin} is not tied low")
+        if netlist.sinks.get(netlist.net_of.get((name, "QN"))):
+            faults.append(f"{name} drives a load")
+    report.result("spare flops", not faults,
+                  f"{len(spares)} spare flops off the chains, clocked, inputs tied low, outputs open"
+                  if not faults else "; ".join(faults[:4]))
 
     # Decide whether the chains are stitched
     tied = 0

@@ -1,8 +1,8 @@
 # Scan chain stitching
 
-# Read the placement
+# Read the placement with its spares
 source flow/libraries.tcl
-read_db build/flow/3_place.odb
+read_db build/flow/3_spares.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -79,10 +79,11 @@ proc serpentine {flops} {
 }
 
 # Sort the scan flops by clock, with their centres
+# The spare flops stay off the chains, so that a metal-only change can take one without cutting a chain.
 set core_flops {}
 set fabric_flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]

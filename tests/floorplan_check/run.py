@@ -26,13 +26,19 @@ def flip_macro(text):
 
 
 def unscan_flop(text):
-    # Put a plain flop in place of the first scan flop and take its scan pins off their nets
-    match = re.search(r"^\s+- (\S+) SDFH(x\d)(_ASAP7_75t_\w+) ", text, re.M)
+    # Put a plain flop in place of the first scan flop that is no spare, and take its scan pins off their nets
+    match = re.search(r"^\s+- ((?!spare_)\S+) SDFH(x\d)(_ASAP7_75t_\w+) ", text, re.M)
     name = match.group(1)
     text = text.replace(match.group(0), match.group(0).replace(f"SDFH{match.group(2)}", f"DFFHQN{match.group(2)}"), 1)
     for pin in ("SE", "SI"):
         text = text.replace(f" ( {name} {pin} )", "")
     return text
+
+
+def untie_spare(text):
+    # Take the first spare flop's data input off its tie
+    match = re.search(r"\( (spare_\w+_flop_\d+) D \)", text)
+    return text.replace(match.group(0), "", 1) if match else text
 
 
 def unblock_escape(text):
@@ -56,6 +62,7 @@ CASES = [
     ("pin escape unblocked", unblock_escape, ["FAIL keep-outs"]),
     ("signal pin on a supply layer", raise_pin, ["FAIL routing layers"]),
     ("flop left without scan", unscan_flop, ["FAIL scan flops"]),
+    ("spare flop input left open", untie_spare, ["FAIL spare flops"]),
     ("layout cut short", truncate, ["FAIL input"]),
 ]
 
