@@ -4,7 +4,7 @@ SYNTHESIS := gatesyn
 LAYOUT := laypnr -exit -threads 8
 STRICT_LAYOUT := laypnr --no-guess -exit -threads 8
 
-.PHONY: synth constraints floorplan pdn scan place stitch place-report equivalence lanes scan-shift xcheck cts route \
+.PHONY: synth constraints floorplan pdn scan place spares stitch place-report equivalence lanes scan-shift xcheck cts route \
 	finish clock-report views views-base views-snr
 
 # Synthesize at the slow corner
@@ -18,11 +18,12 @@ constraints: build/synth/hessian_tsa.v
 	MODE=func $(STRICT_LAYOUT) -log build/synth/constraints_func.log flow/constraints.tcl
 	MODE=shift $(STRICT_LAYOUT) -log build/synth/constraints_shift.log flow/constraints.tcl
 
-# Lay out through placement, each stage from the database of the one before
+# Lay out through placement, spare cells and scan stitching, each stage from the database of the one before
 floorplan: build/flow/2_floorplan.odb
 pdn: build/flow/2_pdn.odb
 scan: build/flow/2_scan.odb
 place: build/flow/3_place.odb
+spares: build/flow/3_spares.odb
 stitch: build/flow/3_stitch.odb
 
 build/flow/2_floorplan.odb: build/synth/hessian_tsa.v build/stamps/floorplan.sum
@@ -38,7 +39,13 @@ build/flow/2_scan.odb: build/flow/2_pdn.odb build/stamps/scan.sum
 build/flow/3_place.odb: build/flow/2_scan.odb build/stamps/place.sum
 	$(LAYOUT) -log build/flow/3_place.log flow/place.tcl
 
-build/flow/3_stitch.odb: build/flow/3_place.odb build/stamps/stitch.sum
+build/flow/3_spares.odb: build/flow/3_place.odb build/stamps/spares.sum
+	python3 flow/spare_plan.py --def build/flow/3_place.def --output build/flow/spare_plan.tcl
+	$(LAYOUT) -log build/flow/3_spares.log flow/spares.tcl
+
+build/flow/3_spares.def build/flow/3_spares.v: build/flow/3_spares.odb ;
+
+build/flow/3_stitch.odb: build/flow/3_spares.odb build/stamps/stitch.sum
 	$(LAYOUT) -log build/flow/3_stitch.log flow/scan_stitch.tcl
 
 build/flow/3_stitch.def build/flow/3_stitch.v build/flow/scan_chains.txt: build/flow/3_stitch.odb ;
@@ -126,7 +133,11 @@ build/snr/build/flow/2_scan.odb: build/snr/build/flow/2_pdn.odb build/stamps/sca
 build/snr/build/flow/3_place.odb: build/snr/build/flow/2_scan.odb build/stamps/place.sum
 	$(SNR_LAYOUT) -log build/flow/3_place.log flow/place.tcl
 
-build/snr/build/flow/3_stitch.odb: build/snr/build/flow/3_place.odb build/stamps/stitch.sum
+build/snr/build/flow/3_spares.odb: build/snr/build/flow/3_place.odb build/stamps/spares.sum
+	cd build/snr && python3 flow/spare_plan.py --def build/flow/3_place.def --output build/flow/spare_plan.tcl
+	$(SNR_LAYOUT) -log build/flow/3_spares.log flow/spares.tcl
+
+build/snr/build/flow/3_stitch.odb: build/snr/build/flow/3_spares.odb build/stamps/stitch.sum
 	$(SNR_LAYOUT) -log build/flow/3_stitch.log flow/scan_stitch.tcl
 
 build/snr/build/flow/3_stitch.def build/snr/build/flow/3_stitch.v build/snr/build/flow/scan_chains.txt: \
