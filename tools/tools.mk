@@ -169,16 +169,22 @@ snr-xcheck: build/snr/build/flow/6_final.odb
 	tools/xcheck.sh build/snr/build/flow/6_final.v build/snr/xcheck
 
 # Write a revision's hand-off views from its routed database, GDS and netlist
-# Each corner's timing model comes from a session of its own, since a session with several corners gives the fast
-# view the slow clock-to-output. The router's stamp is taken off the Liberty and LEF files, which are committed.
-define view_corner
-build/views/$(1)/$(1)_$(4).lib: $(2)/6_final.odb build/stamps/views.sum
+# Each timing model, one mode at one corner, comes from a session of its own, since a session with several corners
+# gives the fast view the slow clock-to-output. The functional session also writes the corner's parasitics. The
+# router's stamp is taken off the Liberty and LEF files, which are committed.
+define view_model
+build/views/$(1)/$(1)_$(3)_$(5).lib: $(2)/6_final.odb build/stamps/views.sum
 	mkdir -p build/views/$(1)
-	VIEWS_DB=$(2)/6_final.odb VIEWS_DIR=build/views/$(1) VIEWS_REVISION=$(1) VIEWS_CORNER=$(3) \
-	  $(LAYOUT) -log build/views/$(1)/$(1)_$(4).log flow/views.tcl
-	sed -i '1{/generated-by: laypnr/d}' build/views/$(1)/$(1)_$(4).lib
+	VIEWS_DB=$(2)/6_final.odb VIEWS_DIR=build/views/$(1) VIEWS_REVISION=$(1) VIEWS_MODE=$(3) VIEWS_CORNER=$(4) \
+	  $(LAYOUT) -log build/views/$(1)/$(1)_$(3)_$(5).log flow/views.tcl
+	sed -i '1{/generated-by: laypnr/d}' build/views/$(1)/$(1)_$(3)_$(5).lib
+endef
 
-build/views/$(1)/$(1)_$(4).spef: build/views/$(1)/$(1)_$(4).lib ;
+define view_corner
+$(call view_model,$(1),$(2),func,$(3),$(4))
+$(call view_model,$(1),$(2),shift,$(3),$(4))
+
+build/views/$(1)/$(1)_$(4).spef: build/views/$(1)/$(1)_func_$(4).lib ;
 endef
 
 define view_revision
@@ -203,8 +209,8 @@ build/views/$(1)/$(1).v: $(2)/6_final.v
 	cp $(2)/6_final.v build/views/$(1)/$(1).v
 endef
 
-view_files = $(addprefix build/views/$(1)/$(1),.gds .v .lef _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef \
-	_func.sdc _shift.sdc)
+view_files = $(addprefix build/views/$(1)/$(1),.gds .v .lef _func_ss.lib _func_tt.lib _func_ff.lib _shift_ss.lib \
+	_shift_tt.lib _shift_ff.lib _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc)
 
 $(eval $(call view_revision,hessian_tsa,build/flow))
 $(eval $(call view_revision,hessian_tsa_snr,build/snr/build/flow))
