@@ -59,5 +59,13 @@ committed = "views/hessian_tsa/hessian_tsa.lef"
 built = "build/views/hessian_tsa/hessian_tsa.lef"
 
 [[rebuilt]]
-committed = "views/hessian_tsa/hessian_tsa_*.lib"
-built = "build/views/hessian_tsa/hessian_tsa_*.lib"
+committed = "views/hessian_tsa/hessian_tsa_func_*.lib"
+built = "build/views/hessian_tsa/hessian_tsa_func_*.lib"
+
+[[rebuilt]]
+committed = "views/hessian_tsa/hessian_tsa_shift_*.lib"
+built = "build/views/hessian_tsa/hessian_tsa_shift_*.lib"
+
+[[rebuilt]]
+committed = "views/hessian_tsa/hessian_tsa_spares.csv"
+built = "build/views/hessian_tsa/hessian_tsa_spares.csv"

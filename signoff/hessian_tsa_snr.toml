@@ -66,8 +66,16 @@ committed = "views/hessian_tsa_snr/hessian_tsa_snr.lef"
 built = "build/views/hessian_tsa_snr/hessian_tsa_snr.lef"
 
 [[rebuilt]]
-committed = "views/hessian_tsa_snr/hessian_tsa_snr_*.lib"
-built = "build/views/hessian_tsa_snr/hessian_tsa_snr_*.lib"
+committed = "views/hessian_tsa_snr/hessian_tsa_snr_func_*.lib"
+built = "build/views/hessian_tsa_snr/hessian_tsa_snr_func_*.lib"
+
+[[rebuilt]]
+committed = "views/hessian_tsa_snr/hessian_tsa_snr_shift_*.lib"
+built = "build/views/hessian_tsa_snr/hessian_tsa_snr_shift_*.lib"
+
+[[rebuilt]]
+committed = "views/hessian_tsa_snr/hessian_tsa_snr_spares.csv"
+built = "build/views/hessian_tsa_snr/hessian_tsa_snr_spares.csv"
 
 # cost of the drop: about 8% more logic, routed utilization 52 to 54% as the design review's DR-8 expects
 [[goal]]
