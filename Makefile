@@ -30,7 +30,7 @@ $(eval $(call stamp,route,flow/route.tcl flow/scenes.tcl))
 $(eval $(call stamp,finish,flow/finish.tcl flow/scenes.tcl))
 $(eval $(call stamp,gds,flow/merge_gds.py))
 $(eval $(call stamp,clock_report,flow/clock_report.tcl flow/libraries.tcl))
-$(eval $(call stamp,views,flow/views.tcl flow/abstract.tcl flow/libraries.tcl constraints/hessian_tsa.sdc))
+$(eval $(call stamp,views,flow/views.tcl flow/abstract.tcl flow/shape_abstract.py flow/libraries.tcl constraints/hessian_tsa.sdc))
 
 # Apply the final RTL drop to copies of the frozen RTL and bench
 $(eval $(call stamp,snr_rtl,eco/snr_rtl.patch $(wildcard rtl/*.sv)))
@@ -142,6 +142,7 @@ compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def
 # Rebuild both revisions through GDS, run the project's own checks, then the whole sign-off of each
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xcheck-final \
-	build/snr/tb/applied snr-gds snr-clock-report snr-check-floorplan snr-scan-shift snr-xcheck compare-layouts views
+	build/snr/tb/applied snr-gds snr-clock-report snr-check-floorplan snr-scan-shift snr-xcheck compare-layouts views \
+	integration-trial
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS)
 	signoff run $(SNR_CONFIG) --out build/signoff/snr $(SIGNOFF_FLAGS)

@@ -14,6 +14,12 @@ read_db $database
 # The block's own wires and grid occupy every layer from M1 to M9, so each is blocked over the whole outline and
 # the top reaches the block only at its pins (signals on M4 and M5, VDD and VSS on the M9 straps).
 write_abstract_lef -bloat_occupied_layers $folder/$revision.lef
+
+# Open the obstruction at the pins
+# The blocked layers cover the pins too, and a chip's M9 strap could not reach the block's strap across the 1.07 um
+# between the outline and the strap's end. Each signal pin is opened from its edge, and each supply strap along its
+# whole column, with the layer's spacing to wide metal on every side.
+puts [exec python3 flow/shape_abstract.py $folder/$revision.lef]
 puts "abstract: wrote $folder/$revision.lef"
 
 # Extract the routed wires, from which the port budgets find the mean clock arrival
