@@ -221,3 +221,26 @@ views: views-base views-snr
 views-base: $(call view_files,hessian_tsa)
 
 views-snr: $(call view_files,hessian_tsa_snr)
+
+# Integration trial
+# Route a test die to every signal pin of each revision's abstract and join its grid to the block's supply straps,
+# then see a copy with a pin moved under the obstruction and a copy with the straps covered fail
+.PHONY: integration-trial
+
+integration-trial: build/views/hessian_tsa/hessian_tsa.lef build/views/hessian_tsa_snr/hessian_tsa_snr.lef
+	rm -rf build/integration
+	mkdir -p build/integration
+	for revision in hessian_tsa hessian_tsa_snr; do \
+	  TRIAL_LEF=build/views/$$revision/$$revision.lef TRIAL_DIR=build/integration/$$revision \
+	    $(LAYOUT) -log build/integration/$$revision.log flow/integration_trial.tcl || exit 1; \
+	  grep -x "nets 257 route_violations 0 violations 0 unrouted 0 supply_faults 0 joined 30 of 30" \
+	    build/integration/$$revision/trial.txt || exit 1; \
+	done
+	python3 tests/integration_trial/break_abstract.py build/views/hessian_tsa/hessian_tsa.lef build/integration/broken
+	for copy in moved_pin covered_straps; do \
+	  if TRIAL_LEF=build/integration/broken/$$copy.lef TRIAL_DIR=build/integration/broken/$$copy \
+	    $(LAYOUT) -log build/integration/broken/$$copy.log flow/integration_trial.tcl > /dev/null 2>&1; then \
+	    echo "integration-trial: the $$copy copy passed"; exit 1; fi; \
+	  grep -E "violations [1-9]|unrouted [1-9]|supply_faults [1-9]" \
+	    build/integration/broken/$$copy/trial.txt || exit 1; \
+	done
