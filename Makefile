@@ -143,6 +143,6 @@ compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xcheck-final \
 	build/snr/tb/applied snr-gds snr-clock-report snr-check-floorplan snr-scan-shift snr-xcheck compare-layouts views \
-	integration-trial
+	integration-trial model-check
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS)
 	signoff run $(SNR_CONFIG) --out build/signoff/snr $(SIGNOFF_FLAGS)
