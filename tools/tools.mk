@@ -244,3 +244,22 @@ integration-trial: build/views/hessian_tsa/hessian_tsa.lef build/views/hessian_t
 	  grep -E "violations [1-9]|unrouted [1-9]|supply_faults [1-9]" \
 	    build/integration/broken/$$copy/trial.txt || exit 1; \
 	done
+
+# Model check
+# Time each timing model under a small top and the routed block flat, with the same port constraints, and compare
+# the port groups' worst slack and the clock latency. Then see broken copies of the base's slow functional model
+# fail. The sessions run four at a time on one thread each.
+MODEL_CHECK_TOOLS := --router "laypnr -exit -threads 1" --sta "sta -no_splash -exit"
+model_check_models = $(foreach mode,func shift,$(foreach corner,ss tt ff,build/views/$(1)/$(1)_$(mode)_$(corner).lib))
+
+.PHONY: model-check
+
+model-check: $(call model_check_models,hessian_tsa) $(call model_check_models,hessian_tsa_snr)
+	rm -rf build/model_check
+	mkdir -p build/model_check
+	set -o pipefail; python3 flow/model_check.py $(MODEL_CHECK_TOOLS) --work build/model_check/sessions \
+	  --revision hessian_tsa build/flow/6_final.odb build/views/hessian_tsa \
+	  --revision hessian_tsa_snr build/snr/build/flow/6_final.odb build/views/hessian_tsa_snr \
+	  | tee build/model_check/table.txt
+	python3 tests/model_check/run.py $(MODEL_CHECK_TOOLS) --database build/flow/6_final.odb \
+	  --views build/views/hessian_tsa --scratch build/model_check/broken
