@@ -247,6 +247,111 @@ A macro input needs about 63 ps of hold after its clock edge at FF (50 ps in the
 uncertainty), against 29 to 38 ps of scan flop clock-to-output. The platform bars the delay cells, so the
 flow frees HB2xp67 to HB4xp67 for hold repair, one or two per input (DR-7).
 
+Spare cells
+-----------
+
+Each revision carries spare cells, so that a later functional fix can be made in the metal and via layers
+alone once the base layers are on mask. Thirty-two clusters are spread over the area where the logic sits.
+Each holds the 20 spares below and four TIELO cells that tie their inputs low. The 768 cells are 1.5% of the
+placed cells and 1.0% of their area in the base revision (1.4% and 1.0% in the final drop, by the spare
+stage's log in build/flow/3_spares.log).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+     - Typical use in a fix
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 3, 2
+     - A term added to an enable, a select or a decode
+   * - ``inv``
+     - INVx1
+     - 3
+     - An inverted condition, or the select of a mux
+   * - ``ao22``
+     - AO22x1
+     - 2
+     - A two-input mux with an inverter on its select, since the kit has no mux cell
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - 1, 1
+     - A compact AND-OR or OR-AND term
+   * - ``xor2``, ``xnor2``
+     - XOR2x2, XNOR2x2
+     - 1, 1
+     - A comparison or parity bit, or a polarity that can be set
+   * - ``buf``, ``bufx4``
+     - BUFx2, BUFx4f
+     - 2, 1
+     - A repeater on a rerouted net, or a stronger driver
+   * - ``flop``
+     - SDFHx1
+     - 2
+     - A pipeline stage, a state bit or a delayed flag
+   * - ``tiehi``
+     - TIEHIx1
+     - 1
+     - A constant 1 (the TIELO cells give a constant 0)
+
+All spares are RVT cells, like most of the logic. flow/spare_plan.py shares the clusters among the units in
+proportion to their cells, after two for each unit, because the small units lie in two or three places. A cell
+that synthesis did not name takes the unit of the named registers around it. Within a unit, the clusters sit
+at the centres that k-means finds over the unit's cells, and no centre comes within 8 um of an SRAM, so no
+spare lies under a halo or in the pin escape of the channels between banks. The base revision has 11 clusters
+in the lanes, 6 in the phase unit, 5 in the window band between the SRAM rows, 3 each in the power unit and the
+register file, and 2 each in the sequencer and the capture and label writers. The final drop moves one cluster
+from the lanes to its larger power unit.
+
+flow/spares.tcl creates the spares after global placement, from the placed database, and legalizes them
+beside their cluster centres (within 6 um). The gates, the tie cells and the tie nets are set to be kept,
+so no later repair resizes, buffers or removes them. The flops are left free, because the tree builder stops
+at a register that may not be touched. The spares then pass through the clock tree, routing and finishing
+like any other cell. Both revisions take the same plan, the base's from its own placement and the drop's from
+its placement on the frozen floorplan.
+
+The spare flops take the design's own register style, the scan flop without a reset. Their data, scan input and
+scan enable are tied low and their output is open. Their clock pins are connected to the clock root of their
+unit before the tree is built (``fabric_clk`` in the register file's clusters, ``core_clk`` elsewhere), so the
+tree builder gives each a leaf like any register. A flop that a fix takes is then already on a balanced leaf.
+A clock pin joined later in metal would hang off an existing leaf net with an unknown skew, which could break
+hold. The 64 extra clock sinks add 0.6% to the registers on the trees. The spare flops stay off the scan chains,
+so a fix takes one without cutting a chain, and the floorplan check holds each one off the chains with its
+inputs tied and its output open.
+
+A metal-only fix with this mix can reach:
+
+- Control logic: a changed condition, enable, select or state transition of up to about ten gates at one
+  place, from the nearest cluster. Half of the logic cells have a cluster within 12 um and nine in ten within
+  24 um, counted along the rows and columns of the routed base. The cells in the channels between the SRAM
+  banks are up to about 100 um away.
+- A new register bit on the unit's clock, with its enable built from an AO22 and its reset from a NAND2 or
+  NOR2, since the spare flop has neither.
+- A constant forced onto a net, an inverted polarity, or a net rebuffered after it is rerouted.
+
+It cannot reach:
+
+- New arithmetic: a few adder bits would use several clusters, and a multiplier or a wide comparator none.
+- A change of cell size or threshold voltage, or a new port, SRAM or clock gate, since those need the base
+  layers.
+- A fix on a path that needs fast cells, since the spares are RVT and the longest paths of the lanes and the
+  phase unit use LVT and SLVT cells and leave about 20 ps of setup slack at SS.
+- A gated clock. The spare flops sit on the ungated roots, so a register behind a clock gate must be rebuilt
+  with a recirculating mux.
+- Scan of a spare flop that has been taken into use, which stays off the chains.
+
+flow/spare_map.py writes the map of each revision's spares from its routed layout (instance, kind, cell,
+origin, nearest unit and whether a change has used it), which views/ holds. For a fix, flow/find_spares.py lists
+the nearest free spares of each kind to an instance or a point::
+
+    python3 flow/find_spares.py --def build/snr/build/flow/6_final.def \
+      --instance 'u_power.symbols_counted[0]$_DFFE_PP_' --kind nand2 --kind flop --count 2
+
+The fix itself is held by sign-off's ``[frozen]`` check, with ``keep = ["base_layers", ...]`` against the
+routed database of release 1.1, so that no cell moves or changes in the base layers.
+
 Final RTL drop
 --------------
 
