@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+# Intent run of the bench
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CHECKS = "tsa_intent_checks.sv"
+CELL_MODELS = ["asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
+               "asap7sc7p5t_INVBUF_RVT_TT_201020.v"]
+
+# The mutants that survived the draws, as edits of the RTL, with the check that states their intent
+# Lane 2 of 6 carried the lane mutants, so the edits name it through the lane's parameter.
+SURVIVORS = [
+    {"name": "default 91", "file": "tsa_lane.sv", "check": "lane_idle_in_reset",
+     "edits": [("      select_valid <= 1'b0;\n", "      select_valid <= 1'(LANE == 2);\n")]},
+    {"name": "default 97", "file": "tsa_sequencer.sv", "check": "power_enable_in_pass",
+     "edits": [("(state == RUN || state == DRAIN) && !abort", "(state == RUN || 1'b1) && !abort")]},
+    {"name": "default 100", "file": "tsa_sequencer.sv", "check": "acknowledge_low_in_reset",
+     "edits": [("start_acknowledge <= request && !fabric_reset_in_core;", "start_acknowledge <= request && 1'b1;")]},
+    {"name": "default 108", "file": "tsa_sequencer.sv", "check": "configuration_at_start",
+     "edits": [("      step_shift     <= cfg_step_shift;\n", ""),
+               ("\nendmodule", "\n  always_ff @(posedge clk) begin\n    if (!start) begin\n"
+                               "      step_shift <= cfg_step_shift;\n    end\n  end\n\nendmodule")]},
+    {"name": "seed 2, 110", "file": "tsa_phase.sv", "check": "fold_x_at_pilot",
+     "edits": [("      real_negative_x  <= average_x_real < 0;\n", ""),
+               ("\nendmodule", "\n  always_ff @(posedge clk) begin\n    if (!(step[4] && participating)) begin\n"
+                               "      real_negative_x <= average_x_real < 0;\n    end\n  end\n\nendmodule")]},
+    {"name": "seed 3, 102", "file": "tsa_phase.sv", "check": "fold_y_at_pilot",
+     "edits": [("      real_negative_y  <= average_y_real < 0;\n", ""),
+               ("\nendmodule", "\n  always_ff @(posedge clk) begin\n    if (!(step[4] && participating)) begin\n"
+                               "      real_negative_y <= average_y_real < 0;\n    end\n  end\n\nendmodule")]},
+    {"name": "seed 3, 96", "file": "tsa_phase.sv", "check": "divide_x_at_pilot",
+     "edits": [("      equal_x          <= small_x == large_x;\n", ""),
+               ("\nendmodule", "\n  always_ff @(posedge clk) begin\n    if (!(step[6] && participating)) begin\n"
+                               "      equal_x <= small_x == large_x;\n    end\n  end\n\nendmodule")]},
+    {"name": "seed 3, 28", "file": "tsa_lane.sv", "check": "lane_idle_in_reset",
+     "edits": [("      write_valid <= 1'b0;\n", "      write_valid <= 1'(LANE == 2);\n")]},
+    {"name": "seed 3, 30", "file": "tsa_phase.sv", "check": "table_after_division",
+     "edits": [("      count_valid   <= division_done;\n", "      count_valid   <= !division_done;\n")]},
+]
+
+
+def say(message):
+    print(f"intent: {message}", flush=True)
+
+
+def build(sources, top, folder, jobs):
+    """Build the bench with Verilator, as sign-off does, and return the program."""
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    argv = ["verilator", "--binary", "--timing", "--assert", "-j", str(jobs), "--timescale", "1ns/1ps",
+            "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-DFUNCTIONAL", "-DUNIT_DELAY=",
+            "--x-initial", "unique", "--x-assign", "unique", "--top-module", top, "--Mdir", str(folder / "obj"),
+            *map(str, sources)]
+    with open(folder / "build.log", "w") as log:
+        done = subprocess.run(argv, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if done.returncode:
+        sys.exit(f"intent: FAIL, the bench did not build; see {folder / 'build.log'}")
+    return folder / "obj" / f"V{top}"
+
+
+def run_one(program, name, args, folder):
+    """One run from the project's root: (name, passed, the first failure line, processor seconds)."""
+    log = folder / (re.sub(r"[^\w=,.-]", "_", name) + ".log")
+    with open(log, "w") as stream:
+        done = subprocess.run([str(program), "+verilator+seed+1", *args], cwd=ROOT, stdout=stream,
+                              stderr=subprocess.STDOUT)
+    text = log.read_text(errors="replace")
+    seconds = re.search(r"^- Verilator: cpu ([\d.]+) s", text, re.M)
+    failure = re.search(r"^.*(?:%Error|intent \w+:|BENCH FAIL|FAIL ).*$", text, re.M)
+    lines = [line for line in text.split("\n") if line.strip() and not line.startswith("- ")]
+    passed = done.returncode == 0 and not failure and lines[-1:] == ["BENCH PASS"]
+    return name, passed, failure[0].strip() if failure else "", float(seconds[1]) if seconds else 0.0
+
+
+def run_all(program, runs, folder, jobs):
+    with ThreadPoolExecutor(jobs) as pool:
+        return list(pool.map(lambda run: run_one(program, run[0], run[1], folder), runs))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the bench with the intent checks bound into the design, "
+                                                 "then each surviving mutant, which a check must catch.")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--out", default=None)
+    parser.add_argument("--survivors", action="store_true", help="also run the surviving mutants")
+    parser.add_argument("--only", default=None, help="survivors whose name contains this text")
+    parser.add_argument("--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+
+    # Read the sources and runs of the bench
+    design = json.loads((ROOT / arguments.design).read_text())
+    name = Path(arguments.design).stem
+    out = Path(arguments.out) if arguments.out else ROOT / "build" / "intent" / name
+    rtl = [ROOT / path for path in design["files"]]
+    bench = [ROOT / path for path in design["bench"]["files"]]
+    checks = bench[-1].parent / CHECKS
+    if not checks.is_file():
+        sys.exit(f"intent: FAIL, {checks} is missing")
+    cells = Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms/asap7/verilog/stdcell"
+    models = [cells / cell for cell in CELL_MODELS] + sorted((ROOT / "tb" / "models").glob("*.sv"))
+    missing = [str(path) for path in models + rtl + bench if not path.is_file()]
+    if missing:
+        sys.exit(f"intent: FAIL, missing sources: {' '.join(missing)}")
+    period = f"+period_ns={design['clocks'][0]['period_ns']:g}"
+    runs = [(",".join(word[1:] for word in entry.split()), [*entry.split(), period])
+            for entry in design["bench"]["plusargs"]]
+    top = design["bench"]["top"]
+
+    # Run the bench with the checks on the design as it stands
+    say(f"building {name} with {checks.relative_to(ROOT)}")
+    program = build([*models, *rtl, *bench, checks], top, out / "design", arguments.jobs)
+    say(f"running {len(runs)} runs")
+    outcomes = run_all(program, runs, out / "design", arguments.jobs)
+    failed = 0
+    for run, passed, failure, seconds in outcomes:
+        say(f"  {run}: {'pass' if passed else 'FAIL, ' + failure} ({seconds:.1f} s)")
+        failed += not passed
+    say(f"{len(runs) - failed} of {len(runs)} runs pass, {sum(outcome[3] for outcome in outcomes):.1f} s in all")
+    if failed:
+        say("FAIL, a check or run fails on the design as it stands")
+        return 1
+    if not arguments.survivors:
+        say("PASS")
+        return 0
+
+    # Run each surviving mutant, which its intent check must catch
+    missed = []
+    chosen = [entry for entry in SURVIVORS if not arguments.only or arguments.only in entry["name"]]
+    for entry in chosen:
+        folder = out / re.sub(r"\W+", "_", entry["name"])
+        source = next(path for path in rtl if path.name == entry["file"])
+        text = source.read_text()
+        for old, new in entry["edits"]:
+            if text.count(old) != 1:
+                sys.exit(f"intent: FAIL, {entry['name']}: {old.strip()!r} is not found once in {source}")
+            text = text.replace(old, new)
+        changed = folder / "rtl" / entry["file"]
+        changed.parent.mkdir(parents=True, exist_ok=True)
+        changed.write_text(text)
+        say(f"{entry['name']}: building with {entry['file']} changed")
+        program = build([*models, *(changed if path == source else path for path in rtl), *bench, checks], top,
+                        folder / "build", arguments.jobs)
+        outcomes = run_all(program, runs, folder / "build", arguments.jobs)
+        caught = [(run, failure) for run, passed, failure, _ in outcomes if not passed]
+        named = [run for run, failure in caught if f"intent {entry['check']}:" in failure]
+        for run, failure in caught:
+            say(f"  {run}: {failure}")
+        if named:
+            say(f"{entry['name']}: caught by {entry['check']} in {len(named)} of {len(runs)} runs ({', '.join(named)})")
+        else:
+            say(f"{entry['name']}: MISSED, {entry['check']} fired in no run")
+            missed.append(entry["name"])
+
+    if missed:
+        say(f"FAIL, {len(missed)} of {len(chosen)} survivors missed: {', '.join(missed)}")
+        return 1
+    say(f"PASS, every one of {len(chosen)} survivors caught by its check")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
