@@ -100,6 +100,16 @@ xcheck: build/flow/3_stitch.odb
 	tools/xcheck.sh build/xcheck/cut.v build/xcheck/cut > build/xcheck/cut.log 2>&1 || true
 	grep -E "checked, [1-9][0-9]* with an unknown control output" build/xcheck/cut.log
 
+# Compare the label packer's old and current codings on random inputs, then see the mutant flow's reading fail
+.PHONY: label-packer
+
+label-packer:
+	python3 tests/label_packer/make_codings.py build/label_packer/codings
+	tools/label_packer.sh build/label_packer/codings/old build/label_packer/old
+	tools/label_packer.sh build/label_packer/codings/reading build/label_packer/reading \
+	  > build/label_packer/reading.log 2>&1 || true
+	grep -E "label_packer: FAIL, [1-9][0-9]* of [0-9]+ output comparisons differ" build/label_packer/reading.log
+
 # Shift through every chain of the routed netlist, and check it for unknowns after reset
 scan-shift-final: build/flow/6_final.odb
 	tools/scan_shift.sh build/flow/6_final.v build/flow/scan_chains.txt build/scan_shift_final
