@@ -55,7 +55,7 @@ build/snr/tb/applied: build/stamps/snr_bench.sum
 include tools/tools.mk
 
 .PHONY: test model-test bench flow-ci early check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
-	snr-check-floorplan compare-layouts bench-snr early-snr spare-check spare-maps
+	snr-check-floorplan compare-layouts bench-snr early-snr spare-check spare-maps intent
 
 # Run what CI runs
 test: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-snr early-snr \
@@ -97,6 +97,11 @@ build/flow/3_place.def: build/flow/3_place.odb ;
 check-floorplan: build/flow/3_stitch.def
 	python3 flow/check_floorplan.py --def build/flow/3_stitch.def --chains-stitched
 	python3 tests/floorplan_check/run.py build/flow/3_stitch.def
+
+# Run both revisions' benches with the intent checks, then each surviving mutant, which its check must catch
+intent: build/snr/rtl/applied build/snr/tb/applied
+	python3 tests/intent/run.py --survivors --jobs 4 --out build/intent/base
+	python3 tests/intent/run.py --survivors --jobs 4 --design eco/hessian_tsa_snr.json --out build/intent/snr
 
 # Show the spare map and finder working on the stitched layout, and failing on bad inputs
 spare-check: build/flow/3_stitch.def

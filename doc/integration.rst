@@ -39,8 +39,83 @@ clocks and both resets are on the south edge, and the test pins on the east edge
 
 Port budgets count from the mean clock arrival at the block's registers, so the neighbours' budgets hold
 once your tree delivers ``core_clk`` to the block's pin with the same insertion delay as to theirs. The
-block's own core insertion delay is at most 350 ps at SS. Signals use M1 to M7 inside the block. M8 and M9
-carry the block's power mesh, and its supply pins are on M9.
+block's own core insertion delay is at most 350 ps at SS.
+
+Routing over the block
+----------------------
+
+The block's own wiring occupies every layer from M1 to M9, so your router must not route over it on any of
+them. The abstract blocks each of these layers over the whole outline, except at the pins. The routed layouts
+of both revisions use the layers as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Block's use
+     - Open to the chip over the block
+   * - M1 to M7
+     - Cells, signal and clock wires, supply rails and straps on M1, M2 and M5 to M7
+     - Only at the signal pins on M4 and M5
+   * - M8
+     - 10 VSS and 9 VDD horizontal straps, 1.6 um wide at a 21.6 um pitch
+     - No
+   * - M9
+     - 15 VSS and 15 VDD vertical straps, 1.6 um wide at a 21.6 um pitch, which are the supply pins
+     - Only in line with the supply straps, for your grid
+   * - Pad
+     - Nothing
+     - Not blocked
+
+No signal wire of the block lies on M8 or M9, so both layers have free channels 16.8 um wide between the
+strap pairs. The abstract keeps them blocked, because the block's timing models and parasitics were
+extracted without any wire above its M7 signals.
+
+Power connection
+----------------
+
+The block's supply pins are its M9 straps. They run from 1.071 um above the south edge to 1.071 um below the
+north edge, at these positions from the block's origin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Left edge of strap k (k = 0 to 14)
+     - Width
+     - From y to y
+   * - VSS
+     - 6.328 + 21.6k um
+     - 1.6 um
+     - 1.071 to 202.239 um
+   * - VDD
+     - 9.528 + 21.6k um
+     - 1.6 um
+     - 1.071 to 202.239 um
+
+Your grid meets them on M9. Run your M9 VSS and VDD straps in line with the block's, 1.6 um wide at the same
+21.6 um pitch, across the north and south edges and on over the block's straps. The abstract opens M9 for the
+whole height of the block along each pair, from 1.0 um left of the VSS strap to 1.0 um right of the VDD strap
+(5.328 + 21.6k to 12.128 + 21.6k um). The margin is the M9 spacing of a strap 1.6 um wide, so inside the
+outline your straps must keep the block's width and position. Stop your M8 straps outside the outline and
+join them to the M9 straps there. Note that a grid generator stops its straps short of a block, as it did in
+the integration trial. You then close each gap with an M9 piece of the strap's width over the block's strap.
+
+Pin access
+----------
+
+Each signal pin is a rectangle 0.024 um wide that reaches 0.084 um into the block from its edge, on M4 on
+the west and east edges and on M5 on the north and south edges. The pins lie on the kit's M4 and M5 tracks,
+0.012 um plus a multiple of 0.048 um from the block's origin. Place the origin on a multiple of 0.048 um,
+so that they lie on your tracks too. The abstract opens each pin's layer from the edge to 0.072 um past the
+pin's inner end and 0.072 um to each side, which is the spacing of M4 and M5 to wide metal. The layer above
+and below stays blocked, so your router must reach each pin on its own layer from outside the outline, along
+the layer's direction. The capture pins on the west edge are 0.192 um apart, and all other pins 0.576 um.
+
+The integration trial (runs/integration-trial.rst) placed each revision's abstract in a test die 103.68 um
+larger on each side, routed a net to each of the 257 signal pins and joined a top grid to the 30 supply
+straps. Both revisions routed with 0 violations and no unrouted net, and each supply was in one piece.
+``make integration-trial`` repeats it.
 
 Clocks and resets
 -----------------
@@ -74,8 +149,8 @@ Hand-off views
 ``make views`` writes the views of both revisions under build/views/REVISION/, where REVISION is
 ``hessian_tsa`` for the base and ``hessian_tsa_snr`` for the final RTL drop. The cell is named
 ``hessian_tsa`` in both, and the two abstracts are the same file, so you can swap one revision for the other
-without touching the floorplan. The abstract and the timing models are also committed in views/, and sign-off
-compares them with the rebuilt ones.
+without touching the floorplan. The abstract, the timing models and the spare map are also committed in
+views/, and sign-off compares them with the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
@@ -91,14 +166,15 @@ compares them with the rebuilt ones.
      - The routed netlist without fill, decap and tap cells, for flat timing and gate-level simulation.
    * - Abstract
      - REVISION.lef
-     - Place the block with it. Every layer from M1 to M9 is blocked over the outline, so the chip routes
-       around the block and connects only at the pins. Signal pins are on M4 (west and
-       east) and M5 (north and south), VDD and VSS on 15 M9 straps each, which your grid must land on.
+     - Place the block with it. Every layer from M1 to M9 is blocked over the outline except at the pins, so
+       the chip routes around the block (see Routing over the block). Signal pins are on M4 (west and east)
+       and M5 (north and south), VDD and VSS on 15 M9 straps each, which your grid must continue (see Power
+       connection).
    * - Timing models
-     - REVISION_ss.lib, REVISION_tt.lib, REVISION_ff.lib
-     - Time the chip top with them at SS, TT and FF. Each was written in a session with only its own corner
-       loaded, from the functional constraints without a driving cell on the clock ports, so the clock arcs
-       start at the pin. Apply your own 5% derate for on-chip variation, because the models carry none.
+     - REVISION_func_ss.lib, REVISION_func_tt.lib, REVISION_func_ff.lib, REVISION_shift_ss.lib,
+       REVISION_shift_tt.lib, REVISION_shift_ff.lib
+     - Time the chip top with the model of its mode at SS, TT and FF, as Timing the block at the top
+       describes.
    * - Parasitics
      - REVISION_ss.spef, REVISION_tt.spef, REVISION_ff.spef
      - With the netlist, for flat timing across the block. The kit has one set of extraction rules, so the
@@ -107,22 +183,213 @@ compares them with the rebuilt ones.
      - REVISION_func.sdc, REVISION_shift.sdc
      - The block's constraints of each mode as sign-off reads them, with propagated clocks. Use them to time
        the block alone, or to check that your top constraints agree with the port budgets above.
+   * - Spare map
+     - REVISION_spares.csv
+     - The spare cells for a metal-only fix, with their kind, place and nearest unit (doc/plan.rst, section
+       Spare cells). flow/find_spares.py lists the nearest free ones to an instance or a point.
 
-The models cover the functional mode only. ``scan_en``, ``test_mode`` and ``scan_in`` are held by case
-analysis there and have no arcs, so time scan shift at the top on the flat netlist with the shift SDC. The
-models leave out path exceptions on internal paths. Each reset input shows up as setup checks against its
-synchronizers' clocks rather than its 900 ps bound. The arcs include the block's clock tree, so the inputs
-carry hold times of about 100 to 140 ps at the clock pin, and your tree must deliver ``core_clk`` with the
-latency that the models assume.
+Timing the block at the top
+---------------------------
+
+Each revision has a timing model for each mode at each corner. Use the functional model (REVISION_func_*.lib)
+when you time the functional mode and the shift model (REVISION_shift_*.lib) when you time scan shift, and load
+one corner in each session. Each model was written in a session with only its own corner loaded, from that
+mode's constraints without a driving cell on the clock ports, so the clock arcs start at the pin. The models
+carry their own corner's delays. For example, the clock-to-output of ``cap_ready`` at the smallest slew and load
+is 500 ps at SS, 370 ps at TT and 298 ps at FF in the base revision. Path exceptions on internal paths are left
+out, and the bounds on the crossings between the two clocks lie inside the block.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift
+     - Scan chains
+   * - ``core_clk``
+     - 914.28 ps (1.09375 GHz)
+     - 10 ns
+     - 0 to 6
+   * - ``fabric_clk``
+     - 2.5 ns
+     - 10 ns
+     - 7
+
+The two clocks have no phase relation, and every port is timed against one of them only. The arcs include the
+block's clock tree, so the inputs carry hold times of up to about 130 ps at the clock pin (SS, sharp slew).
+Your tree must deliver each clock to the block pin with the insertion delay that your side of the port budgets
+assumes, knowing the latency inside the block. The models give that latency as the clock tree path from the pin to the
+block's registers. The table lists it for a rising edge with a sharp input slew, without derate, as the model
+check of the release 1.1 layouts measured it (runs/release-1.1.rst). The functional and shift models give the
+same values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree path
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, base
+     - 207 to 254 ps
+     - 158 to 193 ps
+     - 130 to 159 ps
+   * - ``fabric_clk``, base
+     - 106 to 116 ps
+     - 79 to 86 ps
+     - 64 to 70 ps
+   * - ``core_clk``, final drop
+     - 217 to 263 ps
+     - 166 to 203 ps
+     - 138 to 169 ps
+   * - ``fabric_clk``, final drop
+     - 120 to 133 ps
+     - 90 to 101 ps
+     - 73 to 83 ps
+
+Derate for on-chip variation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Apply your 5% derate to the block instance with ``set_timing_derate -cell_delay``, as you do to your own cells.
+The setup and hold values of the models already include the block's own 5%, but the clock-to-output arcs carry
+none. Do not give the instance a ``-cell_check`` derate, because that would count the block's variation twice.
+
+Test pins and case analysis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's constraints hold some pins by case analysis in each mode, and the models were written under those
+values. The held pins carry no arcs, and Liberty does not record the values, so you must drive the pins to them
+in each mode and set the same case analysis at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Functional mode
+     - Scan shift
+   * - ``scan_en``, ``test_mode``
+     - 0
+     - 1
+   * - ``scan_in[7:0]``
+     - 0
+     - Timed against the chain's clock
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - Bounded as described under Resets
+     - 1
+
+Scan ports
+~~~~~~~~~~
+
+Each scan port has a budget of 30% of its chain's clock period in both modes. Like the other port budgets, it
+counts from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Clock
+     - Budget in the functional mode
+     - Budget in scan shift
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 0 to 6
+     - ``core_clk``
+     - 274 ps
+     - 3.0 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 7
+     - ``fabric_clk``
+     - 750 ps
+     - 3.0 ns
+
+In the functional mode ``scan_in`` is held at 0 and has no arcs. The last flop of each chain is a functional
+register, however, so ``scan_out`` still switches and keeps its budget and its clock-to-output arc. In scan
+shift the functional ports keep their arcs at the 10 ns shift clocks, as the block's shift constraints time
+them.
+
+Resets
+~~~~~~
+
+Each reset pin feeds a two-flop synchronizer in each clock domain. The block's constraints bound the path from
+the reset source to the first stage of these synchronizers to 900 ps, with clock latency ignored, and drop the
+removal check, because the synchronizers take an assertion or a release in any cycle. A timing model cannot
+state that bound. Liberty has no check from a pin to a point inside the cell, and the model writer would turn
+the bound into setup checks against both clocks, less the internal clock latency, which would time the resets
+as synchronous inputs of both domains. The reset pins of the functional model therefore carry their capacitance
+only. The block's own share of the 900 ps is given below, and you must bound the rest from your reset source to
+the block pin:
+
+.. code-block:: tcl
+
+    set_max_delay 811 -ignore_clock_latency -from RESET_SOURCE -through [get_pins u_tsa/core_rst_n]
+    set_false_path -hold -through [get_pins u_tsa/core_rst_n]
+    set_max_delay 811 -ignore_clock_latency -from RESET_SOURCE -through [get_pins u_tsa/fabric_rst_n]
+    set_false_path -hold -through [get_pins u_tsa/fabric_rst_n]
+
+811 ps is 900 ps less the largest share in the table, so one value serves both pins, every corner and both
+revisions. Use ``-through`` rather than ``-to``. The static timer times the pin either way, but it warns that a
+pin without checks is not a valid endpoint for ``-to``. If you leave the bound out, the pin is reported as an
+unconstrained endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block's share of the 900 ps
+     - SS
+     - TT
+     - FF
+   * - ``core_rst_n``, base
+     - 88.4 ps
+     - 61.7 ps
+     - 48.6 ps
+   * - ``fabric_rst_n``, base
+     - 85.3 ps
+     - 56.7 ps
+     - 41.7 ps
+   * - ``core_rst_n``, final drop
+     - 87.9 ps
+     - 61.9 ps
+     - 49.1 ps
+   * - ``fabric_rst_n``, final drop
+     - 86.2 ps
+     - 56.6 ps
+     - 42.8 ps
+
+Each share is the delay from the pin to the later of the two first stages, plus that flop's setup time. It
+counts from a BUFx2 driver at the pin, as the block's constraints assume, so it holds a few picoseconds that
+your own driver adds again. flow/views.tcl reports the shares in its log when it writes each functional model,
+and the figures above come from the views of release 1.1 (runs/release-1.1.rst).
+
+How closely the models follow the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model-check`` reads each of the twelve models into the static timer under a small top that holds only
+the block and its ports, with the block's clocks, uncertainties, port budgets, drivers, loads and case analysis
+and a 5% cell and net derate, and times the routed block flat at the same corner under the same constraints.
+It fails where the worst setup or hold slack of a port group, a reset's share or a clock's latency differs by
+more than 5 ps. On the release 1.1 layouts all 276 comparisons agreed within 2.7 ps, the largest being the AHB
+inputs' setup, on which the model is the more pessimistic (1.6 ps in the base at TT, 2.7 ps in the drop at
+SS). The clock latencies agreed exactly.
+
+Spare cells
+-----------
+
+Each revision holds 640 spare cells and 128 tie cells in 32 clusters (doc/plan.rst, section Spare cells). They
+are ordinary cells in the netlist, the abstract and the timing models, with their inputs tied low and their
+outputs open, and the spare flops are leaves of the clock trees. A later metal-only fix changes only the block's
+wiring, so its abstract and pins stay as they are and only its timing models and parasitics are reissued.
 
 Power and IR drop
 -----------------
 
 The static IR drop limit of 3% per rail is shared between the block and the chip. The block's own drop,
-from its M9 straps to its cells, is 1.30% for the base and 1.22% for the drop on the sustained workload
-(runs/closure-base.rst and runs/drop-snr.rst). Your grid must therefore hold the drop from the bumps to the
-block's M9 straps within 1.7% on VDD and on VSS. The block draws 117 mW on the sustained workload at TT, of
-which 91 mW is the 18 SRAMs.
+from its M9 straps to its cells, is 1.17% for the base and 1.29% for the drop on the sustained workload, both
+on VDD (runs/spares.rst, release 1.1). Your grid must therefore hold the drop from the bumps to the block's M9
+straps within 1.7% on VDD and on VSS. The block draws 117.4 mW on the sustained workload at TT, of which
+91.3 mW is the 18 SRAMs.
 
 Figures that rest on the SRAM view
 ----------------------------------
@@ -138,7 +405,8 @@ What the final drop cost
 
 The final RTL drop adds the per-tributary power figures (doc/interface.rst, section Final RTL drop) in the
 same outline, pins, SRAM placement and power grid, which flow/compare_layouts.py and sign-off's frozen check
-confirm. runs/drop-snr.rst records the run. In short:
+confirm. runs/drop-snr.rst records the change at release 1.0, and runs/spares.rst both revisions with their
+spare cells at release 1.1. The figures of release 1.1 are:
 
 .. list-table::
    :header-rows: 1
@@ -149,31 +417,26 @@ confirm. runs/drop-snr.rst records the run. In short:
    * - Cells at synthesis
      - 46,404
      - 49,286 (+6.2%)
-   * - Standard-cell area
-     - 8,371 um2
-     - 8,954 um2 (+7.0%)
+   * - Standard-cell area, routed, with the spares
+     - 8,494 um2
+     - 9,040 um2 (+6.4%)
    * - Utilization, cells and SRAMs over the core, placed and routed
-     - 51.90%, 52.37%
-     - 52.76%, 53.27%
-   * - Utilization, standard cells over the core less SRAMs, placed and routed
-     - 21.08%, 21.21%
-     - 22.50%, 22.69%
+     - 52.03%, 52.56%
+     - 52.89%, 53.40%
    * - Setup slack at SS, func and shift (TNS 0 in both)
-     - +21.8 ps, +442.6 ps
-     - +23.4 ps, +380.2 ps
+     - +36.7 ps, +436.6 ps
+     - +21.7 ps, +380.2 ps
    * - Hold slack at FF, func and shift
-     - +7.5 ps, +1.6 ps
-     - +7.9 ps, +7.9 ps
+     - +5.9 ps, +5.9 ps
+     - +8.5 ps, +8.5 ps
    * - Global route overflow and usage
      - 0, 10.70%
-     - 0, 10.97%
+     - 0, 10.92%
    * - Power, static IR drop
-     - 117.0 mW, 1.30%
-     - 117.6 mW, 1.22%
+     - 117.4 mW, 1.17%
+     - 117.0 mW, 1.29%
 
-The drop cost no timing. Its accumulators are split into 24-bit halves with a registered carry, so its worst
-new path (a low half, +42.7 ps) lies well above the block's worst, which stays in the lanes and the phase
-rotator. Congestion grew by 0.3 points of global route usage, mostly on M3 and M4 next to the power unit, and
-no global-route cell is over capacity. Utilization landed at 53.3% routed, inside the 52 to 54% that the
-design review expects (DR-8), rather than the 55% of the requirements' sizing, because the SRAMs are most of
-the counted area.
+The drop's accumulators are split into 24-bit halves with a registered carry, so its new paths stay off the
+block's worst, which lies in the power unit's base accumulators (base) and in the phase rotator (drop), both
+in logic that the drop did not change. Utilization landed at 53.4% routed, inside the 52 to 55% of its
+sign-off goal and below the 55% of the requirements' sizing, because the SRAMs are most of the counted area.
