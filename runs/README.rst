@@ -63,7 +63,7 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      - 0
      - 0
      - 53.27%
-   * - signoff-record.txt, both revisions with --record, 48bf383
+   * - signoff-record.txt of release 1.0, both revisions with --record, 48bf383
      - sign-off, PASS both
      - +21.8 base, +23.4 drop
      - 0
@@ -79,3 +79,27 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      - 0
      - 0
      - 52.37%, 53.27%
+   * - integration-trial.rst, both abstracts in a test die
+     - routed test die
+     - not timed
+     -
+     -
+     - 0
+     - 0 (30 M9 shorts before the fix)
+     -
+   * - spares.rst, both revisions with spare cells, 61b7153
+     - sign-off, drop PASS, base FAIL on rebuilt alone (built LEF older)
+     - +36.7 base, +21.7 drop
+     - 0
+     - +5.9 base, +8.5 drop (FF)
+     - 0
+     - 0
+     - 52.56%, 53.40%
+   * - signoff-record.txt, both revisions with --record, 4c614cc
+     - sign-off, PASS both
+     - +36.7 base, +21.7 drop
+     - 0
+     - +5.9 base, +8.5 drop (FF)
+     - 0
+     - 0
+     - 52.56%, 53.40%

@@ -1,33 +1,33 @@
 name,figure,value
 hessian_tsa,bench_cycles_per_symbol,20.0109
 hessian_tsa,bench_lanes,6
-hessian_tsa,cell_area_um2,8370.86
+hessian_tsa,cell_area_um2,8494.5
 hessian_tsa,core_area_um2,64738.1
 hessian_tsa,die_area_um2,66135.9
 hessian_tsa,excepted_endpoints,1312
 hessian_tsa,exceptions,10
-hessian_tsa,hold_slack_ns,0.001627
+hessian_tsa,hold_slack_ns,0.005864
 hessian_tsa,mac_slots_per_symbol,120.065
 hessian_tsa,max_delays_ns,0.9
 hessian_tsa,period_ns,0.91428
-hessian_tsa,power_mw,116.957
-hessian_tsa,setup_slack_ns,0.021773
+hessian_tsa,power_mw,117.424
+hessian_tsa,setup_slack_ns,0.036717
 hessian_tsa,synth_cells,46404
 hessian_tsa,timed_endpoints,46375
-hessian_tsa,wire_length_um,442405
+hessian_tsa,wire_length_um,442797
 hessian_tsa_snr,bench_cycles_per_symbol,20.0109
 hessian_tsa_snr,bench_lanes,6
-hessian_tsa_snr,cell_area_um2,8953.78
+hessian_tsa_snr,cell_area_um2,9040.04
 hessian_tsa_snr,core_area_um2,64738.1
 hessian_tsa_snr,die_area_um2,66135.9
 hessian_tsa_snr,excepted_endpoints,2848
 hessian_tsa_snr,exceptions,10
-hessian_tsa_snr,hold_slack_ns,0.007915
+hessian_tsa_snr,hold_slack_ns,0.008486
 hessian_tsa_snr,mac_slots_per_symbol,120.065
 hessian_tsa_snr,max_delays_ns,0.9
 hessian_tsa_snr,period_ns,0.91428
-hessian_tsa_snr,power_mw,117.614
-hessian_tsa_snr,setup_slack_ns,0.023379
+hessian_tsa_snr,power_mw,117.043
+hessian_tsa_snr,setup_slack_ns,0.021662
 hessian_tsa_snr,synth_cells,49286
 hessian_tsa_snr,timed_endpoints,49831
-hessian_tsa_snr,wire_length_um,451712
+hessian_tsa_snr,wire_length_um,451667

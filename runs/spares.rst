@@ -7,10 +7,12 @@ scripts changed, so the table compares each revision with its release 1.0 layout
 
 The 1.0 columns come from the 1.0 records (runs/closure-base.rst, runs/drop-snr.rst and runs/release-1.0.rst,
 commit f2481f7). The 1.1 columns come from the whole sign-off runs of each revision on the build of commit
-61b7153 (build/signoff/trial_base and trial_snr), except the placed utilization (flow/check_floorplan.py on
-the stitched placement), the clock report (flow/clock_report.tcl), the global route (the router's log) and the
-hold buffers (the finishing stage's log). The record and release runs of release 1.1 rebuilt the same layouts
-byte for byte and gave the same figures (runs/release-1.1.rst).
+61b7153. The drop's ended SIGNOFF PASS. The base's passed every check but rebuilt, which failed only because the
+built abstract was older than the committed one, shaped round the pins in the meantime. The exceptions are the
+placed utilization (flow/check_floorplan.py on the stitched placement), the clock report
+(flow/clock_report.tcl), the global route (the router's log) and the hold buffers (the finishing stage's log).
+The record and release runs of release 1.1 rebuilt the same layouts byte for byte and gave the same figures
+(runs/release-1.1.rst).
 
 .. list-table::
    :header-rows: 1
