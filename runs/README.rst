@@ -103,3 +103,11 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      - 0
      - 0
      - 52.56%, 53.40%
+   * - release-1.1.rst, both revisions with --release, ad46efe
+     - release, PASS both
+     - +36.7 base, +21.7 drop
+     - 0
+     - +5.9 base, +8.5 drop (FF)
+     - 0
+     - 0
+     - 52.56%, 53.40%

@@ -15,14 +15,16 @@ laid out on the base's floorplan database.
 ![Routed base layout, coloured by unit](runs/route-base.png)
 
 Both revisions are **signed off**, with spare cells for a later metal-only fix, an abstract that a chip's
-router reaches and timing models of both modes. Release 1.1 is the commit that runs/release-1.1.rst names, on which
-`signoff run --release` is run for both revisions from a clean checkout. It supersedes release 1.0
+router reaches and timing models of both modes. **Release 1.1 is commit ad46efe**, on which
+`signoff run --release` passed for both revisions from a clean checkout (runs/release-1.1.rst). It supersedes release 1.0
 (commit f2481f7, runs/release-1.0.rst), which stays buildable from its commit.
 
 ## Targets and results
 
-The figures come from the record run, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
-4c614cc, which ended SIGNOFF PASS for both revisions and wrote runs/signoff.csv (runs/signoff-record.txt).
+The figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
+ad46efe, which ended SIGNOFF PASS for both revisions (runs/release-1.1.txt). The recorded figures of
+runs/signoff.csv come from the record run on commit 4c614cc (runs/signoff-record.txt), which built the same
+layouts byte for byte, and the release run matched them.
 
 | Target | Specification | Base | Drop | Run |
 |---|---|---|---|---|
