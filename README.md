@@ -94,8 +94,8 @@ Open, and written down where it applies:
 - The integration trial routes plain nets without timing and writes no GDS of the test die, so DRC, LVS and
   IR drop were not run on it. The abstract keeps M8 and M9 blocked between the supply straps, although no
   signal of the block uses them.
-- The drop's bench took up to 40 s of simulation in sign-off, at the 40 s that sign-off advises for its gate
-  and mutant runs; those runs finished within their time.
+- The drop's bench took 44.9 s of simulation in the release run (the base's 24.2 s), over the 40 s that
+  sign-off advises for its gate and mutant runs; those runs finished within their time.
 
 ## Using it
 
