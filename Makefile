@@ -52,6 +52,27 @@ build/snr/tb/applied: build/stamps/snr_bench.sum
 	patch -d build/snr -p1 --forward --no-backup-if-mismatch < eco/snr_bench.patch
 	touch $@
 
+# Apply the first metal fix to copies of the final drop's RTL and bench
+$(eval $(call stamp,eco1_rtl,eco/eco1_rtl.patch))
+$(eval $(call stamp,eco1_bench,eco/eco1_bench.patch))
+$(eval $(call stamp,eco1_synth,eco/hessian_tsa_snr_eco1.json constraints/hessian_tsa.sdc tools/synth.tcl))
+
+build/eco1/rtl/applied: build/snr/rtl/applied build/stamps/eco1_rtl.sum
+	rm -rf build/eco1/rtl
+	mkdir -p build/eco1
+	cp -r build/snr/rtl build/eco1/
+	rm build/eco1/rtl/applied
+	patch -d build/eco1 -p1 --forward --no-backup-if-mismatch < eco/eco1_rtl.patch
+	touch $@
+
+build/eco1/tb/applied: build/snr/tb/applied build/stamps/eco1_bench.sum
+	rm -rf build/eco1/tb
+	mkdir -p build/eco1
+	cp -r build/snr/tb build/eco1/
+	rm build/eco1/tb/applied
+	patch -d build/eco1 -p1 --forward --no-backup-if-mismatch < eco/eco1_bench.patch
+	touch $@
+
 include tools/tools.mk
 
 .PHONY: test model-test bench flow-ci early check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \

@@ -535,3 +535,58 @@ bits:
 
 Writes to these addresses are ignored with OKAY, as for the other read-only registers. A read in the cycle in
 which an analysis ends follows the rule for the base result registers under `Where requests meet`_.
+
+Abort interrupt (metal fix 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision ``hessian_tsa_snr_eco1`` is the final RTL drop with its first metal-only fix. It lets an
+aborted operation raise the interrupt. Everything else behaves as in the drop, and ``CAPS`` still reads
+revision 1. Firmware finds the fix by writing 1 to ``IRQ_ENABLE.ABORT`` and reading it back: the base
+revision and the drop before the fix read the bit as 0 and ignore writes to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [0] ``DONE``: raises ``irq_done`` while ``STATUS.DONE`` is set. [1] ``ABORT``: raises ``irq_done``
+       while ``STATUS.ABORTED`` is set. Bits 31:2 read as zero
+
+``irq_done`` comes from a register. At each ``fabric_clk`` edge it takes
+
+.. code-block:: text
+
+   irq_done = (DONE and IRQ_ENABLE.DONE) or (ABORTED and IRQ_ENABLE.ABORT)
+
+from the values that ``STATUS`` and ``IRQ_ENABLE`` take at that same edge. So ``irq_done`` is high in
+exactly the cycles in which one of the two terms holds, and it changes at the edge that changes a flag or an
+enable, never a cycle later. In particular:
+
+- **Abort.** When ``core_rst_n`` stops a running operation, ``ABORTED`` sets at the ``fabric_clk`` edge that
+  clears ``BUSY``, one edge after ``STATUS.CORE_RESET`` sets. With ``ABORT`` enabled, ``irq_done`` rises at
+  that same edge. A core reset while ``BUSY`` is clear aborts nothing and leaves ``irq_done`` as it is.
+- **Clear.** A write of 1 to ``STATUS.ABORTED`` clears the flag at the edge that ends the write's data phase,
+  and ``irq_done`` falls at that edge unless ``DONE`` and ``IRQ_ENABLE.DONE`` are both set.
+- **Enable.** A write to ``IRQ_ENABLE`` takes effect at the edge that ends its data phase, including while
+  ``BUSY`` is set, and ``irq_done`` follows at that edge: enabling ``ABORT`` while ``ABORTED`` is set raises
+  it, and disabling it lowers it unless the other term holds.
+- **Write in the abort cycle.** If the data phase of a write to ``IRQ_ENABLE`` ends at the edge that sets
+  ``ABORTED``, both take effect at that edge and ``irq_done`` follows the written enable: writing
+  ``ABORT`` = 1 raises it there, writing 0 keeps it low.
+- **Clear in the abort cycle.** If a write of 1 to ``STATUS.ABORTED`` ends at the edge that sets the flag, the
+  set wins, as under `Where requests meet`_: ``ABORTED`` stays set and, with ``ABORT`` enabled, ``irq_done``
+  rises.
+- **Abort while DONE is set.** An abort does not clear ``DONE`` from an earlier operation. Both flags are then
+  set, and ``irq_done`` stays high until every enabled flag is cleared or disabled.
+- **Resets.** ``fabric_rst_n`` clears ``IRQ_ENABLE`` (both bits), ``DONE`` and ``ABORTED``, and ``irq_done``
+  falls, as in the base revision. ``core_rst_n`` leaves ``IRQ_ENABLE`` as it is.
+
+The fix adds one register bit and no port. Its register is a spare flip-flop connected in metal; whether it is
+on a scan chain is stated in the implementation notes (Implementation plan, section Metal fix 1).
