@@ -178,6 +178,52 @@ snr-scan-shift: build/snr/build/flow/6_final.odb
 snr-xcheck: build/snr/build/flow/6_final.odb
 	tools/xcheck.sh build/snr/build/flow/6_final.v build/snr/xcheck
 
+# Resynthesize the first metal fix's RTL, for its equivalence proof
+.PHONY: eco1-synth eco1
+
+eco1-synth: build/eco1/build/synth/hessian_tsa.v
+
+build/eco1/build/synth/hessian_tsa.v: build/eco1/rtl/applied build/stamps/eco1_synth.sum
+	$(SYNTHESIS) tools/synth.tcl eco/hessian_tsa_snr_eco1.json build/eco1/build/synth
+
+# Make the first metal fix on the final drop's routed database
+# The spares are connected on the released database, the changed nets are routed with every other wire held, and
+# their routes are spliced into the patched DEF, from which the final stage writes the views of the fix.
+$(eval $(call stamp,eco1_connect,eco/eco1_connect.tcl flow/libraries.tcl))
+$(eval $(call stamp,eco1_route,eco/eco1_route.tcl eco/splice_routes.py eco/eco1_load.tcl tools/wiring_check.tcl))
+
+eco1: build/eco1/build/flow/6_final.odb
+
+build/eco1/build/flow/5_eco_netlist.def: build/snr/build/flow/6_final.odb build/stamps/eco1_connect.sum
+	mkdir -p build/eco1/build/flow
+	$(LAYOUT) -log build/eco1/build/flow/5_eco_connect.log eco/eco1_connect.tcl
+
+build/eco1/build/flow/eco1_nets.txt: build/eco1/build/flow/5_eco_netlist.def ;
+
+build/eco1/build/flow/5_route.odb: build/eco1/build/flow/5_eco_netlist.def build/stamps/eco1_route.sum
+	$(LAYOUT) -log build/eco1/build/flow/5_eco_route.log eco/eco1_route.tcl
+	python3 eco/splice_routes.py --patched build/eco1/build/flow/5_eco_netlist.def \
+	  --routes build/eco1/build/flow/5_eco_routes.def --nets build/eco1/build/flow/eco1_nets.txt \
+	  --output build/eco1/build/flow/5_eco_spliced.def
+	$(LAYOUT) -log build/eco1/build/flow/5_eco_load.log eco/eco1_load.tcl
+	ln -sfn $(CURDIR)/flow build/eco1/flow
+	ln -sfn $(CURDIR)/constraints build/eco1/constraints
+
+build/eco1/build/flow/6_final.odb: build/eco1/build/flow/5_route.odb build/stamps/finish.sum
+	cd build/eco1 && laypnr -exit -threads 8 -log build/flow/6_finish.log flow/finish.tcl
+
+build/eco1/build/flow/6_final.def build/eco1/build/flow/6_final.v: build/eco1/build/flow/6_final.odb ;
+
+# Measure the fix's clock insertion delay, skew and SLVT share, and time the paths through its new nets
+.PHONY: eco1-clock-report eco1-paths
+
+eco1-clock-report: build/eco1/build/flow/6_final.odb build/stamps/clock_report.sum
+	CLOCK_REPORT_DB=build/eco1/build/flow/6_final.odb $(LAYOUT) -log build/eco1/build/flow/6_clock_report.log \
+	  flow/clock_report.tcl
+
+eco1-paths: build/eco1/build/flow/6_final.odb
+	$(LAYOUT) -log build/eco1/build/flow/6_eco_paths.log eco/eco1_paths.tcl
+
 # Write a revision's hand-off views from its routed database, GDS and netlist
 # Each timing model, one mode at one corner, comes from a session of its own, since a session with several corners
 # gives the fast view the slow clock-to-output. The functional session also writes the corner's parasitics. The
@@ -224,13 +270,16 @@ view_files = $(addprefix build/views/$(1)/$(1),.gds .v .lef _func_ss.lib _func_t
 
 $(eval $(call view_revision,hessian_tsa,build/flow))
 $(eval $(call view_revision,hessian_tsa_snr,build/snr/build/flow))
+$(eval $(call view_revision,hessian_tsa_snr_eco1,build/eco1/build/flow))
 
-# Write the views of both revisions
-views: views-base views-snr
+# Write the views of every revision
+views: views-base views-snr views-eco1
 
 views-base: $(call view_files,hessian_tsa)
 
 views-snr: $(call view_files,hessian_tsa_snr)
+
+views-eco1: $(call view_files,hessian_tsa_snr_eco1)
 
 # Integration trial
 # Route a test die to every signal pin of each revision's abstract and join its grid to the block's supply straps,
