@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/hessian_tsa.toml
 SNR_CONFIG := signoff/hessian_tsa_snr.toml
+ECO1_CONFIG := signoff/hessian_tsa_snr_eco1.toml
 FORCE:
 
 # Record a stage's committed inputs by content
@@ -76,11 +77,12 @@ build/eco1/tb/applied: build/snr/tb/applied build/stamps/eco1_bench.sum
 include tools/tools.mk
 
 .PHONY: test model-test bench flow-ci early check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
-	snr-check-floorplan compare-layouts bench-snr early-snr spare-check spare-maps intent
+	snr-check-floorplan compare-layouts bench-snr early-snr spare-check spare-maps intent eco1-gds eco1-check-floorplan \
+	eco1-scan-shift eco1-xcheck bench-eco1
 
 # Run what CI runs
 test: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-snr early-snr \
-	snr-check-floorplan
+	snr-check-floorplan bench-eco1
 	@echo "test: every step passed"
 
 # Check the reference model
@@ -129,11 +131,14 @@ spare-check: build/flow/3_stitch.def
 	python3 tests/spares/run.py build/flow/3_stitch.def --bare build/flow/3_place.def --out build/spares_test
 
 # Map each revision's spares on its routed layout, for the hand-off views
-spare-maps: build/views/hessian_tsa/hessian_tsa_spares.csv build/views/hessian_tsa_snr/hessian_tsa_snr_spares.csv
+spare-maps: build/views/hessian_tsa/hessian_tsa_spares.csv build/views/hessian_tsa_snr/hessian_tsa_snr_spares.csv \
+	build/views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv
 
 views-base: build/views/hessian_tsa/hessian_tsa_spares.csv
 
 views-snr: build/views/hessian_tsa_snr/hessian_tsa_snr_spares.csv
+
+views-eco1: build/views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv
 
 build/views/hessian_tsa/hessian_tsa_spares.csv: build/flow/6_final.def build/stamps/spare_map.sum
 	mkdir -p build/views/hessian_tsa
@@ -142,6 +147,11 @@ build/views/hessian_tsa/hessian_tsa_spares.csv: build/flow/6_final.def build/sta
 build/views/hessian_tsa_snr/hessian_tsa_snr_spares.csv: build/snr/build/flow/6_final.def build/stamps/spare_map.sum
 	mkdir -p build/views/hessian_tsa_snr
 	python3 flow/spare_map.py --def build/snr/build/flow/6_final.def --revision hessian_tsa_snr --output $@
+
+build/views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv: build/eco1/build/flow/6_final.def \
+	build/stamps/spare_map.sum
+	mkdir -p build/views/hessian_tsa_snr_eco1
+	python3 flow/spare_map.py --def build/eco1/build/flow/6_final.def --revision hessian_tsa_snr_eco1 --output $@
 
 # Stream the final layout to GDS with the cells' own layouts
 gds: build/flow/6_final.gds
@@ -160,15 +170,51 @@ snr-check-floorplan: build/snr/build/flow/3_stitch.def
 	python3 flow/check_floorplan.py --def build/snr/build/flow/3_stitch.def --design eco/hessian_tsa_snr.json \
 	  --chains-stitched
 
+# Describe the fix's chains, with the spare flop that it takes between irq_enable and busy
+build/eco1/build/flow/scan_chains.txt: build/snr/build/flow/scan_chains.txt eco/insert_chain_flop.py
+	mkdir -p build/eco1/build/flow
+	python3 eco/insert_chain_flop.py --chains build/snr/build/flow/scan_chains.txt \
+	  --after 'u_regs.irq_enable$$_SDFF_PP0_' --flop spare_22_flop_0 --output $@
+
+# Stream the fix's layout to GDS
+eco1-gds: build/eco1/build/flow/6_final.gds
+
+build/eco1/build/flow/6_final.gds: build/eco1/build/flow/6_final.def build/stamps/gds.sum
+	python3 flow/merge_gds.py --def build/eco1/build/flow/6_final.def --output build/eco1/build/flow/6_final.gds
+
+# Hold the fix's routed layout to the floorplan and scan targets with its taken spare flop on the chain, then
+# see the check fail where that flop is not named as taken
+eco1-check-floorplan: build/eco1/build/flow/6_final.def
+	python3 flow/check_floorplan.py --def build/eco1/build/flow/6_final.def --design eco/hessian_tsa_snr_eco1.json \
+	  --chains-stitched --taken-spares spare_22_flop_0
+	if python3 flow/check_floorplan.py --def build/eco1/build/flow/6_final.def \
+	  --design eco/hessian_tsa_snr_eco1.json --chains-stitched > build/eco1/check_floorplan_untaken.log 2>&1; then \
+	  echo "eco1-check-floorplan: the taken spare passed as free"; exit 1; fi
+	grep "^FAIL spare flops: spare_22_flop_0" build/eco1/check_floorplan_untaken.log
+
+# Shift through every chain of the fix's routed netlist, and check it for unknowns after reset
+eco1-scan-shift: build/eco1/build/flow/6_final.odb build/eco1/build/flow/scan_chains.txt
+	tools/scan_shift.sh build/eco1/build/flow/6_final.v build/eco1/build/flow/scan_chains.txt build/eco1/scan_shift
+
+eco1-xcheck: build/eco1/build/flow/6_final.odb
+	tools/xcheck.sh build/eco1/build/flow/6_final.v build/eco1/xcheck
+
+# Run the fix's bench on its patched RTL, with mutants and coverage
+bench-eco1: build/eco1/rtl/applied build/eco1/tb/applied
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco1_bench
+
 # Compare the final drop's pins and SRAMs with the base's, then see broken copies fail
-compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def
+compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def build/eco1/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/snr/build/flow/6_final.def
+	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/eco1/build/flow/6_final.def
 	python3 tests/compare_layouts/run.py build/flow/6_final.def --scratch build/compare_layouts
 
 # Rebuild both revisions through GDS, run the project's own checks, then the whole sign-off of each
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xcheck-final \
 	build/snr/tb/applied snr-gds snr-clock-report snr-check-floorplan snr-scan-shift snr-xcheck compare-layouts views \
-	integration-trial model-check
+	integration-trial model-check build/eco1/tb/applied eco1-synth eco1-gds eco1-clock-report eco1-paths eco1-check-floorplan \
+	eco1-scan-shift eco1-xcheck
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS)
 	signoff run $(SNR_CONFIG) --out build/signoff/snr $(SIGNOFF_FLAGS)
+	signoff run $(ECO1_CONFIG) --out build/signoff/eco1 $(SIGNOFF_FLAGS)

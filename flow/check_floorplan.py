@@ -418,8 +418,13 @@ def check_utilization(report, layout, masters, floorplan, target, tolerance):
     standard = 0.0
     macro = 0.0
     unplaced = 0
+    filled = 0
     for component in layout["components"].values():
         size = masters[component["master"]]["size"]
+        # Leave out the fill and decap cells that a routed layout holds
+        if component["master"].startswith(("FILLER", "DECAP")):
+            filled += 1
+            continue
         if component["status"] == "UNPLACED":
             unplaced += 1
         if masters[component["master"]]["class"].startswith("BLOCK"):
@@ -434,7 +439,7 @@ def check_utilization(report, layout, masters, floorplan, target, tolerance):
                   f"cells and SRAMs over the core {utilization:.2f}% (target {target:g}% +- {tolerance:g} "
                   f"points), standard cells over the core less SRAMs {rows_only:.2f}%, sized at {sized:.2f}%, "
                   f"core {core_area:.1f} um2, standard cells {standard:.1f} um2, SRAMs {macro:.1f} um2, "
-                  f"{unplaced} cells unplaced")
+                  f"{unplaced} cells unplaced" + (f", {filled} fill and decap cells left out" if filled else ""))
 
 
 def pin_side(master, orientation, origin):
@@ -642,12 +647,16 @@ def check_pins(report, layout, floorplan):
                   f"AHB pins" if not faults else "; ".join(faults))
 
 
-def check_scan(report, layout, netlist, clocks, synchronizers, chains_stitched):
+def check_scan(report, layout, netlist, clocks, synchronizers, chains_stitched, taken):
     flops = {}
     for name, component in layout["components"].items():
         if SEQUENTIAL.match(component["master"]):
             flops[name] = component["master"]
-    spares = sorted(name for name in flops if name.startswith(SPARE_PREFIX))
+    # A spare flop that a metal fix has taken counts as a scan flop of the design
+    missing_taken = sorted(set(taken) - set(flops))
+    if missing_taken:
+        raise Unreadable(f"no spare flop {', '.join(missing_taken)} to count as taken")
+    spares = sorted(name for name in flops if name.startswith(SPARE_PREFIX) and name not in taken)
     for name in spares:
         del flops[name]
     kept = {name for name in flops if any(name.startswith(path + ".") for path in synchronizers)}
@@ -818,6 +827,8 @@ def main():
                              "taps and buffers to the netlist on which the core was sized")
     parser.add_argument("--chains-stitched", action="store_true",
                         help="fail unless the scan chains are stitched")
+    parser.add_argument("--taken-spares", default="",
+                        help="spare flops that a metal fix has taken, as names parted by commas")
     arguments = parser.parse_args()
 
     report = Report()
@@ -846,7 +857,8 @@ def main():
         check_blockages(report, layout, masters, floorplan, placed)
         check_pins(report, layout, floorplan)
         clocks = [clock["port"] for clock in design["clocks"]]
-        check_scan(report, layout, netlist, clocks, synchronizers, arguments.chains_stitched)
+        check_scan(report, layout, netlist, clocks, synchronizers, arguments.chains_stitched,
+                   [name for name in arguments.taken_spares.split(",") if name])
         check_layers(report, layout, layers, arguments.flow)
     except (OSError, ValueError, KeyError, IndexError, TypeError, Unreadable) as error:
         print(f"FAIL input: cannot read the inputs: {type(error).__name__}: {error}", flush=True)
