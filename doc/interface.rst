@@ -567,26 +567,28 @@ revision and the drop before the fix read the bit as 0 and ignore writes to it.
 
 from the values that ``STATUS`` and ``IRQ_ENABLE`` take at that same edge. So ``irq_done`` is high in
 exactly the cycles in which one of the two terms holds, and it changes at the edge that changes a flag or an
-enable, never a cycle later. In particular:
+enable, never a cycle later. A write changes a register at the edge that ends its wait state, at which
+``hreadyout`` rises, one edge before its data phase ends. In particular:
 
 - **Abort.** When ``core_rst_n`` stops a running operation, ``ABORTED`` sets at the ``fabric_clk`` edge that
   clears ``BUSY``, one edge after ``STATUS.CORE_RESET`` sets. With ``ABORT`` enabled, ``irq_done`` rises at
   that same edge. A core reset while ``BUSY`` is clear aborts nothing and leaves ``irq_done`` as it is.
-- **Clear.** A write of 1 to ``STATUS.ABORTED`` clears the flag at the edge that ends the write's data phase,
+- **Clear.** A write of 1 to ``STATUS.ABORTED`` clears the flag at the edge that ends the write's wait state,
   and ``irq_done`` falls at that edge unless ``DONE`` and ``IRQ_ENABLE.DONE`` are both set.
-- **Enable.** A write to ``IRQ_ENABLE`` takes effect at the edge that ends its data phase, including while
+- **Enable.** A write to ``IRQ_ENABLE`` takes effect at the edge that ends its wait state, including while
   ``BUSY`` is set, and ``irq_done`` follows at that edge: enabling ``ABORT`` while ``ABORTED`` is set raises
   it, and disabling it lowers it unless the other term holds.
-- **Write in the abort cycle.** If the data phase of a write to ``IRQ_ENABLE`` ends at the edge that sets
+- **Write in the abort cycle.** If the wait state of a write to ``IRQ_ENABLE`` ends at the edge that sets
   ``ABORTED``, both take effect at that edge and ``irq_done`` follows the written enable: writing
   ``ABORT`` = 1 raises it there, writing 0 keeps it low.
-- **Clear in the abort cycle.** If a write of 1 to ``STATUS.ABORTED`` ends at the edge that sets the flag, the
-  set wins, as under `Where requests meet`_: ``ABORTED`` stays set and, with ``ABORT`` enabled, ``irq_done``
-  rises.
+- **Clear in the abort cycle.** If the wait state of a write of 1 to ``STATUS.ABORTED`` ends at the edge that
+  sets the flag, the set wins, as under `Where requests meet`_: ``ABORTED`` stays set and, with ``ABORT``
+  enabled, ``irq_done`` rises.
 - **Abort while DONE is set.** An abort does not clear ``DONE`` from an earlier operation. Both flags are then
   set, and ``irq_done`` stays high until every enabled flag is cleared or disabled.
 - **Resets.** ``fabric_rst_n`` clears ``IRQ_ENABLE`` (both bits), ``DONE`` and ``ABORTED``, and ``irq_done``
-  falls, as in the base revision. ``core_rst_n`` leaves ``IRQ_ENABLE`` as it is.
+  falls within three ``fabric_clk`` edges of the pin's fall, as in the base revision. ``core_rst_n`` leaves
+  ``IRQ_ENABLE`` as it is.
 
-The fix adds one register bit and no port. Its register is a spare flip-flop connected in metal; whether it is
-on a scan chain is stated in the implementation notes (Implementation plan, section Metal fix 1).
+The fix adds one register bit and no port. Its register is a spare flip-flop, connected in metal and placed on
+the fabric scan chain (Hessian-TSA plan, section Metal fix 1).

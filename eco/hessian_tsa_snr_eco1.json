@@ -30,7 +30,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=registers", "+test=stalls +seed=7", "+test=core_reset",
                  "+test=fabric_reset", "+test=both_resets +seed=7", "+test=ready_reset", "+test=seam",
-                 "+test=back_to_back", "+test=full", "+test=sweep", "+test=large"],
+                 "+test=back_to_back", "+test=full", "+test=sweep,large", "+test=abort_interrupt"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -198,6 +198,20 @@ def generate(case, output):
     return True
 
 
+def write_flag_table(output):
+    table = tsa_model.flag_table()
+    folder = output / "interrupt"
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "flags.hex", table, [2] * len(table))
+
+    # Read the table back
+    if tsa_model.read_hex(folder / "flags.hex") != table:
+        print("interrupt: the written flag table does not read back", flush=True)
+        return False
+    print(f"interrupt: {len(table)} flag table entries", flush=True)
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description="Generate the bench's case folders.")
     parser.add_argument("--case", action="append", choices=sorted(CASES), help="generate only this case")
@@ -207,6 +221,8 @@ def main():
 
     names = arguments.case or list(CASES)
     failed = [name for name in names if not generate(CASES[name], arguments.output)]
+    if not write_flag_table(arguments.output):
+        failed.append("interrupt")
     if failed:
         print("failed: " + " ".join(failed))
         return 1

@@ -231,3 +231,106 @@ def test_tributaries_split_an_odd_noise_power():
 def test_short_case_has_an_odd_noise_power():
     config, _ = tsa_model.load_case(CASES / "short")
     assert config.noise_power % 2 == 1
+
+
+def flag_trace(edges, flags=tsa_model.Flags(), abort_interrupt=True):
+    trace = []
+    for edge in edges:
+        flags = tsa_model.step_flags(flags, edge, abort_interrupt)
+        trace.append(flags)
+    return trace
+
+
+def irq_trace(edges, **options):
+    return [int(flags.irq_done) for flags in flag_trace(edges, **options)]
+
+
+ABORT = tsa_model.Edge(abort=True)
+IDLE = tsa_model.Edge()
+
+
+def test_abort_raises_the_interrupt_only_when_enabled():
+    assert irq_trace([tsa_model.Edge(enable_write=0x2), IDLE, ABORT, IDLE]) == [0, 0, 1, 1]
+    assert irq_trace([tsa_model.Edge(enable_write=0x1), IDLE, ABORT, IDLE]) == [0, 0, 0, 0]
+    assert flag_trace([ABORT])[0].aborted
+
+
+def test_both_enables_follow_either_flag():
+    edges = [tsa_model.Edge(enable_write=0x3), tsa_model.Edge(operation_end=True), ABORT,
+             tsa_model.Edge(status_write=0x2), tsa_model.Edge(status_write=0x4)]
+    assert irq_trace(edges) == [0, 1, 1, 1, 0]
+
+
+def test_clearing_aborted_drops_the_interrupt():
+    edges = [tsa_model.Edge(enable_write=0x2), ABORT, IDLE, tsa_model.Edge(status_write=0x4), IDLE]
+    assert irq_trace(edges) == [0, 1, 1, 0, 0]
+    assert not flag_trace(edges)[-1].aborted
+
+
+def test_status_write_without_its_bit_keeps_aborted():
+    edges = [tsa_model.Edge(enable_write=0x2), ABORT, tsa_model.Edge(status_write=0x9),
+             tsa_model.Edge(status_write=0x2)]
+    assert irq_trace(edges) == [0, 1, 1, 1]
+
+
+def test_enable_written_at_the_abort_edge_takes_effect_there():
+    enabled = tsa_model.Flags(enable_abort=True)
+    assert irq_trace([tsa_model.Edge(enable_write=0x2, abort=True), IDLE]) == [1, 1]
+    assert irq_trace([tsa_model.Edge(enable_write=0x0, abort=True), IDLE], flags=enabled) == [0, 0]
+
+    # Sweep the write over the abort edge
+    for write_edge in range(6):
+        edges = [tsa_model.Edge(abort=index == 3, enable_write=0x0 if index == write_edge else None)
+                 for index in range(6)]
+        expected = [int(3 <= index < write_edge) for index in range(6)]
+        assert irq_trace(edges, flags=enabled) == expected
+
+
+def test_clear_at_the_abort_edge_loses_to_the_set():
+    enabled = tsa_model.Flags(enable_abort=True)
+    edges = [IDLE, tsa_model.Edge(abort=True, status_write=0x4), IDLE]
+    assert irq_trace(edges, flags=enabled) == [0, 1, 1]
+    assert flag_trace(edges, flags=enabled)[-1].aborted
+    assert irq_trace([ABORT, tsa_model.Edge(status_write=0x4)], flags=enabled) == [1, 0]
+
+
+def test_abort_keeps_done_and_both_hold_the_interrupt():
+    flags = tsa_model.Flags(done=True, enable_done=True, enable_abort=True, irq_done=True)
+    edges = [ABORT, tsa_model.Edge(status_write=0x2), IDLE, tsa_model.Edge(status_write=0x4)]
+    trace = flag_trace(edges, flags=flags)
+    assert trace[0].done and trace[0].aborted
+    assert [int(state.irq_done) for state in trace] == [1, 1, 1, 0]
+
+    # Disable one flag's term and clear the other
+    edges = [ABORT, tsa_model.Edge(enable_write=0x2), tsa_model.Edge(enable_write=0x0)]
+    assert irq_trace(edges, flags=flags) == [1, 1, 0]
+
+
+def test_fabric_reset_clears_enables_flags_and_interrupt():
+    flags = tsa_model.Flags(done=True, aborted=True, enable_done=True, enable_abort=True, irq_done=True)
+    after = tsa_model.step_flags(flags, tsa_model.Edge(fabric_reset=True, enable_write=0x3, abort=True))
+    assert after == tsa_model.Flags()
+    assert after.irq_enable == 0
+
+
+def test_idle_core_reset_leaves_the_interrupt():
+    flags = tsa_model.Flags(aborted=True, enable_abort=True, irq_done=True)
+    assert tsa_model.step_flags(flags, IDLE) == flags
+
+
+def test_enable_reads_back_only_with_the_fix():
+    fixed = flag_trace([tsa_model.Edge(enable_write=0xFFFF_FFFF)])[-1]
+    assert fixed.irq_enable == 0x3
+    earlier = flag_trace([tsa_model.Edge(enable_write=0xFFFF_FFFF), ABORT], abort_interrupt=False)
+    assert [state.irq_enable for state in earlier] == [0x1, 0x1]
+    assert not earlier[-1].irq_done
+
+
+def test_committed_flag_table_follows_the_model():
+    table = tsa_model.read_hex(CASES / "interrupt" / "flags.hex")
+    assert table == tsa_model.flag_table()
+
+    # Spot-check the packing with the fix: ABORT enabled, abort and clear at one edge
+    index = 0x8 | 0x100 | 0x400 | 0x1000
+    assert table[index] == 0x2 | 0x8 | 0x10
+    assert table[index & ~0x1000] == 0x2

@@ -433,6 +433,92 @@ def analyze(store, config):
     )
 
 
+@dataclasses.dataclass(frozen=True)
+class Flags:
+    done: bool = False
+    aborted: bool = False
+    enable_done: bool = False
+    enable_abort: bool = False
+    irq_done: bool = False
+
+    @property
+    def irq_enable(self):
+        return int(self.enable_done) | int(self.enable_abort) << 1
+
+    @property
+    def status(self):
+        return int(self.done) << 1 | int(self.aborted) << 2
+
+
+# Events at one fabric_clk edge
+# enable_write is the hwdata of a write to IRQ_ENABLE that the slave takes at this edge, or None, and
+# status_write that of a write to STATUS. An operation either ends normally or is aborted at the edge that
+# clears BUSY. fabric_reset is set at every edge at which the fabric logic is held in reset.
+@dataclasses.dataclass(frozen=True)
+class Edge:
+    enable_write: int = None
+    status_write: int = None
+    operation_end: bool = False
+    abort: bool = False
+    fabric_reset: bool = False
+
+
+def step_flags(flags, edge, abort_interrupt=True):
+    if edge.fabric_reset:
+        return Flags()
+
+    # Set wins over a clear in the same cycle
+    done = flags.done
+    aborted = flags.aborted
+    if edge.operation_end:
+        done = True
+    elif edge.status_write is not None and edge.status_write & 0x2:
+        done = False
+    if edge.abort:
+        aborted = True
+    elif edge.status_write is not None and edge.status_write & 0x4:
+        aborted = False
+
+    # Take a written enable at once
+    enable_done = flags.enable_done
+    enable_abort = flags.enable_abort
+    if edge.enable_write is not None:
+        enable_done = bool(edge.enable_write & 0x1)
+        enable_abort = bool(edge.enable_write & 0x2)
+    if not abort_interrupt:
+        enable_abort = False
+
+    irq_done = (done and enable_done) or (aborted and enable_abort)
+    return Flags(done, aborted, enable_done, enable_abort, irq_done)
+
+
+# Pack the step into a table for the bench
+# The index holds the flags before the edge in bits 3:0 (DONE, ABORTED, IRQ_ENABLE bits 0 and 1), a write to
+# IRQ_ENABLE in bit 4 with its hwdata[1:0] in bits 6:5, hwdata[1] and hwdata[2] of a write to STATUS in bits 7
+# and 8, the operation's normal end in bit 9, an abort in bit 10, the fabric reset in bit 11 and the revision with
+# the abort interrupt in bit 12. The entry holds the flags after the edge in the same order, and irq_done in bit 4.
+FLAG_TABLE_BITS = 13
+
+
+def flag_table_entry(index):
+    flags = Flags(bool(index & 0x1), bool(index & 0x2), bool(index & 0x4), bool(index & 0x8))
+    status_bits = (index >> 7 & 0x3) << 1
+    edge = Edge(
+        enable_write=(index >> 5 & 0x3) if index & 0x10 else None,
+        status_write=status_bits if status_bits else None,
+        operation_end=bool(index & 0x200),
+        abort=bool(index & 0x400),
+        fabric_reset=bool(index & 0x800),
+    )
+    after = step_flags(flags, edge, abort_interrupt=bool(index & 0x1000))
+    return (int(after.done) | int(after.aborted) << 1 | int(after.enable_done) << 2 | int(after.enable_abort) << 3
+            | int(after.irq_done) << 4)
+
+
+def flag_table():
+    return [flag_table_entry(index) for index in range(1 << FLAG_TABLE_BITS)]
+
+
 def read_hex(path):
     values = []
     for line in pathlib.Path(path).read_text().splitlines():
