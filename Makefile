@@ -78,7 +78,7 @@ include tools/tools.mk
 
 .PHONY: test model-test bench flow-ci early check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
 	snr-check-floorplan compare-layouts bench-snr early-snr spare-check spare-maps intent eco1-gds eco1-check-floorplan \
-	eco1-scan-shift eco1-xcheck bench-eco1
+	eco1-scan-shift eco1-xcheck bench-eco1 eco1-record
 
 # Run what CI runs
 test: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-snr early-snr \
@@ -199,6 +199,13 @@ eco1-scan-shift: build/eco1/build/flow/6_final.odb build/eco1/build/flow/scan_ch
 eco1-xcheck: build/eco1/build/flow/6_final.odb
 	tools/xcheck.sh build/eco1/build/flow/6_final.v build/eco1/xcheck
 
+# Draw the fix's changed nets over the placement, and compare its wiring with the drop's by layer
+eco1-record: build/eco1/build/flow/6_final.def build/snr/build/flow/6_final.def
+	python3 eco/eco1_picture.py --def build/eco1/build/flow/6_final.def --nets build/eco1/build/flow/eco1_nets.txt \
+	  --output build/eco1/eco1_nets.png
+	python3 eco/wiring_table.py build/snr/build/flow/6_final.def build/eco1/build/flow/6_final.def \
+	  > build/eco1/wiring_table.csv
+
 # Run the fix's bench on its patched RTL, with mutants and coverage
 bench-eco1: build/eco1/rtl/applied build/eco1/tb/applied
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco1_bench
@@ -214,7 +221,7 @@ compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def build/e
 signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xcheck-final \
 	build/snr/tb/applied snr-gds snr-clock-report snr-check-floorplan snr-scan-shift snr-xcheck compare-layouts views \
 	integration-trial model-check build/eco1/tb/applied eco1-synth eco1-gds eco1-clock-report eco1-paths eco1-check-floorplan \
-	eco1-scan-shift eco1-xcheck
+	eco1-scan-shift eco1-xcheck eco1-record
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS)
 	signoff run $(SNR_CONFIG) --out build/signoff/snr $(SIGNOFF_FLAGS)
 	signoff run $(ECO1_CONFIG) --out build/signoff/eco1 $(SIGNOFF_FLAGS)

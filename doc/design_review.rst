@@ -112,3 +112,78 @@ that shows the case. Bench runs are ``+test=NAME`` of tb/hessian_tsa_tb.sv.
      - Reset assertion is synchronized too. The ready registers fall first, and the logic behind them resets
        one cycle later, within the minimum reset length.
      - ``ready_reset``
+
+Metal fix 1
+-----------
+
+The hazards of the abort interrupt and of making it in metal were worked through against the specification and
+the patch plan (Hessian-TSA plan, section Metal fix 1). ``abort_interrupt`` is a bench run of the fix, and the
+other names are make targets or sign-off checks of its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - EC-1
+     - High
+     - An interrupt built from the registered ``ABORTED`` and enable rises one edge after the flag, and a clear
+       and a disable drop it one edge late.
+     - ``irq_done`` takes the next states of both flags and both enables, so it changes at the same edge.
+     - ``abort_interrupt``, the model replayed at every edge
+   * - EC-2
+     - Medium
+     - A write to ``IRQ_ENABLE`` or a clear of ``ABORTED`` that takes effect at the abort's edge can lose the
+       abort or the written enable.
+     - The set of ``ABORTED`` wins over the clear, as for ``DONE``, and the enable and the flag both take
+       effect at that edge.
+     - ``abort_interrupt``, writes swept over two edges either side of the abort
+   * - EC-3
+     - Medium
+     - An abort while ``DONE`` of an earlier operation is still set. Clearing one flag must not drop an
+       interrupt that the other still asks for.
+     - Each term is kept apart in the OR, and an abort leaves ``DONE`` as it is.
+     - ``abort_interrupt``
+   * - EC-4
+     - High
+     - The spare flop has no reset, so the new enable could come up at 1 after a fabric reset and raise an
+       interrupt that no firmware enabled.
+     - Its next state is ANDed with the synchronized fabric reset in a spare NOR2, as the RTL's synchronous
+       reset.
+     - ``abort_interrupt`` (fabric reset case), eco1-xcheck, sign-off's equiv
+   * - EC-5
+     - High
+     - The read address is decoded bit by bit in the read multiplexer. A first patch took ``addr[2] | addr[3]``
+       for the word select, which also holds for words 0, 8 and 12, and equivalence failed on ``hrdata[1]``.
+     - Word 4 is selected from ``!addr[4]``, ``addr[2] | addr[3]`` and ``addr[5] | addr[6]`` in two NOR2
+       gates.
+     - sign-off's equiv, ``abort_interrupt`` and ``registers`` read-backs
+   * - EC-6
+     - Medium
+     - A taken spare flop off the chains leaves the new register untested by scan, and one put on a chain
+       changes the chain's length and inversion, which the scan shift reads from the description.
+     - The flop is put between ``irq_enable`` and ``busy``, and the fix's chain description counts 757
+       flops, inverted.
+     - eco1-scan-shift, eco1-check-floorplan
+   * - EC-7
+     - High
+     - Rerouting a tapped net that reaches M5 or above changes the upper masks, and a router run on the whole
+       design moves neighbouring wires.
+     - Only nets routed on M1 to M4 are tapped, and every other net is held as special wiring while the changed
+       nets are routed on M2 to M4.
+     - sign-off's frozen check on M5 to M9 and V4 to V8, eco/wiring_table.py
+   * - EC-8
+     - Medium
+     - A tap ahead of a hold buffer brings a short path into ``irq_done`` that misses hold at FF.
+     - ``aborted``'s next state is tapped after its hold buffer.
+     - eco1-paths (39.3 ps at FF), sign-off's slack at FF
+   * - EC-9
+     - Low
+     - Firmware finds the fix by reading bit 1 back, so the base and the drop must read it as 0 after a write
+       of 1.
+     - Both revisions' ``registers`` run writes all ones to ``IRQ_ENABLE`` and reads 0x1.
+     - ``registers`` of the base and the drop

@@ -340,7 +340,8 @@ It cannot reach:
   phase unit use LVT and SLVT cells and leave about 20 ps of setup slack at SS.
 - A gated clock. The spare flops sit on the ungated roots, so a register behind a clock gate must be rebuilt
   with a recirculating mux.
-- Scan of a spare flop that has been taken into use, which stays off the chains.
+- A taken spare flop on a scan chain far from it. Near a chain link, the link can be cut in metal and the flop
+  put into it, with its scan enable from a nearby branch of the ``scan_en`` tree, as metal fix 1 does.
 
 flow/spare_map.py writes the map of each revision's spares from its routed layout (instance, kind, cell,
 origin, nearest unit and whether a change has used it), which views/ holds. For a fix, flow/find_spares.py lists
@@ -370,3 +371,72 @@ that into the drop's netlist, which takes the outline, rows, tracks, pins, the S
 blockages, and the power grid unchanged. The base's own stage scripts then take the drop through scan,
 placement, clock tree, routing and finishing. flow/compare_layouts.py and sign-off's frozen check hold its
 pins and SRAMs to the base's.
+
+Metal fix 1
+-----------
+
+The first metal fix, ``hessian_tsa_snr_eco1``, adds the abort interrupt (Hessian-TSA interface, section Abort
+interrupt) to the final drop's layout at release 1.1 with eight spares and new wiring on M1 to M4 alone. Its
+RTL is eco/eco1_rtl.patch on the drop's RTL. Resynthesized, the fix differs from the drop in three places of
+tsa_regs: a new register ``irq_abort_enable`` with its write and synchronous reset, the abort term of
+``irq_done``'s next state, and bit 1 of the ``IRQ_ENABLE`` read. The patch builds each from nets of the drop's
+routed netlist, as eco/eco1_connect.tcl lists them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare (cluster, unit)
+     - Inputs, from the drop's nets
+   * - Next state of the abort enable, inverted
+     - AO22 spare_22_ao22_0 (22, register file)
+     - not writing ``IRQ_ENABLE`` (_052402_) with the flop's QN, writing (_052403_) with ``!hwdata[1]``
+       (_020332_, after the port's hold and input buffers)
+   * - Synchronous reset
+     - NOR2 spare_22_nor2_0 (22)
+     - the AO22 and the synchronized fabric reset (net4967, a local buffer of it)
+   * - Register ``irq_abort_enable``
+     - SDFHx1 spare_22_flop_0 (22), on ``clknet_leaf_4_fabric_clk`` since the tree was built
+     - D from the NOR2, SE from ``scan_en``'s branch net3306, SI from ``irq_enable``'s QN
+   * - ``irq_done``'s next state
+     - AO22 spare_22_ao22_1 (22)
+     - the old term (``irq_enable``'s next state _052693_ and ``done``'s _052780_) with ``aborted``'s next
+       state (net7618, after its hold buffer) and the abort enable's next state. The AND gate _091315_ that
+       drove ``irq_done`` takes the AO22 on both inputs, so its M5 wire to the flop stays
+   * - Word 4 selected
+     - NOR2 spare_18_nor2_0 (18, register file)
+     - ``!addr[4]`` (_032631_) and ``addr[2] | addr[3]`` (_032650_) of the read address
+   * - Word 4 with the enable set
+     - NOR2 spare_18_nor2_1 (18)
+     - ``addr[5] | addr[6]`` (_045741_) and the flop's QN
+   * - Bit 1 of words 5 to 7, inverted
+     - INV spare_18_inv_0 (18)
+     - _045757_, the read multiplexer's term for bit 1 of words 5 to 7
+   * - Bit 1 of words 4 to 7
+     - AOI22 spare_18_aoi22_0 (18)
+     - the two NOR2 gates and the inverter, into the OA211 _090419_ in place of _045757_
+
+Each taken spare lies 10 to 16 um from the nearest cell that it connects to, along the rows and columns. Every
+tapped net had its wires on M1 to M4 only, so that rerouting it leaves the upper masks alone, and nets that
+reach M5 were not tapped (``hwdata[1]``'s input net and the fabric reset's trunk among them). No cell is added,
+moved, resized or removed, and no hold or slew repair was needed on the new nets.
+
+The new register is put on the fabric chain between ``irq_enable`` and ``busy``, which lie 11 um from it:
+``irq_enable``'s QN drives its SI, and its QN drives ``busy``'s SI. The fabric chain grows from 756 to 757
+flops and its output becomes inverted. eco/insert_chain_flop.py writes the fix's chain description, and the
+scan shift of the routed netlist passes on it.
+
+The ECO stage runs on the drop's routed database as the flow rebuilds it. eco/eco1_connect.tcl moves the pins
+(the spares and their tie nets lose the dont_touch that held them) and takes the wires off the 26 nets whose
+pins changed. eco/eco1_route.tcl reads the patched DEF, turns every other net's wiring into special wiring of
+the same net, which the router neither reroutes nor moves, and routes the 26 nets on M2 to M4, with M1 for pin
+access. eco/splice_routes.py puts their routes into the patched DEF, and the base's final stage writes the
+views. The masks that change are M1 to M4 and V1 to V3, and those of M5 to M9 and V4 to V8 are reused.
+Sign-off's frozen check keeps the base layers, the clock tree, the ports, pins, pin order and outline and the
+wiring on M5 to M9 and V4 to V8 against the drop's routed layout.
+
+The new paths are timed by eco/eco1_paths.tcl on extracted routes. Their worst setup slack at SS is 69.1 ps in
+functional mode and 79.3 ps in shift mode, both on the 900 ps bound from ``test_mode`` through the reset
+bypass to ``irq_done``, and the worst hold slack at FF is 39.3 ps, on the paths that leave the new register (run
+of eco1_paths on commit 13a607a's layout, which later commits leave unchanged).
+
