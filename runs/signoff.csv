@@ -31,3 +31,19 @@ hessian_tsa_snr,setup_slack_ns,0.021662
 hessian_tsa_snr,synth_cells,49286
 hessian_tsa_snr,timed_endpoints,49831
 hessian_tsa_snr,wire_length_um,451667
+hessian_tsa_snr_eco1,bench_cycles_per_symbol,20.0109
+hessian_tsa_snr_eco1,bench_lanes,6
+hessian_tsa_snr_eco1,cell_area_um2,9040.04
+hessian_tsa_snr_eco1,core_area_um2,64738.1
+hessian_tsa_snr_eco1,die_area_um2,66135.9
+hessian_tsa_snr_eco1,excepted_endpoints,2848
+hessian_tsa_snr_eco1,exceptions,10
+hessian_tsa_snr_eco1,hold_slack_ns,0.008486
+hessian_tsa_snr_eco1,mac_slots_per_symbol,120.065
+hessian_tsa_snr_eco1,max_delays_ns,0.9
+hessian_tsa_snr_eco1,period_ns,0.91428
+hessian_tsa_snr_eco1,power_mw,117.043
+hessian_tsa_snr_eco1,setup_slack_ns,0.021662
+hessian_tsa_snr_eco1,synth_cells,49178
+hessian_tsa_snr_eco1,timed_endpoints,49835
+hessian_tsa_snr_eco1,wire_length_um,451879
