@@ -111,3 +111,11 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      - 0
      - 0
      - 52.56%, 53.40%
+   * - eco1.rst, metal fix 1 on the drop's 1.1 layout, --record on 5121e92
+     - sign-off, PASS (frozen base layers, clock tree and M5 to M9)
+     - +21.7
+     - 0
+     - +8.5 (FF)
+     - no global route (26 nets rerouted on M2 to M4 with the rest held)
+     - 0
+     - 53.40%
