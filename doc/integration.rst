@@ -2,7 +2,7 @@ Hessian-TSA integration notes
 =============================
 
 These notes are for the chip team that places Hessian-TSA next to the receive front end and the transmit
-DSP. doc/interface.rst specifies the ports and registers, and doc/plan.rst the implementation.
+DSP. The Hessian-TSA interface specifies the ports and registers, and the Hessian-TSA plan the implementation.
 
 Placement and pins
 ------------------
@@ -127,7 +127,7 @@ both clocks run. The block synchronizes both edges, so the release need not be s
 Stream neighbours
 -----------------
 
-The front end must deliver the beats in the stepped order that doc/interface.rst gives (beat ``k`` carries
+The front end must deliver the beats in the stepped order that the Hessian-TSA interface gives (beat ``k`` carries
 positions ``P(k)`` and ``P(k)`` + 1), and the transmit DSP must deliver its label beats in the same order from
 its own start point. You set ``LABEL_OFFSET`` to the label position of sample position 0. ``cap_ready`` and
 ``lbl_ready`` change only right after a rising edge of ``core_clk``.
@@ -185,7 +185,7 @@ views/, and sign-off compares them with the rebuilt ones.
        the block alone, or to check that your top constraints agree with the port budgets above.
    * - Spare map
      - REVISION_spares.csv
-     - The spare cells for a metal-only fix, with their kind, place and nearest unit (doc/plan.rst, section
+     - The spare cells for a metal-only fix, with their kind, place and nearest unit (Hessian-TSA plan, section
        Spare cells). flow/find_spares.py lists the nearest free ones to an instance or a point.
 
 Timing the block at the top
@@ -377,7 +377,7 @@ SS). The clock latencies agreed exactly.
 Spare cells
 -----------
 
-Each revision holds 640 spare cells and 128 tie cells in 32 clusters (doc/plan.rst, section Spare cells). They
+Each revision holds 640 spare cells and 128 tie cells in 32 clusters (Hessian-TSA plan, section Spare cells). They
 are ordinary cells in the netlist, the abstract and the timing models, with their inputs tied low and their
 outputs open, and the spare flops are leaves of the clock trees. A later metal-only fix changes only the block's
 wiring, so its abstract and pins stay as they are and only its timing models and parasitics are reissued.
@@ -403,7 +403,7 @@ the view's pin capacitance. A characterized SRAM at SS and FF should be timed be
 What the final drop cost
 ------------------------
 
-The final RTL drop adds the per-tributary power figures (doc/interface.rst, section Final RTL drop) in the
+The final RTL drop adds the per-tributary power figures (Hessian-TSA interface, section Final RTL drop) in the
 same outline, pins, SRAM placement and power grid, which flow/compare_layouts.py and sign-off's frozen check
 confirm. runs/drop-snr.rst records the change at release 1.0, and runs/spares.rst both revisions with their
 spare cells at release 1.1. The figures of release 1.1 are:
@@ -440,3 +440,21 @@ The drop's accumulators are split into 24-bit halves with a registered carry, so
 block's worst, which lies in the power unit's base accumulators (base) and in the phase rotator (drop), both
 in logic that the drop did not change. Utilization landed at 53.4% routed, inside the 52 to 55% of its
 sign-off goal and below the 55% of the requirements' sizing, because the SRAMs are most of the counted area.
+
+Metal fix 1
+-----------
+
+The revision ``hessian_tsa_snr_eco1`` is the drop with its first metal fix, the abort interrupt (Hessian-TSA
+interface, section Abort interrupt). It changes only M1 to M4 and V1 to V3, with eight spare cells, so a chip
+that has taped out the drop at release 1.1 keeps its other masks. Its pins, outline, SRAMs, clock tree and
+power grid are those of the drop, and its abstract has the same pins and shapes (views/README.rst).
+
+Its timing models differ from the drop's at the AHB inputs. The new register and the new term of ``irq_done``
+lie behind the write decode, so ``haddr[5:2]``, ``hready`` and ``hwdata[13:0]`` need up to 96 ps more setup
+time at SS, against the budgets that the block's constraints give them, which the block still meets. Time
+the chip with the fix's models. Firmware that waits for an abort sets ``IRQ_ENABLE`` to 3 and reads it back:
+0x1 means a part without the fix, which only the time-out of its own operation ends.
+
+The fix takes eight of the drop's 640 spares, all in the register file's clusters 18 and 22, and
+views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv marks them as used, so flow/find_spares.py no
+longer offers them. runs/eco1.rst records the fix.

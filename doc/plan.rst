@@ -5,7 +5,7 @@ Hessian-TSA is the transmitter SNR compliance analyzer of a coherent DSP for DP-
 captures a repeating test pattern from the DSP's reference receive path together with the transmitted
 symbol labels, and then measures how well a short adaptive equalizer recovers the pattern. The block is one
 flat level, ``hessian_tsa``, in ASAP7 at a core clock of 1.09375 GHz, with about 50,000 cells and 18 SRAM
-macros. doc/interface.rst specifies what is seen at the ports and registers. This document gives the
+macros. The Hessian-TSA interface specifies what is seen at the ports and registers. This document gives the
 implementation: units, memories, schedule, clocks, floorplan and budgets.
 
 Units
@@ -77,7 +77,7 @@ All 18 banks are the kit's ``fakeram_256x128`` (16.72 x 84 um, one port, pins on
 
 Capture writes beats in arrival order, one sample word a cycle and one label word every eighth label beat.
 Only one bank of each store is enabled in a cycle. A pattern of ``N`` symbols arrives in the stepped order of
-doc/interface.rst, so the read side maps each pattern position to its arrival beat. For pair ``q`` the beat
+the Hessian-TSA interface, so the read side maps each pattern position to its arrival beat. For pair ``q`` the beat
 is ``R`` * (``q`` mod 64) + floor(``q`` / 64). The window unit keeps two counters, the pair's block and its
 place in the block, and adds ``R`` to a running address, so no multiplier is needed.
 

@@ -43,7 +43,7 @@ What the release contains
      - tb/, 12 runs
      - tb/ with eco/snr_bench.patch, 12 runs
    * - Spare cells
-     - 640 spares and 128 ties in 32 clusters (doc/plan.rst, section Spare cells)
+     - 640 spares and 128 ties in 32 clusters (Hessian-TSA plan, section Spare cells)
      - the same mix and plan on the drop's placement
    * - Committed views
      - views/hessian_tsa/ (LEF, Liberty of func and shift at SS, TT, FF, spare map)
@@ -59,7 +59,7 @@ Changes since release 1.0
 - The abstract opens its obstruction at the pins and the M9 supply straps, and a test die routes to both
   revisions' abstracts (runs/integration-trial.rst).
 - Timing models of both modes at three corners, with the reset pins free of clock arcs, and a check of each
-  model against the block timed flat (doc/integration.rst, section Timing the block at the top).
+  model against the block timed flat (Hessian-TSA integration notes, section Timing the block at the top).
 - Intent checks that catch the nine surviving mutants outside sign-off, and the evidence on the label packer's
   coding (runs/mutants.rst).
 

@@ -1,7 +1,7 @@
 Spare cells in both revisions
 =============================
 
-Release 1.1 adds 768 spare and tie cells to each revision (doc/plan.rst, section Spare cells), inserted after
+Release 1.1 adds 768 spare and tie cells to each revision (Hessian-TSA plan, section Spare cells), inserted after
 global placement by flow/spares.tcl in 32 clusters. Nothing else in the RTL, the constraints or the stage
 scripts changed, so the table compares each revision with its release 1.0 layout.
 
