@@ -119,3 +119,11 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      - no global route (26 nets rerouted on M2 to M4 with the rest held)
      - 0
      - 53.40%
+   * - release-1.2.rst, three revisions with --release, 6509ba3
+     - release, PASS all three
+     - +36.7 base, +21.7 drop and fix
+     - 0
+     - +5.9 base, +8.5 drop and fix (FF)
+     - 0
+     - 0
+     - 52.56%, 53.40%, 53.40%

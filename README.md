@@ -7,51 +7,70 @@ error power per polarization less a calibrated noise power. The block is one fla
 clock of 1.09375 GHz, an AHB-Lite register interface on a 400 MHz fabric clock, six MAC lanes, about 46,400
 cells at synthesis and 18 `fakeram_256x128` macros.
 
-It comes in two revisions with the same outline, pins, SRAM placement and power grid. The base revision
+It comes in three revisions with the same outline, pins, SRAM placement and power grid. The base revision
 `hessian_tsa` is built from rtl/, frozen at commit 11ae5bc. The final RTL drop `hessian_tsa_snr` adds signal
 and error power per tributary (XI, XQ, YI, YQ); it is the patch eco/snr_rtl.patch on a copy of the frozen RTL,
-laid out on the base's floorplan database.
+laid out on the base's floorplan database. Its first metal fix `hessian_tsa_snr_eco1` adds an interrupt for
+an aborted operation (`IRQ_ENABLE.ABORT`) with eight spare cells and new wiring on M1 to M4 alone, on the
+drop's routed layout of release 1.1 (runs/eco1.rst).
 
 ![Routed base layout, coloured by unit](runs/route-base.png)
 
-Both revisions are **signed off**, with spare cells for a later metal-only fix, an abstract that a chip's
-router reaches and timing models of both modes. **Release 1.1 is commit ad46efe**, on which
-`signoff run --release` passed for both revisions from a clean checkout (runs/release-1.1.rst). It supersedes release 1.0
-(commit f2481f7, runs/release-1.0.rst), which stays buildable from its commit.
+All three revisions are **signed off**. **Release 1.2 is commit 6509ba3**, on which `signoff run --release`
+passed for the base, the drop and the fix from a clean checkout (runs/release-1.2.rst). The base and the drop
+are unchanged from release 1.1 (commit ad46efe, runs/release-1.1.rst), whose layouts the release run rebuilt,
+and release 1.0 (commit f2481f7) stays buildable from its commit.
 
 ## Targets and results
 
 The figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
-ad46efe, which ended SIGNOFF PASS for both revisions (runs/release-1.1.txt). The recorded figures of
-runs/signoff.csv come from the record run on commit 4c614cc (runs/signoff-record.txt), which built the same
-layouts byte for byte, and the release run matched them.
+6509ba3, which ended SIGNOFF PASS for all three revisions (runs/release-1.2.txt). The recorded figures of
+runs/signoff.csv come from the record runs on commit 4c614cc for the base and the drop
+(runs/signoff-record.txt) and on commit 5121e92 for the fix (runs/eco1.rst), and the release run matched
+them.
 
-| Target | Specification | Base | Drop | Run |
-|---|---|---|---|---|
-| Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 12 bench runs | bit-exact in all 12 bench runs, per tributary too | sign-off `bench` |
-| `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | sign-off `goals` |
-| Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | 6 | runs/lanes.rst |
-| Cells at synthesis | about 50,000; drop about 8% more | 46,404 | 49,286 (+6.2%) | sign-off `size` |
-| Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.52% of the cells, 1.04% of their area | the same cells, 1.44%, 0.97% | `make check-floorplan`, views/*/\*_spares.csv |
-| Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | sign-off `mutants` |
-| Surviving mutants of three draws | a test for each | 9, each caught by an intent check outside sign-off | the same 9, each caught | `make intent` |
-| Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | sign-off `coverage` |
-| Setup slack, func and shift, SS | not negative | +36.7 ps, +436.6 ps | +21.7 ps, +380.2 ps | sign-off `slack` |
-| Hold slack, func and shift, FF | not negative | +5.9 ps, +5.9 ps | +8.5 ps, +8.5 ps | sign-off `slack` |
-| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 280.3 ps, 38.6 ps | 290.4 ps, 39.6 ps | `make clock-report`, `make snr-clock-report` |
-| SLVT share | at most 35% of cells | 13.0% | 5.9% | the same |
-| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 52.03%, 52.56% (51.90%, 52.43% without spares) | 52.89%, 53.40% (52.76%, 53.27% without spares) | `make check-floorplan`, sign-off `placement` |
-| Outline | 1.6:1, frozen at RTL freeze | 325.30 x 203.31 um | the same | sign-off `goals` |
-| Pin edges, macro rows and orientations, layers | as planned | all pass | all pass | `make check-floorplan`, `make snr-check-floorplan` |
-| Drop's pins and macros against the base's | equal | | 259 pins and 18 SRAMs equal | `make compare-layouts`, sign-off `frozen` |
-| Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418 flops, fabric chain of 372 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 756 | `make scan-shift-final`, `make snr-scan-shift` |
-| Abstract in a chip | every edge's pins reached, supplies joined | 257 nets routed, 0 violations, 0 unrouted, 30 of 30 straps joined | the same | `make integration-trial` |
-| Timing models | func and shift at SS, TT and FF | 6 models, every port group within 1.6 ps of flat timing | 6 models, within 2.7 ps | `make model-check` |
-| Static IR drop | 3% per rail | 1.17% (SRAM power is an estimate) | 1.29% | sign-off `ir` |
-| DRC, LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | sign-off `drc`, `lvs` |
-| Equivalence with the RTL | proved | proved | proved | sign-off `equiv`, `make equivalence` |
+| Target | Specification | Base | Drop | Fix | Run |
+|---|---|---|---|---|---|
+| Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 12 bench runs | bit-exact in all 12 bench runs, per tributary too | bit-exact in all 12 bench runs, and `irq_done` and the flags against the model at every edge of `abort_interrupt` | sign-off `bench` |
+| `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | sign-off `goals` |
+| Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | 6 | 6 | runs/lanes.rst |
+| Cells at synthesis | about 50,000; drop about 8% more | 46,404 | 49,286 (+6.2%) | 49,178 for the resynthesized fix (the layout keeps the drop's cells) | sign-off `size` |
+| Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.52% of the cells, 1.04% of their area | the same cells, 1.44%, 0.97% | 8 taken, 632 spares left | `make check-floorplan`, views/*/\*_spares.csv |
+| Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | sign-off `mutants` |
+| Surviving mutants of three draws | a test for each | 9, each caught by an intent check outside sign-off | the same 9, each caught | the drop's 4 in the default draw; the intent run was not made on the fix | `make intent` |
+| Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | sign-off `coverage` |
+| Setup slack, func and shift, SS | not negative | +36.7 ps, +436.6 ps | +21.7 ps, +380.2 ps | +21.7 ps, +380.2 ps | sign-off `slack` |
+| Hold slack, func and shift, FF | not negative | +5.9 ps, +5.9 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | sign-off `slack` |
+| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 280.3 ps, 38.6 ps | 290.4 ps, 39.6 ps | 290.4 ps, 39.6 ps | `make clock-report`, `make snr-clock-report`, `make eco1-clock-report` |
+| SLVT share | at most 35% of cells | 13.0% | 5.9% | 5.9% | the same |
+| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 52.03%, 52.56% (51.90%, 52.43% without spares) | 52.89%, 53.40% (52.76%, 53.27% without spares) | the drop's cells, 53.40% routed | `make check-floorplan`, sign-off `placement` |
+| Outline | 1.6:1, frozen at RTL freeze | 325.30 x 203.31 um | the same | the same | sign-off `goals` |
+| Pin edges, macro rows and orientations, layers | as planned | all pass | all pass | all pass, the taken spare flop on its chain | `make check-floorplan`, `make snr-check-floorplan`, `make eco1-check-floorplan` |
+| Pins and macros against the base's | equal | | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal | `make compare-layouts`, sign-off `frozen` |
+| Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418 flops, fabric chain of 372 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 756 | fabric chain of 757 with the taken flop, inverted | `make scan-shift-final`, `make snr-scan-shift`, `make eco1-scan-shift` |
+| Abstract in a chip | every edge's pins reached, supplies joined | 257 nets routed, 0 violations, 0 unrouted, 30 of 30 straps joined | the same | not run; the same pins and shapes as the drop's | `make integration-trial` |
+| Timing models | func and shift at SS, TT and FF | 6 models, every port group within 1.6 ps of flat timing | 6 models, within 2.7 ps | 6 models; not compared with flat timing | `make model-check` |
+| Static IR drop | 3% per rail | 1.17% (SRAM power is an estimate) | 1.29% | 1.29% | sign-off `ir` |
+| DRC, LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | sign-off `drc`, `lvs` |
+| Equivalence with the RTL | proved | proved | proved | proved against the resynthesized fix | sign-off `equiv`, `make equivalence` |
+| Metal-only change | base layers, clock tree, pins and M5 to M9 as released | | | 0 cells added, removed, resized or moved; 26 nets rerouted; 0 changes on M5 to M9 and V4 to V8 | sign-off `frozen`, runs/eco1.rst |
 
-## Changes since release 1.0
+## Changes since release 1.1
+
+- The metal fix `hessian_tsa_snr_eco1` (Hessian-TSA plan, section Metal fix 1; runs/eco1.rst): the abort
+  interrupt, specified in the interface's drop section with its cycle behaviour, as eco/eco1_rtl.patch on the
+  drop's RTL, and in the layout as eight spares connected on the drop's routed database. The changed nets are
+  routed on M2 to M4 with every other net held as fixed wiring and spliced into the patched layout
+  (`make eco1`). The new register is on the fabric scan chain.
+- The model steps the flags and the interrupt at every fabric edge, and the fix's bench checks them against
+  it in a new run, `abort_interrupt`, which CI runs. The design review lists the fix's hazards (EC-1 to EC-9).
+- The fix's views, spare map and sign-off configuration, and its own checks in `make signoff`: clock report,
+  floorplan and scan check with the taken spare, scan shift, four-state run, comparison with the base's pins
+  and SRAMs, the timing of its new paths and its record picture and wiring table (`make eco1-record`).
+- The floorplan check reads a routed layout (fill and decap cells left out of the utilization) and takes the
+  names of spare flops that a fix has taken.
+
+## Changes from release 1.0 to 1.1
 
 - Spare cells in both revisions (doc/plan.rst, section Spare cells): 32 clusters of 20 spares and 4 tie cells,
   placed by unit after global placement, gates kept through every repair and flops on the clock trees. The
@@ -68,11 +87,12 @@ layouts byte for byte, and the release run matched them.
 
 ## What is closed and what is open
 
-Closed: the specification with the drop's section, the reference model and its cases, the RTL of both
-revisions at full size, the bench of each with mutants and coverage, the constraints of both modes, the layout
-of both revisions through GDS with their spare cells, the comparison of the drop's pins and SRAMs with the
-base's, the hand-off views of both (`make views`) with the integration trial and the model check, and every
-sign-off check of both.
+Closed: the specification with the drop's section and its metal fix, the reference model and its cases, the
+RTL of all three revisions at full size, the bench of each with mutants and coverage, the constraints of both
+modes, the layout of the base and the drop through GDS with their spare cells, the fix made in M1 to M4 alone
+on the drop's routed layout, the comparison of each revision's pins and SRAMs with the base's, the hand-off
+views of all three (`make views`), the integration trial and the model check of the base and the drop, and
+every sign-off check of all three.
 
 Open, and written down where it applies:
 
@@ -94,8 +114,17 @@ Open, and written down where it applies:
 - The integration trial routes plain nets without timing and writes no GDS of the test die, so DRC, LVS and
   IR drop were not run on it. The abstract keeps M8 and M9 blocked between the supply straps, although no
   signal of the block uses them.
-- The drop's bench took 44.9 s of simulation in the release run (the base's 24.2 s), over the 40 s that
-  sign-off advises for its gate and mutant runs; those runs finished within their time.
+- The fix's bench took 42 s of simulation in the release run of 1.2 (65 s in its record run on a loaded
+  machine), and the drop's 44.9 s in the release run of 1.1, over the 40 s that sign-off advises for its gate
+  and mutant runs; those runs finished within their time. The fix's bench merges `sweep` and `large` into one
+  run, since sign-off allows 12 runs.
+- For the fix, the model check of its timing models, the integration trial of its abstract and `make intent`
+  were not run. Its abstract equals the drop's in content, and its models differ from the drop's at the AHB
+  inputs (views/README.rst). The DRC deck's sampled windows were not checked for the fix's nets; the router's
+  check of the whole layout found no violation.
+- The fix's patch plan names nets of the drop's netlist (eco/eco1_connect.tcl checks each driver and stops if
+  a rebuilt drop names them otherwise). The abort edge in the bench's write sweeps is predicted from earlier
+  aborts, since the bus is busy with the write (runs/eco1.rst, section Bench notes).
 
 ## Using it
 
@@ -104,9 +133,11 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the model's self-checks, the bench of each revision with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check |
-| `make signoff` | Rebuilds both revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to both) |
-| `make views` | The hand-off views of both revisions under build/views/ (views/README.rst) |
+| `make test` | What CI runs: the model's self-checks, the bench of each revision (the fix's too) with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check |
+| `make signoff` | Rebuilds all three revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all three) |
+| `make eco1` | The metal fix on the drop's routed database: spare connections, routing of the changed nets with the rest held, and the final views |
+| `make eco1-record` | The fix's changed nets drawn over the placement, and its wiring by layer against the drop's |
+| `make views` | The hand-off views of all three revisions under build/views/ (views/README.rst) |
 | `make compare-layouts` | The drop's pins and SRAMs against the base's, then broken copies that must fail |
 | `make integration-trial` | Routes a test die to every pin of each revision's abstract, then broken copies that must fail |
 | `make model-check` | Compares each timing model with the routed block timed flat, then broken models that must fail |
