@@ -150,6 +150,20 @@ Checks
 - The abstract has the same pins, shapes and obstructions as the drop's, and only the order of its pins
   differs (views/README.rst).
 
+Bench notes
+-----------
+
+The ``abort_interrupt`` run records the bus and ``irq_done`` at every ``fabric_clk`` edge from the ports and
+replays the model over the record. Its limits:
+
+- The abort's edge is read from ``STATUS``, polled in every cycle, except in the sweeps of a write over the
+  abort, where the bus carries the write. There the edge is predicted from the earlier aborts (two edges after
+  the first edge that sees ``core_rst_n`` low), which holds while the reset falls at the same ``fabric_clk``
+  phase. The reads around each write and the interrupt's rise in 10 of the 15 trials agree with it.
+- After ``fabric_rst_n`` falls, ``irq_done`` may fall at any of the next three edges, as the specification
+  allows. The RTL drops it at the third.
+- When a read returns the flags was measured once, from ``DONE``, and the run relies on it.
+
 Not run for the fix: the model check of its timing models, the integration trial of its abstract (equal in
 content to the drop's, which passed) and ``make intent``. The DRC deck sampled 139 of 693 windows, as for the
 other revisions, and whether one of them holds the fix's nets was not looked at. The router's own check of the
