@@ -17,6 +17,20 @@ if {![info exists ::TEST_PINS]} {
     set ::TEST_PINS held
 }
 
+# Pick the speed grade's core period and crossing bound
+# The released revisions run the core clock at 1/128 of 140 GBd (914.28 ps) and bound crossings and the reset
+# inputs at 900 ps. The 150 GBd grade's configuration sets CORE_PERIOD to 853.33 and CROSSING_BOUND to 850, so
+# that a crossing stays within one core period of that grade. Either is taken from a Tcl variable, else from the
+# environment, else the released value stands.
+foreach {name released} {CORE_PERIOD 914.28 CROSSING_BOUND 900} {
+    if {![info exists ::$name]} {
+        set ::$name $released
+        if {[info exists ::env($name)]} {
+            set ::$name $::env($name)
+        }
+    }
+}
+
 # Check units
 set_units -time ps -capacitance fF
 
@@ -25,7 +39,7 @@ if {$::MODE eq "shift"} {
     set core_period 10000
     set fabric_period 10000
 } else {
-    set core_period 914.28
+    set core_period $::CORE_PERIOD
     set fabric_period 2500
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -147,7 +161,7 @@ if {$::MODE eq "func" && $stitched} {
 
 # Bound the reset inputs, which assert asynchronously and release through their synchronizers
 if {$::MODE eq "func"} {
-    set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+    set_max_delay $::CROSSING_BOUND -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 }
 
 # Drop the reset inputs' removal check, since the synchronizers take a release in any cycle
@@ -156,10 +170,10 @@ if {$::MODE eq "func"} {
 }
 
 # Bound the crossings from core to fabric, which pass only through synchronizers or as held words
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $::CROSSING_BOUND -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # Bound the crossings from fabric to core, which pass only through synchronizers or as held words
-set_max_delay 900 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $::CROSSING_BOUND -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # Drop hold from core to fabric, since the clocks have no fixed phase
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -9,8 +9,19 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 source flow/libraries.tcl
 
-# Read the drop's netlist and constraints
-read_verilog build/snr/build/synth/hessian_tsa.v
+# Take the netlist to lay out and the database to write, the drop's unless the make rule names others
+# The 150 GBd grade lays out its own netlist on the same floorplan.
+set netlist build/snr/build/synth/hessian_tsa.v
+set database build/snr/build/flow/2_pdn.odb
+if {[info exists ::env(FLOORPLAN_NETLIST)]} {
+    set netlist $::env(FLOORPLAN_NETLIST)
+}
+if {[info exists ::env(FLOORPLAN_DB)]} {
+    set database $::env(FLOORPLAN_DB)
+}
+
+# Read the netlist and constraints
+read_verilog $netlist
 link_design hessian_tsa
 set TEST_PINS free
 read_sdc constraints/hessian_tsa.sdc
@@ -82,4 +93,4 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # Save the floorplan with its grid
-write_db build/snr/build/flow/2_pdn.odb
+write_db $database

@@ -3,6 +3,8 @@
 # Read the stitched placement in both modes at each corner
 set database build/flow/3_stitch.odb
 source flow/scenes.tcl
+source flow/extra_steps.tcl
+run_extra_steps cts_start
 set block [ord::get_db_block]
 
 # Buffer each port that meets logic directly
@@ -69,7 +71,8 @@ report_clock_latency
 report_scenes "cts: before repair"
 
 # Repair setup
-repair_timing -setup
+repair_timing -setup {*}$::setup_repair_options
+run_extra_steps cts_setup_repaired
 
 # Repair hold in both modes at each corner, with the delay cells freed
 # The SRAM inputs need about 63 ps of hold at the fast corner, which one or two delay cells give where plain
@@ -80,7 +83,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $::hold_margin
 set_dont_use $hold_cells
 
 # Count the cells that hold repair added, by master

@@ -6,6 +6,8 @@ read_db build/flow/2_scan.odb
 set TEST_PINS free
 read_sdc constraints/hessian_tsa.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source flow/extra_steps.tcl
+run_extra_steps place_start
 
 # Fail on an endpoint that no constraint reaches
 if {![check_setup -unconstrained_endpoints -verbose]} {
@@ -17,11 +19,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 global_connect
 
 # Place globally, driven by timing
-global_placement -timing_driven -density 0.55
+global_placement {*}$::global_placement_options
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+run_extra_steps place_repaired
 
 # Legalize
 detailed_placement

@@ -4,6 +4,8 @@
 set database build/flow/4_cts.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
+source flow/extra_steps.tcl
+run_extra_steps route_start
 set_wire_rc -clock -layer M5
 set hold_cells [get_lib_cells {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
@@ -19,14 +21,15 @@ report_scenes "route: global routes"
 
 # Repair setup and hold on the global routes, with the delay cells freed for hold
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup {*}$::setup_repair_options
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $::hold_margin
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_scenes "route: repaired global routes"
+run_extra_steps route_global_repaired
 
 # Check antennas
 # The kit's technology LEF has no antenna rules and no diode cell, so there is nothing to repair and the count
@@ -53,9 +56,9 @@ foreach scene {func_slow func_typical func_fast shift_slow shift_typical shift_f
 if {$missed} {
     puts "route: repairing the extracted routes"
     global_route -start_incremental
-    repair_timing -setup
+    repair_timing -setup {*}$::setup_repair_options
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin $::hold_margin
     set_dont_use $hold_cells
     detailed_placement
     global_route -end_incremental
