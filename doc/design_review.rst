@@ -187,3 +187,99 @@ other names are make targets or sign-off checks of its layout.
        of 1.
      - Both revisions' ``registers`` run writes all ones to ``IRQ_ENABLE`` and reads 0x1.
      - ``registers`` of the base and the drop
+
+150 GBd speed grade
+-------------------
+
+The plan of the speed grade (Hessian-TSA plan, section 150 GBd speed grade) was reviewed against the
+specification and that section alone. Each row gives the case in which the plan as first written would go
+wrong or leave a target unchecked, what the plan or the layout does about it, and the run that shows the
+result. The runs are those of runs/grade-150.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Answer
+     - Test or run
+   * - GR-1
+     - High
+     - The division loops (``remainder_x``, ``remainder_y``, pilot averages) start at -27.2 ps, and SLVT
+       repair alone gives 20 ps at best, so the loops could stay short with no further step planned.
+     - Synthesis maps the loops' logic again at the new target, and the plan names the next steps: repair
+       passes and a margin in the grade's steps file, then an RTL change in tsa_phase held to the latencies.
+       The first run left no class short.
+     - sign-off's slack at SS; make g150-paths (classes within 30 ps)
+   * - GR-2
+     - High
+     - The starting point comes from the drop's layout, so a new scan stitch or netlist could break a port,
+       scan or hold path that the drop met, and no sign-off of the grade was named.
+     - signoff/hessian_tsa_snr_150.toml judges every check on the grade's own layout, its netlist and bench,
+       and the own scripts run on the grade as on the drop.
+     - sign-off of hessian_tsa_snr_150; g150-scan-shift, g150-xcheck, g150-check-floorplan
+   * - GR-3
+     - Medium
+     - If the flow synthesized the drop's RTL, the grade would lack ``IRQ_ENABLE.ABORT``.
+     - Synthesis reads the fix's RTL, which make patches from the drop's (eco/hessian_tsa_snr_150.json).
+     - sign-off's equiv and bench on the grade (``abort_interrupt`` run)
+   * - GR-4
+     - Medium
+     - The plan claimed more than 250 ps of margin on every stream port, but ``lbl_ready`` leaves its register
+       through a port buffer within 368.3 ps, and if insertion counted, it would miss.
+     - Port budgets count from the mean clock arrival, so insertion cancels. The plan now gives the
+       ``lbl_ready`` arithmetic.
+     - make g150-paths (ready outputs and stream inputs at SS); sign-off's clocks (port-register skew)
+   * - GR-5
+     - Medium
+     - 5% more cells at the drop's 53.4% could pass 56% before hold buffers, at an unchanged placement density,
+       and congestion near the lanes was not planned.
+     - Synthesis adds cells but little area (1.2% at synthesis). Routed utilization, global-route overflow and
+       the router's check are read from the grade's run.
+     - sign-off's placement and goals (utilization); route log overflow; sign-off's drc
+   * - GR-6
+     - Medium
+     - A new tree could exceed 350 ps of insertion or 80 ps of skew, which the grade's limits file does not
+       hold.
+     - The project's clock report holds both at SS on the routed grade.
+     - make g150-clock-report
+   * - GR-7
+     - Medium
+     - The SLVT gain was quoted against RVT, and synthesis at the tighter target could raise the share unseen.
+     - The plan now gives 5 to 20 ps a path. The share is measured on the routed grade.
+     - make g150-clock-report (SLVT share)
+   * - GR-8
+     - Medium
+     - The core's synchronizers lose 61 ps of resolution time, and the new placement could pull their stages
+       apart. Which constraint bounds the reset pins was not said.
+     - The time left between each synchronizer's stages at SS is read from the grade. The SDC bounds the reset
+       inputs with the 850 ps crossing bound. No MTBF is computed, since the kit gives no metastability data.
+     - make g150-paths (synchronizers); sign-off's sdc (longest ``set_max_delay``) and crossings
+   * - GR-9
+     - Medium
+     - A delay cell from hold repair on an SRAM input or port register path could take the smaller setup margin
+       at SS, and the plan gave the wrong reason for hold risk.
+     - The plan now states the risk. Sign-off reads setup at SS and hold at FF on the final layout, after the
+       last repair. SRAM paths are estimates from a typical-only view, derated 10%.
+     - sign-off's slack (setup at SS, hold at FF, both modes)
+   * - GR-10
+     - Medium
+     - If the flow placed pins or SRAMs of its own, the grade would no longer fit the drop's slot.
+     - The grade's floorplan stage reads the drop's floorplan database and places no pin or SRAM.
+     - sign-off's frozen (ports, pins, pin order, outline) and goals (die area); make compare-layouts
+   * - GR-11
+     - Low
+     - The logic budget counted the derate twice (640 ps for about 685 ps). The scan budget is 256.0 ps at 30%,
+       where the SDC gives 255 ps. The power estimate left out the cell growth.
+     - The plan's figures were corrected. The SDC keeps its rounding down, which the released revisions share
+       and sign-off's sdc check accepted at both periods.
+     - sign-off's sdc; sign-off's power and ir
+   * - GR-12
+     - Low
+     - The specification gave only 1.09375 GHz for ``core_clk`` and did not name the grade's logic, and the
+       retiming rules left out the phase index and pass overhead.
+     - The interface gained section 150 GBd speed grade and the clock row both rates. The plan's retiming row
+       names every latency rule.
+     - sign-off's bench (``workload``: cycles per symbol, MAC slots) on the grade

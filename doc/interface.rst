@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.09375 GHz, 1/128 of the symbol rate
+     - Core clock, 1/128 of the symbol rate: 1.09375 GHz at 140 GBd, 1.171875 GHz in the 150 GBd grade
    * - ``core_rst_n``
      - in
      - 1
@@ -592,3 +592,15 @@ enable, never a cycle later. A write changes a register at the edge that ends it
 
 The fix adds one register bit and no port. Its register is a spare flip-flop, connected in metal and placed on
 the fabric scan chain (Hessian-TSA plan, section Metal fix 1).
+
+150 GBd speed grade
+-------------------
+
+The revision ``hessian_tsa_snr_150`` serves the DSP's 150 GBd part. Its ``core_clk`` runs at 1.171875 GHz
+(853.33 ps), 1/128 of that symbol rate, and ``fabric_clk`` stays at 400 MHz. Its logic is that of the first metal
+fix, so its ports, registers, figures, latencies in ``core_clk`` cycles and interrupt behave exactly as described
+above for ``hessian_tsa_snr_eco1``, and ``CAPS`` reads the same value. Software that needs to know the grade
+must take it from the chip, not from the block. The stream neighbours keep their absolute share of each port
+budget (365 ps on the capture stream, 455 ps on the label stream), so the block's own part of those paths is
+61 ps shorter than at 140 GBd.
+

@@ -440,3 +440,180 @@ functional mode and 79.3 ps in shift mode, both on the 900 ps bound from ``test_
 bypass to ``irq_done``, and the worst hold slack at FF is 39.3 ps, on the paths that leave the new register (run
 of eco1_paths on commit 13a607a's layout, which later commits leave unchanged).
 
+
+150 GBd speed grade
+-------------------
+
+The DSP's 150 GBd part runs the analyzer's core clock at 1/128 of its symbol rate, 1.171875 GHz, so the speed
+grade ``hessian_tsa_snr_150`` has a core period of 853.33 ps, 61 ps less than the drop's. Its RTL is the metal
+fix's: make applies eco/snr_rtl.patch and eco/eco1_rtl.patch to copies of the frozen RTL, and synthesis reads
+that copy, so the grade has the abort interrupt. Everything seen at the ports is the fix's (Hessian-TSA
+interface, section 150 GBd speed grade). The grade is laid out anew on every layer, but its floorplan stage
+reads the same floorplan database as the drop (eco/floorplan.tcl): the base's outline, rows, tracks, pins and
+pin order, SRAMs with their halos, blockages and power grid. It places no pin and no SRAM of its own, so a chip
+can take it in place of the drop. The fabric clock, the port budgets and the scan budget stay as they are. The
+specification's crossing bound becomes 850 ps, within one core period of the grade, and the SDC bounds the
+reset inputs with the same value.
+
+Budget at 853.33 ps
+~~~~~~~~~~~~~~~~~~~
+
+The figures count at SS with the 5% late derate on the launching clock and data and the 5% early derate on the
+capturing clock. Clock-to-output and setup are those of the drop's paths (SDFH and DFFHQN, about 95 ps and
+25 to 35 ps at SS), and the clock term is the derate on the part of the tree that launch and capture do not
+share, about 8 ps for a pair of leaves under one branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Drop, 914.28 ps
+     - Grade, 853.33 ps
+   * - Period less setup uncertainty
+     - 884.3 ps
+     - 823.3 ps
+   * - Logic between registers, late-derated, after clock-to-output, setup and the clock term
+     - about 745 ps
+     - about 685 ps
+   * - Capture inputs and ``cap_ready`` inside the block (365 ps outside)
+     - 519.3 ps
+     - 458.3 ps
+   * - Label inputs and ``lbl_ready`` inside the block (455 ps outside)
+     - 429.3 ps
+     - 368.3 ps
+   * - Core scan ports outside the block in functional mode, 30% of the period rounded down
+     - 274 ps
+     - 255 ps
+   * - Crossings and reset inputs
+     - 900 ps
+     - 850 ps
+
+Port budgets count from the mean clock arrival at the registers (sign-off's timing rules), so the tree's
+insertion cancels on port paths, apart from a register's own offset from the mean. Every stream port is
+registered at the pin behind a port buffer. ``lbl_ready``, the tightest, needs its register's clock-to-output
+and the buffer, about 170 to 190 ps, against 368.3 ps. The fabric clock's paths, the scan shift (10 ns) and hold
+do not depend on the core period. Note that 30% of 853.33 ps is 256.0 ps, and the SDC rounds the scan budget
+down to 255 ps as it rounds 274.3 ps down to 274 ps for the released revisions, whose SDC must stay as it is.
+
+Starting point
+~~~~~~~~~~~~~~
+
+The drop's routed database of release 1.2, rebuilt, timed at 853.33 ps with sign-off's SS parasitics of that
+layout (flow/path_report.tcl with the grade's SDC variables, 4,000 endpoints, grouped by flow/path_classes.py)
+misses setup at 315 endpoints, with a worst slack of -39.3 ps and a total of -5,127 ps. Every failing path runs
+between registers inside one arithmetic unit. No port, SRAM, crossing, fabric or shift path of that layout
+fails. The grade's own netlist and layout can differ, so each of those classes is judged again on the grade's
+layout by sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Failing endpoints
+     - Worst slack
+     - Total
+     - Depth
+   * - Lanes (``u_lanes``)
+     - 159
+     - -35.0 ps
+     - -2,563 ps
+     - 14 to 25
+   * - Phase estimate (``u_phase``)
+     - 97
+     - -39.3 ps
+     - -1,703 ps
+     - 14 to 27
+   * - Power (``u_power``)
+     - 59
+     - -29.8 ps
+     - -862 ps
+     - 14 to 27
+
+By class, the worst are the lanes' partial products from the window's samples and tap factors (``lane_sample``
+and ``operand_factor`` to ``real_imag_low`` and its three siblings, 104 endpoints down to -35.0 ps), the
+products' sums (``*_high`` and ``*_low`` to ``product_real`` and ``product_imag``, down to -28.9 ps), the phase
+unit's rotator products (``rotator_cosine`` and ``rotator_sine`` to ``real_cosine``, ``imag_cosine``,
+``real_sine`` and ``imag_sine``, 33 endpoints down to -39.3 ps), its error terms (``labels`` to ``error_y``,
+-32.1 ps), the division recurrences (``remainder_x``, ``remainder_y`` and the pilot averages, loops on one
+register, down to -27.2 ps), and the power unit's squares and sums (``operand`` to the partial squares, the
+partials to ``real_square`` and ``imag_square``, ``term`` to the figures' sums and the tributary halves, down to
+-29.8 ps). The failing paths average 21 cells and 690 ps of cell delay against 4 ps of wire delay, so the gates
+that synthesis chose make them, and their wire load sits in the cell delays. The drop was synthesized against
+914.28 ps, and its routed netlist holds 5.9% SLVT cells.
+
+Closure plan
+~~~~~~~~~~~~
+
+The layout keeps the drop's floorplan, so the levers are the netlist and its sizing. By class, in the order in
+which the flow applies them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Classes
+     - Expected gain
+   * - Synthesis at 853.33 ps, three thresholds as now
+     - All three units' multiplier and adder trees, the rotator products and the division loops, whose
+       subtract-and-compare logic synthesis maps again
+     - 20 to 40 ps on the deepest classes. The drop's netlist was mapped for 61 ps more, and a tighter target
+       takes faster adder structures and larger drives for about 5% more cells and little more area
+   * - Repair after the tree and on global routes, with Vt swaps within the SLVT cap
+     - Whatever synthesis leaves, the division loops first
+     - 5 to 20 ps a path from SLVT on its worst cells, less where they are already LVT. The share is expected
+       at 8 to 12% of cells, against the specification's 35%
+   * - Sizing and buffering
+     - High fan-out select and sign nets in the phase unit (``lookup_second``, rotator signs), 15 to 19 loads
+     - 10 to 20 ps on those paths
+   * - Placement
+     - None expected, with 4 ps of wire on the failing paths
+     - Timing-driven placement at the drop's density of 0.55 stays. Regions or groups are not planned, since
+       every failing path stays inside one unit whose cells already cluster
+   * - Clock tree
+     - None
+     - No useful skew. The classes are loops and chains of registers, so a later capture clock would move the
+       miss to the next stage, and the skew and port-register targets would shrink
+   * - RTL retiming
+     - Only a class that the steps above leave short
+     - Not planned. A pipeline stage in the lanes or the phase unit must keep a capture read within 5 cycles of
+       the lanes, the tap update from symbol n at symbol n+2, the phase index from the next symbol, and the
+       pass overhead within 121 MAC slots per symbol
+
+The first run of the grade takes the released stage scripts unchanged at the new period, with synthesis at the
+grade's target. It shows what synthesis and the flow's own repair give, before any other step is used. Where a
+class is left short, the next run adds repair passes and a setup margin in flow/grade150_steps.tcl, the extra
+steps that the stages take for a configuration (flow/extra_steps.tcl). A division loop that still misses after
+that needs an RTL change in tsa_phase, held to the latencies above, as eco/grade150_rtl.patch.
+
+Hold repair works on short paths, which the SLVT swaps on long paths leave alone. The risk at the grade is the
+other way: a delay cell that hold repair puts on an SRAM input or a port register's path takes setup margin that
+is 61 ps smaller than the drop's. The flow repairs hold in both modes at each corner with the HB delay cells and
+a 5 ps margin and repairs setup again on the extracted routes, and sign-off reads setup at SS and hold at FF on
+the final layout, after the last repair. SRAM paths are estimates, since the SRAM has a typical view only, which
+the SDC derates by 10% on both sides.
+
+The core's synchronizers (``u_request_sync``, the reset synchronizers and ``u_fabric_reset_to_core``) lose
+61 ps of resolution time. Their second stages are placed next to their first, and the time left between the two
+at SS is read from the grade's layout. The kit gives no metastability figures, so no MTBF is computed.
+
+Checks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+signoff/hessian_tsa_snr_150.toml includes the specification's limits of the grade and judges every check of
+sign-off on the grade's layout, its bench on the fix's RTL and on the grade's netlist, and its frozen outline,
+ports, pins and pin order against the drop's routed layout. The project's own scripts cover the rest, as for the
+drop: the clock report (insertion at most 350 ps and skew within 80 ps at SS, and the SLVT share), the floorplan
+and scan check, the scan shift through every chain and the four-state run on the routed netlist, the pins and
+SRAMs against the base's (flow/compare_layouts.py), and the model check of the grade's timing views against
+flat timing.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The drop draws 117.0 mW at TT in the sign-off run of release 1.2. Switching power follows the clock, 7.1% more,
+and the grade's 5% more cells add up to as much again, though most of them are small: 117.0 x 1.071 x 1.05 gives
+131.6 mW as the upper estimate before the hold buffers. SLVT leaks about ten times as much as RVT, but leakage at
+TT is a small part of the total. Static drop scales with the current, from 1.29% to about 1.45%, and the lanes,
+which hold most of the new cells, are where it rises, against the specification's 3%. Synthesis of the grade
+counts 5.9% more cells than the drop's but only 1.2% more area, so routed utilization is expected at 54 to 55%,
+from the drop's 53.4%, within the grade's target of 56%.
