@@ -50,7 +50,18 @@ puts [format "%-8s %-9s %-6s %-7s %-7s %-8s %-12s %-12s %s" slack_ps launch_ps d
     start_unit end_unit "start -> end"]
 set endpoints {}
 if {[info exists ::env(PATH_TO)]} {
-    set endpoints [list -to [get_pins $::env(PATH_TO)]]
+    set targets [concat [get_pins -quiet $::env(PATH_TO)] [get_ports -quiet $::env(PATH_TO)]]
+    if {![llength $targets]} {
+        error "path_report: PATH_TO matches no pin or port"
+    }
+    set endpoints [list -to $targets]
+}
+if {[info exists ::env(PATH_FROM)]} {
+    set sources [concat [get_pins -quiet $::env(PATH_FROM)] [get_ports -quiet $::env(PATH_FROM)]]
+    if {![llength $sources]} {
+        error "path_report: PATH_FROM matches no pin or port"
+    }
+    lappend endpoints -from $sources
 }
 set paths [find_timing_paths -path_delay $check -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
     {*}$endpoints]
