@@ -227,30 +227,31 @@ eco1-paths: build/eco1/build/flow/6_final.odb
 # Write a revision's hand-off views from its routed database, GDS and netlist
 # Each timing model, one mode at one corner, comes from a session of its own, since a session with several corners
 # gives the fast view the slow clock-to-output. The functional session also writes the corner's parasitics. The
-# router's stamp is taken off the Liberty and LEF files, which are committed.
+# router's stamp is taken off the Liberty and LEF files, which are committed. A revision's own settings of the
+# constraints, such as a speed grade's core period, come as a third argument and precede each session.
 define view_model
 build/views/$(1)/$(1)_$(3)_$(5).lib: $(2)/6_final.odb build/stamps/views.sum
 	mkdir -p build/views/$(1)
-	VIEWS_DB=$(2)/6_final.odb VIEWS_DIR=build/views/$(1) VIEWS_REVISION=$(1) VIEWS_MODE=$(3) VIEWS_CORNER=$(4) \
+	$(6) VIEWS_DB=$(2)/6_final.odb VIEWS_DIR=build/views/$(1) VIEWS_REVISION=$(1) VIEWS_MODE=$(3) VIEWS_CORNER=$(4) \
 	  $(LAYOUT) -log build/views/$(1)/$(1)_$(3)_$(5).log flow/views.tcl
 	sed -i '1{/generated-by: laypnr/d}' build/views/$(1)/$(1)_$(3)_$(5).lib
 endef
 
 define view_corner
-$(call view_model,$(1),$(2),func,$(3),$(4))
-$(call view_model,$(1),$(2),shift,$(3),$(4))
+$(call view_model,$(1),$(2),func,$(3),$(4),$(5))
+$(call view_model,$(1),$(2),shift,$(3),$(4),$(5))
 
 build/views/$(1)/$(1)_$(4).spef: build/views/$(1)/$(1)_func_$(4).lib ;
 endef
 
 define view_revision
-$(call view_corner,$(1),$(2),slow,ss)
-$(call view_corner,$(1),$(2),typical,tt)
-$(call view_corner,$(1),$(2),fast,ff)
+$(call view_corner,$(1),$(2),slow,ss,$(3))
+$(call view_corner,$(1),$(2),typical,tt,$(3))
+$(call view_corner,$(1),$(2),fast,ff,$(3))
 
 build/views/$(1)/$(1).lef: $(2)/6_final.odb build/stamps/views.sum
 	mkdir -p build/views/$(1)
-	VIEWS_DB=$(2)/6_final.odb VIEWS_DIR=build/views/$(1) VIEWS_REVISION=$(1) \
+	$(3) VIEWS_DB=$(2)/6_final.odb VIEWS_DIR=build/views/$(1) VIEWS_REVISION=$(1) \
 	  $(LAYOUT) -log build/views/$(1)/$(1)_abstract.log flow/abstract.tcl
 	sed -i '1{/generated-by: laypnr/d}' build/views/$(1)/$(1).lef
 
@@ -272,8 +273,14 @@ $(eval $(call view_revision,hessian_tsa,build/flow))
 $(eval $(call view_revision,hessian_tsa_snr,build/snr/build/flow))
 $(eval $(call view_revision,hessian_tsa_snr_eco1,build/eco1/build/flow))
 
+# Write the 150 GBd grade's views in its own constraint settings
+# The settings go in unexpanded and the recipes expand them when they run, because GRADE150_ENV is set further down.
+$(eval $(call view_revision,hessian_tsa_snr_150,build/g150/build/flow,$$(GRADE150_ENV)))
+
 # Write the views of every revision
-views: views-base views-snr views-eco1
+.PHONY: views-eco1 views-g150
+
+views: views-base views-snr views-eco1 views-g150
 
 views-base: $(call view_files,hessian_tsa)
 
@@ -281,15 +288,19 @@ views-snr: $(call view_files,hessian_tsa_snr)
 
 views-eco1: $(call view_files,hessian_tsa_snr_eco1)
 
+views-g150: $(call view_files,hessian_tsa_snr_150)
+
 # Integration trial
 # Route a test die to every signal pin of each revision's abstract and join its grid to the block's supply straps,
 # then see a copy with a pin moved under the obstruction and a copy with the straps covered fail
+TRIAL_REVISIONS := hessian_tsa hessian_tsa_snr hessian_tsa_snr_eco1 hessian_tsa_snr_150
+
 .PHONY: integration-trial
 
-integration-trial: build/views/hessian_tsa/hessian_tsa.lef build/views/hessian_tsa_snr/hessian_tsa_snr.lef
+integration-trial: $(foreach revision,$(TRIAL_REVISIONS),build/views/$(revision)/$(revision).lef)
 	rm -rf build/integration
 	mkdir -p build/integration
-	for revision in hessian_tsa hessian_tsa_snr; do \
+	for revision in $(TRIAL_REVISIONS); do \
 	  TRIAL_LEF=build/views/$$revision/$$revision.lef TRIAL_DIR=build/integration/$$revision \
 	    $(LAYOUT) -log build/integration/$$revision.log flow/integration_trial.tcl || exit 1; \
 	  grep -x "nets 257 route_violations 0 violations 0 unrouted 0 supply_faults 0 joined 30 of 30" \
@@ -307,18 +318,123 @@ integration-trial: build/views/hessian_tsa/hessian_tsa.lef build/views/hessian_t
 # Model check
 # Time each timing model under a small top and the routed block flat, with the same port constraints, and compare
 # the port groups' worst slack and the clock latency. Then see broken copies of the base's slow functional model
-# fail. The sessions run four at a time on one thread each.
+# fail. The sessions run four at a time on one thread each, and the 150 GBd grade's with its own settings.
 MODEL_CHECK_TOOLS := --router "laypnr -exit -threads 1" --sta "sta -no_splash -exit"
 model_check_models = $(foreach mode,func shift,$(foreach corner,ss tt ff,build/views/$(1)/$(1)_$(mode)_$(corner).lib))
+MODEL_CHECK_REVISIONS := hessian_tsa hessian_tsa_snr hessian_tsa_snr_eco1 hessian_tsa_snr_150
 
 .PHONY: model-check
 
-model-check: $(call model_check_models,hessian_tsa) $(call model_check_models,hessian_tsa_snr)
+model-check: $(foreach revision,$(MODEL_CHECK_REVISIONS),$(call model_check_models,$(revision)))
 	rm -rf build/model_check
 	mkdir -p build/model_check
 	set -o pipefail; python3 flow/model_check.py $(MODEL_CHECK_TOOLS) --work build/model_check/sessions \
 	  --revision hessian_tsa build/flow/6_final.odb build/views/hessian_tsa \
 	  --revision hessian_tsa_snr build/snr/build/flow/6_final.odb build/views/hessian_tsa_snr \
+	  --revision hessian_tsa_snr_eco1 build/eco1/build/flow/6_final.odb build/views/hessian_tsa_snr_eco1 \
+	  --revision hessian_tsa_snr_150 build/g150/build/flow/6_final.odb build/views/hessian_tsa_snr_150 \
+	  --environment hessian_tsa_snr_150 "$(GRADE150_ENV)" \
 	  | tee build/model_check/table.txt
 	python3 tests/model_check/run.py $(MODEL_CHECK_TOOLS) --database build/flow/6_final.odb \
 	  --views build/views/hessian_tsa --scratch build/model_check/broken
+
+# Lay out the 150 GBd speed grade of the final drop in build/g150
+# Its RTL is the first metal fix's. It is synthesized at its own core period and laid out anew on the drop's
+# floorplan and grid, through the base's stage scripts with the grade's extra steps. The SDC takes the grade's
+# core period and crossing bound from the environment that these rules set.
+GRADE150_ENV := CORE_PERIOD=853.33 CROSSING_BOUND=850 EXTRA_STEPS=flow/grade150_steps.tcl
+G150_LAYOUT := cd build/g150 && $(GRADE150_ENV) laypnr -exit -threads 8
+
+$(eval $(call stamp,g150_synth,eco/hessian_tsa_snr_150.json constraints/hessian_tsa.sdc tools/synth.tcl))
+$(eval $(call stamp,g150_floorplan,eco/floorplan.tcl flow/libraries.tcl flow/floorplan.json))
+$(eval $(call stamp,g150_steps,flow/grade150_steps.tcl))
+
+.PHONY: g150-synth g150
+
+g150-synth: build/g150/build/synth/hessian_tsa.v
+g150: build/g150/build/flow/6_final.odb
+
+build/g150/build/synth/hessian_tsa.v: build/eco1/rtl/applied build/stamps/g150_synth.sum
+	$(GRADE150_ENV) $(SYNTHESIS) tools/synth.tcl eco/hessian_tsa_snr_150.json build/g150/build/synth
+
+build/g150/build/flow/2_pdn.odb: build/g150/build/synth/hessian_tsa.v build/snr/build/flow/2_base_pdn.def \
+	build/stamps/g150_floorplan.sum
+	mkdir -p build/g150/build/flow
+	$(GRADE150_ENV) FLOORPLAN_NETLIST=build/g150/build/synth/hessian_tsa.v FLOORPLAN_DB=$@ \
+	  $(LAYOUT) -log build/g150/build/flow/2_floorplan.log eco/floorplan.tcl
+	ln -sfn $(CURDIR)/flow build/g150/flow
+	ln -sfn $(CURDIR)/constraints build/g150/constraints
+
+build/g150/build/flow/2_scan.odb: build/g150/build/flow/2_pdn.odb build/stamps/scan.sum
+	$(G150_LAYOUT) -log build/flow/2_scan.log flow/scan_swap.tcl
+
+build/g150/build/flow/3_place.odb: build/g150/build/flow/2_scan.odb build/stamps/place.sum build/stamps/g150_steps.sum
+	$(G150_LAYOUT) -log build/flow/3_place.log flow/place.tcl
+
+build/g150/build/flow/3_spares.odb: build/g150/build/flow/3_place.odb build/stamps/spares.sum
+	cd build/g150 && python3 flow/spare_plan.py --def build/flow/3_place.def --output build/flow/spare_plan.tcl
+	$(G150_LAYOUT) -log build/flow/3_spares.log flow/spares.tcl
+
+build/g150/build/flow/3_stitch.odb: build/g150/build/flow/3_spares.odb build/stamps/stitch.sum
+	$(G150_LAYOUT) -log build/flow/3_stitch.log flow/scan_stitch.tcl
+
+build/g150/build/flow/3_stitch.def build/g150/build/flow/3_stitch.v build/g150/build/flow/scan_chains.txt: \
+	build/g150/build/flow/3_stitch.odb ;
+
+build/g150/build/flow/4_cts.odb: build/g150/build/flow/3_stitch.odb build/stamps/cts.sum build/stamps/g150_steps.sum
+	$(G150_LAYOUT) -log build/flow/4_cts.log flow/cts.tcl
+
+build/g150/build/flow/5_route.odb: build/g150/build/flow/4_cts.odb build/stamps/route.sum build/stamps/g150_steps.sum
+	$(G150_LAYOUT) -log build/flow/5_route.log flow/route.tcl
+
+build/g150/build/flow/6_final.odb: build/g150/build/flow/5_route.odb build/stamps/finish.sum
+	$(G150_LAYOUT) -log build/flow/6_finish.log flow/finish.tcl
+
+build/g150/build/flow/6_final.def build/g150/build/flow/6_final.v: build/g150/build/flow/6_final.odb ;
+
+# Measure the grade's core clock insertion delay, skew and SLVT share
+.PHONY: g150-clock-report g150-start g150-paths
+
+g150-clock-report: build/g150/build/flow/6_final.odb build/stamps/clock_report.sum
+	CLOCK_REPORT_DB=build/g150/build/flow/6_final.odb $(GRADE150_ENV) $(LAYOUT) \
+	  -log build/g150/build/flow/6_clock_report.log flow/clock_report.tcl
+
+# Time the drop's routed layout at the grade's period with sign-off's slow parasitics, and group its failing
+# endpoints by unit and class, then see the grouping fail on a report cut short
+g150-start: build/snr/build/flow/6_final.def
+	signoff run $(SNR_CONFIG) --only slack --out build/signoff/snr_slack
+	mkdir -p build/g150/start
+	$(GRADE150_ENV) PATH_DB=build/snr/build/flow/6_final.odb PATH_SPEF=build/signoff/snr_slack/parasitics/SS.spef \
+	  PATH_CORNER=SS PATH_CHECK=max PATH_COUNT=4000 $(LAYOUT) -log build/g150/start/drop_ss_max.log \
+	  flow/path_report.tcl > /dev/null
+	python3 flow/path_classes.py build/g150/start/drop_ss_max.log | tee build/g150/start/drop_classes.txt
+	head -n -1 build/g150/start/drop_ss_max.log > build/g150/start/cut_short.log
+	if python3 flow/path_classes.py build/g150/start/cut_short.log > build/g150/start/cut_short.txt 2>&1; then \
+	  echo "g150-start: a report without its summary passed"; exit 1; fi
+	grep "^path_classes: FAIL" build/g150/start/cut_short.txt
+
+# Time the grade's routed layout with sign-off's parasitics: endpoints within 30 ps at SS by class, the classes
+# that failed on the drop's layout against the grade's, the port and synchronizer paths at SS, and the worst hold
+# paths at FF
+g150-paths: build/g150/build/flow/6_final.def g150-start
+	signoff run $(G150_CONFIG) --only slack --out build/signoff/g150_slack
+	mkdir -p build/g150/paths
+	$(GRADE150_ENV) PATH_DB=build/g150/build/flow/6_final.odb PATH_SPEF=build/signoff/g150_slack/parasitics/SS.spef \
+	  PATH_CORNER=SS PATH_CHECK=max PATH_COUNT=4000 $(LAYOUT) -log build/g150/paths/ss_max.log \
+	  flow/path_report.tcl > /dev/null
+	python3 flow/path_classes.py --limit 30 build/g150/paths/ss_max.log | tee build/g150/paths/classes.txt
+	python3 flow/path_classes.py build/g150/paths/ss_max.log --against build/g150/start/drop_ss_max.log \
+	  | tee build/g150/paths/against_drop.txt
+	$(GRADE150_ENV) PATH_DB=build/g150/build/flow/6_final.odb PATH_SPEF=build/signoff/g150_slack/parasitics/SS.spef \
+	  PATH_CORNER=SS PATH_CHECK=max PATH_COUNT=10 PATH_TO="cap_ready lbl_ready" $(LAYOUT) \
+	  -log build/g150/paths/ss_ready.log flow/path_report.tcl > /dev/null
+	$(GRADE150_ENV) PATH_DB=build/g150/build/flow/6_final.odb PATH_SPEF=build/signoff/g150_slack/parasitics/SS.spef \
+	  PATH_CORNER=SS PATH_CHECK=max PATH_COUNT=10 PATH_FROM="cap_valid cap_data[*] lbl_valid lbl_data[*]" $(LAYOUT) \
+	  -log build/g150/paths/ss_streams.log flow/path_report.tcl > /dev/null
+	$(GRADE150_ENV) PATH_DB=build/g150/build/flow/6_final.odb PATH_SPEF=build/signoff/g150_slack/parasitics/SS.spef \
+	  PATH_CORNER=SS PATH_CHECK=max PATH_COUNT=10 PATH_FROM="*stage_meta*/CLK" $(LAYOUT) \
+	  -log build/g150/paths/ss_synchronizers.log flow/path_report.tcl > /dev/null
+	$(GRADE150_ENV) PATH_DB=build/g150/build/flow/6_final.odb PATH_SPEF=build/signoff/g150_slack/parasitics/FF.spef \
+	  PATH_CORNER=FF PATH_CHECK=min PATH_COUNT=20 $(LAYOUT) -log build/g150/paths/ff_min.log \
+	  flow/path_report.tcl > /dev/null
+	grep -h "^path_report:" build/g150/paths/*.log
