@@ -4,6 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/hessian_tsa.toml
 SNR_CONFIG := signoff/hessian_tsa_snr.toml
 ECO1_CONFIG := signoff/hessian_tsa_snr_eco1.toml
+G150_CONFIG := signoff/hessian_tsa_snr_150.toml
 FORCE:
 
 # Record a stage's committed inputs by content
@@ -21,13 +22,13 @@ $(eval $(call stamp,synth,design.json $(RTL_FILES) constraints/hessian_tsa.sdc t
 $(eval $(call stamp,floorplan,flow/floorplan.json flow/floorplan.tcl flow/libraries.tcl constraints/hessian_tsa.sdc))
 $(eval $(call stamp,pdn,flow/pdn.tcl))
 $(eval $(call stamp,scan,flow/scan_swap.tcl))
-$(eval $(call stamp,place,flow/place.tcl constraints/hessian_tsa.sdc))
+$(eval $(call stamp,place,flow/place.tcl constraints/hessian_tsa.sdc flow/extra_steps.tcl))
 $(eval $(call stamp,spares,flow/spares.tcl flow/spare_plan.py flow/spare_layout.py flow/libraries.tcl))
 $(eval $(call stamp,spare_map,flow/spare_map.py flow/spare_layout.py))
 $(eval $(call stamp,stitch,flow/scan_stitch.tcl))
 $(eval $(call stamp,report,flow/report.tcl))
-$(eval $(call stamp,cts,flow/cts.tcl flow/scenes.tcl constraints/hessian_tsa.sdc))
-$(eval $(call stamp,route,flow/route.tcl flow/scenes.tcl))
+$(eval $(call stamp,cts,flow/cts.tcl flow/scenes.tcl constraints/hessian_tsa.sdc flow/extra_steps.tcl))
+$(eval $(call stamp,route,flow/route.tcl flow/scenes.tcl flow/extra_steps.tcl))
 $(eval $(call stamp,finish,flow/finish.tcl flow/scenes.tcl))
 $(eval $(call stamp,gds,flow/merge_gds.py))
 $(eval $(call stamp,clock_report,flow/clock_report.tcl flow/libraries.tcl))
@@ -76,13 +77,13 @@ build/eco1/tb/applied: build/snr/tb/applied build/stamps/eco1_bench.sum
 
 include tools/tools.mk
 
-.PHONY: test model-test bench flow-ci early check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
+.PHONY: test model-test bench flow-ci early early-g150 g150-check-floorplan-placed g150-check-floorplan g150-scan-shift g150-xcheck check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
 	snr-check-floorplan compare-layouts bench-snr early-snr spare-check spare-maps intent eco1-gds eco1-check-floorplan \
 	eco1-scan-shift eco1-xcheck bench-eco1 eco1-record
 
 # Run what CI runs
 test: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-snr early-snr \
-	snr-check-floorplan bench-eco1
+	snr-check-floorplan bench-eco1 early-g150 g150-check-floorplan-placed
 	@echo "test: every step passed"
 
 # Check the reference model
@@ -100,6 +101,15 @@ bench-snr: build/snr/rtl/applied build/snr/tb/applied
 # Judge the final drop's placed constraints and taps
 early-snr: build/snr/build/flow/3_stitch.def
 	signoff run $(SNR_CONFIG) --early build/snr/build/flow/3_stitch.def --out build/signoff/snr_early
+
+# Judge the 150 GBd grade's placed constraints and taps
+early-g150: build/g150/build/flow/3_stitch.def
+	signoff run $(G150_CONFIG) --early build/g150/build/flow/3_stitch.def --out build/signoff/g150_early
+
+# Hold the grade's placement to the floorplan and scan targets
+g150-check-floorplan-placed: build/g150/build/flow/3_stitch.def
+	python3 flow/check_floorplan.py --def build/g150/build/flow/3_stitch.def --design eco/hessian_tsa_snr_150.json \
+	  --chains-stitched
 
 # Lay out through placement and scan stitching, with both modes' constraints read strictly
 flow-ci: constraints place-report stitch
@@ -121,10 +131,13 @@ check-floorplan: build/flow/3_stitch.def
 	python3 flow/check_floorplan.py --def build/flow/3_stitch.def --chains-stitched
 	python3 tests/floorplan_check/run.py build/flow/3_stitch.def
 
-# Run both revisions' benches with the intent checks, then each surviving mutant, which its check must catch
-intent: build/snr/rtl/applied build/snr/tb/applied
+# Run each revision's bench with the intent checks, then each surviving mutant, which its check must catch
+# The 150 GBd grade has the fix's RTL and bench and differs only in its core clock period, so the fix's run
+# covers it.
+intent: build/snr/rtl/applied build/snr/tb/applied build/eco1/rtl/applied build/eco1/tb/applied
 	python3 tests/intent/run.py --survivors --jobs 4 --out build/intent/base
 	python3 tests/intent/run.py --survivors --jobs 4 --design eco/hessian_tsa_snr.json --out build/intent/snr
+	python3 tests/intent/run.py --survivors --jobs 4 --design eco/hessian_tsa_snr_eco1.json --out build/intent/eco1
 
 # Show the spare map and finder working on the stitched layout, and failing on bad inputs
 spare-check: build/flow/3_stitch.def
@@ -132,13 +145,16 @@ spare-check: build/flow/3_stitch.def
 
 # Map each revision's spares on its routed layout, for the hand-off views
 spare-maps: build/views/hessian_tsa/hessian_tsa_spares.csv build/views/hessian_tsa_snr/hessian_tsa_snr_spares.csv \
-	build/views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv
+	build/views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv \
+	build/views/hessian_tsa_snr_150/hessian_tsa_snr_150_spares.csv
 
 views-base: build/views/hessian_tsa/hessian_tsa_spares.csv
 
 views-snr: build/views/hessian_tsa_snr/hessian_tsa_snr_spares.csv
 
 views-eco1: build/views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv
+
+views-g150: build/views/hessian_tsa_snr_150/hessian_tsa_snr_150_spares.csv
 
 build/views/hessian_tsa/hessian_tsa_spares.csv: build/flow/6_final.def build/stamps/spare_map.sum
 	mkdir -p build/views/hessian_tsa
@@ -152,6 +168,19 @@ build/views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv: build/eco1/bui
 	build/stamps/spare_map.sum
 	mkdir -p build/views/hessian_tsa_snr_eco1
 	python3 flow/spare_map.py --def build/eco1/build/flow/6_final.def --revision hessian_tsa_snr_eco1 --output $@
+
+build/views/hessian_tsa_snr_150/hessian_tsa_snr_150_spares.csv: build/g150/build/flow/6_final.def \
+	build/stamps/spare_map.sum
+	mkdir -p build/views/hessian_tsa_snr_150
+	python3 flow/spare_map.py --def build/g150/build/flow/6_final.def --revision hessian_tsa_snr_150 --output $@
+
+# Stream the 150 GBd grade's layout to GDS, for its views
+.PHONY: g150-gds
+
+g150-gds: build/g150/build/flow/6_final.gds
+
+build/g150/build/flow/6_final.gds: build/g150/build/flow/6_final.def build/stamps/gds.sum
+	python3 flow/merge_gds.py --def build/g150/build/flow/6_final.def --output build/g150/build/flow/6_final.gds
 
 # Stream the final layout to GDS with the cells' own layouts
 gds: build/flow/6_final.gds
@@ -206,22 +235,37 @@ eco1-record: build/eco1/build/flow/6_final.def build/snr/build/flow/6_final.def
 	python3 eco/wiring_table.py build/snr/build/flow/6_final.def build/eco1/build/flow/6_final.def \
 	  > build/eco1/wiring_table.csv
 
+# Hold the grade's routed layout to the floorplan and scan targets
+g150-check-floorplan: build/g150/build/flow/6_final.def
+	python3 flow/check_floorplan.py --def build/g150/build/flow/6_final.def --design eco/hessian_tsa_snr_150.json \
+	  --chains-stitched
+
+# Shift through every chain of the grade's routed netlist, and check it for unknowns after reset
+g150-scan-shift: build/g150/build/flow/6_final.odb
+	tools/scan_shift.sh build/g150/build/flow/6_final.v build/g150/build/flow/scan_chains.txt build/g150/scan_shift
+
+g150-xcheck: build/g150/build/flow/6_final.odb
+	tools/xcheck.sh build/g150/build/flow/6_final.v build/g150/xcheck
+
 # Run the fix's bench on its patched RTL, with mutants and coverage
 bench-eco1: build/eco1/rtl/applied build/eco1/tb/applied
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco1_bench
 
 # Compare the final drop's pins and SRAMs with the base's, then see broken copies fail
-compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def build/eco1/build/flow/6_final.def
+compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def build/eco1/build/flow/6_final.def \
+	build/g150/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/snr/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/eco1/build/flow/6_final.def
+	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/g150/build/flow/6_final.def
 	python3 tests/compare_layouts/run.py build/flow/6_final.def --scratch build/compare_layouts
 
-# Rebuild both revisions through GDS, run the project's own checks, then the whole sign-off of each
-# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+# Rebuild every revision through GDS, run the project's own checks, then the whole sign-off of each
+# SIGNOFF_FLAGS passes --record or --release to every sign-off run.
 signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xcheck-final \
 	build/snr/tb/applied snr-gds snr-clock-report snr-check-floorplan snr-scan-shift snr-xcheck compare-layouts views \
 	integration-trial model-check build/eco1/tb/applied eco1-synth eco1-gds eco1-clock-report eco1-paths eco1-check-floorplan \
-	eco1-scan-shift eco1-xcheck eco1-record
+	eco1-scan-shift eco1-xcheck eco1-record g150-gds g150-clock-report g150-check-floorplan g150-scan-shift g150-xcheck
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS)
 	signoff run $(SNR_CONFIG) --out build/signoff/snr $(SIGNOFF_FLAGS)
 	signoff run $(ECO1_CONFIG) --out build/signoff/eco1 $(SIGNOFF_FLAGS)
+	signoff run $(G150_CONFIG) --out build/signoff/g150 $(SIGNOFF_FLAGS)

@@ -32,7 +32,7 @@ GROUPS = BOTH + ("scan_in_core", "scan_in_fabric") + RESETS
 SLACK = re.compile(r"^model check: slack (\w+) (max|min) (none|-?\d+(?:\.\d+)?)\b", re.M)
 LATENCY = re.compile(r"^model check: latency (\w+) min (-?\d+(?:\.\d+)?) max (-?\d+(?:\.\d+)?)$", re.M)
 SHARE = re.compile(r"^views: (\w+) \w+ reaches (\S+) in (-?\d+(?:\.\d+)?) ps, which leaves (-?\d+(?:\.\d+)?) ps "
-                   r"of the 900 ps outside the block$", re.M)
+                   r"of the (\d+(?:\.\d+)?) ps outside the block$", re.M)
 
 
 def read(path):
@@ -96,11 +96,11 @@ def reset_shares(path):
     text = read(path)
     if text is None:
         return {}
-    return {port: (float(share), float(allowance), endpoint)
-            for port, endpoint, share, allowance in SHARE.findall(text)}
+    return {port: (float(share), float(allowance), endpoint, float(bound))
+            for port, endpoint, share, allowance, bound in SHARE.findall(text)}
 
 
-def check_model(arguments, revision, database, views, mode, corner):
+def check_model(arguments, revision, database, views, mode, corner, settings):
     # Time the flat block, then the model under the small top, and collect both
     case = f"{revision}_{mode}_{corner}"
     folder = os.path.abspath(os.path.join(arguments.work, case))
@@ -119,7 +119,7 @@ def check_model(arguments, revision, database, views, mode, corner):
 
     # Time the flat block
     environment = {"MODEL_CHECK_DB": os.path.abspath(database), "MODEL_CHECK_MODE": mode, "MODEL_CHECK_CORNER": corner,
-                   "MODEL_CHECK_DIR": folder}
+                   "MODEL_CHECK_DIR": folder, **settings}
     status, text = run_session(arguments.router, "flow/model_check_flat.tcl", environment,
                                os.path.join(folder, "flat.log"))
     if status != 0:
@@ -136,7 +136,7 @@ def check_model(arguments, revision, database, views, mode, corner):
     if not os.path.isfile(model):
         return result
     environment = {"MODEL_CHECK_LIB": model, "MODEL_CHECK_MODE": mode, "MODEL_CHECK_CORNER": corner,
-                   "MODEL_CHECK_DIR": folder, "MODEL_CHECK_RESET_ALLOWANCE": allowance}
+                   "MODEL_CHECK_DIR": folder, "MODEL_CHECK_RESET_ALLOWANCE": allowance, **settings}
     status, text = run_session(arguments.sta, "flow/model_check_top.tcl", environment, os.path.join(folder, "top.log"))
     if status != 0:
         result["problems"].append(f"top session ended with {status}, see {folder}/top.log")
@@ -181,11 +181,11 @@ def compare(result, limit):
     for group, check, flat, top, verdict in rows:
         difference = f"{top - flat:+8.2f}" if isinstance(flat, float) and isinstance(top, float) else ""
         failed += verdict != "ok"
-        lines.append(f"{revision:16} {mode:6} {corner:6} {group:16} {check:12} {show(flat):>9} {show(top):>9} "
+        lines.append(f"{revision:20} {mode:6} {corner:6} {group:16} {check:12} {show(flat):>9} {show(top):>9} "
                      f"{difference:>10}  {verdict}")
     for problem in result["problems"]:
         failed += 1
-        lines.append(f"{revision:16} {mode:6} {corner:6} FAIL {problem}")
+        lines.append(f"{revision:20} {mode:6} {corner:6} FAIL {problem}")
     return lines, len(rows) + len(result["problems"]) - failed, failed
 
 
@@ -200,6 +200,9 @@ def main():
                                                  "timed flat, port group by port group.")
     parser.add_argument("--revision", nargs=3, action="append", required=True, metavar=("NAME", "DATABASE", "VIEWS"),
                         help="revision name, its routed database and the folder of its timing models and their logs")
+    parser.add_argument("--environment", nargs=2, action="append", default=[], metavar=("NAME", "SETTINGS"),
+                        help="settings such as 'CORE_PERIOD=853.33 CROSSING_BOUND=850' for both sessions of a "
+                             "revision's models")
     parser.add_argument("--router", required=True, help="command that runs a Tcl script in the router")
     parser.add_argument("--sta", required=True, help="command that runs a Tcl script in OpenSTA")
     parser.add_argument("--work", required=True, help="folder for the sessions' files and logs")
@@ -214,6 +217,22 @@ def main():
         cases = [tuple(case.split(":")) for case in arguments.cases]
         if any(len(case) != 2 or case[0] not in MODES or case[1] not in CORNERS for case in cases):
             parser.error(f"cases must be MODE:CORNER with a mode of {MODES} and a corner of {CORNERS}")
+
+    # Take each revision's own settings
+    names = [name for name, _, _ in arguments.revision]
+    settings = {name: {} for name in names}
+    for name, text in arguments.environment:
+        if name not in settings:
+            parser.error(f"--environment names {name}, which no --revision gives")
+        for setting in shlex.split(text):
+            variable, equals, value = setting.partition("=")
+            if not equals or not re.fullmatch(r"[A-Z_][A-Z0-9_]*", variable):
+                parser.error(f"--environment {name}: {setting!r} is not VARIABLE=VALUE")
+            settings[name][variable] = value
+    for name in names:
+        if settings[name]:
+            shown = " ".join(f"{variable}={value}" for variable, value in settings[name].items())
+            print(f"model check: {name} with {shown}", flush=True)
     os.makedirs(arguments.work, exist_ok=True)
     started = time.time()
 
@@ -223,7 +242,7 @@ def main():
     print(f"model check: {len(jobs)} models, {arguments.jobs} at a time, in {arguments.work}", flush=True)
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {pool.submit(check_model, arguments, *job): job for job in jobs}
+        futures = {pool.submit(check_model, arguments, *job, settings[job[0]]): job for job in jobs}
         for future in concurrent.futures.as_completed(futures):
             job = futures[future]
             results[job] = future.result()
@@ -232,7 +251,7 @@ def main():
     # Print the comparison
     print()
     print(f"Worst slack of each port group and clock latency, flat block against model, limit {arguments.limit:g} ps")
-    print(f"{'revision':16} {'mode':6} {'corner':6} {'group':16} {'check':12} {'flat':>9} {'model':>9} "
+    print(f"{'revision':20} {'mode':6} {'corner':6} {'group':16} {'check':12} {'flat':>9} {'model':>9} "
           f"{'difference':>10}  verdict")
     passed = failed = 0
     for job in jobs:
@@ -245,7 +264,7 @@ def main():
     print()
     print("Clock latency from the clock pin to the registers as the model gives it, rising edge, sharp input slew, "
           "without derate (ps)")
-    print(f"{'revision':16} {'mode':6} {'corner':6} {'core_clk':>16} {'fabric_clk':>16}")
+    print(f"{'revision':20} {'mode':6} {'corner':6} {'core_clk':>16} {'fabric_clk':>16}")
     for job in jobs:
         result = results[job]
         spans = []
@@ -253,12 +272,12 @@ def main():
             early = result["model"].get((clock, "min"))
             late = result["model"].get((clock, "max"))
             spans.append(f"{early:.1f} to {late:.1f}" if early is not None and late is not None else "unparsed")
-        print(f"{job[0]:16} {job[3]:6} {job[4]:6} {spans[0]:>16} {spans[1]:>16}")
+        print(f"{job[0]:20} {job[3]:6} {job[4]:6} {spans[0]:>16} {spans[1]:>16}")
 
     # Print the reset shares from the views logs
     print()
-    print("Block's share of each reset's 900 ps, from the functional models' logs (ps)")
-    print(f"{'revision':16} {'corner':6} {'reset':13} {'share':>6} {'outside':>8}  first stage")
+    print("Block's share of each reset's bound, from the functional models' logs (ps)")
+    print(f"{'revision':20} {'corner':6} {'reset':13} {'bound':>6} {'share':>6} {'outside':>8}  first stage")
     shown = set()
     for job in jobs:
         for port in RESETS:
@@ -268,9 +287,9 @@ def main():
             shown.add(key)
             share = results[job]["shares"].get(port)
             if share:
-                print(f"{job[0]:16} {job[4]:6} {port:13} {share[0]:6.1f} {share[1]:8.1f}  {share[2]}")
+                print(f"{job[0]:20} {job[4]:6} {port:13} {share[3]:6g} {share[0]:6.1f} {share[1]:8.1f}  {share[2]}")
             else:
-                print(f"{job[0]:16} {job[4]:6} {port:13} {'none':>6}")
+                print(f"{job[0]:20} {job[4]:6} {port:13} {'none':>6}")
 
     print()
     print(f"model check: {time.time() - started:.0f} s")

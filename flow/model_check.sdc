@@ -1,5 +1,17 @@
 # Model check port constraints
 
+# Pick the core period and the crossing bound
+# Each comes from a Tcl variable, else from the environment, else the released value stands, as in the block's
+# constraints, so that a speed grade's sessions take its own values.
+foreach {name released} {CORE_PERIOD 914.28 CROSSING_BOUND 900} {
+    if {![info exists ::$name]} {
+        set ::$name $released
+        if {[info exists ::env($name)]} {
+            set ::$name $::env($name)
+        }
+    }
+}
+
 # Check units
 set_units -time ps -capacitance fF
 
@@ -8,7 +20,7 @@ if {$::MODE eq "shift"} {
     set core_period 10000
     set fabric_period 10000
 } else {
-    set core_period 914.28
+    set core_period $::CORE_PERIOD
     set fabric_period 2500
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -74,12 +86,12 @@ port_budget core_clk $::CORE_OFFSET $core_scan_budget \
 port_budget fabric_clk $::FABRIC_OFFSET $fabric_scan_budget [get_ports {scan_in[7]}] [get_ports {scan_out[7]}]
 
 # Bound the resets
-# The flat block takes the whole 900 ps from its pin. The top takes what the block's share leaves, from its own
+# The flat block takes the whole bound from its pin. The top takes what the block's share leaves, from its own
 # port to the block pin, since the model gives the reset pins no arcs.
 if {$::MODE eq "func"} {
     foreach port {core_rst_n fabric_rst_n} {
         if {$::BLOCK eq ""} {
-            set_max_delay 900 -ignore_clock_latency -from [get_ports $port]
+            set_max_delay $::CROSSING_BOUND -ignore_clock_latency -from [get_ports $port]
         } else {
             set_max_delay [dict get $::RESET_ALLOWANCE $port] -ignore_clock_latency -from [get_ports $port] \
                 -through [get_pins $::BLOCK$port]
@@ -89,7 +101,7 @@ if {$::MODE eq "func"} {
 }
 
 # Bound the crossings between the clocks and drop their hold checks
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $::CROSSING_BOUND -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $::CROSSING_BOUND -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

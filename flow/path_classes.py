@@ -17,17 +17,12 @@ def register_group(pin):
     return name
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("report", help="output of flow/path_report.tcl")
-    parser.add_argument("--limit", type=float, default=0.0, help="count endpoints below this slack, in ps")
-    arguments = parser.parse_args()
-
-    # Read every path row and fail on any other row between the header and the summary
+def read_report(path):
+    """Read every path row, failing on any other row between the header and the summary."""
     rows = []
     in_table = False
     summary = None
-    with open(arguments.report) as report:
+    with open(path) as report:
         for line in report:
             line = line.rstrip("\n")
             if line.startswith("slack_ps "):
@@ -41,15 +36,52 @@ def main():
                 continue
             match = ROW.match(line)
             if not match:
-                sys.exit(f"path_classes: FAIL, unparsed row: {line}")
+                sys.exit(f"path_classes: FAIL, unparsed row in {path}: {line}")
             rows.append(match.groups())
     if summary is None:
-        sys.exit("path_classes: FAIL, the report has no summary line")
+        sys.exit(f"path_classes: FAIL, {path} has no summary line")
     if not rows:
-        sys.exit("path_classes: FAIL, the report has no paths")
+        sys.exit(f"path_classes: FAIL, {path} has no paths")
+    return rows, summary
+
+
+def worst_by_class(rows):
+    """Worst slack of each class of start and end registers."""
+    worst = {}
+    for row in rows:
+        key = f"{register_group(row[8])} -> {register_group(row[9])}"
+        worst[key] = min(worst.get(key, float(row[0])), float(row[0]))
+    return worst
+
+
+def compare(against, rows, limit):
+    """Give each class that fails in the other report its worst slack there and here."""
+    before_rows, before_summary = read_report(against)
+    before = worst_by_class(before_rows)
+    after = worst_by_class(rows)
+    floor = max(float(row[0]) for row in rows)
+    failing = sorted((slack, key) for key, slack in before.items() if slack < limit)
+    print(f"path_classes: {len(failing)} classes below {limit:.1f} ps in {against} ({before_summary[13:]})")
+    print(f"{'before':>8} {'after':>8} class (start -> end)")
+    for slack, key in failing:
+        now = f"{after[key]:8.1f}" if key in after else f"{'>' + format(floor, '.1f'):>8}"
+        print(f"{slack:8.1f} {now} {key}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report", help="output of flow/path_report.tcl")
+    parser.add_argument("--limit", type=float, default=0.0, help="count endpoints below this slack, in ps")
+    parser.add_argument("--against", help="an earlier report, whose failing classes are compared with this one")
+    arguments = parser.parse_args()
+
+    rows, summary = read_report(arguments.report)
     failing = [row for row in rows if float(row[0]) < arguments.limit]
     if failing and len(failing) == len(rows):
         sys.exit(f"path_classes: FAIL, all {len(rows)} paths of the report fail, so it may not reach the last one")
+    if arguments.against:
+        compare(arguments.against, rows, arguments.limit)
+        return
 
     # Group by end unit, then by class of start and end registers
     units = defaultdict(list)

@@ -32,12 +32,22 @@ read_liberty $nldm/fakeram_256x128.lib
 # Read the routed design
 read_db $database
 
+# Take the bound of the crossings and reset inputs as the constraints do
+# A speed grade sets CROSSING_BOUND as a Tcl variable or in the environment, and the released revisions keep 900 ps.
+if {![info exists ::CROSSING_BOUND]} {
+    set ::CROSSING_BOUND 900
+    if {[info exists ::env(CROSSING_BOUND)]} {
+        set ::CROSSING_BOUND $::env(CROSSING_BOUND)
+    }
+}
+
 # Read the mode's constraints with propagated clocks
 # TIMING_VIEW leaves the driving cell off the clock ports, whose delay would otherwise enter every arc of the model.
 set ::MODE $mode
 set ::TIMING_VIEW 1
 set ::clock_tree_built 1
 read_sdc constraints/hessian_tsa.sdc
+puts "views: core_clk period [get_property [get_clocks core_clk] period] ps, crossing bound $::CROSSING_BOUND ps"
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # Extract the routed wires
@@ -45,9 +55,11 @@ extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7
 puts [format "views: %s %s setup %.1f ps, hold %.1f ps on extracted wires" $mode $corner [sta::worst_slack -max] \
     [sta::worst_slack -min]]
 
-# Report the block's own share of each reset's 900 ps
-# Without its input delay the reset starts at the pin, behind the constraints' driving cell, so the share is 900 ps
-# less the worst slack of its set_max_delay paths, which end at the first stage of each synchronizer, setup included.
+# Report the block's own share of each reset's bound
+# Without its input delay the reset starts at the pin, behind the constraints' driving cell, so the share is the
+# bound less the worst slack of its set_max_delay paths, which end at the first stage of each synchronizer, setup
+# included.
+set bound $::CROSSING_BOUND
 set resets {core_rst_n core_clk fabric_rst_n fabric_clk}
 if {$mode eq "func"} {
     dict for {port clock} $resets {
@@ -58,15 +70,15 @@ if {$mode eq "func"} {
             error "views: no bounded path from $port"
         }
         set worst [lindex $ends 0]
-        puts [format "views: %s %s reaches %s in %.1f ps, which leaves %.1f ps of the 900 ps outside the block" \
-            $port $corner [get_full_name [get_property $worst endpoint]] [expr {900 - [get_property $worst slack]}] \
-            [get_property $worst slack]]
+        puts [format "views: %s %s reaches %s in %.1f ps, which leaves %.1f ps of the %s ps outside the block" \
+            $port $corner [get_full_name [get_property $worst endpoint]] \
+            [expr {$bound - [get_property $worst slack]}] [get_property $worst slack] $bound]
     }
 }
 
 # Leave the reset inputs without arcs
-# The model would turn their 900 ps bound into setup checks against both clocks, less the internal clock latency.
-# The top bounds its own part of the 900 ps to the pin instead.
+# The model would turn their bound into setup checks against both clocks, less the internal clock latency.
+# The top bounds its own part of it to the pin instead.
 if {$mode eq "func"} {
     set_false_path -from [get_ports [dict keys $resets]]
 }

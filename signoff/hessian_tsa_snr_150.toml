@@ -66,3 +66,19 @@ reason = "results, the per-tributary ones too, are held in the core until the fa
 figure = "utilisation_pct"
 min = 52
 max = 56
+
+[[rebuilt]]
+committed = "views/hessian_tsa_snr_150/hessian_tsa_snr_150.lef"
+built = "build/views/hessian_tsa_snr_150/hessian_tsa_snr_150.lef"
+
+[[rebuilt]]
+committed = "views/hessian_tsa_snr_150/hessian_tsa_snr_150_func_*.lib"
+built = "build/views/hessian_tsa_snr_150/hessian_tsa_snr_150_func_*.lib"
+
+[[rebuilt]]
+committed = "views/hessian_tsa_snr_150/hessian_tsa_snr_150_shift_*.lib"
+built = "build/views/hessian_tsa_snr_150/hessian_tsa_snr_150_shift_*.lib"
+
+[[rebuilt]]
+committed = "views/hessian_tsa_snr_150/hessian_tsa_snr_150_spares.csv"
+built = "build/views/hessian_tsa_snr_150/hessian_tsa_snr_150_spares.csv"
