@@ -114,8 +114,9 @@ the layer's direction. The capture pins on the west edge are 0.192 um apart, and
 
 The integration trial (runs/integration-trial.rst) placed each revision's abstract in a test die 103.68 um
 larger on each side, routed a net to each of the 257 signal pins and joined a top grid to the 30 supply
-straps. Both revisions routed with 0 violations and no unrouted net, and each supply was in one piece.
-``make integration-trial`` repeats it.
+straps. The base and the drop routed with 0 violations and no unrouted net, and each supply was in one piece.
+The metal fix's abstract passed the same trial after release 1.2 (runs/eco1.rst). ``make integration-trial``
+repeats it for every revision.
 
 Clocks and resets
 -----------------
@@ -146,11 +147,14 @@ If ``STATUS.ABORTED`` is set instead, a core reset ended the operation. Clear it
 Hand-off views
 --------------
 
-``make views`` writes the views of both revisions under build/views/REVISION/, where REVISION is
-``hessian_tsa`` for the base and ``hessian_tsa_snr`` for the final RTL drop. The cell is named
-``hessian_tsa`` in both, and the two abstracts are the same file, so you can swap one revision for the other
-without touching the floorplan. The abstract, the timing models and the spare map are also committed in
-views/, and sign-off compares them with the rebuilt ones.
+``make views`` writes the views of every revision under build/views/REVISION/, where REVISION is
+``hessian_tsa`` for the base, ``hessian_tsa_snr`` for the final RTL drop and ``hessian_tsa_snr_eco1`` for its
+metal fix. The cell is named ``hessian_tsa`` in each, and the abstracts have the same pins and obstructions,
+so you can swap one revision for another without touching the floorplan. The abstract, the timing models and
+the spare map of these three are also committed in views/, and sign-off compares them with the rebuilt ones.
+The 150 GBd speed grade (``hessian_tsa_snr_150``) has its views in build/views/hessian_tsa_snr_150/ and
+views/hessian_tsa_snr_150/ too. Its abstract is the drop's file, byte for byte, so the grade takes the drop's
+place in your floorplan. Its timing models are its own, at a core period of 853.33 ps.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +228,8 @@ Your tree must deliver each clock to the block pin with the insertion delay that
 assumes, knowing the latency inside the block. The models give that latency as the clock tree path from the pin to the
 block's registers. The table lists it for a rising edge with a sharp input slew, without derate, as the model
 check of the release 1.1 layouts measured it (runs/release-1.1.rst). The functional and shift models give the
-same values.
+same values. The metal fix's models give the drop's values, as the model check after release 1.2 found
+(runs/eco1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +254,14 @@ same values.
      - 120 to 133 ps
      - 90 to 101 ps
      - 73 to 83 ps
+   * - ``core_clk``, 150 GBd grade
+     - 228 to 269 ps
+     - 175 to 205 ps
+     - 144 to 169 ps
+   * - ``fabric_clk``, 150 GBd grade
+     - 125 to 137 ps
+     - 93 to 104 ps
+     - 75 to 85 ps
 
 Derate for on-chip variation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,10 +342,15 @@ the block pin:
     set_max_delay 811 -ignore_clock_latency -from RESET_SOURCE -through [get_pins u_tsa/fabric_rst_n]
     set_false_path -hold -through [get_pins u_tsa/fabric_rst_n]
 
-811 ps is 900 ps less the largest share in the table, so one value serves both pins, every corner and both
-revisions. Use ``-through`` rather than ``-to``. The static timer times the pin either way, but it warns that a
-pin without checks is not a valid endpoint for ``-to``. If you leave the bound out, the pin is reported as an
-unconstrained endpoint.
+811 ps is 900 ps less the largest share in the table, so one value serves both pins, every corner and each
+of the base, the drop and the metal fix. Use ``-through`` rather than ``-to``. The static timer times the pin
+either way, but it warns that a pin without checks is not a valid endpoint for ``-to``. If you leave the bound
+out, the pin is reported as an unconstrained endpoint.
+
+The 150 GBd grade bounds its resets to 850 ps, one core period of that grade. Its largest share is 85.6 ps
+(``core_rst_n`` at SS), so with the grade you bound each reset to 764 ps in place of 811 ps. The grade's shares
+were read from its views by the model check after its layout (runs/grade-150.rst): ``core_rst_n`` 85.6, 60.6
+and 49.0 ps and ``fabric_rst_n`` 80.2, 53.3 and 39.5 ps at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -357,22 +375,32 @@ unconstrained endpoint.
      - 86.2 ps
      - 56.6 ps
      - 42.8 ps
+   * - ``core_rst_n``, metal fix
+     - 87.9 ps
+     - 61.9 ps
+     - 49.1 ps
+   * - ``fabric_rst_n``, metal fix
+     - 86.2 ps
+     - 56.7 ps
+     - 42.9 ps
 
 Each share is the delay from the pin to the later of the two first stages, plus that flop's setup time. It
 counts from a BUFx2 driver at the pin, as the block's constraints assume, so it holds a few picoseconds that
 your own driver adds again. flow/views.tcl reports the shares in its log when it writes each functional model,
-and the figures above come from the views of release 1.1 (runs/release-1.1.rst).
+and the figures above come from the views of release 1.1 (runs/release-1.1.rst) and, for the metal fix, from
+its views rebuilt after release 1.2 (runs/eco1.rst).
 
 How closely the models follow the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make model-check`` reads each of the twelve models into the static timer under a small top that holds only
+``make model-check`` reads each revision's six models into the static timer under a small top that holds only
 the block and its ports, with the block's clocks, uncertainties, port budgets, drivers, loads and case analysis
 and a 5% cell and net derate, and times the routed block flat at the same corner under the same constraints.
 It fails where the worst setup or hold slack of a port group, a reset's share or a clock's latency differs by
 more than 5 ps. On the release 1.1 layouts all 276 comparisons agreed within 2.7 ps, the largest being the AHB
 inputs' setup, on which the model is the more pessimistic (1.6 ps in the base at TT, 2.7 ps in the drop at
-SS). The clock latencies agreed exactly.
+SS). The clock latencies agreed exactly. After release 1.2 the fix's 138 comparisons agreed within 0.48 ps,
+and its clock latencies exactly (runs/eco1.rst).
 
 Spare cells
 -----------
@@ -458,3 +486,20 @@ the chip with the fix's models. Firmware that waits for an abort sets ``IRQ_ENAB
 The fix takes eight of the drop's 640 spares, all in the register file's clusters 18 and 22, and
 views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv marks them as used, so flow/find_spares.py no
 longer offers them. runs/eco1.rst records the fix.
+
+150 GBd speed grade
+-------------------
+
+The revision ``hessian_tsa_snr_150`` is the metal fix's logic with its core clock at 1.171875 GHz, for the
+150 GBd part (Hessian-TSA interface, section 150 GBd speed grade). It is laid out anew on every layer, but in
+the drop's outline with the drop's pins, pin order, SRAM places and power grid, so its abstract is the drop's
+and it takes the drop's place in your floorplan. All masks differ from the drop's and the fix's. Time the chip
+with the grade's own models, which give a core clock latency 6 to 11 ps longer than the drop's at SS, and
+bound its resets to 764 ps as above. Your neighbours of the capture and label streams keep their 365 ps and
+455 ps at the grade's period.
+
+What the speed cost, against the drop at 1.09375 GHz: 6.1% more cells at synthesis, 2.4% more standard-cell
+area, 0.33 points of routed utilization (53.73%), 3.8% more wire and 123.7 mW at TT on the sustained workload
+(117.0 mW for the drop), with SLVT on 9.5% of the cells (5.9%). Its static IR drop is 1.17% on VDD. The setup
+margin at SS is 27.4 ps and the hold margin at FF 8.5 ps. runs/grade-150.rst records the grade.
+

@@ -164,7 +164,99 @@ replays the model over the record. Its limits:
   allows. The RTL drops it at the third.
 - When a read returns the flags was measured once, from ``DONE``, and the run relies on it.
 
-Not run for the fix: the model check of its timing models, the integration trial of its abstract (equal in
-content to the drop's, which passed) and ``make intent``. The DRC deck sampled 139 of 693 windows, as for the
-other revisions, and whether one of them holds the fix's nets was not looked at. The router's own check of the
-whole design found no violation.
+At release 1.2 the model check of the fix's timing models, the integration trial of its abstract and
+``make intent`` had not been run on the fix. They were run afterwards and passed, as the next section records.
+The DRC deck sampled 139 of 693 windows, as for the other revisions, and whether one of them holds the fix's
+nets was not looked at. The router's own check of the whole design found no violation.
+
+Checks left open at release 1.2
+-------------------------------
+
+The three checks below ran in the working build on the working tree on top of commit 59a0677, after
+``make views-base views-snr views-eco1`` had rebuilt the views of the three released revisions. Their
+committed abstracts, timing models and spare maps came out byte for byte equal to those in views/ (24 files,
+compared with ``cmp``), so the checks judge the fix's released views. The fix's routed database is
+build/eco1/build/flow/6_final.odb. The model check and the integration trial also covered the 150 GBd grade,
+whose figures are in its own record.
+
+``make model-check`` timed each of the fix's six timing models under the small top and the routed block flat
+at the same corner, with the drop and the base in the same run. It passed with 552 of 552 comparisons over
+the four revisions, in 56 s for the sessions and 72 s for the whole target with its broken copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Comparisons within 5 ps
+     - Largest difference, model against flat
+     - Clock latency, model against flat
+   * - Base
+     - 138 of 138
+     - 1.64 ps, AHB inputs' setup, func at TT
+     - equal
+   * - Drop
+     - 138 of 138
+     - 2.70 ps, AHB inputs' setup, func at SS
+     - equal
+   * - Fix
+     - 138 of 138
+     - 0.48 ps, ``cap_ready`` setup, func at SS
+     - equal
+
+The fix's clock latencies in the models are those of the drop (``core_clk`` 217.0 to 263.2 ps at SS, rising
+edge, sharp slew). Its reset shares differ from the drop's by at most 0.1 ps (``fabric_rst_n`` 56.7 ps at TT
+and 42.9 ps at FF), and the largest is 87.9 ps (``core_rst_n`` at SS), so the 811 ps that the Hessian-TSA
+integration notes give for the top's part of the 900 ps also holds for the fix. The broken copies of the
+base's slow functional model failed as before::
+
+    model_check test: PASS, the unchanged copy passed and all 4 broken copies failed
+
+``make integration-trial`` routed the test die to the fix's abstract and joined the grid, then the broken
+copies, in 83 s::
+
+    nets 257 route_violations 0 violations 0 unrouted 0 supply_faults 0 joined 30 of 30
+
+The fix's trial routed the same 31,023 um of wire as the drop's, with 620 vias against 624. The two
+abstracts differ only in the order of their pins, which is the likely cause, and the difference was not looked
+into further. The moved pin copy gave 1 violation and the covered straps copy 30, as before.
+
+``make intent`` ran the bench of each revision with the intent checks and then built each of the nine
+surviving mutants, on the working tree on top of commit d218aac, whose RTL, bench, patches and intent script
+are those of 59a0677. It took 26 min 51 s at 4 jobs (7 min 30 s for the base, 8 min 33 s for the drop and
+10 min 41 s for the fix). The fix's 12 runs passed with the checks bound in (74.4 s of processor time), and
+every survivor was caught by its own check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Check
+     - Fix's runs that fail on it
+   * - default 91, seed 3 28
+     - ``lane_idle_in_reset``
+     - 12 of 12
+   * - default 97
+     - ``power_enable_in_pass``
+     - 12 of 12
+   * - default 100
+     - ``acknowledge_low_in_reset``
+     - 2 of 12 (``fabric_reset``, ``both_resets``)
+   * - default 108
+     - ``configuration_at_start``
+     - 12 of 12
+   * - seed 2 110, seed 3 102
+     - ``fold_x_at_pilot``, ``fold_y_at_pilot``
+     - 10 of 12 (all but ``workload`` and ``abort_interrupt``)
+   * - seed 3 96
+     - ``divide_x_at_pilot``
+     - 12 of 12
+   * - seed 3 30
+     - ``table_after_division``
+     - 12 of 12
+
+::
+
+    intent: PASS, every one of 9 survivors caught by its check
+
+The base and the drop passed the same way. The mutants are source edits of the fix's RTL, as for the other
+revisions, and not sign-off's mutated netlists.
