@@ -127,3 +127,27 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      - 0
      - 0
      - 52.56%, 53.40%, 53.40%
+   * - grade-150.rst, the drop's 1.2 layout timed at 853.33 ps (make g150-start)
+     - routed drop, path report with sign-off's parasitics
+     - -39.3
+     - -5,127 (315 endpoints)
+     - unchanged
+     - 0
+     - 0
+     - 53.40%
+   * - grade-150.rst, run g150-1, the grade at 853.33 ps with the released stages, 78c62bf
+     - sign-off, FAIL only on its missing record (29 passed)
+     - +27.4
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 53.73%
+   * - grade-150-record.txt, the grade with --record, 3e43287
+     - sign-off, PASS
+     - +27.4
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 53.73%

@@ -141,8 +141,9 @@ FF are the scan paths between neighbouring lane registers, at +8.5 ps.
 The grade against the drop
 --------------------------
 
-The grade's figures come from its whole sign-off run on the working build of commit 038953a (SIGNOFF FAIL only
-on its missing record, 29 checks passed), its clock report and flow logs. The drop's come from release 1.2
+The grade's figures come from its whole sign-off run on the working build of commit 78c62bf, whose layout
+later commits leave unchanged (SIGNOFF FAIL only on its missing record, 29 checks passed). The record run, ``--record`` on the same build at commit 3e43287, ended SIGNOFF PASS with
+30 checks and the same figures, which runs/signoff.csv holds (runs/grade-150-record.txt), its clock report and flow logs. The drop's come from release 1.2
 (runs/release-1.2.rst, runs/signoff.csv) and its rebuilt flow logs, which are the same layout.
 
 .. list-table::

@@ -31,6 +31,22 @@ hessian_tsa_snr,setup_slack_ns,0.021662
 hessian_tsa_snr,synth_cells,49286
 hessian_tsa_snr,timed_endpoints,49831
 hessian_tsa_snr,wire_length_um,451667
+hessian_tsa_snr_150,bench_cycles_per_symbol,20.0326
+hessian_tsa_snr_150,bench_lanes,6
+hessian_tsa_snr_150,cell_area_um2,9252.75
+hessian_tsa_snr_150,core_area_um2,64738.1
+hessian_tsa_snr_150,die_area_um2,66135.9
+hessian_tsa_snr_150,excepted_endpoints,2848
+hessian_tsa_snr_150,exceptions,10
+hessian_tsa_snr_150,hold_slack_ns,0.008457
+hessian_tsa_snr_150,mac_slots_per_symbol,120.196
+hessian_tsa_snr_150,max_delays_ns,0.85
+hessian_tsa_snr_150,period_ns,0.85333
+hessian_tsa_snr_150,power_mw,123.696
+hessian_tsa_snr_150,setup_slack_ns,0.027359
+hessian_tsa_snr_150,synth_cells,52181
+hessian_tsa_snr_150,timed_endpoints,49835
+hessian_tsa_snr_150,wire_length_um,468741
 hessian_tsa_snr_eco1,bench_cycles_per_symbol,20.0109
 hessian_tsa_snr_eco1,bench_lanes,6
 hessian_tsa_snr_eco1,cell_area_um2,9040.04

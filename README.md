@@ -7,55 +7,83 @@ error power per polarization less a calibrated noise power. The block is one fla
 clock of 1.09375 GHz, an AHB-Lite register interface on a 400 MHz fabric clock, six MAC lanes, about 46,400
 cells at synthesis and 18 `fakeram_256x128` macros.
 
-It comes in three revisions with the same outline, pins, SRAM placement and power grid. The base revision
+It comes in four revisions with the same outline, pins, SRAM placement and power grid. The base revision
 `hessian_tsa` is built from rtl/, frozen at commit 11ae5bc. The final RTL drop `hessian_tsa_snr` adds signal
 and error power per tributary (XI, XQ, YI, YQ); it is the patch eco/snr_rtl.patch on a copy of the frozen RTL,
 laid out on the base's floorplan database. Its first metal fix `hessian_tsa_snr_eco1` adds an interrupt for
 an aborted operation (`IRQ_ENABLE.ABORT`) with eight spare cells and new wiring on M1 to M4 alone, on the
-drop's routed layout of release 1.1 (runs/eco1.rst).
+drop's routed layout of release 1.1 (runs/eco1.rst). The 150 GBd speed grade `hessian_tsa_snr_150` is the
+fix's RTL with its core clock at 1.171875 GHz (853.33 ps), 1/128 of 150 GBd, synthesized at that period and
+laid out anew on every layer in the drop's floorplan, so that a chip can take it in place of the drop
+(runs/grade-150.rst).
 
 ![Routed base layout, coloured by unit](runs/route-base.png)
 
-All three revisions are **signed off**. **Release 1.2 is commit 6509ba3**, on which `signoff run --release`
-passed for the base, the drop and the fix from a clean checkout (runs/release-1.2.rst). The base and the drop
-are unchanged from release 1.1 (commit ad46efe, runs/release-1.1.rst), whose layouts the release run rebuilt,
-and release 1.0 (commit f2481f7) stays buildable from its commit.
+![Routed 150 GBd grade, coloured by unit](runs/route-g150.png)
+
+The base, the drop and the fix are **signed off** in release 1.2. **Release 1.2 is commit 6509ba3**, on which
+`signoff run --release` passed for the three from a clean checkout (runs/release-1.2.rst). The 150 GBd grade
+ended SIGNOFF PASS in its record run on commit 3e43287 (runs/grade-150-record.txt), and release 1.3, with all
+four revisions, is made from the commit that follows it. Release 1.1 (commit ad46efe) and release 1.0 (commit
+f2481f7) stay buildable from their commits.
 
 ## Targets and results
 
-The figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
-6509ba3, which ended SIGNOFF PASS for all three revisions (runs/release-1.2.txt). The recorded figures of
-runs/signoff.csv come from the record runs on commit 4c614cc for the base and the drop
-(runs/signoff-record.txt) and on commit 5121e92 for the fix (runs/eco1.rst), and the release run matched
-them.
+The figures of the base, the drop and the fix come from the release run of 1.2, `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit 6509ba3, which ended SIGNOFF PASS for all three
+(runs/release-1.2.txt), and those of the fix's model check, integration trial and intent run from runs/eco1.rst.
+The grade's come from its record run on commit 3e43287 and its own checks on the same build
+(runs/grade-150.rst). The recorded figures of runs/signoff.csv come from the record runs on commit 4c614cc for
+the base and the drop (runs/signoff-record.txt), on commit 5121e92 for the fix (runs/eco1.rst) and on commit
+3e43287 for the grade.
 
-| Target | Specification | Base | Drop | Fix | Run |
-|---|---|---|---|---|---|
-| Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 12 bench runs | bit-exact in all 12 bench runs, per tributary too | bit-exact in all 12 bench runs, and `irq_done` and the flags against the model at every edge of `abort_interrupt` | sign-off `bench` |
-| `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | sign-off `goals` |
-| Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | 6 | 6 | runs/lanes.rst |
-| Cells at synthesis | about 50,000; drop about 8% more | 46,404 | 49,286 (+6.2%) | 49,178 for the resynthesized fix (the layout keeps the drop's cells) | sign-off `size` |
-| Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.52% of the cells, 1.04% of their area | the same cells, 1.44%, 0.97% | 8 taken, 632 spares left | `make check-floorplan`, views/*/\*_spares.csv |
-| Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | sign-off `mutants` |
-| Surviving mutants of three draws | a test for each | 9, each caught by an intent check outside sign-off | the same 9, each caught | the drop's 4 in the default draw; the intent run was not made on the fix | `make intent` |
-| Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | sign-off `coverage` |
-| Setup slack, func and shift, SS | not negative | +36.7 ps, +436.6 ps | +21.7 ps, +380.2 ps | +21.7 ps, +380.2 ps | sign-off `slack` |
-| Hold slack, func and shift, FF | not negative | +5.9 ps, +5.9 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | sign-off `slack` |
-| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 280.3 ps, 38.6 ps | 290.4 ps, 39.6 ps | 290.4 ps, 39.6 ps | `make clock-report`, `make snr-clock-report`, `make eco1-clock-report` |
-| SLVT share | at most 35% of cells | 13.0% | 5.9% | 5.9% | the same |
-| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 52.03%, 52.56% (51.90%, 52.43% without spares) | 52.89%, 53.40% (52.76%, 53.27% without spares) | the drop's cells, 53.40% routed | `make check-floorplan`, sign-off `placement` |
-| Outline | 1.6:1, frozen at RTL freeze | 325.30 x 203.31 um | the same | the same | sign-off `goals` |
-| Pin edges, macro rows and orientations, layers | as planned | all pass | all pass | all pass, the taken spare flop on its chain | `make check-floorplan`, `make snr-check-floorplan`, `make eco1-check-floorplan` |
-| Pins and macros against the base's | equal | | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal | `make compare-layouts`, sign-off `frozen` |
-| Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418 flops, fabric chain of 372 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 756 | fabric chain of 757 with the taken flop, inverted | `make scan-shift-final`, `make snr-scan-shift`, `make eco1-scan-shift` |
-| Abstract in a chip | every edge's pins reached, supplies joined | 257 nets routed, 0 violations, 0 unrouted, 30 of 30 straps joined | the same | not run; the same pins and shapes as the drop's | `make integration-trial` |
-| Timing models | func and shift at SS, TT and FF | 6 models, every port group within 1.6 ps of flat timing | 6 models, within 2.7 ps | 6 models; not compared with flat timing | `make model-check` |
-| Static IR drop | 3% per rail | 1.17% (SRAM power is an estimate) | 1.29% | 1.29% | sign-off `ir` |
-| DRC, LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | sign-off `drc`, `lvs` |
-| Equivalence with the RTL | proved | proved | proved | proved against the resynthesized fix | sign-off `equiv`, `make equivalence` |
-| Metal-only change | base layers, clock tree, pins and M5 to M9 as released | | | 0 cells added, removed, resized or moved; 26 nets rerouted; 0 changes on M5 to M9 and V4 to V8 | sign-off `frozen`, runs/eco1.rst |
+| Target | Specification | Base | Drop | Fix | 150 GBd grade | Run |
+|---|---|---|---|---|---|---|
+| Core clock period, longest `set_max_delay` | 1/128 of the symbol rate; a crossing within one core period | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 853.33 ps, 850 ps | sign-off `sdc` |
+| Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 12 bench runs | bit-exact in all 12 bench runs, per tributary too | bit-exact in all 12 bench runs, and `irq_done` and the flags against the model at every edge of `abort_interrupt` | bit-exact in all 12 bench runs, on the fix's RTL and the grade's netlist | sign-off `bench` |
+| `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.033 * 6 = 120.20 | sign-off `goals` |
+| Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | 6 | 6 | 6 | runs/lanes.rst |
+| Cells at synthesis | about 50,000; drop about 8% more | 46,404 | 49,286 (+6.2%) | 49,178 for the resynthesized fix (the layout keeps the drop's cells) | 52,181 (+6.1% on the fix, synthesized at 853.33 ps) | sign-off `size` |
+| Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.52% of the cells, 1.04% of their area | the same cells, 1.44%, 0.97% | 8 taken, 632 spares left | 768 cells of its own placement, none taken | `make check-floorplan`, views/*/\*_spares.csv |
+| Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | sign-off `mutants` |
+| Surviving mutants of three draws | a test for each | 9, each caught by an intent check outside sign-off | the same 9, each caught | the drop's 4 in the default draw, and the same 9, each caught by its intent check | the fix's RTL: the fix's intent run covers it | `make intent` |
+| Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | sign-off `coverage` |
+| Setup slack, func and shift, SS | not negative | +36.7 ps, +436.6 ps | +21.7 ps, +380.2 ps | +21.7 ps, +380.2 ps | +27.4 ps, +354.1 ps at 853.33 ps | sign-off `slack` |
+| Hold slack, func and shift, FF | not negative | +5.9 ps, +5.9 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | sign-off `slack` |
+| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 280.3 ps, 38.6 ps | 290.4 ps, 39.6 ps | 290.4 ps, 39.6 ps | 295.5 ps, 33.8 ps | `make clock-report`, `make snr-clock-report`, `make eco1-clock-report`, `make g150-clock-report` |
+| SLVT share | at most 35% of cells | 13.0% | 5.9% | 5.9% | 9.5% | the same |
+| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 52.03%, 52.56% (51.90%, 52.43% without spares) | 52.89%, 53.40% (52.76%, 53.27% without spares) | the drop's cells, 53.40% routed | 53.26%, 53.73% (grade's target at most 56%) | `make check-floorplan`, sign-off `placement` |
+| Outline | 1.6:1, frozen at RTL freeze | 325.30 x 203.31 um | the same | the same | the same | sign-off `goals` |
+| Pin edges, macro rows and orientations, layers | as planned | all pass | all pass | all pass, the taken spare flop on its chain | all pass | `make check-floorplan`, `make snr-check-floorplan`, `make eco1-check-floorplan` |
+| Pins and macros against the base's | equal | | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | `make compare-layouts`, sign-off `frozen` |
+| Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418 flops, fabric chain of 372 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 756 | fabric chain of 757 with the taken flop, inverted | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | `make scan-shift-final`, `make snr-scan-shift`, `make eco1-scan-shift`, `make g150-scan-shift` |
+| Abstract in a chip | every edge's pins reached, supplies joined | 257 nets routed, 0 violations, 0 unrouted, 30 of 30 straps joined | the same | the same pins and shapes as the drop's; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | `make integration-trial` |
+| Timing models | func and shift at SS, TT and FF | 6 models, every port group within 1.6 ps of flat timing | 6 models, within 2.7 ps | 6 models, within 0.48 ps | 6 models, within 2.83 ps | `make model-check` |
+| Power on the sustained workload at TT | no limit | 117.4 mW | 117.0 mW | 117.0 mW | 123.7 mW (leakage 2.4 mW) | sign-off `power` |
+| Static IR drop | 3% per rail | 1.17% (SRAM power is an estimate) | 1.29% | 1.29% | 1.17% | sign-off `ir` |
+| DRC, LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | sign-off `drc`, `lvs` |
+| Equivalence with the RTL | proved | proved | proved | proved against the resynthesized fix | proved | sign-off `equiv`, `make equivalence` |
+| Metal-only change | base layers, clock tree, pins and M5 to M9 as released | | | 0 cells added, removed, resized or moved; 26 nets rerouted; 0 changes on M5 to M9 and V4 to V8 | not a metal fix: every layer laid out anew | sign-off `frozen`, runs/eco1.rst |
 
-## Changes since release 1.1
+## Changes since release 1.2
+
+- The 150 GBd speed grade `hessian_tsa_snr_150` (Hessian-TSA plan, section 150 GBd speed grade; runs/grade-150.rst):
+  the fix's RTL synthesized at 853.33 ps and laid out anew in the drop's floorplan database with the released
+  stage scripts (`make g150`). Its first run closed every target, so it needed no extra step, ECO or RTL
+  change. The drop's layout at the grade's period missed by 39.3 ps at 315 endpoints (`make g150-start`).
+  The interface names the grade's clock, and the design review holds the plan's review (GR-1 to GR-12).
+- One SDC for every revision: the core period and the crossing bound come from the configuration
+  (`CORE_PERIOD`, `CROSSING_BOUND`), and the released revisions read 914.28 ps and 900 ps as before. Their
+  views rebuilt byte for byte.
+- The layout stages take a configuration's extra steps at fixed points (flow/extra_steps.tcl), none for the
+  released revisions, none needed for the grade.
+- The grade's sign-off configuration with the specification's limits of the grade, its own checks in
+  `make signoff`, its early check in CI, and its committed abstract, timing models and spare map. The views,
+  the integration trial and the model check cover all four revisions.
+- The fix's checks left open at release 1.2 were run: the model check of its six models, the integration
+  trial of its abstract and `make intent` (runs/eco1.rst).
+
+## Changes from release 1.1 to 1.2
 
 - The metal fix `hessian_tsa_snr_eco1` (Hessian-TSA plan, section Metal fix 1; runs/eco1.rst): the abort
   interrupt, specified in the interface's drop section with its cycle behaviour, as eco/eco1_rtl.patch on the
@@ -87,12 +115,13 @@ them.
 
 ## What is closed and what is open
 
-Closed: the specification with the drop's section and its metal fix, the reference model and its cases, the
-RTL of all three revisions at full size, the bench of each with mutants and coverage, the constraints of both
-modes, the layout of the base and the drop through GDS with their spare cells, the fix made in M1 to M4 alone
-on the drop's routed layout, the comparison of each revision's pins and SRAMs with the base's, the hand-off
-views of all three (`make views`), the integration trial and the model check of the base and the drop, and
-every sign-off check of all three.
+Closed: the specification with the drop's section, its metal fix and the 150 GBd grade, the reference model
+and its cases, the RTL of every revision at full size, the bench of each with mutants and coverage, one set of
+constraints for both modes of every revision, the layout of the base, the drop and the grade through GDS with
+their spare cells, the fix made in M1 to M4 alone on the drop's routed layout, the comparison of each
+revision's pins and SRAMs with the base's, the hand-off views of all four (`make views`), the integration
+trial and the model check of all four, the intent runs of the base, the drop and the fix, and every sign-off
+check of all four.
 
 Open, and written down where it applies:
 
@@ -118,10 +147,14 @@ Open, and written down where it applies:
   machine), and the drop's 44.9 s in the release run of 1.1, over the 40 s that sign-off advises for its gate
   and mutant runs; those runs finished within their time. The fix's bench merges `sweep` and `large` into one
   run, since sign-off allows 12 runs.
-- For the fix, the model check of its timing models, the integration trial of its abstract and `make intent`
-  were not run. Its abstract equals the drop's in content, and its models differ from the drop's at the AHB
-  inputs (views/README.rst). The DRC deck's sampled windows were not checked for the fix's nets; the router's
-  check of the whole layout found no violation.
+- The DRC deck's sampled windows were not checked for the fix's nets; the router's check of the whole layout
+  found no violation.
+- The grade has no ECO stage, since its routed layout had no violation left, and no intent run of its own,
+  since its RTL and bench are the fix's. No MTBF is given for its synchronizers, whose resolution time at SS
+  is at least 638 ps, because the kit has no metastability figures. The SDC rounds the core scan ports' 30%
+  down to 255 ps at the grade (256.0 ps exactly), as it does to 274 ps for the released revisions, and
+  sign-off's sdc check accepts both. The grade's bench measures 20.033 cycles per symbol against the drop's
+  20.011, for a reason reasoned but not traced (runs/grade-150.rst).
 - The fix's patch plan names nets of the drop's netlist (eco/eco1_connect.tcl checks each driver and stops if
   a rebuilt drop names them otherwise). The abort edge in the bench's write sweeps is predicted from earlier
   aborts, since the bus is busy with the write (runs/eco1.rst, section Bench notes).
@@ -134,10 +167,12 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 | Command | What it does |
 |---|---|
 | `make test` | What CI runs: the model's self-checks, the bench of each revision (the fix's too) with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check |
-| `make signoff` | Rebuilds all three revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all three) |
+| `make signoff` | Rebuilds all four revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all four) |
+| `make g150` | The 150 GBd grade: synthesis at 853.33 ps and layout on the drop's floorplan database in build/g150 |
+| `make g150-start`, `make g150-paths` | The drop's layout timed at the grade's period, and the grade's layout, with sign-off's parasitics, the failing or nearest endpoints grouped by unit and class |
 | `make eco1` | The metal fix on the drop's routed database: spare connections, routing of the changed nets with the rest held, and the final views |
 | `make eco1-record` | The fix's changed nets drawn over the placement, and its wiring by layer against the drop's |
-| `make views` | The hand-off views of all three revisions under build/views/ (views/README.rst) |
+| `make views` | The hand-off views of all four revisions under build/views/ (views/README.rst) |
 | `make compare-layouts` | The drop's pins and SRAMs against the base's, then broken copies that must fail |
 | `make integration-trial` | Routes a test die to every pin of each revision's abstract, then broken copies that must fail |
 | `make model-check` | Compares each timing model with the routed block timed flat, then broken models that must fail |
