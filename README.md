@@ -21,21 +21,19 @@ laid out anew on every layer in the drop's floorplan, so that a chip can take it
 
 ![Routed 150 GBd grade, coloured by unit](runs/route-g150.png)
 
-The base, the drop and the fix are **signed off** in release 1.2. **Release 1.2 is commit 6509ba3**, on which
-`signoff run --release` passed for the three from a clean checkout (runs/release-1.2.rst). The 150 GBd grade
-ended SIGNOFF PASS in its record run on commit 3e43287 (runs/grade-150-record.txt), and release 1.3, with all
-four revisions, is made from the commit that follows it. Release 1.1 (commit ad46efe) and release 1.0 (commit
+All four revisions are **signed off**. **Release 1.3 is commit e9b5ec7**, on which `signoff run --release`
+passed for the base, the drop, the fix and the 150 GBd grade from a clean checkout (runs/release-1.3.rst). The
+base, the drop and the fix are unchanged from release 1.2 (commit 6509ba3, runs/release-1.2.rst), whose layouts
+the release run rebuilt with the same recorded figures. Releases 1.1 (commit ad46efe) and 1.0 (commit
 f2481f7) stay buildable from their commits.
 
 ## Targets and results
 
-The figures of the base, the drop and the fix come from the release run of 1.2, `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of commit 6509ba3, which ended SIGNOFF PASS for all three
-(runs/release-1.2.txt), and those of the fix's model check, integration trial and intent run from runs/eco1.rst.
-The grade's come from its record run on commit 3e43287 and its own checks on the same build
-(runs/grade-150.rst). The recorded figures of runs/signoff.csv come from the record runs on commit 4c614cc for
-the base and the drop (runs/signoff-record.txt), on commit 5121e92 for the fix (runs/eco1.rst) and on commit
-3e43287 for the grade.
+The figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
+e9b5ec7, which ended SIGNOFF PASS for all four revisions (runs/release-1.3.txt), and the fix's intent run from
+runs/eco1.rst. The recorded figures of runs/signoff.csv come from the record runs on commit 4c614cc for the
+base and the drop (runs/signoff-record.txt), on commit 5121e92 for the fix (runs/eco1.rst) and on commit
+3e43287 for the grade (runs/grade-150-record.txt), and the release run matched them.
 
 | Target | Specification | Base | Drop | Fix | 150 GBd grade | Run |
 |---|---|---|---|---|---|---|
@@ -65,7 +63,7 @@ the base and the drop (runs/signoff-record.txt), on commit 5121e92 for the fix (
 | Equivalence with the RTL | proved | proved | proved | proved against the resynthesized fix | proved | sign-off `equiv`, `make equivalence` |
 | Metal-only change | base layers, clock tree, pins and M5 to M9 as released | | | 0 cells added, removed, resized or moved; 26 nets rerouted; 0 changes on M5 to M9 and V4 to V8 | not a metal fix: every layer laid out anew | sign-off `frozen`, runs/eco1.rst |
 
-## Changes since release 1.2
+## Changes from release 1.2 to 1.3
 
 - The 150 GBd speed grade `hessian_tsa_snr_150` (Hessian-TSA plan, section 150 GBd speed grade; runs/grade-150.rst):
   the fix's RTL synthesized at 853.33 ps and laid out anew in the drop's floorplan database with the released
@@ -166,7 +164,7 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the model's self-checks, the bench of each revision (the fix's too) with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check |
+| `make test` | What CI runs: the model's self-checks, the bench of each revision (the fix's too) with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check. It took 29.5 minutes on a clean clone of commit 3e43287, with a sign-off run loading the machine at the same time |
 | `make signoff` | Rebuilds all four revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all four) |
 | `make g150` | The 150 GBd grade: synthesis at 853.33 ps and layout on the drop's floorplan database in build/g150 |
 | `make g150-start`, `make g150-paths` | The drop's layout timed at the grade's period, and the grade's layout, with sign-off's parasitics, the failing or nearest endpoints grouped by unit and class |
