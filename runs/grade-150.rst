@@ -328,6 +328,9 @@ clock tree are the drop's. It fits the drop's outline, pins and SRAM places.
 Not done or not checked
 -----------------------
 
+- The plan was written and reviewed after run g150-1, which took the released stages unchanged at the new
+  period, had finished. That run closed every target, so no layout work followed the review, and the review's
+  rows name the checks of that run that answer each fault.
 - No ECO stage was written for the grade, since the routed layout had no violation left.
 - No MTBF is given for the synchronizers, since the kit has no metastability figures. Their resolution time
   at SS is above.

@@ -83,4 +83,5 @@ Changes since release 1.2
 
 CI (``make test``, now with the grade's early check and placed floorplan check) passed on a clean clone of
 commit 3e43287 with an empty HOME in 29.5 minutes, on a machine that a sign-off record run loaded at the same
-time. The open items of the README stand for the release.
+time, and in 17.5 minutes on a clean clone of commit f2702a3, which adds only this record, with nothing else
+running. The open items of the README stand for the release.

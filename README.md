@@ -164,7 +164,7 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the model's self-checks, the bench of each revision (the fix's too) with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check. It took 29.5 minutes on a clean clone of commit 3e43287, with a sign-off run loading the machine at the same time |
+| `make test` | What CI runs: the model's self-checks, the bench of each revision (the fix's too) with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check. It took 17.5 minutes with an empty HOME on a clean clone of commit f2702a3, with nothing else running |
 | `make signoff` | Rebuilds all four revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all four) |
 | `make g150` | The 150 GBd grade: synthesis at 853.33 ps and layout on the drop's floorplan database in build/g150 |
 | `make g150-start`, `make g150-paths` | The drop's layout timed at the grade's period, and the grade's layout, with sign-off's parasitics, the failing or nearest endpoints grouped by unit and class |
