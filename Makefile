@@ -5,6 +5,7 @@ CONFIG := signoff/hessian_tsa.toml
 SNR_CONFIG := signoff/hessian_tsa_snr.toml
 ECO1_CONFIG := signoff/hessian_tsa_snr_eco1.toml
 G150_CONFIG := signoff/hessian_tsa_snr_150.toml
+LP_CONFIG := signoff/hessian_tsa_snr_lp.toml
 FORCE:
 
 # Record a stage's committed inputs by content
@@ -75,15 +76,27 @@ build/eco1/tb/applied: build/snr/tb/applied build/stamps/eco1_bench.sum
 	patch -d build/eco1 -p1 --forward --no-backup-if-mismatch < eco/eco1_bench.patch
 	touch $@
 
+# Apply the low-power patch to a copy of the fix's RTL; the revision runs the fix's bench
+$(eval $(call stamp,lp_rtl,eco/lp_rtl.patch))
+
+build/lp/rtl/applied: build/eco1/rtl/applied build/stamps/lp_rtl.sum
+	rm -rf build/lp/rtl
+	mkdir -p build/lp
+	cp -r build/eco1/rtl build/lp/
+	rm build/lp/rtl/applied
+	patch -d build/lp -p1 --forward --no-backup-if-mismatch < eco/lp_rtl.patch
+	touch $@
+
 include tools/tools.mk
 
-.PHONY: test model-test bench flow-ci early early-g150 g150-check-floorplan-placed g150-check-floorplan g150-scan-shift g150-xcheck check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
+.PHONY: test model-test bench flow-ci early early-g150 early-lp lp-check-floorplan-placed lp-check-floorplan lp-gds \
+	lp-scan-shift lp-xcheck bench-lp lp-drop-power g150-check-floorplan-placed g150-check-floorplan g150-scan-shift g150-xcheck check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
 	snr-check-floorplan compare-layouts bench-snr early-snr spare-check spare-maps intent eco1-gds eco1-check-floorplan \
 	eco1-scan-shift eco1-xcheck bench-eco1 eco1-record
 
 # Run what CI runs
 test: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-snr early-snr \
-	snr-check-floorplan bench-eco1 early-g150 g150-check-floorplan-placed
+	snr-check-floorplan bench-eco1 early-g150 g150-check-floorplan-placed bench-lp early-lp lp-check-floorplan-placed
 	@echo "test: every step passed"
 
 # Check the reference model
@@ -105,6 +118,28 @@ early-snr: build/snr/build/flow/3_stitch.def
 # Judge the 150 GBd grade's placed constraints and taps
 early-g150: build/g150/build/flow/3_stitch.def
 	signoff run $(G150_CONFIG) --early build/g150/build/flow/3_stitch.def --out build/signoff/g150_early
+
+# Run the low-power revision's bench (the fix's) on its patched RTL, with mutants and coverage
+bench-lp: build/lp/rtl/applied build/eco1/tb/applied
+	signoff run $(LP_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/lp_bench
+
+# Judge the low-power revision's placed constraints and taps
+early-lp: build/lp/build/flow/3_stitch.def
+	signoff run $(LP_CONFIG) --early build/lp/build/flow/3_stitch.def --out build/signoff/lp_early
+
+# Hold the low-power revision's placement to the floorplan and scan targets
+# The SRAM clock gate item is then seen failing on copies with a macro clock and a test enable moved.
+lp-check-floorplan-placed: build/lp/build/flow/3_stitch.def
+	python3 flow/check_floorplan.py --def build/lp/build/flow/3_stitch.def --design eco/hessian_tsa_snr_lp.json \
+	  --chains-stitched --sram-gates ICGx8DC_ASAP7_75t_R
+	python3 tests/floorplan_check/break_sram_gate.py build/lp/build/flow/3_stitch.def \
+	  --design eco/hessian_tsa_snr_lp.json --cell ICGx8DC_ASAP7_75t_R --out build/lp/broken_gates
+
+# Break the drop's power down by group, unit and SRAM pin, with the workload's bank accesses, from sign-off's
+# power check on the drop's routed layout
+lp-drop-power: build/snr/build/flow/6_final.def build/snr/build/flow/6_final.gds
+	signoff run $(SNR_CONFIG) --only power --out build/signoff/snr_power
+	python3 flow/power_breakdown.py build/signoff/snr_power | tee build/signoff/snr_power/breakdown.txt
 
 # Hold the grade's placement to the floorplan and scan targets
 g150-check-floorplan-placed: build/g150/build/flow/3_stitch.def
@@ -133,11 +168,12 @@ check-floorplan: build/flow/3_stitch.def
 
 # Run each revision's bench with the intent checks, then each surviving mutant, which its check must catch
 # The 150 GBd grade has the fix's RTL and bench and differs only in its core clock period, so the fix's run
-# covers it.
-intent: build/snr/rtl/applied build/snr/tb/applied build/eco1/rtl/applied build/eco1/tb/applied
+# covers it. The low-power revision's run also binds the SRAM clock gate checks and runs the gate survivors.
+intent: build/snr/rtl/applied build/snr/tb/applied build/eco1/rtl/applied build/eco1/tb/applied build/lp/rtl/applied
 	python3 tests/intent/run.py --survivors --jobs 4 --out build/intent/base
 	python3 tests/intent/run.py --survivors --jobs 4 --design eco/hessian_tsa_snr.json --out build/intent/snr
 	python3 tests/intent/run.py --survivors --jobs 4 --design eco/hessian_tsa_snr_eco1.json --out build/intent/eco1
+	python3 tests/intent/run.py --survivors --gates --jobs 4 --design eco/hessian_tsa_snr_lp.json --out build/intent/lp
 
 # Show the spare map and finder working on the stitched layout, and failing on bad inputs
 spare-check: build/flow/3_stitch.def
@@ -146,7 +182,8 @@ spare-check: build/flow/3_stitch.def
 # Map each revision's spares on its routed layout, for the hand-off views
 spare-maps: build/views/hessian_tsa/hessian_tsa_spares.csv build/views/hessian_tsa_snr/hessian_tsa_snr_spares.csv \
 	build/views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv \
-	build/views/hessian_tsa_snr_150/hessian_tsa_snr_150_spares.csv
+	build/views/hessian_tsa_snr_150/hessian_tsa_snr_150_spares.csv \
+	build/views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_spares.csv
 
 views-base: build/views/hessian_tsa/hessian_tsa_spares.csv
 
@@ -155,6 +192,8 @@ views-snr: build/views/hessian_tsa_snr/hessian_tsa_snr_spares.csv
 views-eco1: build/views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv
 
 views-g150: build/views/hessian_tsa_snr_150/hessian_tsa_snr_150_spares.csv
+
+views-lp: build/views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_spares.csv
 
 build/views/hessian_tsa/hessian_tsa_spares.csv: build/flow/6_final.def build/stamps/spare_map.sum
 	mkdir -p build/views/hessian_tsa
@@ -173,6 +212,29 @@ build/views/hessian_tsa_snr_150/hessian_tsa_snr_150_spares.csv: build/g150/build
 	build/stamps/spare_map.sum
 	mkdir -p build/views/hessian_tsa_snr_150
 	python3 flow/spare_map.py --def build/g150/build/flow/6_final.def --revision hessian_tsa_snr_150 --output $@
+
+build/views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_spares.csv: build/lp/build/flow/6_final.def \
+	build/stamps/spare_map.sum
+	mkdir -p build/views/hessian_tsa_snr_lp
+	python3 flow/spare_map.py --def build/lp/build/flow/6_final.def --revision hessian_tsa_snr_lp --output $@
+
+# Stream the low-power revision's layout to GDS
+lp-gds: build/lp/build/flow/6_final.gds
+
+build/lp/build/flow/6_final.gds: build/lp/build/flow/6_final.def build/stamps/gds.sum
+	python3 flow/merge_gds.py --def build/lp/build/flow/6_final.def --output build/lp/build/flow/6_final.gds
+
+# Hold the low-power revision's routed layout to the floorplan and scan targets
+lp-check-floorplan: build/lp/build/flow/6_final.def
+	python3 flow/check_floorplan.py --def build/lp/build/flow/6_final.def --design eco/hessian_tsa_snr_lp.json \
+	  --chains-stitched --sram-gates ICGx8DC_ASAP7_75t_R
+
+# Shift through every chain of the low-power revision's routed netlist, and check it for unknowns after reset
+lp-scan-shift: build/lp/build/flow/6_final.odb
+	tools/scan_shift.sh build/lp/build/flow/6_final.v build/lp/build/flow/scan_chains.txt build/lp/scan_shift
+
+lp-xcheck: build/lp/build/flow/6_final.odb
+	tools/xcheck.sh build/lp/build/flow/6_final.v build/lp/xcheck
 
 # Stream the 150 GBd grade's layout to GDS, for its views
 .PHONY: g150-gds
@@ -253,10 +315,11 @@ bench-eco1: build/eco1/rtl/applied build/eco1/tb/applied
 
 # Compare the final drop's pins and SRAMs with the base's, then see broken copies fail
 compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def build/eco1/build/flow/6_final.def \
-	build/g150/build/flow/6_final.def
+	build/g150/build/flow/6_final.def build/lp/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/snr/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/eco1/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/g150/build/flow/6_final.def
+	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/lp/build/flow/6_final.def
 	python3 tests/compare_layouts/run.py build/flow/6_final.def --scratch build/compare_layouts
 
 # Rebuild every revision through GDS, run the project's own checks, then the whole sign-off of each
@@ -264,8 +327,10 @@ compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def build/e
 signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xcheck-final \
 	build/snr/tb/applied snr-gds snr-clock-report snr-check-floorplan snr-scan-shift snr-xcheck compare-layouts views \
 	integration-trial model-check build/eco1/tb/applied eco1-synth eco1-gds eco1-clock-report eco1-paths eco1-check-floorplan \
-	eco1-scan-shift eco1-xcheck eco1-record g150-gds g150-clock-report g150-check-floorplan g150-scan-shift g150-xcheck
+	eco1-scan-shift eco1-xcheck eco1-record g150-gds g150-clock-report g150-check-floorplan g150-scan-shift g150-xcheck \
+	lp-gds lp-clock-report lp-paths lp-check-floorplan lp-scan-shift lp-xcheck
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS)
 	signoff run $(SNR_CONFIG) --out build/signoff/snr $(SIGNOFF_FLAGS)
 	signoff run $(ECO1_CONFIG) --out build/signoff/eco1 $(SIGNOFF_FLAGS)
 	signoff run $(G150_CONFIG) --out build/signoff/g150 $(SIGNOFF_FLAGS)
+	signoff run $(LP_CONFIG) --out build/signoff/lp $(SIGNOFF_FLAGS)

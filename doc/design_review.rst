@@ -283,3 +283,70 @@ result. The runs are those of runs/grade-150.rst.
      - The interface gained section 150 GBd speed grade and the clock row both rates. The plan's retiming row
        names every latency rule.
      - sign-off's bench (``workload``: cycles per symbol, MAC slots) on the grade
+
+Low-power revision
+------------------
+
+The plan of the low-power revision (Hessian-TSA plan, section Low-power revision) was reviewed against the
+specification, the interface and that section alone, before any layout run of the revision. Each row gives the
+case in which the plan as first written would go wrong or leave a target unchecked, what the plan or the design
+does about it, and the run that shows the result. The runs are those of runs/low-power.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Answer
+     - Test or run
+   * - LP-1
+     - High
+     - An ICGx2, the existing gates' cell, alone on a 25 fF macro clock pin takes 115 ps at SS and gives a
+       125 ps edge at TT, over sign-off's 60 ps clock slew limit at all 18 pins. Synthesis and the flow bar ICG
+       cells from sizing, so nothing would mend it. The plan's gate delays were those of an ICGx2 into 8 to 11 fF.
+     - The SRAM gates have their own wrapper, tsa_sram_clock_gate, with the ICGx8DC: 47.9 ps at SS, a 34.2 ps
+       edge at TT and 24.0 ps at FF into 28 fF. The plan takes its figures from that cell's tables.
+     - sign-off's clocks (slew) and slack; make lp-clock-report
+   * - LP-2
+     - High
+     - If the tree balances the gate's input with the registers, each macro pin arrives one gate delay late, and
+       that delay counts against the 80 ps skew and the 350 ps insertion. The plan gave neither the drop's
+       insertion nor its skew.
+     - The plan gives the drop's 290.4 ps and 39.6 ps, and the target of each macro pin within the registers'
+       spread. The first run's tree is read for the macro pins against the register mean before routing, and
+       a later run would hang the gates on earlier tree buffers.
+     - make lp-clock-report after the tree and after routing; sign-off's clocks
+   * - LP-3
+     - Medium
+     - With the gate's delay on the macro pins, every one of the 2,484 SRAM inputs loses that much hold from a
+       worst of +15.2 ps at FF, and repair could take 180 to 730 um2 of delay cells, near the 56% limit.
+     - Balancing the macro pins (LP-2) leaves SRAM hold as in the drop. The hold repair's cell count and the
+       routed utilization are recorded against the drop's.
+     - the tree stage's hold repair count; sign-off's goals (utilization) and slack
+   * - LP-4
+     - Medium
+     - The plan did not say how the released clock step treats the new gates. A step that hung the macro pins
+       back on the tree would bypass every gate, and all would pass but power.
+     - The clock step disconnects no SRAM pin (the plan, section The clock). The floorplan check's ``sram
+       gates`` item holds each macro clock pin to its own gate, with CLK from ``core_clk``, SE from
+       ``test_mode`` and ENA from the register that drives ``ce_in``, on the placed and the routed layout, and
+       fails on broken copies.
+     - make lp-check-floorplan-placed and lp-check-floorplan; sign-off's power
+   * - LP-5
+     - Medium
+     - The workload uses only 5 of the 18 banks, and the intent check caught only a gate that opens too often.
+       A gate that drops an enabled edge can hide behind a repeated read word, now that read data holds.
+     - The intent check compares each macro's clock edge with its sampled enable both ways in every run. The
+       locked bench's ``full`` case (N = 8,192) writes and reads all 18 banks. An edit that shuts the gate on
+       writes shows the check failing the other way.
+     - make intent (low-power revision, gate survivors and probe)
+   * - LP-6
+     - Low
+     - No run checked that the new gates' test enable is ``test_mode``: no macro is on a scan chain, so the scan
+       shift passes either way.
+     - The floorplan check's ``sram gates`` item traces each gate's SE to ``test_mode``, and the intent check
+       asks for a macro edge in every cycle of test mode. The locked bench does not run test mode with the
+       macros, so that part of the intent check has not fired.
+     - make lp-check-floorplan; make intent

@@ -617,3 +617,217 @@ TT is a small part of the total. Static drop scales with the current, from 1.29%
 which hold most of the new cells, are where it rises, against the specification's 3%. Synthesis of the grade
 counts 5.9% more cells than the drop's but only 1.2% more area, so routed utilization is expected at 54 to 55%,
 from the drop's 53.4%, within the grade's target of 56%.
+
+
+Low-power revision
+------------------
+
+The 140 GBd product takes a low-power revision of the final drop, ``hessian_tsa_snr_lp``, in place of the
+metal fix. Its function is the fix's: make applies eco/snr_rtl.patch, eco/eco1_rtl.patch and then the power
+patch eco/lp_rtl.patch to copies of the frozen RTL, and nothing seen at the ports changes. The core period stays
+914.28 ps, and every target of the fix stands, with one more from the specification: at most 75 mW on the
+sustained workload at TT. The revision is laid out anew on every layer, on the drop's floorplan database
+(eco/floorplan.tcl, as for the 150 GBd grade): the base's outline, rows, tracks, pins and pin order, SRAM places,
+halos, blockages and power grid. A chip can take it in place of the fix.
+
+Where the drop's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are sign-off's power check on the drop's routed layout as rebuilt for release 1.3 (``signoff run
+signoff/hessian_tsa_snr.toml --only power``; its 117.04 mW equals the release run's), split by
+flow/power_breakdown.py from that run's instance table, groups, activity and SRAM view (``make lp-drop-power``).
+The workload is the bench's ``workload`` case, 151,269 ns or 165,501 core cycles, over the whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Share
+   * - Internal power of the cells and macros
+     - 69.46
+     - 59.3%
+   * - Switching power of the nets
+     - 9.21
+     - 7.9%
+   * - Leakage (the 18 SRAMs 2.32, the logic 0.05)
+     - 2.36
+     - 2.0%
+   * - Fixed 2.0 mW a macro, which sign-off adds to the figure as it counts it for IR
+     - 36.00
+     - 30.8%
+   * - Total
+     - 117.04
+     -
+
+By sign-off's groups: macro 91.31 mW (the fixed 36.00, the clock pins 52.98, leakage 2.32, all other pins
+0.015), sequential 12.70 mW, clock 5.15 mW (627 tree buffers and clock gates) and combinational 7.88 mW. The
+SRAM view charges 1.345 pJ at each edge of the clock pin, rising and falling, whatever the enable: at
+1.09375 GHz that is 2.943 mW a macro, 52.98 mW over the 18, 45% of the block. The other pins of an accessed
+macro add 1 to 10 uW. The largest instances are the 18 macros, 3.07 to 3.08 mW each.
+
+By unit, only registers and macros keep their unit's name after synthesis; gates, buffers and the clock tree
+carry flat names and count as one group of 12.98 mW (clock 5.10, combinational 7.88). Registers: lanes 7.89 mW
+(5,411 flops), phase 2.20 (1,652), window 1.06 (1,733), power 0.58 (991), capture 0.45 (341), sequencer 0.36
+(268), registers 0.08 (756), spares 0.08. Sample banks 49.16 mW, label banks 6.15 mW.
+
+Access profile of the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Enabled cycles are the share of time each macro's ``ce_in`` is high, times the run's core cycles, from the
+same run's activity. The enables are registers, so each high cycle is one access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Enabled cycles each
+     - Writes each
+     - Reads each
+   * - Sample banks 0 to 3
+     - 2,304 to 2,324
+     - 256
+     - 2,048 to 2,068
+   * - Sample banks 4 to 15
+     - 0
+     - 0
+     - 0
+   * - Label bank 0
+     - 8,320
+     - 128
+     - 8,192
+   * - Label bank 1
+     - 0
+     - 0
+     - 0
+
+The workload's N = 2048 fills four sample banks and one label bank. Capture takes 1,222 core cycles (42.9 to
+1,160.4 ns, 1,024 beats of each stream) and the four passes 163,930 (8,192 symbols at 20.011 cycles each). All
+18 macros together are enabled in 17,572 cycles, 0.106 bank-cycles per core cycle against 18: 99.4% of the
+macro clock edges reach a macro whose enable is low.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 27 27
+
+   * - Measure
+     - Expected saving on the workload
+     - Cost in timing and area
+     - Cost in test
+   * - (a) A clock gate on each SRAM's clock (tsa_sram), enabled by the macro's own registered enable, the one
+       that the macro samples at that edge
+     - 52.98 mW of clock pins becomes 17,572 x 2 x 1.345 pJ / 151.27 us = 0.31 mW: 52.7 mW saved. The 18
+       gates add their own clock pins, about 0.6 uW each as for the 84 existing gates mostly closed, so 0.01 mW.
+       Expected total 64 to 66 mW, allowing 1 to 2 mW either way for a new netlist and tree
+     - 18 ICGx8DC cells (0.70 um2 each, 12.6 um2 in all, 0.04% of the standard-cell area). The gate alone
+       drives a 25 fF macro pin and a few um of wire: into 28 fF the RVT ICGx8DC takes 47.9 ps at SS, 33.1 ps at
+       TT with a 34.2 ps edge and 24.0 ps at FF, by its Liberty tables. The ICGx2 of the existing gates would
+       take 115.1, 74.6 and 51.6 ps, with a 125 ps edge at TT, over sign-off's clock slew limit. The tree must
+       balance the macro pins, not the gates' inputs, with the registers (see the clock below). If it does not,
+       SRAM inputs lose the gate's delay in hold (the drop's worst is +15.2 ps at FF) and the read paths lose it
+       in setup (the drop's worst SRAM output path has +280.4 ps at SS, its worst input path +321.7 ps). The
+       enable path runs from the bank's enable register to the gate's ENA within one cycle
+     - Test mode holds each gate open as it holds the existing gates, so shift and capture clock the macros as
+       before. A gate held open by a fault changes only power (intent check, below)
+   * - (b) The shared write data and addresses held still when not used
+     - None worth taking. Each bank's address register loads only when its bank is selected, so it is already
+       still. The sample write data register loads every cycle but its input changes only during capture, and
+       every SRAM data and address pin together draws 0.015 mW. Gating the 128 write-data registers would save
+       their clock pins, about 0.2 mW, for 256 more gated flops to test
+     - Not taken
+     - Not taken
+   * - (c) The logic: 60.0% of flops (6,733) run on the free core clock, 38.4% (4,316) behind the 84 existing
+       gates, 1.6% on the fabric clock. The free ones draw 11.6 mW, the gated ones 1.0 mW. The lanes, the
+       phase unit and the window's free registers compute in every cycle of the passes, which are 99.1% of the
+       workload, so gating them while idle saves at most about 1% of their 10.2 mW. Capture's 341 registers
+       (0.45 mW) idle through the passes. The tree itself draws 5.1 mW
+     - At most about 0.5 mW from capture, and about 0.1 mW from the rest. Moving the existing gates up the tree
+       or using fewer, smaller buffers could save part of the tree's 5.1 mW, at a cost in skew
+     - More gates, each with its enable path, and skew between gated and free branches
+     - Not taken: the target is met with 9 to 11 mW to spare by (a). Kept in reserve, capture's registers
+       first, if the first layout misses
+   * - (d) Leakage by Vt: the logic leaks 0.05 mW at TT, the SRAMs 2.32 mW, which their view does not let
+       anything switch off
+     - Under 0.05 mW
+     - Not taken
+     - None
+
+The plan is (a) alone: tsa_sram takes ``test_mode`` and clocks its macro through a gate of its own, in the new
+wrapper tsa_sram_clock_gate (ICGx8DC), and hessian_tsa passes ``test_mode`` to the 18 banks. The cell list of
+synthesis and the flow bars every ICG, so neither sizes nor removes the gates.
+
+The clock
+~~~~~~~~~
+
+The drop's core clock reaches 10,477 registers and macro pins with 290.4 ps of insertion and 39.6 ps of skew at
+SS (its clock report in release 1.2). The tree builder treats each clock gate as a sink whose own delay and
+subtree it balances: in the drop it reaches the existing gates up to 126.6 ps before the last register, so that
+the registers behind them land with the rest. The SRAM gates are taken the same way, with the gate's delay and
+the macro pin as their subtree, and the flow's clock step keeps every SRAM clock pin where the netlist puts it,
+now on its gate's output; it disconnects none. The target is each macro pin within the registers' spread of
+arrival, so that SRAM hold and read paths stay as in the drop. The first run's tree is read for that before
+routing (the clock report on the tree's database: macro pins against the register mean). If the builder
+balances the gate's input instead, the macro pins arrive one gate delay late, and the next run hangs each gate
+on an earlier tree buffer by a step at ``cts_setup_repaired``.
+
+Hazards
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Hazard
+     - What the design does
+     - Test or run
+   * - The gate's enable path: the gate sits near its macro, maybe with less insertion delay than the register
+       that launches its enable, and the enable must be set up at the gate's rising edge
+     - The enable is the bank's enable register, placed by the placer near the macro's ``ce_in``; the gate is
+       placed beside the macro's clock pin (flow/lp_steps.tcl). The ICG's own setup and hold arcs time the
+       enable; the SDC needs no new exception. A gate reached earlier by the tree (above) takes that much from
+       the enable's cycle of 914.28 ps
+     - Sign-off's timing at SS and FF; make lp-paths lists the 18 enable paths at SS and FF
+   * - Read data valid only after an enabled cycle
+     - The macro sees an edge only when its enable is high, so its read data holds between accesses instead of
+       going unknown. The window reads a macro's data only in the cycle after an access, so it sees the same
+       words as before
+     - The locked bench, bit-exact per polarization and tributary, on the RTL and on the routed netlist
+       (sign-off's bench and gate-level runs), and the four-state run on the routed netlist
+   * - Scan shift and test mode
+     - The gate's test enable is ``test_mode``, as for the 84 existing gates, so the macros see every edge in
+       test mode as before. No macro is on a chain, so the scan shift does not show a gate's test enable
+     - The floorplan check's ``sram gates`` item on the placed and routed layouts (each macro clock pin driven
+       by its own ICGx8DC alone, CLK from ``core_clk``, SE from ``test_mode``, ENA from the register that drives
+       the macro's ``ce_in``), seen failing on broken copies; make lp-scan-shift; sign-off's shift timing
+   * - A write on its way when the core reset asserts
+     - The bank enables take no reset, and the gate takes the same enable, so the gate passes the edge that
+       writes the word
+     - The locked bench's ``core_reset`` and ``both_resets`` cases; the intent check below
+   * - Insertion and skew at the SRAM clock pins behind the gates
+     - The tree builder balances each gate with its delay and macro pin as a subtree (the clock, above)
+     - make lp-clock-report at SS over flops and the 18 macro pins (350 ps, 80 ps), after the tree and after
+       routing; sign-off's clock slew at the macro pins
+   * - IR drop with every macro still counted active
+     - Sign-off charges each macro 2.0 mW for IR whatever its enable; the gates lower only the logic's share
+     - Sign-off's ir check
+   * - A gate held open by a fault changes only power, so no port test can see it. A gate that drops an
+       enabled edge can hide behind a read word that repeats, now that read data holds
+     - Not a design matter
+     - make intent: a check on every macro that its clock rises in exactly the cycles whose registered enable
+       is high, and in every cycle in test mode, over the locked bench's 12 runs on the RTL. The ``full`` case
+       (N = 8,192) writes and reads all 18 banks. The check is run with edits that hold a gate open, hold its
+       test enable high and shut it on writes
+
+Checks of the revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/hessian_tsa_snr_lp.toml includes the specification's limits of the revision, with the power goal, and
+judges every check of sign-off on its layout, its bench on its RTL and netlist, and its frozen outline, ports,
+pins and pin order against the drop's routed layout. The project's own scripts cover the rest as for the grade:
+the clock report, the floorplan and scan check, the scan shift and four-state runs on the routed netlist, the
+pins and SRAMs against the base's, and the model check and integration trial of its views. The first layout run
+takes the released stage scripts unchanged, with the gate placement as the revision's one extra step. It is
+judged at placement and after the tree by the gate enables and the SRAM paths first.

@@ -332,6 +332,22 @@ class Netlist:
             net = self.net_of.get((instance, through))
         return None
 
+    def origin(self, net):
+        # Follow a net back through buffers and inverters to the output that drives it, counting inversions
+        inversions = 0
+        for _ in range(200):
+            driver = self.driver.get(net)
+            if driver is None or driver[0] == "PIN":
+                return driver, inversions % 2
+            instance, pin = driver
+            master = self.master(instance)["name"]
+            inputs = self.signal_pins(instance, "INPUT")
+            if SEQUENTIAL.match(master) or len(inputs) != 1 or not master.startswith(("BUF", "INV")):
+                return driver, inversions % 2
+            inversions += master.startswith("INV")
+            net = self.net_of.get((instance, inputs[0]))
+        return None, 0
+
     def reached(self, net):
         # Find the scan inputs and scan outputs that a net reaches through buffers
         flops = []
@@ -753,6 +769,36 @@ def check_scan(report, layout, netlist, clocks, synchronizers, chains_stitched, 
                   f"one clock each" if not faults else "; ".join(faults[:6]))
 
 
+def check_sram_gates(report, layout, netlist, cell):
+    # Hold each SRAM clock pin behind its own gate, enabled by the bank's enable register and opened by test_mode
+    faults = []
+    macros = sorted(name for name, component in layout["components"].items()
+                    if component["master"].startswith("fakeram"))
+    for macro in macros:
+        net = netlist.net_of.get((macro, "clk"))
+        driver = netlist.driver.get(net)
+        gate = macro[:-len("u_macro")] + "u_gate.u_icg" if macro.endswith(".u_macro") else None
+        if driver != (gate, "GCLK"):
+            faults.append(f"{macro} clk is driven by {driver}, not by {gate}")
+            continue
+        if netlist.master(gate)["name"] != cell:
+            faults.append(f"{gate} is a {netlist.master(gate)['name']}, not a {cell}")
+        if netlist.sinks.get(net, []) != [(macro, "clk")]:
+            faults.append(f"{gate} drives more than {macro} clk")
+        if netlist.source(netlist.net_of.get((gate, "CLK"))) != "core_clk":
+            faults.append(f"{gate} CLK does not come from core_clk")
+        if netlist.source(netlist.net_of.get((gate, "SE"))) != "test_mode":
+            faults.append(f"{gate} SE does not come from test_mode")
+        enable = netlist.origin(netlist.net_of.get((gate, "ENA")))
+        if enable[0] is None or enable != netlist.origin(netlist.net_of.get((macro, "ce_in"))):
+            faults.append(f"{gate} ENA and {macro} ce_in come from different drivers")
+        elif enable[0][0] == "PIN" or not SEQUENTIAL.match(netlist.master(enable[0][0])["name"]):
+            faults.append(f"{gate} ENA comes from {enable[0][0]}, no register")
+    report.result("sram gates", macros and not faults,
+                  f"{len(macros)} SRAM clock pins, each behind its own {cell} with the bank's enable register and "
+                  f"test_mode" + ("" if not faults else "; " + "; ".join(faults[:4])))
+
+
 def check_layers(report, layout, layers, flow_folder):
     # Read the routing layers that the flow sets
     faults = []
@@ -827,6 +873,8 @@ def main():
                              "taps and buffers to the netlist on which the core was sized")
     parser.add_argument("--chains-stitched", action="store_true",
                         help="fail unless the scan chains are stitched")
+    parser.add_argument("--sram-gates", default="",
+                        help="the clock gate cell that must drive each SRAM clock pin alone")
     parser.add_argument("--taken-spares", default="",
                         help="spare flops that a metal fix has taken, as names parted by commas")
     arguments = parser.parse_args()
@@ -859,6 +907,8 @@ def main():
         clocks = [clock["port"] for clock in design["clocks"]]
         check_scan(report, layout, netlist, clocks, synchronizers, arguments.chains_stitched,
                    [name for name in arguments.taken_spares.split(",") if name])
+        if arguments.sram_gates:
+            check_sram_gates(report, layout, netlist, arguments.sram_gates)
         check_layers(report, layout, layers, arguments.flow)
     except (OSError, ValueError, KeyError, IndexError, TypeError, Unreadable) as error:
         print(f"FAIL input: cannot read the inputs: {type(error).__name__}: {error}", flush=True)

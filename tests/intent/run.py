@@ -47,6 +47,22 @@ SURVIVORS = [
      "edits": [("      count_valid   <= division_done;\n", "      count_valid   <= !division_done;\n")]},
 ]
 
+# The low-power revision's SRAM clock gates, whose checks bind into tsa_sram
+# A gate held open changes only power, so it stands as a survivor with a check of its intent.
+GATE_CHECKS = "tests/intent/tsa_sram_intent_checks.sv"
+GATE_SURVIVORS = [
+    {"name": "gate held open", "file": "tsa_sram.sv", "check": "macro_clock_on_access",
+     "edits": [("    .enable      (enable),\n", "    .enable      (1'b1),\n")]},
+    {"name": "gate test enable held high", "file": "tsa_sram.sv", "check": "macro_clock_on_access",
+     "edits": [("    .test_enable (test_mode),\n", "    .test_enable (1'b1),\n")]},
+]
+
+# Edits that the bench itself may catch, run to see the gate check fail the other way, on an edge that is missing
+GATE_PROBES = [
+    {"name": "gate shut on writes", "file": "tsa_sram.sv", "check": "macro_clock_on_access",
+     "edits": [("    .enable      (enable),\n", "    .enable      (enable && !write),\n")]},
+]
+
 
 def say(message):
     print(f"intent: {message}", flush=True)
@@ -95,6 +111,8 @@ def main():
     parser.add_argument("--survivors", action="store_true", help="also run the surviving mutants")
     parser.add_argument("--only", default=None, help="survivors whose name contains this text")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--gates", action="store_true",
+                        help="bind the SRAM clock gate checks and run the gate survivors too")
     arguments = parser.parse_args()
 
     # Read the sources and runs of the bench
@@ -103,9 +121,14 @@ def main():
     out = Path(arguments.out) if arguments.out else ROOT / "build" / "intent" / name
     rtl = [ROOT / path for path in design["files"]]
     bench = [ROOT / path for path in design["bench"]["files"]]
-    checks = bench[-1].parent / CHECKS
-    if not checks.is_file():
-        sys.exit(f"intent: FAIL, {checks} is missing")
+    checks = [bench[-1].parent / CHECKS]
+    survivors = SURVIVORS
+    if arguments.gates:
+        checks.append(ROOT / GATE_CHECKS)
+        survivors = SURVIVORS + GATE_SURVIVORS + GATE_PROBES
+    for path in checks:
+        if not path.is_file():
+            sys.exit(f"intent: FAIL, {path} is missing")
     cells = Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms/asap7/verilog/stdcell"
     models = [cells / cell for cell in CELL_MODELS] + sorted((ROOT / "tb" / "models").glob("*.sv"))
     missing = [str(path) for path in models + rtl + bench if not path.is_file()]
@@ -117,8 +140,8 @@ def main():
     top = design["bench"]["top"]
 
     # Run the bench with the checks on the design as it stands
-    say(f"building {name} with {checks.relative_to(ROOT)}")
-    program = build([*models, *rtl, *bench, checks], top, out / "design", arguments.jobs)
+    say(f"building {name} with {' '.join(str(path.relative_to(ROOT)) for path in checks)}")
+    program = build([*models, *rtl, *bench, *checks], top, out / "design", arguments.jobs)
     say(f"running {len(runs)} runs")
     outcomes = run_all(program, runs, out / "design", arguments.jobs)
     failed = 0
@@ -135,7 +158,7 @@ def main():
 
     # Run each surviving mutant, which its intent check must catch
     missed = []
-    chosen = [entry for entry in SURVIVORS if not arguments.only or arguments.only in entry["name"]]
+    chosen = [entry for entry in survivors if not arguments.only or arguments.only in entry["name"]]
     for entry in chosen:
         folder = out / re.sub(r"\W+", "_", entry["name"])
         source = next(path for path in rtl if path.name == entry["file"])
@@ -148,7 +171,7 @@ def main():
         changed.parent.mkdir(parents=True, exist_ok=True)
         changed.write_text(text)
         say(f"{entry['name']}: building with {entry['file']} changed")
-        program = build([*models, *(changed if path == source else path for path in rtl), *bench, checks], top,
+        program = build([*models, *(changed if path == source else path for path in rtl), *bench, *checks], top,
                         folder / "build", arguments.jobs)
         outcomes = run_all(program, runs, folder / "build", arguments.jobs)
         caught = [(run, failure) for run, passed, failure, _ in outcomes if not passed]
