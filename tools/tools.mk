@@ -276,11 +276,12 @@ $(eval $(call view_revision,hessian_tsa_snr_eco1,build/eco1/build/flow))
 # Write the 150 GBd grade's views in its own constraint settings
 # The settings go in unexpanded and the recipes expand them when they run, because GRADE150_ENV is set further down.
 $(eval $(call view_revision,hessian_tsa_snr_150,build/g150/build/flow,$$(GRADE150_ENV)))
+$(eval $(call view_revision,hessian_tsa_snr_lp,build/lp/build/flow))
 
 # Write the views of every revision
-.PHONY: views-eco1 views-g150
+.PHONY: views-eco1 views-g150 views-lp
 
-views: views-base views-snr views-eco1 views-g150
+views: views-base views-snr views-eco1 views-g150 views-lp
 
 views-base: $(call view_files,hessian_tsa)
 
@@ -290,10 +291,12 @@ views-eco1: $(call view_files,hessian_tsa_snr_eco1)
 
 views-g150: $(call view_files,hessian_tsa_snr_150)
 
+views-lp: $(call view_files,hessian_tsa_snr_lp)
+
 # Integration trial
 # Route a test die to every signal pin of each revision's abstract and join its grid to the block's supply straps,
 # then see a copy with a pin moved under the obstruction and a copy with the straps covered fail
-TRIAL_REVISIONS := hessian_tsa hessian_tsa_snr hessian_tsa_snr_eco1 hessian_tsa_snr_150
+TRIAL_REVISIONS := hessian_tsa hessian_tsa_snr hessian_tsa_snr_eco1 hessian_tsa_snr_150 hessian_tsa_snr_lp
 
 .PHONY: integration-trial
 
@@ -321,7 +324,7 @@ integration-trial: $(foreach revision,$(TRIAL_REVISIONS),build/views/$(revision)
 # fail. The sessions run four at a time on one thread each, and the 150 GBd grade's with its own settings.
 MODEL_CHECK_TOOLS := --router "laypnr -exit -threads 1" --sta "sta -no_splash -exit"
 model_check_models = $(foreach mode,func shift,$(foreach corner,ss tt ff,build/views/$(1)/$(1)_$(mode)_$(corner).lib))
-MODEL_CHECK_REVISIONS := hessian_tsa hessian_tsa_snr hessian_tsa_snr_eco1 hessian_tsa_snr_150
+MODEL_CHECK_REVISIONS := hessian_tsa hessian_tsa_snr hessian_tsa_snr_eco1 hessian_tsa_snr_150 hessian_tsa_snr_lp
 
 .PHONY: model-check
 
@@ -334,6 +337,7 @@ model-check: $(foreach revision,$(MODEL_CHECK_REVISIONS),$(call model_check_mode
 	  --revision hessian_tsa_snr_eco1 build/eco1/build/flow/6_final.odb build/views/hessian_tsa_snr_eco1 \
 	  --revision hessian_tsa_snr_150 build/g150/build/flow/6_final.odb build/views/hessian_tsa_snr_150 \
 	  --environment hessian_tsa_snr_150 "$(GRADE150_ENV)" \
+	  --revision hessian_tsa_snr_lp build/lp/build/flow/6_final.odb build/views/hessian_tsa_snr_lp \
 	  | tee build/model_check/table.txt
 	python3 tests/model_check/run.py $(MODEL_CHECK_TOOLS) --database build/flow/6_final.odb \
 	  --views build/views/hessian_tsa --scratch build/model_check/broken
@@ -438,3 +442,88 @@ g150-paths: build/g150/build/flow/6_final.def g150-start
 	  PATH_CORNER=FF PATH_CHECK=min PATH_COUNT=20 $(LAYOUT) -log build/g150/paths/ff_min.log \
 	  flow/path_report.tcl > /dev/null
 	grep -h "^path_report:" build/g150/paths/*.log
+
+# Lay out the low-power revision of the final drop in build/lp
+# Its RTL is the first metal fix's with the low-power patch. It is synthesized at the released core period and
+# laid out anew on the drop's floorplan and grid, through the base's stage scripts with the revision's extra
+# steps, which place each SRAM's clock gate beside its clock pin.
+LP_ENV := EXTRA_STEPS=flow/lp_steps.tcl
+LP_LAYOUT := cd build/lp && $(LP_ENV) laypnr -exit -threads 8
+
+$(eval $(call stamp,lp_synth,eco/hessian_tsa_snr_lp.json constraints/hessian_tsa.sdc tools/synth.tcl))
+$(eval $(call stamp,lp_floorplan,eco/floorplan.tcl flow/libraries.tcl flow/floorplan.json))
+$(eval $(call stamp,lp_steps,flow/lp_steps.tcl))
+
+.PHONY: lp-synth lp
+
+lp-synth: build/lp/build/synth/hessian_tsa.v
+lp: build/lp/build/flow/6_final.odb
+
+build/lp/build/synth/hessian_tsa.v: build/lp/rtl/applied build/stamps/lp_synth.sum
+	$(LP_ENV) $(SYNTHESIS) tools/synth.tcl eco/hessian_tsa_snr_lp.json build/lp/build/synth
+
+build/lp/build/flow/2_pdn.odb: build/lp/build/synth/hessian_tsa.v build/snr/build/flow/2_base_pdn.def \
+	build/stamps/lp_floorplan.sum
+	mkdir -p build/lp/build/flow
+	$(LP_ENV) FLOORPLAN_NETLIST=build/lp/build/synth/hessian_tsa.v FLOORPLAN_DB=$@ \
+	  $(LAYOUT) -log build/lp/build/flow/2_floorplan.log eco/floorplan.tcl
+	ln -sfn $(CURDIR)/flow build/lp/flow
+	ln -sfn $(CURDIR)/constraints build/lp/constraints
+
+build/lp/build/flow/2_scan.odb: build/lp/build/flow/2_pdn.odb build/stamps/scan.sum
+	$(LP_LAYOUT) -log build/flow/2_scan.log flow/scan_swap.tcl
+
+build/lp/build/flow/3_place.odb: build/lp/build/flow/2_scan.odb build/stamps/place.sum build/stamps/lp_steps.sum
+	$(LP_LAYOUT) -log build/flow/3_place.log flow/place.tcl
+
+build/lp/build/flow/3_spares.odb: build/lp/build/flow/3_place.odb build/stamps/spares.sum
+	cd build/lp && python3 flow/spare_plan.py --def build/flow/3_place.def --output build/flow/spare_plan.tcl
+	$(LP_LAYOUT) -log build/flow/3_spares.log flow/spares.tcl
+
+build/lp/build/flow/3_stitch.odb: build/lp/build/flow/3_spares.odb build/stamps/stitch.sum
+	$(LP_LAYOUT) -log build/flow/3_stitch.log flow/scan_stitch.tcl
+
+build/lp/build/flow/3_stitch.def build/lp/build/flow/3_stitch.v build/lp/build/flow/scan_chains.txt: \
+	build/lp/build/flow/3_stitch.odb ;
+
+build/lp/build/flow/4_cts.odb: build/lp/build/flow/3_stitch.odb build/stamps/cts.sum build/stamps/lp_steps.sum
+	$(LP_LAYOUT) -log build/flow/4_cts.log flow/cts.tcl
+
+build/lp/build/flow/5_route.odb: build/lp/build/flow/4_cts.odb build/stamps/route.sum build/stamps/lp_steps.sum
+	$(LP_LAYOUT) -log build/flow/5_route.log flow/route.tcl
+
+build/lp/build/flow/6_final.odb: build/lp/build/flow/5_route.odb build/stamps/finish.sum
+	$(LP_LAYOUT) -log build/flow/6_finish.log flow/finish.tcl
+
+build/lp/build/flow/6_final.def build/lp/build/flow/6_final.v: build/lp/build/flow/6_final.odb ;
+
+# Measure the low-power revision's core clock insertion delay and skew, at the flops and the gated SRAM clock
+# pins, and its SLVT share
+.PHONY: lp-clock-report
+
+lp-clock-report: build/lp/build/flow/6_final.odb build/stamps/clock_report.sum
+	CLOCK_REPORT_DB=build/lp/build/flow/6_final.odb $(LAYOUT) -log build/lp/build/flow/6_clock_report.log \
+	  flow/clock_report.tcl
+
+# Time the low-power revision's SRAM clock gate enables and SRAM paths on sign-off's parasitics
+.PHONY: lp-paths
+
+lp-paths: build/lp/build/flow/6_final.def
+	signoff run $(LP_CONFIG) --only slack --out build/signoff/lp_slack
+	mkdir -p build/lp/paths
+	PATH_DB=build/lp/build/flow/6_final.odb PATH_SPEF=build/signoff/lp_slack/parasitics/SS.spef PATH_CORNER=SS \
+	  PATH_CHECK=max PATH_COUNT=18 PATH_TO='g_*u_gate.u_icg/ENA' $(LAYOUT) -log build/lp/paths/ss_enable.log \
+	  flow/path_report.tcl > /dev/null
+	PATH_DB=build/lp/build/flow/6_final.odb PATH_SPEF=build/signoff/lp_slack/parasitics/FF.spef PATH_CORNER=FF \
+	  PATH_CHECK=min PATH_COUNT=18 PATH_TO='g_*u_gate.u_icg/ENA' $(LAYOUT) -log build/lp/paths/ff_enable.log \
+	  flow/path_report.tcl > /dev/null
+	PATH_DB=build/lp/build/flow/6_final.odb PATH_SPEF=build/signoff/lp_slack/parasitics/SS.spef PATH_CORNER=SS \
+	  PATH_CHECK=max PATH_COUNT=20 PATH_FROM='g_*u_macro/clk' $(LAYOUT) -log build/lp/paths/ss_sram_out.log \
+	  flow/path_report.tcl > /dev/null
+	PATH_DB=build/lp/build/flow/6_final.odb PATH_SPEF=build/signoff/lp_slack/parasitics/SS.spef PATH_CORNER=SS \
+	  PATH_CHECK=max PATH_COUNT=20 PATH_TO='g_*u_macro/*' $(LAYOUT) -log build/lp/paths/ss_sram_in.log \
+	  flow/path_report.tcl > /dev/null
+	PATH_DB=build/lp/build/flow/6_final.odb PATH_SPEF=build/signoff/lp_slack/parasitics/FF.spef PATH_CORNER=FF \
+	  PATH_CHECK=min PATH_COUNT=20 PATH_TO='g_*u_macro/*' $(LAYOUT) -log build/lp/paths/ff_sram_in.log \
+	  flow/path_report.tcl > /dev/null
+	for log in build/lp/paths/*.log; do echo "$$log"; grep -A4 "^slack_ps" $$log; done
