@@ -89,15 +89,20 @@ build/lp/rtl/applied: build/eco1/rtl/applied build/stamps/lp_rtl.sum
 
 include tools/tools.mk
 
-.PHONY: test model-test bench flow-ci early early-g150 early-lp lp-check-floorplan-placed lp-check-floorplan lp-gds \
-	lp-scan-shift lp-xcheck bench-lp lp-drop-power g150-check-floorplan-placed g150-check-floorplan g150-scan-shift g150-xcheck check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
+.PHONY: test test-steps model-test bench flow-ci early early-g150 early-lp lp-check-floorplan-placed lp-check-floorplan lp-gds \
+	lp-scan-shift lp-xcheck bench-lp lp-drop-power lp-picture g150-check-floorplan-placed g150-check-floorplan g150-scan-shift g150-xcheck check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
 	snr-check-floorplan compare-layouts bench-snr early-snr spare-check spare-maps intent eco1-gds eco1-check-floorplan \
 	eco1-scan-shift eco1-xcheck bench-eco1 eco1-record
 
 # Run what CI runs
-test: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-snr early-snr \
-	snr-check-floorplan bench-eco1 early-g150 g150-check-floorplan-placed bench-lp early-lp lp-check-floorplan-placed
+# Two steps run side by side, since the benches and the layout stages each leave most cores idle.
+test:
+	$(MAKE) --no-print-directory -j2 test-steps
 	@echo "test: every step passed"
+
+test-steps: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-snr \
+	early-snr snr-check-floorplan bench-eco1 early-g150 g150-check-floorplan-placed bench-lp early-lp \
+	lp-check-floorplan-placed
 
 # Check the reference model
 model-test:
@@ -217,6 +222,11 @@ build/views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_spares.csv: build/lp/build/flo
 	build/stamps/spare_map.sum
 	mkdir -p build/views/hessian_tsa_snr_lp
 	python3 flow/spare_map.py --def build/lp/build/flow/6_final.def --revision hessian_tsa_snr_lp --output $@
+
+# Draw the low-power revision's routed layout with the SRAM clock gates ringed, for its run record
+lp-picture: build/lp/build/flow/6_final.def flow/picture.py
+	python3 flow/picture.py --def build/lp/build/flow/6_final.def --output build/lp/route-lp.png \
+	  --mark 'u_bank\.u_gate\.u_icg$$'
 
 # Stream the low-power revision's layout to GDS
 lp-gds: build/lp/build/flow/6_final.gds

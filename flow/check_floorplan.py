@@ -333,7 +333,8 @@ class Netlist:
         return None
 
     def origin(self, net):
-        # Follow a net back through buffers and inverters to the output that drives it, counting inversions
+        # Follow a net back through buffers, delay cells and inverters to the output that drives it, counting
+        # inversions
         inversions = 0
         for _ in range(200):
             driver = self.driver.get(net)
@@ -342,11 +343,26 @@ class Netlist:
             instance, pin = driver
             master = self.master(instance)["name"]
             inputs = self.signal_pins(instance, "INPUT")
-            if SEQUENTIAL.match(master) or len(inputs) != 1 or not master.startswith(("BUF", "INV")):
+            if SEQUENTIAL.match(master) or len(inputs) != 1 or not master.startswith(("BUF", "HB", "INV")):
                 return driver, inversions % 2
             inversions += master.startswith("INV")
             net = self.net_of.get((instance, inputs[0]))
         return None, 0
+
+    def loads(self, net):
+        # Find the pins that a net reaches through buffers
+        found = []
+        waiting = [net]
+        while waiting:
+            for instance, pin in self.sinks.get(waiting.pop(), []):
+                master = "" if instance == "PIN" else self.master(instance)["name"]
+                if master.startswith("BUF") and len(self.signal_pins(instance, "INPUT")) == 1:
+                    output = self.signal_pins(instance, "OUTPUT")[0]
+                    if (instance, output) in self.net_of:
+                        waiting.append(self.net_of[(instance, output)])
+                else:
+                    found.append((instance, pin))
+        return sorted(found)
 
     def reached(self, net):
         # Find the scan inputs and scan outputs that a net reaches through buffers
@@ -775,15 +791,15 @@ def check_sram_gates(report, layout, netlist, cell):
     macros = sorted(name for name, component in layout["components"].items()
                     if component["master"].startswith("fakeram"))
     for macro in macros:
-        net = netlist.net_of.get((macro, "clk"))
-        driver = netlist.driver.get(net)
+        # The tree builder may put clock buffers between the gate and the pin
+        driver = netlist.origin(netlist.net_of.get((macro, "clk")))
         gate = macro[:-len("u_macro")] + "u_gate.u_icg" if macro.endswith(".u_macro") else None
-        if driver != (gate, "GCLK"):
-            faults.append(f"{macro} clk is driven by {driver}, not by {gate}")
+        if driver != ((gate, "GCLK"), 0):
+            faults.append(f"{macro} clk is driven by {driver[0]}, not by {gate}")
             continue
         if netlist.master(gate)["name"] != cell:
             faults.append(f"{gate} is a {netlist.master(gate)['name']}, not a {cell}")
-        if netlist.sinks.get(net, []) != [(macro, "clk")]:
+        if netlist.loads(netlist.net_of.get((gate, "GCLK"))) != [(macro, "clk")]:
             faults.append(f"{gate} drives more than {macro} clk")
         if netlist.source(netlist.net_of.get((gate, "CLK"))) != "core_clk":
             faults.append(f"{gate} CLK does not come from core_clk")

@@ -145,8 +145,28 @@ def check_model(arguments, revision, database, views, mode, corner, settings):
     return result
 
 
-def compare(result, limit):
-    # Turn one model's results into table rows and count the failures
+def read_listed(path):
+    # Read the listed misses: revision, mode, corner, group and check, then the reason
+    listed = {}
+    if path is None:
+        return listed
+    with open(path) as rows:
+        for number, row in enumerate(rows, 1):
+            row = row.strip()
+            if not row or row.startswith("#"):
+                continue
+            words = row.split(None, 5)
+            if len(words) < 6 or words[1] not in MODES or words[2] not in CORNERS or words[4] not in ("setup", "hold"):
+                sys.exit(f"model check: FAIL, {path} line {number} is not 'revision mode corner group check reason'")
+            listed[tuple(words[:5])] = words[5]
+    return listed
+
+
+listed_seen = set()
+
+
+def compare(result, limit, listed):
+    # Turn one model's results into table rows and count the failures, apart from the listed misses
     revision, mode, corner = result["case"]
     rows = []
     failed = 0
@@ -178,15 +198,23 @@ def compare(result, limit):
                 verdict = "FAIL unparsed"
             rows.append((f"{clock}_tree", f"{bound} latency", flat, model, verdict))
     lines = []
+    misses = 0
     for group, check, flat, top, verdict in rows:
         difference = f"{top - flat:+8.2f}" if isinstance(flat, float) and isinstance(top, float) else ""
-        failed += verdict != "ok"
+        if (revision, mode, corner, group, check) in listed:
+            listed_seen.add((revision, mode, corner, group, check))
+            if verdict == "FAIL":
+                verdict = "MISS, listed"
+                misses += 1
+            else:
+                verdict = "FAIL, listed as a miss but " + ("passes" if verdict == "ok" else verdict)
+        failed += verdict not in ("ok", "MISS, listed")
         lines.append(f"{revision:20} {mode:6} {corner:6} {group:16} {check:12} {show(flat):>9} {show(top):>9} "
                      f"{difference:>10}  {verdict}")
     for problem in result["problems"]:
         failed += 1
         lines.append(f"{revision:20} {mode:6} {corner:6} FAIL {problem}")
-    return lines, len(rows) + len(result["problems"]) - failed, failed
+    return lines, len(rows) + len(result["problems"]) - failed - misses, failed, misses
 
 
 def show(value):
@@ -210,7 +238,10 @@ def main():
                         help="check only these models, such as func:ss (all six by default)")
     parser.add_argument("--jobs", type=int, default=4, help="sessions run side by side")
     parser.add_argument("--limit", type=float, default=5.0, help="largest difference in ps that passes")
+    parser.add_argument("--listed", default=None,
+                        help="file of listed misses, which are printed as such; a listed row that passes fails")
     arguments = parser.parse_args()
+    listed = read_listed(arguments.listed)
 
     cases = [(mode, corner) for mode in MODES for corner in CORNERS]
     if arguments.cases:
@@ -253,12 +284,20 @@ def main():
     print(f"Worst slack of each port group and clock latency, flat block against model, limit {arguments.limit:g} ps")
     print(f"{'revision':20} {'mode':6} {'corner':6} {'group':16} {'check':12} {'flat':>9} {'model':>9} "
           f"{'difference':>10}  verdict")
-    passed = failed = 0
+    passed = failed = missed = 0
     for job in jobs:
-        lines, good, bad = compare(results[job], arguments.limit)
+        lines, good, bad, misses = compare(results[job], arguments.limit, listed)
         print("\n".join(lines))
         passed += good
         failed += bad
+        missed += misses
+    checked = {(job[0], job[3], job[4]) for job in jobs}
+    for key, reason in listed.items():
+        if key[:3] in checked:
+            print(f"model check: listed miss {' '.join(key)}: {reason}")
+            if key not in listed_seen:
+                print(f"model check: FAIL, the listed miss {' '.join(key)} names no row")
+                failed += 1
 
     # Print the clock latency of each model
     print()
@@ -293,7 +332,7 @@ def main():
 
     print()
     print(f"model check: {time.time() - started:.0f} s")
-    print(f"model check: {passed} passed, {failed} failed")
+    print(f"model check: {passed} passed, {missed} listed misses, {failed} failed")
     if failed:
         print("model check: FAIL")
         sys.exit(1)

@@ -36,6 +36,7 @@ SRAM_EDGE = (150, 160, 190)
 PIN_EDGE = (255, 255, 255)
 BLOCKAGE = (110, 50, 50)
 IO_PIN = (255, 255, 160)
+MARK = (255, 0, 0)
 DIE_EDGE = (200, 200, 200)
 CORE_EDGE = (90, 90, 90)
 NOTE = "GATES WITHOUT A UNIT IN THEIR NAME TAKE THE UNIT OF THEIR NEIGHBOURS ON SHARED NETS"
@@ -210,6 +211,7 @@ def main():
     parser.add_argument("--def", dest="def_path", default="build/flow/3_place.def")
     parser.add_argument("--output", default="build/flow/3_place.png")
     parser.add_argument("--names-only", action="store_true", help="leave gates without a unit name grey")
+    parser.add_argument("--mark", default=None, help="ring the cells whose names match this expression")
     arguments = parser.parse_args()
 
     # Read the cell and SRAM sizes
@@ -323,10 +325,27 @@ def main():
         else:
             fill(left, top - 5, left + 1, top + 5, IO_PIN)
 
+    # Ring the marked cells
+    marks = []
+    if arguments.mark:
+        pattern = re.compile(arguments.mark)
+        for name, master, x, y, orientation in cells:
+            if pattern.search(name.replace("\\", "")):
+                left, top, right, bottom = box(x, y, x + sizes[master][0], y + sizes[master][1])
+                middle_x, middle_y = (left + right) / 2, (top + bottom) / 2
+                outline(middle_x - 6, middle_y - 6, middle_x + 6, middle_y + 6, MARK)
+                outline(middle_x - 5, middle_y - 5, middle_x + 5, middle_y + 5, MARK)
+                marks.append(name)
+        if not marks:
+            fail(f"no cell matches {arguments.mark}")
+        print(f"picture: ringed {len(marks)} cells matching {arguments.mark}", flush=True)
+
     # Draw the legend
     x, y = MARGIN, legend_top
-    for label, _, colour in UNITS + [("SRAM", "", SRAM_FILL), ("SRAM PINS", "", PIN_EDGE),
-                                     ("BLOCKAGE", "", BLOCKAGE), ("I/O PIN", "", IO_PIN)]:
+    legend = [("SRAM", "", SRAM_FILL), ("SRAM PINS", "", PIN_EDGE), ("BLOCKAGE", "", BLOCKAGE), ("I/O PIN", "", IO_PIN)]
+    if marks:
+        legend.append(("MARKED", "", MARK))
+    for label, _, colour in UNITS + legend:
         if x + 14 + 12 * len(label) > WIDTH - MARGIN:
             x, y = MARGIN, y + 24
         fill(x, y, x + 14, y + 14, colour)

@@ -63,3 +63,19 @@ hessian_tsa_snr_eco1,setup_slack_ns,0.021662
 hessian_tsa_snr_eco1,synth_cells,49178
 hessian_tsa_snr_eco1,timed_endpoints,49835
 hessian_tsa_snr_eco1,wire_length_um,451879
+hessian_tsa_snr_lp,bench_cycles_per_symbol,20.0109
+hessian_tsa_snr_lp,bench_lanes,6
+hessian_tsa_snr_lp,cell_area_um2,9049.51
+hessian_tsa_snr_lp,core_area_um2,64738.1
+hessian_tsa_snr_lp,die_area_um2,66135.9
+hessian_tsa_snr_lp,excepted_endpoints,2848
+hessian_tsa_snr_lp,exceptions,10
+hessian_tsa_snr_lp,hold_slack_ns,0.006388
+hessian_tsa_snr_lp,mac_slots_per_symbol,120.065
+hessian_tsa_snr_lp,max_delays_ns,0.9
+hessian_tsa_snr_lp,period_ns,0.91428
+hessian_tsa_snr_lp,power_mw,64.4035
+hessian_tsa_snr_lp,setup_slack_ns,0.024146
+hessian_tsa_snr_lp,synth_cells,49295
+hessian_tsa_snr_lp,timed_endpoints,49871
+hessian_tsa_snr_lp,wire_length_um,470245

@@ -66,3 +66,19 @@ reason = "results, the per-tributary ones too, are held in the core until the fa
 figure = "utilisation_pct"
 min = 52
 max = 56
+
+[[rebuilt]]
+committed = "views/hessian_tsa_snr_lp/hessian_tsa_snr_lp.lef"
+built = "build/views/hessian_tsa_snr_lp/hessian_tsa_snr_lp.lef"
+
+[[rebuilt]]
+committed = "views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_func_*.lib"
+built = "build/views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_func_*.lib"
+
+[[rebuilt]]
+committed = "views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_shift_*.lib"
+built = "build/views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_shift_*.lib"
+
+[[rebuilt]]
+committed = "views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_spares.csv"
+built = "build/views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_spares.csv"
