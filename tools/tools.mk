@@ -320,8 +320,9 @@ integration-trial: $(foreach revision,$(TRIAL_REVISIONS),build/views/$(revision)
 
 # Model check
 # Time each timing model under a small top and the routed block flat, with the same port constraints, and compare
-# the port groups' worst slack and the clock latency. Then see broken copies of the base's slow functional model
-# fail. The sessions run four at a time on one thread each, and the 150 GBd grade's with its own settings.
+# the port groups' worst slack and the clock latency, with the rows of tests/model_check/listed_misses.txt shown as
+# misses. Then see broken copies of the base's slow functional model fail, and a listed row that passes. The
+# sessions run four at a time on one thread each, and the 150 GBd grade's with its own settings.
 MODEL_CHECK_TOOLS := --router "laypnr -exit -threads 1" --sta "sta -no_splash -exit"
 model_check_models = $(foreach mode,func shift,$(foreach corner,ss tt ff,build/views/$(1)/$(1)_$(mode)_$(corner).lib))
 MODEL_CHECK_REVISIONS := hessian_tsa hessian_tsa_snr hessian_tsa_snr_eco1 hessian_tsa_snr_150 hessian_tsa_snr_lp
@@ -338,9 +339,17 @@ model-check: $(foreach revision,$(MODEL_CHECK_REVISIONS),$(call model_check_mode
 	  --revision hessian_tsa_snr_150 build/g150/build/flow/6_final.odb build/views/hessian_tsa_snr_150 \
 	  --environment hessian_tsa_snr_150 "$(GRADE150_ENV)" \
 	  --revision hessian_tsa_snr_lp build/lp/build/flow/6_final.odb build/views/hessian_tsa_snr_lp \
+	  --listed tests/model_check/listed_misses.txt \
 	  | tee build/model_check/table.txt
 	python3 tests/model_check/run.py $(MODEL_CHECK_TOOLS) --database build/flow/6_final.odb \
 	  --views build/views/hessian_tsa --scratch build/model_check/broken
+	{ cat tests/model_check/listed_misses.txt; echo "hessian_tsa_snr_lp func ss capture_in setup a row that passes"; } \
+	  > build/model_check/listed_passing.txt
+	if python3 flow/model_check.py $(MODEL_CHECK_TOOLS) --work build/model_check/listed_passing --cases func:ss \
+	  --revision hessian_tsa_snr_lp build/lp/build/flow/6_final.odb build/views/hessian_tsa_snr_lp \
+	  --listed build/model_check/listed_passing.txt > build/model_check/listed_passing.log 2>&1; then \
+	  echo "model-check: a listed miss that passes was accepted"; exit 1; fi
+	grep "capture_in .* FAIL, listed as a miss but passes" build/model_check/listed_passing.log
 
 # Lay out the 150 GBd speed grade of the final drop in build/g150
 # Its RTL is the first metal fix's. It is synthesized at its own core period and laid out anew on the drop's
