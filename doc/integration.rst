@@ -503,3 +503,25 @@ area, 0.33 points of routed utilization (53.73%), 3.8% more wire and 123.7 mW at
 (117.0 mW for the drop), with SLVT on 9.5% of the cells (5.9%). Its static IR drop is 1.17% on VDD. The setup
 margin at SS is 27.4 ps and the hold margin at FF 8.5 ps. runs/grade-150.rst records the grade.
 
+Low-power revision
+------------------
+
+The revision ``hessian_tsa_snr_lp`` is the metal fix's logic at 1.09375 GHz with each SRAM clocked through a
+clock gate of its own, open only in the cycles that access that bank and in test mode. Nothing at its ports
+differs from the fix. It is laid out anew on every layer in the drop's outline with the drop's pins, pin order,
+SRAM places and power grid, so its abstract is the drop's and it takes the fix's place in your floorplan. All
+masks differ from the drop's and the fix's. Time the chip with the revision's own models. Its core clock
+latency at SS is 251.2 ps in sign-off's figures (252.8 ps for the fix), and its ``lbl_valid`` setup arc at SS
+is 5.10 ps pessimistic against flat timing of the block (views/README.rst).
+
+It draws 64.4 mW on the sustained workload at TT, against 117.0 mW for the fix: the 18 SRAM clock pins drop from
+53.0 mW to 0.3 mW. Sign-off still counts each SRAM at 2.0 mW, 36.0 mW in all, and the logic's 25.7 mW and the
+SRAMs' 2.3 mW of leakage are unchanged. Its static IR drop is 0.90% on VDD (1.29% for the fix), with every SRAM
+counted at 2.0 mW. Your power budget can take the lower figure only for a workload that, like the sustained
+one, enables a bank in few cycles: a bank pays 2.94 mW of clock power at 1.09375 GHz if it is accessed in every
+cycle.
+
+What the saving cost, against the fix: 18 clock gates of 0.70 um2 each, 4.1% more wire from a placement of its
+own, and a routed utilization of 53.41% (53.40%). Setup at SS is +24.1 ps and hold at FF +6.4 ps, against
++21.7 ps and +8.5 ps for the fix. The SRAM clock pins arrive at 261.5 to 279.7 ps at SS, within the registers'
+spread, and the clock skew over flops and SRAM pins is 21.9 ps. runs/low-power.rst records the revision.

@@ -151,3 +151,19 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      - 0
      - 0
      - 53.73%
+   * - low-power.rst, run lp-1, SRAM clock gates with the released stages, 9a6e9a0
+     - routed, 0 overflow (11.40%), 1,855 hold cells
+     - +19.6 (extracted)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 52.91%, 53.41%
+   * - low-power-record.txt, the revision with --record, 77662e0
+     - sign-off, PASS, 64.4 mW
+     - +24.1
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 53.41%
