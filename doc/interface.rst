@@ -604,3 +604,12 @@ must take it from the chip, not from the block. The stream neighbours keep their
 budget (365 ps on the capture stream, 455 ps on the label stream), so the block's own part of those paths is
 61 ps shorter than at 140 GBd.
 
+
+Low-power revision
+------------------
+
+The revision ``hessian_tsa_snr_lp`` serves the 140 GBd part at the fix's clocks. Its logic is that of the first
+metal fix with each SRAM bank clocked only in the cycles that access it, so its ports, registers, figures,
+latencies, cycles per symbol and interrupt behave exactly as described above for ``hessian_tsa_snr_eco1``, and
+``CAPS`` reads the same value. Software that needs to know the revision must take it from the chip. In test mode
+every bank is clocked in every cycle, as before.

@@ -235,8 +235,9 @@ Checks of the revision
   control survivors; coverage 99.8% of lines and 98.3% of branches (``make bench-lp``, and the record run).
 - ``make intent``'s low-power run: the bench with the SRAM gate check passes all 12 runs; the edits that hold a
   gate open and hold its test enable high are caught in 12 of 12 runs, and so is the edit that shuts a gate on
-  writes, which the check sees as an enabled cycle without an edge (``tests/intent/run.py --gates``; the full
-  ``make intent`` of all revisions was run as well, see below). The test-mode part of the check did not fire in any run, since the bench does not run test mode
+  writes, which the check sees as an enabled cycle without an edge. The whole ``make intent`` on the working
+  build of commit ad801ea passed for every revision: the nine survivors caught on the base, the drop and the
+  fix, and on the low-power revision the nine and the three gate edits (12 of 12). The test-mode part of the check did not fire in any run, since the bench does not run test mode
   with the macros in use.
 - Floorplan and scan check with the ``sram gates`` item on the stitched and the routed layout, and the item seen
   failing on two broken copies (a macro clock on its gate's input, a test enable on the gate's enable).
