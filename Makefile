@@ -6,6 +6,7 @@ SNR_CONFIG := signoff/hessian_tsa_snr.toml
 ECO1_CONFIG := signoff/hessian_tsa_snr_eco1.toml
 G150_CONFIG := signoff/hessian_tsa_snr_150.toml
 LP_CONFIG := signoff/hessian_tsa_snr_lp.toml
+W256_CONFIG := signoff/hessian_tsa_snr_w256.toml
 FORCE:
 
 # Record a stage's committed inputs by content
@@ -87,6 +88,17 @@ build/lp/rtl/applied: build/eco1/rtl/applied build/stamps/lp_rtl.sum
 	patch -d build/lp -p1 --forward --no-backup-if-mismatch < eco/lp_rtl.patch
 	touch $@
 
+# Apply the 256x256 derivative's patch to a copy of the low-power RTL; it too runs the fix's bench
+$(eval $(call stamp,w256_rtl,eco/w256_rtl.patch))
+
+build/w256/rtl/applied: build/lp/rtl/applied build/stamps/w256_rtl.sum
+	rm -rf build/w256/rtl
+	mkdir -p build/w256
+	cp -r build/lp/rtl build/w256/
+	rm build/w256/rtl/applied
+	patch -d build/w256 -p1 --forward --no-backup-if-mismatch < eco/w256_rtl.patch
+	touch $@
+
 include tools/tools.mk
 
 .PHONY: test test-steps model-test bench flow-ci early early-g150 early-lp lp-check-floorplan-placed lp-check-floorplan lp-gds \
@@ -102,7 +114,7 @@ test:
 
 test-steps: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-snr \
 	early-snr snr-check-floorplan bench-eco1 early-g150 g150-check-floorplan-placed bench-lp early-lp \
-	lp-check-floorplan-placed
+	lp-check-floorplan-placed early-w256 w256-check-floorplan-placed w256-abort
 
 # Check the reference model
 model-test:
@@ -128,6 +140,9 @@ early-g150: build/g150/build/flow/3_stitch.def
 bench-lp: build/lp/rtl/applied build/eco1/tb/applied
 	signoff run $(LP_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/lp_bench
 
+bench-w256: build/w256/rtl/applied build/eco1/tb/applied
+	signoff run $(W256_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/w256_bench
+
 # Judge the low-power revision's placed constraints and taps
 early-lp: build/lp/build/flow/3_stitch.def
 	signoff run $(LP_CONFIG) --early build/lp/build/flow/3_stitch.def --out build/signoff/lp_early
@@ -139,6 +154,36 @@ lp-check-floorplan-placed: build/lp/build/flow/3_stitch.def
 	  --chains-stitched --sram-gates ICGx8DC_ASAP7_75t_R
 	python3 tests/floorplan_check/break_sram_gate.py build/lp/build/flow/3_stitch.def \
 	  --design eco/hessian_tsa_snr_lp.json --cell ICGx8DC_ASAP7_75t_R --out build/lp/broken_gates
+
+# Compare the 256x256 derivative with the low-power revision at every port and edge, through captures stopped by
+# each reset and analyses with no new capture, then count its read selects over the locked cases, then see the
+# flush mutant that sign-off's control draw left alive fail the comparison
+w256-abort: build/lp/rtl/applied build/w256/rtl/applied build/eco1/tb/applied
+	python3 tests/w256_abort/run.py --lp build/lp/rtl --derivative build/w256/rtl --out build/w256_abort/ports --jobs 8
+	python3 tests/w256_abort/run.py --derivative build/w256/rtl --out build/w256_abort/coverage --jobs 4 --coverage
+	rm -rf build/w256_abort/mutant
+	mkdir -p build/w256_abort/mutant
+	cp -r build/w256/rtl build/w256_abort/mutant/
+	sed -i 's/if (sample_beat_valid \&\& !sample_beat_index\[0\]) begin/if (!(sample_beat_valid \&\& !sample_beat_index[0])) begin/' \
+	  build/w256_abort/mutant/rtl/tsa_capture.sv
+	grep -q 'if (!(sample_beat_valid' build/w256_abort/mutant/rtl/tsa_capture.sv
+	if python3 tests/w256_abort/run.py --lp build/lp/rtl --derivative build/w256_abort/mutant/rtl \
+	  --out build/w256_abort/mutant_run --jobs 8 --only core_s > build/w256_abort/mutant.log 2>&1; then \
+	  echo "w256-abort: the flush mutant passed"; exit 1; fi
+	grep "differ" build/w256_abort/mutant.log | tail -1
+
+# Judge the 256x256 derivative's placed constraints and taps
+early-w256: build/w256/build/flow/3_stitch.def
+	signoff run $(W256_CONFIG) --early build/w256/build/flow/3_stitch.def --out build/signoff/w256_early
+
+# Hold the derivative's placement to its own floorplan and the scan targets
+# The SRAM clock gate item is then seen failing on copies with a macro clock and a test enable moved.
+w256-check-floorplan-placed: build/w256/build/flow/3_stitch.def
+	python3 flow/check_floorplan.py --def build/w256/build/flow/3_stitch.def --design eco/hessian_tsa_snr_w256.json \
+	  --floorplan flow/floorplan_w256.json --chains-stitched --sram-gates ICGx8DC_ASAP7_75t_R
+	python3 tests/floorplan_check/break_sram_gate.py build/w256/build/flow/3_stitch.def \
+	  --design eco/hessian_tsa_snr_w256.json --floorplan flow/floorplan_w256.json --cell ICGx8DC_ASAP7_75t_R \
+	  --bank 'g_label_bank[0].u_bank' --out build/w256/broken_gates
 
 # Break the drop's power down by group, unit and SRAM pin, with the workload's bank accesses, from sign-off's
 # power check on the drop's routed layout
@@ -173,12 +218,17 @@ check-floorplan: build/flow/3_stitch.def
 
 # Run each revision's bench with the intent checks, then each surviving mutant, which its check must catch
 # The 150 GBd grade has the fix's RTL and bench and differs only in its core clock period, so the fix's run
-# covers it. The low-power revision's run also binds the SRAM clock gate checks and runs the gate survivors.
-intent: build/snr/rtl/applied build/snr/tb/applied build/eco1/rtl/applied build/eco1/tb/applied build/lp/rtl/applied
+# covers it. The low-power revision's and the derivative's runs also bind the SRAM clock gate checks, run the gate
+# survivors, and run a capture and an analysis of their own in test mode.
+intent: build/snr/rtl/applied build/snr/tb/applied build/eco1/rtl/applied build/eco1/tb/applied build/lp/rtl/applied \
+	build/w256/rtl/applied
 	python3 tests/intent/run.py --survivors --jobs 4 --out build/intent/base
 	python3 tests/intent/run.py --survivors --jobs 4 --design eco/hessian_tsa_snr.json --out build/intent/snr
 	python3 tests/intent/run.py --survivors --jobs 4 --design eco/hessian_tsa_snr_eco1.json --out build/intent/eco1
-	python3 tests/intent/run.py --survivors --gates --jobs 4 --design eco/hessian_tsa_snr_lp.json --out build/intent/lp
+	python3 tests/intent/run.py --survivors --gates --test-mode --jobs 4 --design eco/hessian_tsa_snr_lp.json \
+	  --out build/intent/lp
+	python3 tests/intent/run.py --survivors --gates --test-mode --jobs 4 --design eco/hessian_tsa_snr_w256.json \
+	  --out build/intent/w256
 
 # Show the spare map and finder working on the stitched layout, and failing on bad inputs
 spare-check: build/flow/3_stitch.def
@@ -188,7 +238,8 @@ spare-check: build/flow/3_stitch.def
 spare-maps: build/views/hessian_tsa/hessian_tsa_spares.csv build/views/hessian_tsa_snr/hessian_tsa_snr_spares.csv \
 	build/views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv \
 	build/views/hessian_tsa_snr_150/hessian_tsa_snr_150_spares.csv \
-	build/views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_spares.csv
+	build/views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_spares.csv \
+	build/views/hessian_tsa_snr_w256/hessian_tsa_snr_w256_spares.csv
 
 views-base: build/views/hessian_tsa/hessian_tsa_spares.csv
 
@@ -199,6 +250,8 @@ views-eco1: build/views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv
 views-g150: build/views/hessian_tsa_snr_150/hessian_tsa_snr_150_spares.csv
 
 views-lp: build/views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_spares.csv
+
+views-w256: build/views/hessian_tsa_snr_w256/hessian_tsa_snr_w256_spares.csv
 
 build/views/hessian_tsa/hessian_tsa_spares.csv: build/flow/6_final.def build/stamps/spare_map.sum
 	mkdir -p build/views/hessian_tsa
@@ -223,6 +276,11 @@ build/views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_spares.csv: build/lp/build/flo
 	mkdir -p build/views/hessian_tsa_snr_lp
 	python3 flow/spare_map.py --def build/lp/build/flow/6_final.def --revision hessian_tsa_snr_lp --output $@
 
+build/views/hessian_tsa_snr_w256/hessian_tsa_snr_w256_spares.csv: build/w256/build/flow/6_final.def \
+	build/stamps/spare_map.sum
+	mkdir -p build/views/hessian_tsa_snr_w256
+	python3 flow/spare_map.py --def build/w256/build/flow/6_final.def --revision hessian_tsa_snr_w256 --output $@
+
 # Draw the low-power revision's routed layout with the SRAM clock gates ringed, for its run record
 lp-picture: build/lp/build/flow/6_final.def flow/picture.py
 	python3 flow/picture.py --def build/lp/build/flow/6_final.def --output build/lp/route-lp.png \
@@ -238,6 +296,30 @@ build/lp/build/flow/6_final.gds: build/lp/build/flow/6_final.def build/stamps/gd
 lp-check-floorplan: build/lp/build/flow/6_final.def
 	python3 flow/check_floorplan.py --def build/lp/build/flow/6_final.def --design eco/hessian_tsa_snr_lp.json \
 	  --chains-stitched --sram-gates ICGx8DC_ASAP7_75t_R
+
+# Draw the derivative's routed layout with the SRAM clock gates ringed, for its run record
+w256-picture: build/w256/build/flow/6_final.def flow/picture.py
+	python3 flow/picture.py --def build/w256/build/flow/6_final.def --output build/w256/route-w256.png \
+	  --sram fakeram7_256x256 --mark 'u_bank\.u_gate\.u_icg$$'
+
+# Stream the derivative's layout to GDS
+w256-gds: build/w256/build/flow/6_final.gds
+
+build/w256/build/flow/6_final.gds: build/w256/build/flow/6_final.def build/stamps/gds.sum
+	python3 flow/merge_gds.py --def build/w256/build/flow/6_final.def --sram fakeram7_256x256 \
+	  --output build/w256/build/flow/6_final.gds
+
+# Hold the derivative's routed layout to its floorplan and the scan targets
+w256-check-floorplan: build/w256/build/flow/6_final.def
+	python3 flow/check_floorplan.py --def build/w256/build/flow/6_final.def --design eco/hessian_tsa_snr_w256.json \
+	  --floorplan flow/floorplan_w256.json --chains-stitched --sram-gates ICGx8DC_ASAP7_75t_R
+
+# Shift through every chain of the derivative's routed netlist, and check it for unknowns after reset
+w256-scan-shift: build/w256/build/flow/6_final.odb
+	tools/scan_shift.sh build/w256/build/flow/6_final.v build/w256/build/flow/scan_chains.txt build/w256/scan_shift
+
+w256-xcheck: build/w256/build/flow/6_final.odb
+	tools/xcheck.sh build/w256/build/flow/6_final.v build/w256/xcheck
 
 # Shift through every chain of the low-power revision's routed netlist, and check it for unknowns after reset
 lp-scan-shift: build/lp/build/flow/6_final.odb
@@ -325,11 +407,17 @@ bench-eco1: build/eco1/rtl/applied build/eco1/tb/applied
 
 # Compare the final drop's pins and SRAMs with the base's, then see broken copies fail
 compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def build/eco1/build/flow/6_final.def \
-	build/g150/build/flow/6_final.def build/lp/build/flow/6_final.def
+	build/g150/build/flow/6_final.def build/lp/build/flow/6_final.def build/w256/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/snr/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/eco1/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/g150/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/lp/build/flow/6_final.def
+	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/w256/build/flow/6_final.def \
+	  --macros flow/floorplan_w256.json
+	if python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/w256/build/flow/6_final.def \
+	  > build/compare_layouts_w256_base_macros.log; then \
+	  echo "compare-layouts: the derivative's macros matched the base's"; exit 1; fi
+	grep -q "DIFF macro g_sample_bank\[8\].u_bank.u_macro only in the base" build/compare_layouts_w256_base_macros.log
 	python3 tests/compare_layouts/run.py build/flow/6_final.def --scratch build/compare_layouts
 
 # Rebuild every revision through GDS, run the project's own checks, then the whole sign-off of each
@@ -338,9 +426,11 @@ signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xch
 	build/snr/tb/applied snr-gds snr-clock-report snr-check-floorplan snr-scan-shift snr-xcheck compare-layouts views \
 	integration-trial model-check build/eco1/tb/applied eco1-synth eco1-gds eco1-clock-report eco1-paths eco1-check-floorplan \
 	eco1-scan-shift eco1-xcheck eco1-record g150-gds g150-clock-report g150-check-floorplan g150-scan-shift g150-xcheck \
-	lp-gds lp-clock-report lp-paths lp-check-floorplan lp-scan-shift lp-xcheck
+	lp-gds lp-clock-report lp-paths lp-check-floorplan lp-scan-shift lp-xcheck w256-gds w256-clock-report w256-paths \
+	w256-check-floorplan w256-scan-shift w256-xcheck
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS)
 	signoff run $(SNR_CONFIG) --out build/signoff/snr $(SIGNOFF_FLAGS)
 	signoff run $(ECO1_CONFIG) --out build/signoff/eco1 $(SIGNOFF_FLAGS)
 	signoff run $(G150_CONFIG) --out build/signoff/g150 $(SIGNOFF_FLAGS)
 	signoff run $(LP_CONFIG) --out build/signoff/lp $(SIGNOFF_FLAGS)
+	signoff run $(W256_CONFIG) --out build/signoff/w256 $(SIGNOFF_FLAGS)

@@ -61,7 +61,7 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # Derate the SRAMs by 10%, because their Liberty is a typical view only
 # Their setup and hold checks grow on both sides, since a shrunk hold check would help.
-set sram_cells [get_lib_cells */fakeram_256x128]
+set sram_cells [get_lib_cells */fakeram*]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -early 1.10 -cell_check $sram_cells

@@ -348,5 +348,114 @@ does about it, and the run that shows the result. The runs are those of runs/low
        shift passes either way.
      - The floorplan check's ``sram gates`` item traces each gate's SE to ``test_mode``, and the intent check
        asks for a macro edge in every cycle of test mode. The locked bench does not run test mode with the
-       macros, so that part of the intent check has not fired.
-     - make lp-check-floorplan; make intent
+       macros, so the intent check has a run of its own (tests/intent/tsa_test_mode_tb.sv) that holds test mode
+       high while a capture of N = 8,192 writes every bank and an analysis reads every bank. The test-mode part
+       fired 447,408 times over the 18 banks and passed, and it fails on the edit that ties the gate's test
+       enable low
+     - make lp-check-floorplan; make intent (``--test-mode``)
+
+
+Derivative on the 256x256 SRAM
+------------------------------
+
+The plan of the derivative (Hessian-TSA plan, section Derivative on the 256x256 SRAM) was reviewed against the
+specification, the interface and that section alone, before any layout run of the derivative counted as an
+attempt. The floorplan and grid stages had run once before the review to check the floorplan generator, and
+runs/w256.rst records that run as such. Each row gives the failing case, the answer and the test or run that
+shows it. The runs are those of runs/w256.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Answer
+     - Test or run
+   * - W-1
+     - High
+     - A capture of pattern B stopped by a core or fabric reset after an even number of sample beats plus one,
+       or after 8 to 15 beats of a 16-beat label group, followed by ANALYZE with no new capture. The low-power
+       revision has stored every sample beat taken and every complete group of eight label beats. The plan's
+       derivative dropped the held even beat and wrote labels only per 16 beats, so the analysis read pattern
+       A's beats there and the results differed. The port test of this case failed on 207 of 339 scenarios
+       with the plan's RTL
+     - Each stored beat is stored as in the low-power revision. A sample word is read at its even beat, so the
+       bank's read data holds the old odd half, and a capture that stops with an even beat held flushes it in a
+       write that merges the old odd half at the macro's pins (tsa_sram's ``merge``, 128 two-input selects a
+       bank). The label word is read at its eighth beat and written there with its old upper eight slots
+       merged in, and again at its sixteenth beat. The flush goes out as ``cap_ready`` falls, a cycle ahead of
+       the core reset, through the write path, which takes no reset
+     - make w256-abort (tests/w256_abort: 339 scenarios of core, fabric and both resets at every sample-beat
+       parity and label slot, with stalls, each followed by ANALYZE, every output compared with the low-power
+       revision's at every edge); it also runs the mutant that sign-off's control draw left alive in the flush
+   * - W-2
+     - Medium
+     - The band's wire count did not add up (650 plus 128 is not 900), and the plan set no pass mark for it
+     - The plan lists the wires that cross the band's east end and sets the pass mark at global route: no
+       overflow, and the band's use read from the congestion report and the layout picture
+     - runs/w256.rst (global route of each run)
+   * - W-3
+     - Medium
+     - The label bank takes about 3,000 um2 from the north half of the east region, where the lanes sit, while
+       the gain lies in the west strips; the global utilization hides the local rise
+     - The plan states the loss and gives a fallback (the north row 14 um further west). Run w256-2 placed the
+       lanes into the band's east half and met timing at global route, so the fallback was not needed
+     - runs/w256.rst (placement picture, setup at global route)
+   * - W-4
+     - Medium
+     - The section named no run for the 75 mW target
+     - Sign-off's power check measures the workload at TT against the limits' goal, and flow/power_breakdown.py
+       splits it by group as for the low-power revision
+     - sign-off's power and goals; runs/w256.rst
+   * - W-5
+     - Medium
+     - With contiguous quarters each 4:1 read select takes pins 9.2 um apart, and each 16:1 label select pins
+       spanning 34.6 um, which draws extra wires across each channel
+     - Quarter ``q`` of bit ``i`` is stored at bit 4i + q and label slot ``s`` of bit ``b`` at bit 16b + s, so
+       each select takes neighbouring pins. Nothing at the ports changes
+     - the locked bench; tests/w256_abort; runs/w256.rst (congestion)
+   * - W-6
+     - Low
+     - The section called the workload 2,048 beats. It holds N = 2,048 symbols, 1,024 beats
+     - Corrected. The workload uses sample banks 0 to 3 of the low-power revision and 0 to 1 of the derivative
+     - none needed
+   * - W-7
+     - Low
+     - The label bank does not stand under the label pins, which lie 20 to 30 um further east
+     - Corrected
+     - none needed
+   * - W-8
+     - Low
+     - The label packer drives 256 write data pins over a short bus, with the macro clock behind its gate, so
+       hold repair may add cells there that the estimate left out
+     - Counted in the run record (hold cells and the SRAM input hold at FF)
+     - make w256-paths; runs/w256.rst
+   * - W-9
+     - Low
+     - The macro's Liberty is a typical view only, so SRAM paths at SS and FF are estimates
+     - The SDC derates the SRAM cells by 10% both ways, as for every revision, and the record says that SRAM
+       paths are estimates, as sign-off's slack check notes
+     - sign-off's slack; runs/w256.rst
+   * - W-10
+     - Low
+     - The section did not say which macro power counts for IR
+     - The specification's limits for the derivative count each 256x256 macro at 4.0 mW, the 2.0 mW of a
+       256x128 taken per 32 Kbit, so the nine count 36 mW as the eighteen did. The plan says so
+     - sign-off's ir
+   * - W-11
+     - Low
+     - The label offsets of the cases do not decide which label slot is read, so they do not show that every
+       slot and half is used
+     - A select-coverage run counts every label slot and half (32 values) and every sample quarter of every
+       bank (32 values) on valid reads over the ``workload``, ``seam`` and ``full`` cases, and fails on any value
+       never hit. All 64 are hit; ``seam`` alone misses 28 and fails
+     - make w256-abort (select coverage)
+   * - W-12
+     - Low
+     - The kit ships an empty blackbox model of fakeram7_256x256 under the same module name as the project's model
+     - Every simulation names tb/models/fakeram7_256x256.sv: sign-off's ``[[macro]]`` model, the scan shift, the
+       four-state run, the intent runs and tests/w256_abort
+     - sign-off's bench and gatesim; make w256-scan-shift, w256-xcheck
+

@@ -831,3 +831,251 @@ the clock report, the floorplan and scan check, the scan shift and four-state ru
 pins and SRAMs against the base's, and the model check and integration trial of its views. The first layout run
 takes the released stage scripts unchanged, with the gate placement as the revision's one extra step. It is
 judged at placement and after the tree by the gate enables and the SRAM paths first.
+
+
+Derivative on the 256x256 SRAM
+------------------------------
+
+The chips that take this block next build their memories from the kit's ``fakeram7_256x256``. The derivative
+``hessian_tsa_snr_w256`` is the low-power revision's function on eight sample banks and one label bank of that
+macro, in the drop's outline, ports, pins and pin order, so that such a chip can take it in place of the
+low-power revision. Make applies eco/w256_rtl.patch to a copy of the low-power RTL, and nothing seen at the ports
+changes. The core period stays 914.28 ps and every target of the low-power revision stands, power included
+(75 mW on the workload at TT). The derivative gets a floorplan database of its own.
+
+The macro is 33.25 x 84 um, the area of two 256x128 macros side by side. Its 523 signal pins stand on its west
+edge on M4 at a 0.144 um pitch, twice the density of the 256x128's, in the same order from the south end:
+``rd_out`` (0.05 to 36.8 um), ``wd_in`` (39.7 to 76.5 um), ``addr_in``, ``we_in``, ``ce_in`` and ``clk``
+(83.7 um). By its Liberty view it has the 256x128's timing arcs, 1.345 pJ at each clock edge and the same
+leakage. The kit's simulation model ORs a write into the stored word, as the 256x128's does, so the project's
+own model tb/models/fakeram7_256x256.sv writes the whole word, as tb/models/fakeram_256x128.sv does.
+
+Memory map
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Word
+     - Words
+     - Banks
+     - Word ``w`` of beat ``b``
+   * - Samples
+     - 256 bits: two beats, eight T/2 samples, four symbols. Quarter ``q`` (the even beat's two symbols, then
+       the odd beat's) holds its bit ``i`` at bit 4i + q
+     - 2,048
+     - ``g_sample_bank[0..7]``, word ``w`` in bank ``w / 256`` at address ``w mod 256``
+     - ``w = b / 2``
+   * - Labels
+     - 256 bits: sixteen beats, the labels of 32 symbols. Bit ``i`` of slot ``s = b mod 16`` is at bit
+       16i + s
+     - 256
+     - ``g_label_bank[0]``
+     - ``w = b / 16``
+
+The pattern length is a multiple of 64 beats, so a capture fills whole words of both stores. Bank and word
+numbering follow the low-power revision's, so the ``full`` case (N = 8,192, 4,096 beats) fills all eight sample
+banks and the label bank, and the ``workload`` case (N = 2,048, 1,024 beats) uses sample banks 0 to 3 of the
+low-power revision and 0 to 1 here. The interleaved bits put the four bits that a read select takes, and the
+sixteen of a label select, on neighbouring pins of the macro.
+
+Capture writer
+~~~~~~~~~~~~~~
+
+Capture registers each beat at the pins as before. A sample beat with an even index is held in a 128-bit
+holding register (``sample_held``, loaded only by even beats). The odd beat that follows writes both beats at
+word ``b / 2``, so at full rate a sample word is written every second cycle. A stall between the two beats
+leaves the even beat held for as long as the stall lasts. The label packer keeps sixteen 16-bit slots (256
+registers, 128 more than before). The write data register in the window widens to 256 bits.
+
+The low-power revision stores every beat that it takes, and every complete group of eight label beats, also
+when a reset stops the capture. An analysis may follow with no new capture, and the interface says that it then
+reads the stores as they are. The derivative therefore stores the same beats:
+
+- The even beat's cycle reads its word, which the write port leaves free at full rate, so the bank's read data
+  holds the word's old odd half. A capture that stops (``cap_ready`` low) with an even beat held flushes it:
+  a write of the held beat whose odd half is taken from the bank's read data at the macro's pins (tsa_sram's
+  ``merge``, 128 two-input selects a bank, on the bits that the odd beat holds). A core reset drops
+  ``cap_ready`` a cycle before the rest of the unit resets, and the write path takes no reset, so the flush
+  reaches its bank.
+- The eighth beat of a label group reads the label word, and the write a cycle later stores slots 0 to 7 with
+  the old slots 8 to 15 merged in the same way. The sixteenth beat writes the whole word.
+
+The word writes take no reset, as before, so a word completed by the last beat before a core reset is stored.
+
+Read path
+~~~~~~~~~
+
+The sequencer is unchanged. It names each read by sample beat and half, and each label read by eight-beat group,
+slot and half. The window turns these into the new words: sample word ``beat / 2`` and quarter
+``{beat mod 2, half}``, label word ``group / 2`` and slot ``{group mod 2, slot}``. Each read still enables the
+macro once for one symbol, as in the low-power revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Low-power revision
+     - Derivative
+   * - 0
+     - Bank enable, write and address registers (18 banks)
+     - The same for 9 banks with a merge flag each, write data 256 bits
+   * - 1
+     - The macro's access
+     - The same
+   * - 2
+     - One 64-bit register a bank pair in its channel, taking the symbol's half of the bank's 128-bit word
+     - One 64-bit register a bank in its channel, taking the symbol's quarter of the bank's 256-bit word (a
+       4:1 select of neighbouring bits in place of 2:1 and 2:1), behind a clock gate enabled in the cycle after
+       that bank's read
+   * - 3
+     - 8:1 select of the pairs at the east end of the band
+     - 8:1 select of the banks, the same registers
+   * - 4
+     - Window shift
+     - The same
+   * - 5
+     - Lane operands
+     - The same
+   * - Labels
+     - 2:1 bank and 8:1 slot select, one register after the macro
+     - 16:1 slot select, one register after the macro
+
+The capture read still reaches the lanes in five cycles, and the window's assertion on the latency stays.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the drop's die, core, rows, tracks and pin placement, taken from flow/floorplan.json. Its
+macro places are written by flow/make_floorplan_w256.py into flow/floorplan_w256.json (generated, committed
+with its generator), which keeps the frozen parts and lists nine macros.
+
+.. code-block:: text
+
+    north edge:                                       lbl_* pins
+    +--------------------------------------------------------+----------------+
+    |        |ch|S0  |ch|S1  |ch|S2  |ch|S3  |L0 >|          | label writer   |
+    |==band: capture writer, write trunk, 8:1 mux==========>| window, lanes, |
+    |        |ch|S4  |ch|S5  |ch|S6  |ch|S7  |              | phase, power   |
+    +--------------------------------------------------------+ regs, sequencer|
+    west edge: cap_* pins            core_clk (in S6-S7's channel)   AHB pins |
+
+Each sample bank stands where a back-to-back pair of 256x128 banks stood (x = 32.544, 80.208, 127.872 and
+175.536 um), in N in the north row and FS in the south row, so its pins face west into the channel that the pair
+shared, and its read data pins lie next to the band as before. The channels stay where they were (14.1 to
+14.4 um wide, edge to edge), and the core clock pin on the south edge (x = 168.2 um) still enters the channel
+west of S7. Each channel now takes the pins of one bank, 523 wires against 2 x 267 before: the same wire count,
+on one side only. Its west side is a macro's back, with a halo and no pin escape, so the channel's placeable
+width grows by 2 um. The holding register and each bank's cycle-2 register, address and enable registers and
+hold cells go in its channel, as the pair registers did.
+
+The label bank is the ninth macro, in FN at the east end of the north row, back to back with S3 (x = 208.982
+to 242.232 um, 0.196 um apart, since two macro obstructions 0.052 um apart break the M4 spacing rule), so its
+pins face east into the east region. It stands 20 to 30 um west of the label pins of the north edge (262.5 to
+272.3 um) and beside the label packer, so its 256-bit write bus stays short, and its read (8 bits a symbol)
+feeds the phase and power units across a 2 um halo and pin escape. The west strip where bank 0 and the
+first channel stood (1.7 to 28.5 um in both rows) is free for the capture writer next to the ``cap_*`` pins.
+
+Against the low-power revision the north half of the east region loses 35 um of width (it starts at 246.2 um
+in place of 211.1 um), about 3,000 um2 where the lanes sat, and the south half gains 2 um (the last south bank
+no longer faces east). The two west strips add about 3,500 um2 of placeable area, far from the lanes. Macro
+area is 25,137 um2 against 25,281 um2. The first run is read for the lanes' placement and timing at global
+route. If the east region proves too small, the fallback moves the north row 14 um west, so that S0's channel
+lies against the core edge and the label bank ends near 228 um.
+
+Each macro keeps a 2 um halo, and a 2 um soft blockage beyond the halo covers the pin escape on its pin edge
+(flow/floorplan.tcl). The macro grid is the same (M5 straps at a 2.7 um pitch over each macro's M4 supply pins,
+joined to M6), now over nine macros. Each bank's clock gate is placed by the low-power revision's step, 4.5 um
+out from its macro's clock pin, which is now at the channel's far end from the band. Spares are planned as
+before from the placed design, none within 8 um of a macro.
+
+Costs and savings
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Expected against the low-power revision (run lp-1)
+   * - Cells
+     - About +400 registers: the sample holding register (128), the write data register's upper half (128)
+       and the label packer's upper half (128), and 1,152 two-input selects for the merging writes. The read
+       selects are about as large as before. Synthesis 49,295 cells becomes about 51,000
+   * - Routing in the band
+     - At the band's east end, past the last channel, the horizontal wires are the eight 64-bit read buses to
+       the 8:1 select (512) and about 100 of control, as before. West of it the write trunk runs 256 wires in
+       place of 128 to the last channel. The band's 33.1 um holds about 690 M4 and 480 free M6 tracks. Each
+       channel carries one bank's 267 write and control wires, against 2 x 139 before, but they are 267
+       different nets where two banks shared 139, and 128 more wires join each bank's read and write pins for
+       the merging writes. The pass mark is global route with no overflow, read with the congestion report
+   * - Wire length
+     - About 10 to 15% over lp-1's 470,245 um: each channel's write wires double (8 x 128 x about 60 um) and the
+       merging selects add about 128 x 40 um a bank
+   * - Insertion delay and skew
+     - About as before (281.3 and 21.9 ps at SS), with nine gated macro pins in place of eighteen
+   * - Power on the workload
+     - Each enabled access still serves one symbol, since the sequencer reads per symbol, so the macros' clock
+       pins keep 0.31 mW. Macro leakage halves (2.32 to about 1.16 mW), and the fixed count stays 36 mW (nine
+       macros at 4.0 mW). The new registers add about 0.5 mW. Expected 63 to 65 mW against 75. A word buffer
+       serving four symbols from one access would save at most 0.25 mW and is not taken
+   * - IR drop
+     - The specification's limits for the derivative count each macro at 4.0 mW (its 2.0 mW a 256x128 macro
+       taken per 32 Kbit), so the nine draw the same 36 mW over the same macro area, now through nine macro
+       grids. Expected near lp-1's 0.90%, at most about 1.2%, against 3%
+   * - Utilization
+     - About lp-1's 53.4% routed, within 52 to 56%
+
+Hazards
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Hazard
+     - What the design does
+     - Test or run
+   * - Capture stalled between the two beats of a word
+     - The even beat stays in the holding register, which loads only on even beats, until the odd one comes
+     - The locked bench's ``stalls`` case (random gaps in both streams) and every case's bit-exact results
+   * - A core or fabric reset with half a word held, or part of a label word packed, then ANALYZE
+     - The held beat is flushed and the eighth label beat's group is written with merging writes (Capture
+       writer, above), so the stores hold what the low-power revision's hold
+     - make w256-abort: 339 scenarios, each output compared at every edge with the low-power revision's; the
+       locked bench's ``core_reset``, ``both_resets`` and ``ready_reset`` cases; the four-state run
+   * - The seam where a pass wraps modulo the pattern length inside a word
+     - The pattern length is a multiple of 64 beats, so the wrap falls on a word boundary of both stores. The
+       sequencer's beat arithmetic is unchanged, and the window only splits the beat index
+     - The locked bench's ``seam`` case (store wrap inside a pass) and ``back_to_back``
+   * - The label offset inside a 32-symbol word
+     - The sequencer computes the label beat from the offset as before. Its group's low bit selects the word's
+       upper or lower half
+     - The select-coverage run of make w256-abort: every label slot and half and every sample quarter of
+       every bank read over the locked ``workload``, ``seam`` and ``full`` cases; the ``registers`` case runs
+       an analysis with LABEL_OFFSET = N - 1
+   * - Read data valid only after an enabled cycle
+     - The bank's cycle-2 register loads only in the cycle after that bank's access, and the label register only
+       after a label access
+     - The window's latency assertion; the bench on the RTL and the routed netlist; the four-state run; the
+       intent check's edge/enable check on all nine banks
+   * - Scan shift and test mode with the gates forced open
+     - Every gate's test enable is ``test_mode``
+     - make w256-scan-shift on the routed netlist; the floorplan check's ``sram gates`` item for nine banks;
+       the intent check's test-mode run (test mode high while the banks are written and read)
+   * - Hold at the SRAM inputs on the new placement
+     - The flow's hold repair covers them, with each gate placed beside its clock pin as before
+     - Sign-off's hold at FF with 8 ps; make w256-paths lists the SRAM input paths at FF and the gate enables
+       at SS and FF
+
+Checks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/hessian_tsa_snr_w256.toml includes the specification's limits of the derivative and judges every check
+of sign-off on its layout, its bench on its RTL and netlist, and its frozen outline, ports, pins and pin order
+against the drop's routed layout. The project's own scripts cover the rest as for the low-power revision: the
+clock report over flops and the nine SRAM clock pins, the floorplan and scan check with the ``sram gates`` item,
+the scan shift and four-state runs, the pins against the base's and the macros against flow/floorplan_w256.json
+(make compare-layouts), flat timing of the views (make model-check), the integration trial and make intent.
+The first layout run takes the low-power revision's stage scripts with the new floorplan database, and is judged
+at placement and global route by the band's congestion and the SRAM paths first.

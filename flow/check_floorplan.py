@@ -13,7 +13,7 @@ POWER_LAYERS = ["M8", "M9"]
 ASPECT = 1.6
 CHAINS = 8
 RESET_SYNCHRONIZER = "tsa_reset_sync"
-SRAM_LEF = "fakeram_256x128.lef"
+SRAM_LEFS = ("fakeram_256x128.lef", "fakeram7_256x256.lef")
 CELL_LEFS = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef")
 TECHNOLOGY_LEF = "asap7_tech_1x_201209.lef"
@@ -523,7 +523,7 @@ def check_macros(report, layout, masters, floorplan):
             faults.append(f"{key[0]} bank {key[1]} in {component['orientation']}, described in {spot['orientation']}")
         if component["status"] != "FIXED":
             faults.append(f"{key[0]} bank {key[1]} is {component['status']}, not FIXED")
-    report.result("macro places", not faults and len(placed) == 18,
+    report.result("macro places", not faults and len(placed) == len(described) > 0,
                   f"{len(placed)} SRAMs at their described places and orientations" if not faults
                   else "; ".join(faults[:6]))
 
@@ -546,16 +546,19 @@ def check_macros(report, layout, masters, floorplan):
         toward_band = read < clock if row == "north" else read > clock
         if not toward_band:
             faults.append(f"{key[0]} bank {key[1]} has its read data away from the band")
+    # Each row holds the described banks in line, and a row's label bank stands at its east end
     for row, members in rows.items():
-        if len(members) != 9 or len({round(component["origin"][1], 3) for _, component in members}) != 1:
-            faults.append(f"the {row} row holds {len(members)} SRAMs, not 9 in line")
+        expected = sum(1 for macro in floorplan["macros"] if (macro["y"] > middle) == (row == "north"))
+        if len(members) != expected or len({round(component["origin"][1], 3) for _, component in members}) != 1:
+            faults.append(f"the {row} row holds {len(members)} SRAMs, not {expected} in line")
             continue
         eastmost = max(members, key=lambda member: member[1]["origin"][0])[0]
-        if eastmost[0] != "label":
-            faults.append(f"the {row} row ends in {eastmost[0]} bank {eastmost[1]}, not a label bank")
+        labels = [key for key, _ in members if key[0] == "label"]
+        if labels and eastmost[0] != "label":
+            faults.append(f"the {row} row ends in {eastmost[0]} bank {eastmost[1]}, not its label bank")
     report.result("macro rows", not faults,
-                  "north row N and FN, south row FS and S, read data toward the band, a label bank at each east end"
-                  if not faults else "; ".join(faults[:6]))
+                  "north row N and FN, south row FS and S, read data toward the band, each label bank at its "
+                  "row's east end" if not faults else "; ".join(faults[:6]))
     return placed
 
 
@@ -585,22 +588,37 @@ def check_blockages(report, layout, masters, floorplan, placed):
         else:
             faults.append(f"{key[0]} bank {key[1]} pin escape {100 * share:.0f}% blocked")
 
-    # Measure the channels between banks whose pin edges face each other
-    channels = []
-    for key, (side, body) in edges.items():
-        if side != "east":
-            continue
-        partners = [other for other, (other_side, other_body) in edges.items() if other_side == "west"
-                    and close(other_body[1], body[1]) and other_body[0] > body[2]]
-        if partners:
-            partner = min(partners, key=lambda other: edges[other][1][0])
-            channels.append(edges[partner][1][0] - body[2])
+    # Measure the channels that pin edges face, against those of the description
+    channels = measure_channels(edges)
+    described = {}
+    for macro in floorplan["macros"]:
+        origin = (macro["x"], macro["y"])
+        described[(macro["bank"], macro["index"])] = pin_side(master, macro["orientation"], origin)
+    expected = measure_channels(described)
+    if len(expected) == 0:
+        faults.append("the description has no channel")
     widths = sorted({round(width, 3) for width in channels})
-    report.result("keep-outs", not faults and covered == len(placed) and len(channels) == 8,
+    report.result("keep-outs", not faults and covered == len(placed) and len(channels) == len(expected),
                   f"{len(placed)} SRAMs with {halo} um halos, {covered} of {len(placed)} pin escapes blocked, "
                   f"{len(layout['blockages'])} placement blockages, "
                   f"{len(channels)} channels {widths} um wide"
                   + ("" if not faults else "; " + "; ".join(faults[:6])))
+
+
+def measure_channels(edges):
+    # Take the gap between each pin edge and the next macro that it faces in its row, once for each gap
+    gaps = set()
+    for key, (side, body) in edges.items():
+        row = [other_body for other, (_, other_body) in edges.items() if other != key and close(other_body[1], body[1])]
+        if side == "west":
+            facing = [other for other in row if other[2] <= body[0] + 0.001]
+            if facing:
+                gaps.add((round(body[1], 3), round(max(other[2] for other in facing), 3), round(body[0], 3)))
+        elif side == "east":
+            facing = [other for other in row if other[0] >= body[2] - 0.001]
+            if facing:
+                gaps.add((round(body[1], 3), round(body[2], 3), round(min(other[0] for other in facing), 3)))
+    return [east - west for _, west, east in sorted(gaps)]
 
 
 def pin_box(pin):
@@ -900,7 +918,7 @@ def main():
         # Read the inputs
         print(f"check_floorplan: reading {arguments.layout}", flush=True)
         layers, sites, masters = read_lef([os.path.join(arguments.lef, name)
-                                    for name in (TECHNOLOGY_LEF,) + CELL_LEFS + (SRAM_LEF,)])
+                                    for name in (TECHNOLOGY_LEF,) + CELL_LEFS + SRAM_LEFS])
         layout = read_def(arguments.layout, sites)
         with open(arguments.floorplan) as description:
             floorplan = json.load(description)

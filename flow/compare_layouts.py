@@ -2,6 +2,7 @@
 # Layout comparison of two revisions
 
 import argparse
+import json
 import re
 import sys
 from collections import Counter
@@ -276,10 +277,27 @@ def compare(base, revision):
     return differences
 
 
+def described_macros(path, units):
+    # Take the macros of a floorplan description as the DEF would place them, FIXED at whole database units
+    with open(path) as description:
+        floorplan = json.load(description)
+    macros = {}
+    for macro in floorplan["macros"]:
+        name = f"g_{macro['bank']}_bank[{macro['index']}].u_bank.u_macro"
+        x, y = round(macro["x"] * units), round(macro["y"] * units)
+        macros[name] = {"master": floorplan["sram"], "placement": f"FIXED ( {x} {y} ) {macro['orientation']}"}
+    if not macros:
+        raise Unreadable(f"{path}: no macros")
+    return macros
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the outline, pins and macros of two layouts exactly.")
     parser.add_argument("--base", required=True, help="DEF of the base revision")
     parser.add_argument("--revision", required=True, help="DEF of the revision that must match it")
+    parser.add_argument("--macros", default=None,
+                        help="floorplan description whose macro places the revision must match, in place of the "
+                             "base's macros")
     arguments = parser.parse_args()
 
     try:
@@ -293,6 +311,9 @@ def main():
         if base["units"] != revision["units"]:
             raise Unreadable(f"UNITS DISTANCE MICRONS is {base['units']} in the base, "
                              f"{revision['units']} in the revision")
+        if arguments.macros:
+            print(f"compare_layouts: taking the macros from {arguments.macros}", flush=True)
+            base["macros"] = described_macros(arguments.macros, int(base["units"]))
     except (OSError, ValueError, Unreadable) as error:
         print(f"compare_layouts: FAIL, {error}", flush=True)
         sys.exit(2)

@@ -6,8 +6,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
 source flow/libraries.tcl
+read_lef $platform/lef/$sram_macro.lef
 read_verilog build/synth/hessian_tsa.v
 link_design hessian_tsa
 

@@ -6,8 +6,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
 source flow/libraries.tcl
+read_lef $platform/lef/$sram_macro.lef
 
 # Read the netlist and constraints
 read_verilog build/synth/hessian_tsa.v
@@ -15,11 +15,15 @@ link_design hessian_tsa
 set TEST_PINS free
 read_sdc constraints/hessian_tsa.sdc
 
-# Read the floorplan description
+# Read the floorplan description, the base's unless the make rule names another
 # The router's Tcl does not search the system's library folder, where tcllib lies.
 lappend auto_path /usr/share/tcltk
 package require json
-set channel [open flow/floorplan.json]
+set description flow/floorplan.json
+if {[info exists ::env(FLOORPLAN_JSON)]} {
+    set description $::env(FLOORPLAN_JSON)
+}
+set channel [open $description]
 set floorplan [json::json2dict [read $channel]]
 close $channel
 
@@ -38,6 +42,9 @@ foreach macro [dict get $floorplan macros] {
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set sram [dict get $floorplan sram]
+if {$sram ne $sram_macro} {
+    error "floorplan: $description places $sram, the flow reads $sram_macro"
+}
 set orientations {N R0 FN MY FS MX S R180}
 set halo [expr {round([dict get $floorplan halo_um] * $micron)}]
 set placed 0

@@ -9,7 +9,13 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
     read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-read_liberty $nldm/fakeram_256x128.lib
+
+# Take the SRAM macro, the 256x128 unless the make rule names another
+set sram_macro fakeram_256x128
+if {[info exists ::env(SRAM_MACRO)]} {
+    set sram_macro $::env(SRAM_MACRO)
+}
+read_liberty $nldm/$sram_macro.lib
 
 # Bar the platform's cells, the scan flops and the flop without a scan twin
 # HB2xp67 to HB4xp67 fall under *xp* and are freed only around hold repair.

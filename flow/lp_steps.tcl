@@ -1,4 +1,4 @@
-# Extra steps of the low-power revision: each SRAM's clock gate beside its clock pin
+# Extra steps of the low-power revision and its 256x256 derivative: each SRAM's clock gate beside its clock pin
 #
 # The gate's output drives one macro clock pin and its input is a leaf of the register tree. Placed beside the
 # pin, the gated net is short, the gate sits outside the SRAM's pin escape, and the tree builder reaches the gate
@@ -11,10 +11,12 @@ proc step_place_repaired {} {
     # halo 2.0 um, escape 2.0 um (flow/floorplan.json), and 0.5 um more
     set reach [expr {round(4.5 * $micron)}]
     set moved 0
+    set srams 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+        if {![[$inst getMaster] isBlock]} {
             continue
         }
+        incr srams
         set name [$inst getName]
         # Names keep the netlist's escapes before the brackets
         if {![regexp {^g_(sample|label)_bank\\?\[\d+\\?\]\.u_bank\.u_macro$} $name]} {
@@ -44,8 +46,8 @@ proc step_place_repaired {} {
             [expr {double($y) / $micron}]]
         incr moved
     }
-    if {$moved != 18} {
-        error "lp steps: moved $moved clock gates, the floorplan has 18 SRAMs"
+    if {$moved == 0 || $moved != $srams} {
+        error "lp steps: moved $moved clock gates, the design has $srams SRAMs"
     }
     puts "lp steps: moved $moved SRAM clock gates beside their clock pins"
 }

@@ -24,13 +24,14 @@ def main():
     parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the cells' own layouts")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--sram", default="fakeram_256x128", help="the SRAM macro of the layout")
     arguments = parser.parse_args()
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
     # Name the technology, cell and SRAM views
     lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
     lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in ("L", "R", "SL")]
-    lefs.append(os.path.join(platform, "lef", "fakeram_256x128.lef"))
+    lefs.append(os.path.join(platform, "lef", f"{arguments.sram}.lef"))
     gds_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds") for flavor in ("L", "R", "SL")]
 
     # Read the routed DEF
@@ -53,7 +54,7 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() == top.cell_index():
             continue
-        if cell.name in drawn or cell.name == "fakeram_256x128":
+        if cell.name in drawn or cell.name == arguments.sram:
             cell.clear()
             emptied += 1
     print(f"merge: emptied {emptied} abstract cells", flush=True)
@@ -66,7 +67,7 @@ def main():
     missing = []
     for index in top.called_cells():
         cell = layout.cell(index)
-        if cell.is_empty() and cell.name != "fakeram_256x128" and not cell.name.startswith("VIA"):
+        if cell.is_empty() and cell.name != arguments.sram and not cell.name.startswith("VIA"):
             missing.append(cell.name)
     if missing:
         sys.exit(f"merge: no layout for {len(missing)} cells, such as {sorted(missing)[:5]}")

@@ -22,7 +22,13 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
     read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
 }
-read_liberty $nldm/fakeram_256x128.lib
+
+# Take the SRAM macro, the 256x128 unless the make rule names another
+set sram_macro fakeram_256x128
+if {[info exists ::env(SRAM_MACRO)]} {
+    set sram_macro $::env(SRAM_MACRO)
+}
+read_liberty $nldm/$sram_macro.lib
 
 # Read the routed design with the functional constraints and the extracted wires
 read_db $database

@@ -212,20 +212,22 @@ def main():
     parser.add_argument("--output", default="build/flow/3_place.png")
     parser.add_argument("--names-only", action="store_true", help="leave gates without a unit name grey")
     parser.add_argument("--mark", default=None, help="ring the cells whose names match this expression")
+    parser.add_argument("--sram", default=SRAM, help="the SRAM macro of the layout")
     arguments = parser.parse_args()
 
     # Read the cell and SRAM sizes
+    sram = arguments.sram
     lef_directory = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
     sizes = {}
-    for name in CELL_LEFS + [SRAM + ".lef"]:
+    for name in CELL_LEFS + [sram + ".lef"]:
         path = os.path.join(lef_directory, name)
         if not os.path.isfile(path):
             fail(f"missing LEF {path}")
         sizes.update(read_sizes(path))
-    if SRAM not in sizes:
-        fail(f"no size for {SRAM}")
-    pin_edge = read_pin_edge(os.path.join(lef_directory, SRAM + ".lef"), *sizes[SRAM])
-    print(f"picture: read {len(sizes)} sizes, {SRAM} is {sizes[SRAM][0]} x {sizes[SRAM][1]} um with pins "
+    if sram not in sizes:
+        fail(f"no size for {sram}")
+    pin_edge = read_pin_edge(os.path.join(lef_directory, sram + ".lef"), *sizes[sram])
+    print(f"picture: read {len(sizes)} sizes, {sram} is {sizes[sram][0]} x {sizes[sram][1]} um with pins "
           f"on its {dict(zip(EDGES, ('west', 'south', 'east', 'north')))[pin_edge]} edge", flush=True)
 
     # Read the placed design
@@ -283,7 +285,7 @@ def main():
         width, height = sizes[master]
         if TURNS[orientation] % 2:
             width, height = height, width
-        if master == SRAM:
+        if master == sram:
             sram_cells.append((x, y, width, height, orientation))
             continue
 
@@ -305,7 +307,7 @@ def main():
         edge = placed_edge(pin_edge, orientation)
         fill(*{"w": (left + 1, top, left + 3, bottom), "e": (right - 3, top, right - 1, bottom),
                "s": (left, bottom - 3, right, bottom - 1), "n": (left, top + 1, right, top + 3)}[edge], PIN_EDGE)
-    print(f"picture: drew {len(sram_cells)} {SRAM} macros", flush=True)
+    print(f"picture: drew {len(sram_cells)} {sram} macros", flush=True)
 
     # Outline the die and the core
     outline(*box(*design["die"]), DIE_EDGE)

@@ -3,6 +3,10 @@
 # Read the slow, typical and fast libraries in three thresholds, then the SRAM
 # The SRAM has a typical view only, so every corner takes it, and the SDC derates it.
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set sram_macro fakeram_256x128
+if {[info exists ::env(SRAM_MACRO)]} {
+    set sram_macro $::env(SRAM_MACRO)
+}
 set libraries {}
 foreach {corner process} {slow SS typical TT fast FF} {
     foreach vt {LVT RVT SLVT} {
@@ -13,9 +17,9 @@ foreach {corner process} {slow SS typical TT fast FF} {
             dict lappend libraries $corner $nldm/$file
         }
     }
-    dict lappend libraries $corner $nldm/fakeram_256x128.lib
+    dict lappend libraries $corner $nldm/$sram_macro.lib
 }
-read_liberty $nldm/fakeram_256x128.lib
+read_liberty $nldm/$sram_macro.lib
 
 # Bar the platform's cells, the scan flops and the flop without a scan twin
 # HB2xp67 to HB4xp67 fall under *xp* and are freed only around hold repair.

@@ -3,7 +3,8 @@
 import collections
 import re
 
-SRAM_MASTER = "fakeram_256x128"
+# The SRAMs of the revisions, with their orientation-free sizes in um
+SRAM_SIZES = {"fakeram_256x128": (16.72, 84.0), "fakeram7_256x256": (33.25, 84.0)}
 SPARE_PREFIX = "spare_"
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BIN_UM = 5.0
@@ -69,7 +70,7 @@ def read_def(path, nets=False):
                 y = int(match.group(3)) / scale
                 cells[name] = {"master": master, "origin": (x, y), "status": match.group(1),
                                "orientation": match.group(4)}
-                if master == SRAM_MASTER:
+                if master in SRAM_SIZES:
                     macros.append(((x, y), name))
                 continue
 
@@ -96,15 +97,16 @@ def read_def(path, nets=False):
     # Take each SRAM's box from its orientation-free size
     boxes = []
     for (x, y), name in macros:
-        width, height = (16.72, 84.0)
+        master = cells[name]["master"]
+        width, height = SRAM_SIZES[master]
         if cells[name]["orientation"] in ("E", "W", "FE", "FW"):
             width, height = height, width
-        boxes.append(((x, y, x + width, y + height), SRAM_MASTER))
+        boxes.append(((x, y, x + width, y + height), master))
     return {"scale": scale, "cells": cells, "macros": boxes, "nets": connections}
 
 
 def is_logic(name, master):
-    return master != SRAM_MASTER and not PHYSICAL.match(master) and not name.startswith(SPARE_PREFIX)
+    return master not in SRAM_SIZES and not PHYSICAL.match(master) and not name.startswith(SPARE_PREFIX)
 
 
 UNITS = {

@@ -6,7 +6,7 @@ import sys
 
 import numpy
 
-from spare_layout import SRAM_MASTER, read_def, unit_of_cells
+from spare_layout import read_def, unit_of_cells
 
 FABRIC_UNITS = {"registers"}
 
@@ -17,6 +17,7 @@ def parse_arguments():
     parser.add_argument("--clusters", type=int, default=32, help="number of clusters")
     parser.add_argument("--keepout", type=float, default=8.0,
                         help="distance in um from an SRAM's edge that no cluster centre may come within")
+    parser.add_argument("--srams", type=int, default=18, help="number of SRAMs that the layout must hold")
     parser.add_argument("--output", required=True, help="Tcl file of cluster centres")
     return parser.parse_args()
 
@@ -61,9 +62,9 @@ def cluster_centres(points, count):
 def main():
     arguments = parse_arguments()
     layout = read_def(arguments.def_file)
-    srams = [box for box, master in layout["macros"] if master == SRAM_MASTER]
-    if len(srams) != 18:
-        raise SystemExit(f"spare_plan: found {len(srams)} SRAMs in {arguments.def_file}, not 18")
+    srams = [box for box, master in layout["macros"]]
+    if len(srams) != arguments.srams:
+        raise SystemExit(f"spare_plan: found {len(srams)} SRAMs in {arguments.def_file}, not {arguments.srams}")
 
     # Give every standard cell the unit of its own name or of the named cells around it
     units = unit_of_cells(layout)

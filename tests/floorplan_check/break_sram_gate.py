@@ -8,7 +8,6 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-BANK = "g_label_bank[1].u_bank"
 
 
 def move_connection(text, pin, to_pin):
@@ -37,10 +36,11 @@ def move_connection(text, pin, to_pin):
     return text[:start] + nets + text[end:]
 
 
-CASES = [
-    ("macro clock on the gate's input", f"{BANK}.u_macro clk", f"{BANK}.u_gate.u_icg CLK"),
-    ("gate test enable on its enable", f"{BANK}.u_gate.u_icg SE", f"{BANK}.u_gate.u_icg ENA"),
-]
+def cases(bank):
+    return [
+        ("macro clock on the gate's input", f"{bank}.u_macro clk", f"{bank}.u_gate.u_icg CLK"),
+        ("gate test enable on its enable", f"{bank}.u_gate.u_icg SE", f"{bank}.u_gate.u_icg ENA"),
+    ]
 
 
 def main():
@@ -49,25 +49,28 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--cell", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--bank", default="g_label_bank[1].u_bank", help="the bank whose gate is broken")
+    parser.add_argument("--floorplan", default=os.path.join(ROOT, "flow/floorplan.json"))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     with open(arguments.layout) as source:
         text = source.read()
-    for number, (case, pin, to_pin) in enumerate(CASES, 1):
+    broken_cases = cases(arguments.bank)
+    for number, (case, pin, to_pin) in enumerate(broken_cases, 1):
         escaped = [re.sub(r"([\[\]])", r"\\\1", name) for name in (pin, to_pin)]
         broken = move_connection(text, *escaped)
         path = os.path.join(arguments.out, f"broken_gate_{number}.def")
         with open(path, "w") as target:
             target.write(broken)
         done = subprocess.run([sys.executable, os.path.join(ROOT, "flow/check_floorplan.py"), "--def", path,
-                               "--design", arguments.design, "--chains-stitched", "--sram-gates", arguments.cell],
+                               "--design", arguments.design, "--floorplan", arguments.floorplan, "--chains-stitched", "--sram-gates", arguments.cell],
                               capture_output=True, text=True)
         failed = [line for line in done.stdout.splitlines() if line.startswith("FAIL sram gates")]
         if done.returncode == 0 or not failed:
             print(f"break_sram_gate: FAIL, case '{case}' passed the check")
             return 1
         print(f"break_sram_gate: case '{case}' failed as it must: {failed[0][:160]}")
-    print(f"break_sram_gate: PASS, the check failed on all {len(CASES)} broken layouts")
+    print(f"break_sram_gate: PASS, the check failed on all {len(broken_cases)} broken layouts")
     return 0
 
 

@@ -55,12 +55,23 @@ GATE_SURVIVORS = [
      "edits": [("    .enable      (enable),\n", "    .enable      (1'b1),\n")]},
     {"name": "gate test enable held high", "file": "tsa_sram.sv", "check": "macro_clock_on_access",
      "edits": [("    .test_enable (test_mode),\n", "    .test_enable (1'b1),\n")]},
+    {"name": "default 12 of the 256x256 derivative, gate clock inverted", "file": "tsa_sram.sv",
+     "check": "macro_clock_on_access", "edits": [("    .clk         (clk),\n", "    .clk         (!clk),\n")]},
 ]
 
 # Edits that the bench itself may catch, run to see the gate check fail the other way, on an edge that is missing
 GATE_PROBES = [
     {"name": "gate shut on writes", "file": "tsa_sram.sv", "check": "macro_clock_on_access",
      "edits": [("    .enable      (enable),\n", "    .enable      (enable && !write),\n")]},
+]
+
+# A capture and an analysis of the bench's own with test_mode high, in which every SRAM clock gate must pass every
+# edge. The locked bench never raises test_mode while the banks are in use, so the test mode check fires only here.
+TEST_MODE_BENCH = "tests/intent/tsa_test_mode_tb.sv"
+TEST_MODE_TOP = "tsa_test_mode_tb"
+TEST_MODE_EDITS = [
+    {"name": "gate test enable held low", "file": "tsa_sram.sv", "check": "macro_clock_in_test",
+     "edits": [("    .test_enable (test_mode),\n", "    .test_enable (1'b0),\n")]},
 ]
 
 
@@ -103,6 +114,100 @@ def run_all(program, runs, folder, jobs):
         return list(pool.map(lambda run: run_one(program, run[0], run[1], folder), runs))
 
 
+def edited_rtl(entry, rtl, folder):
+    """Write the entry's edited file into the folder and return the sources with it in place."""
+    source = next(path for path in rtl if path.name == entry["file"])
+    text = source.read_text()
+    for old, new in entry["edits"]:
+        if text.count(old) != 1:
+            sys.exit(f"intent: FAIL, {entry['name']}: {old.strip()!r} is not found once in {source}")
+        text = text.replace(old, new)
+    changed = folder / "rtl" / entry["file"]
+    changed.parent.mkdir(parents=True, exist_ok=True)
+    changed.write_text(text)
+    return [changed if path == source else path for path in rtl]
+
+
+def sram_banks(rtl, top):
+    """Name every SRAM bank of the top, as generate block and instance, from its RTL."""
+    source = next((path for path in rtl if re.search(rf"^module {top}\b", path.read_text(), re.M)), None)
+    if source is None:
+        sys.exit(f"intent: FAIL, no source holds module {top}")
+    text = source.read_text()
+    loop = (r"for \(genvar (\w+) = (\d+); \1 < (\d+); \1\+\+\) begin : (\w+)\s*\n(?:\s*//.*\n)*"
+            r"\s*tsa_sram\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(")
+    loops = re.findall(loop, text)
+    if len(loops) != len(re.findall(r"^\s*tsa_sram\b", text, re.M)):
+        sys.exit(f"intent: FAIL, {source} has an SRAM bank outside a generate loop, which the run cannot name")
+    return [f"{block}[{index}].{instance}" for _, first, last, block, instance in loops
+            for index in range(int(first), int(last))]
+
+
+def test_mode_counts(log):
+    """Read the test mode check's counts per bank from a run's log."""
+    pattern = r"^test mode counts: \S*?\.dut\.(\S+)\.u_sram_intent checks (\d+) edges (\d+) writes (\d+) reads (\d+)$"
+    return {match[1]: tuple(map(int, match.groups()[1:])) for match in re.finditer(pattern, log.read_text(), re.M)}
+
+
+def run_test_mode(design, models, rtl, out, jobs):
+    """Run the capture and analysis in test mode and in functional mode, then each test mode edit."""
+    banks = sram_banks(rtl, design["top"])
+    periods = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
+    if not {"core_clk", "fabric_clk"} <= periods.keys():
+        sys.exit("intent: FAIL, the design lists no core_clk or fabric_clk period")
+    clocks = [f"+core_period_ns={periods['core_clk']:g}", f"+fabric_period_ns={periods['fabric_clk']:g}"]
+    runs = [(f"test_mode={mode}", [f"+test_mode={mode}", *clocks]) for mode in (1, 0)]
+    sources = [ROOT / GATE_CHECKS, ROOT / TEST_MODE_BENCH]
+
+    # Run the capture and analysis on the design as it stands
+    say(f"test mode: building {TEST_MODE_BENCH} for {len(banks)} SRAM banks")
+    folder = out / "test_mode" / "design"
+    program = build([*models, *rtl, *sources], TEST_MODE_TOP, folder, jobs)
+    outcomes = run_all(program, runs, folder, jobs)
+    failed = 0
+    for run, passed, failure, seconds in outcomes:
+        say(f"  {run}: {'pass' if passed else 'FAIL, ' + failure} ({seconds:.1f} s)")
+        failed += not passed
+    counts = test_mode_counts(folder / "test_mode=1.log")
+    missing = [bank for bank in banks if bank not in counts]
+    unknown = [bank for bank in counts if bank not in banks]
+    silent = [bank for bank in banks if bank in counts and min(counts[bank][0], counts[bank][2], counts[bank][3]) == 0]
+    totals = [sum(values[index] for values in counts.values()) for index in range(4)]
+    say(f"test mode: macro_clock_in_test fired {totals[0]} times over {len(counts)} banks, with {totals[1]} edges, "
+        f"{totals[2]} writes and {totals[3]} reads")
+    if missing or unknown or silent or totals[0] == 0 or totals[1] != totals[0]:
+        for label, names in (("no counts", missing), ("not in the RTL", unknown),
+                             ("not checked, written and read in test mode", silent)):
+            if names:
+                say(f"  {label}: {', '.join(names)}")
+        say("test mode: FAIL, the test mode check did not fire and pass on every bank")
+        return False
+    if failed:
+        say("test mode: FAIL, a run fails on the design as it stands")
+        return False
+
+    # Run each edit that only test mode shows, which its check must catch
+    missed = []
+    for entry in TEST_MODE_EDITS:
+        folder = out / "test_mode" / re.sub(r"\W+", "_", entry["name"])
+        say(f"test mode: {entry['name']}: building with {entry['file']} changed")
+        program = build([*models, *edited_rtl(entry, rtl, folder), *sources], TEST_MODE_TOP, folder / "build", jobs)
+        outcomes = run_all(program, runs, folder / "build", jobs)
+        for run, passed, failure, _ in outcomes:
+            say(f"  {run}: {'pass' if passed else failure}")
+        named = [run for run, passed, failure, _ in outcomes if not passed and f"intent {entry['check']}:" in failure]
+        if "test_mode=1" in named:
+            say(f"test mode: {entry['name']}: caught by {entry['check']}")
+        else:
+            say(f"test mode: {entry['name']}: MISSED, {entry['check']} did not fail the test mode run")
+            missed.append(entry["name"])
+    if missed:
+        say(f"test mode: FAIL, {len(missed)} of {len(TEST_MODE_EDITS)} edits missed")
+        return False
+    say(f"test mode: PASS, every one of {len(TEST_MODE_EDITS)} edits caught")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the bench with the intent checks bound into the design, "
                                                  "then each surviving mutant, which a check must catch.")
@@ -113,6 +218,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--gates", action="store_true",
                         help="bind the SRAM clock gate checks and run the gate survivors too")
+    parser.add_argument("--test-mode", action="store_true",
+                        help="also run a capture and an analysis with test_mode high, and the edits only it shows")
     arguments = parser.parse_args()
 
     # Read the sources and runs of the bench
@@ -152,6 +259,9 @@ def main():
     if failed:
         say("FAIL, a check or run fails on the design as it stands")
         return 1
+    if arguments.test_mode and not run_test_mode(design, models, rtl, out, arguments.jobs):
+        say("FAIL, the test mode run fails")
+        return 1
     if not arguments.survivors:
         say("PASS")
         return 0
@@ -161,18 +271,9 @@ def main():
     chosen = [entry for entry in survivors if not arguments.only or arguments.only in entry["name"]]
     for entry in chosen:
         folder = out / re.sub(r"\W+", "_", entry["name"])
-        source = next(path for path in rtl if path.name == entry["file"])
-        text = source.read_text()
-        for old, new in entry["edits"]:
-            if text.count(old) != 1:
-                sys.exit(f"intent: FAIL, {entry['name']}: {old.strip()!r} is not found once in {source}")
-            text = text.replace(old, new)
-        changed = folder / "rtl" / entry["file"]
-        changed.parent.mkdir(parents=True, exist_ok=True)
-        changed.write_text(text)
         say(f"{entry['name']}: building with {entry['file']} changed")
-        program = build([*models, *(changed if path == source else path for path in rtl), *bench, *checks], top,
-                        folder / "build", arguments.jobs)
+        program = build([*models, *edited_rtl(entry, rtl, folder), *bench, *checks], top, folder / "build",
+                        arguments.jobs)
         outcomes = run_all(program, runs, folder / "build", arguments.jobs)
         caught = [(run, failure) for run, passed, failure, _ in outcomes if not passed]
         named = [run for run, failure in caught if f"intent {entry['check']}:" in failure]
