@@ -33,7 +33,7 @@ echo "scan_shift: chains from $chains: ${plusargs[*]}"
 # List the kit's cell models and the project's SRAM model
 # dff.v is left out, since it defines the kit's plain flops a second time for another simulator.
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
-sources=("$models"/asap7sc7p5t_*_RVT_TT_*.v "$models/empty.v" tb/models/fakeram_256x128.sv "$out/netlist.v"
+sources=("$models"/asap7sc7p5t_*_RVT_TT_*.v "$models/empty.v" tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv "$out/netlist.v"
   tests/scan_shift/scan_shift_tb.sv)
 
 # Simulate in four states from unknown flops, without cell delays

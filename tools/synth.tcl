@@ -41,12 +41,15 @@ foreach vt {LVT RVT SLVT} {
         $nldm/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
         $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
 }
-read_liberty $nldm/fakeram_256x128.lib
+if {![regexp {"macros"\s*:\s*\[\s*"([^"]+)"\s*\]} $description -> sram]} {
+    error "$design_file names no single SRAM macro"
+}
+read_liberty $nldm/$sram.lib
 read_lef [list $platform/lef/asap7_tech_1x_201209.lef \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $platform/lef/fakeram_256x128.lef]
+    $platform/lef/$sram.lef]
 
 # Bar the platform's cells, the scan flops and the flop without a scan twin
 # The RTL's own clock gates stay although ICG* is barred. The delay cells HB2xp67 to HB4xp67 fall under *xp*

@@ -277,11 +277,12 @@ $(eval $(call view_revision,hessian_tsa_snr_eco1,build/eco1/build/flow))
 # The settings go in unexpanded and the recipes expand them when they run, because GRADE150_ENV is set further down.
 $(eval $(call view_revision,hessian_tsa_snr_150,build/g150/build/flow,$$(GRADE150_ENV)))
 $(eval $(call view_revision,hessian_tsa_snr_lp,build/lp/build/flow))
+$(eval $(call view_revision,hessian_tsa_snr_w256,build/w256/build/flow,$$(W256_ENV)))
 
 # Write the views of every revision
-.PHONY: views-eco1 views-g150 views-lp
+.PHONY: views-eco1 views-g150 views-lp views-w256
 
-views: views-base views-snr views-eco1 views-g150 views-lp
+views: views-base views-snr views-eco1 views-g150 views-lp views-w256
 
 views-base: $(call view_files,hessian_tsa)
 
@@ -293,10 +294,13 @@ views-g150: $(call view_files,hessian_tsa_snr_150)
 
 views-lp: $(call view_files,hessian_tsa_snr_lp)
 
+views-w256: $(call view_files,hessian_tsa_snr_w256)
+
 # Integration trial
 # Route a test die to every signal pin of each revision's abstract and join its grid to the block's supply straps,
 # then see a copy with a pin moved under the obstruction and a copy with the straps covered fail
-TRIAL_REVISIONS := hessian_tsa hessian_tsa_snr hessian_tsa_snr_eco1 hessian_tsa_snr_150 hessian_tsa_snr_lp
+TRIAL_REVISIONS := hessian_tsa hessian_tsa_snr hessian_tsa_snr_eco1 hessian_tsa_snr_150 hessian_tsa_snr_lp \
+	hessian_tsa_snr_w256
 
 .PHONY: integration-trial
 
@@ -325,7 +329,8 @@ integration-trial: $(foreach revision,$(TRIAL_REVISIONS),build/views/$(revision)
 # sessions run four at a time on one thread each, and the 150 GBd grade's with its own settings.
 MODEL_CHECK_TOOLS := --router "laypnr -exit -threads 1" --sta "sta -no_splash -exit"
 model_check_models = $(foreach mode,func shift,$(foreach corner,ss tt ff,build/views/$(1)/$(1)_$(mode)_$(corner).lib))
-MODEL_CHECK_REVISIONS := hessian_tsa hessian_tsa_snr hessian_tsa_snr_eco1 hessian_tsa_snr_150 hessian_tsa_snr_lp
+MODEL_CHECK_REVISIONS := hessian_tsa hessian_tsa_snr hessian_tsa_snr_eco1 hessian_tsa_snr_150 hessian_tsa_snr_lp \
+	hessian_tsa_snr_w256
 
 .PHONY: model-check
 
@@ -339,6 +344,8 @@ model-check: $(foreach revision,$(MODEL_CHECK_REVISIONS),$(call model_check_mode
 	  --revision hessian_tsa_snr_150 build/g150/build/flow/6_final.odb build/views/hessian_tsa_snr_150 \
 	  --environment hessian_tsa_snr_150 "$(GRADE150_ENV)" \
 	  --revision hessian_tsa_snr_lp build/lp/build/flow/6_final.odb build/views/hessian_tsa_snr_lp \
+	  --revision hessian_tsa_snr_w256 build/w256/build/flow/6_final.odb build/views/hessian_tsa_snr_w256 \
+	  --environment hessian_tsa_snr_w256 "$(W256_ENV)" \
 	  --listed tests/model_check/listed_misses.txt \
 	  | tee build/model_check/table.txt
 	python3 tests/model_check/run.py $(MODEL_CHECK_TOOLS) --database build/flow/6_final.odb \
@@ -536,3 +543,92 @@ lp-paths: build/lp/build/flow/6_final.def
 	  PATH_CHECK=min PATH_COUNT=20 PATH_TO='g_*u_macro/*' $(LAYOUT) -log build/lp/paths/ff_sram_in.log \
 	  flow/path_report.tcl > /dev/null
 	for log in build/lp/paths/*.log; do echo "$$log"; grep -A4 "^slack_ps" $$log; done
+
+# Lay out the 256x256 derivative of the low-power revision in build/w256
+# It has a floorplan database of its own: the base's outline, rows, tracks and pins with the nine macros of
+# flow/floorplan_w256.json and their grid. The stages after it are the base's, with the low-power revision's gate
+# placement step. SRAM_MACRO names the macro to every stage script.
+W256_ENV := SRAM_MACRO=fakeram7_256x256 EXTRA_STEPS=flow/lp_steps.tcl
+W256_LAYOUT := cd build/w256 && $(W256_ENV) laypnr -exit -threads 8
+
+$(eval $(call stamp,w256_synth,eco/hessian_tsa_snr_w256.json constraints/hessian_tsa.sdc tools/synth.tcl))
+$(eval $(call stamp,w256_floorplan,flow/floorplan_w256.json flow/floorplan.tcl flow/libraries.tcl \
+	constraints/hessian_tsa.sdc))
+
+.PHONY: w256-synth w256 w256-place
+
+w256-synth: build/w256/build/synth/hessian_tsa.v
+w256-place: build/w256/build/flow/3_place.odb
+w256: build/w256/build/flow/6_final.odb
+
+build/w256/build/synth/hessian_tsa.v: build/w256/rtl/applied build/stamps/w256_synth.sum
+	$(W256_ENV) $(SYNTHESIS) tools/synth.tcl eco/hessian_tsa_snr_w256.json build/w256/build/synth
+
+build/w256/build/flow/2_floorplan.odb: build/w256/build/synth/hessian_tsa.v build/stamps/w256_floorplan.sum
+	mkdir -p build/w256/build/flow
+	ln -sfn $(CURDIR)/flow build/w256/flow
+	ln -sfn $(CURDIR)/constraints build/w256/constraints
+	cd build/w256 && FLOORPLAN_JSON=flow/floorplan_w256.json $(W256_ENV) laypnr -exit -threads 8 \
+	  -log build/flow/2_floorplan.log flow/floorplan.tcl
+
+build/w256/build/flow/2_pdn.odb: build/w256/build/flow/2_floorplan.odb build/stamps/pdn.sum
+	$(W256_LAYOUT) -log build/flow/2_pdn.log flow/pdn.tcl
+
+build/w256/build/flow/2_scan.odb: build/w256/build/flow/2_pdn.odb build/stamps/scan.sum
+	$(W256_LAYOUT) -log build/flow/2_scan.log flow/scan_swap.tcl
+
+build/w256/build/flow/3_place.odb: build/w256/build/flow/2_scan.odb build/stamps/place.sum build/stamps/lp_steps.sum
+	$(W256_LAYOUT) -log build/flow/3_place.log flow/place.tcl
+
+build/w256/build/flow/3_place.def: build/w256/build/flow/3_place.odb ;
+
+build/w256/build/flow/3_spares.odb: build/w256/build/flow/3_place.odb build/stamps/spares.sum
+	cd build/w256 && python3 flow/spare_plan.py --srams 9 --def build/flow/3_place.def \
+	  --output build/flow/spare_plan.tcl
+	$(W256_LAYOUT) -log build/flow/3_spares.log flow/spares.tcl
+
+build/w256/build/flow/3_stitch.odb: build/w256/build/flow/3_spares.odb build/stamps/stitch.sum
+	$(W256_LAYOUT) -log build/flow/3_stitch.log flow/scan_stitch.tcl
+
+build/w256/build/flow/3_stitch.def build/w256/build/flow/3_stitch.v build/w256/build/flow/scan_chains.txt: \
+	build/w256/build/flow/3_stitch.odb ;
+
+build/w256/build/flow/4_cts.odb: build/w256/build/flow/3_stitch.odb build/stamps/cts.sum build/stamps/lp_steps.sum
+	$(W256_LAYOUT) -log build/flow/4_cts.log flow/cts.tcl
+
+build/w256/build/flow/5_route.odb: build/w256/build/flow/4_cts.odb build/stamps/route.sum build/stamps/lp_steps.sum
+	$(W256_LAYOUT) -log build/flow/5_route.log flow/route.tcl
+
+build/w256/build/flow/6_final.odb: build/w256/build/flow/5_route.odb build/stamps/finish.sum
+	$(W256_LAYOUT) -log build/flow/6_finish.log flow/finish.tcl
+
+build/w256/build/flow/6_final.def build/w256/build/flow/6_final.v: build/w256/build/flow/6_final.odb ;
+
+# Measure the derivative's core clock insertion delay and skew, at the flops and the nine gated SRAM clock pins,
+# and its SLVT share
+.PHONY: w256-clock-report w256-paths
+
+w256-clock-report: build/w256/build/flow/6_final.odb build/stamps/clock_report.sum
+	CLOCK_REPORT_DB=build/w256/build/flow/6_final.odb $(W256_ENV) $(LAYOUT) \
+	  -log build/w256/build/flow/6_clock_report.log flow/clock_report.tcl
+
+# Time the derivative's SRAM clock gate enables and SRAM paths on sign-off's parasitics
+w256-paths: build/w256/build/flow/6_final.def
+	signoff run $(W256_CONFIG) --only slack --out build/signoff/w256_slack
+	mkdir -p build/w256/paths
+	PATH_DB=build/w256/build/flow/6_final.odb PATH_SPEF=build/signoff/w256_slack/parasitics/SS.spef PATH_CORNER=SS \
+	  PATH_CHECK=max PATH_COUNT=9 PATH_TO='g_*u_gate.u_icg/ENA' $(W256_ENV) $(LAYOUT) \
+	  -log build/w256/paths/ss_enable.log flow/path_report.tcl > /dev/null
+	PATH_DB=build/w256/build/flow/6_final.odb PATH_SPEF=build/signoff/w256_slack/parasitics/FF.spef PATH_CORNER=FF \
+	  PATH_CHECK=min PATH_COUNT=9 PATH_TO='g_*u_gate.u_icg/ENA' $(W256_ENV) $(LAYOUT) \
+	  -log build/w256/paths/ff_enable.log flow/path_report.tcl > /dev/null
+	PATH_DB=build/w256/build/flow/6_final.odb PATH_SPEF=build/signoff/w256_slack/parasitics/SS.spef PATH_CORNER=SS \
+	  PATH_CHECK=max PATH_COUNT=20 PATH_FROM='g_*u_macro/clk' $(W256_ENV) $(LAYOUT) \
+	  -log build/w256/paths/ss_sram_out.log flow/path_report.tcl > /dev/null
+	PATH_DB=build/w256/build/flow/6_final.odb PATH_SPEF=build/signoff/w256_slack/parasitics/SS.spef PATH_CORNER=SS \
+	  PATH_CHECK=max PATH_COUNT=20 PATH_TO='g_*u_macro/*' $(W256_ENV) $(LAYOUT) \
+	  -log build/w256/paths/ss_sram_in.log flow/path_report.tcl > /dev/null
+	PATH_DB=build/w256/build/flow/6_final.odb PATH_SPEF=build/signoff/w256_slack/parasitics/FF.spef PATH_CORNER=FF \
+	  PATH_CHECK=min PATH_COUNT=20 PATH_TO='g_*u_macro/*' $(W256_ENV) $(LAYOUT) \
+	  -log build/w256/paths/ff_sram_in.log flow/path_report.tcl > /dev/null
+	for log in build/w256/paths/*.log; do echo "$$log"; grep -A4 "^slack_ps" $$log; done
