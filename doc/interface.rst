@@ -613,3 +613,19 @@ metal fix with each SRAM bank clocked only in the cycles that access it, so its 
 latencies, cycles per symbol and interrupt behave exactly as described above for ``hessian_tsa_snr_eco1``, and
 ``CAPS`` reads the same value. Software that needs to know the revision must take it from the chip. In test mode
 every bank is clocked in every cycle, as before.
+
+
+Derivative on the 256x256 SRAM
+------------------------------
+
+The derivative ``hessian_tsa_snr_w256`` is the low-power revision's logic with its stores in eight sample banks
+and one label bank of the kit's 256 x 256 SRAM. Its ports, registers, figures, latencies, cycles per symbol and
+interrupt behave exactly as described above for ``hessian_tsa_snr_lp``, and ``CAPS`` reads the same value. The
+stores hold the same beats in every case, also after a capture that a reset stopped, so an analysis with no new
+capture reads the same pattern as on the low-power revision. Only the storage inside the block differs:
+
+Storage
+   Sample beats ``2w`` and ``2w + 1`` share sample word ``w``, in sample bank floor(``w`` / 256), row ``w`` mod
+   256. Label beats are packed sixteen to a word: label beat ``j`` lies in slot ``j`` mod 16 of label word
+   floor(``j`` / 16), in the one label bank. The block writes a label word when its first eight beats are
+   complete and again when all sixteen are, so a group of eight beats is stored once it is complete, as before.
