@@ -525,3 +525,26 @@ What the saving cost, against the fix: 18 clock gates of 0.70 um2 each, 4.1% mor
 own, and a routed utilization of 53.41% (53.40%). Setup at SS is +24.1 ps and hold at FF +6.4 ps, against
 +21.7 ps and +8.5 ps for the fix. The SRAM clock pins arrive at 261.5 to 279.7 ps at SS, within the registers'
 spread, and the clock skew over flops and SRAM pins is 21.9 ps. runs/low-power.rst records the revision.
+
+
+Derivative on the 256x256 SRAM
+------------------------------
+
+The derivative ``hessian_tsa_snr_w256`` is the low-power revision's logic with its stores in nine macros of the
+kit's ``fakeram7_256x256`` (eight sample banks and one label bank) in place of eighteen ``fakeram_256x128``, so a
+chip that builds its memories from that macro needs no second SRAM type for this block. Nothing at its ports
+differs from the low-power revision, and it keeps the drop's outline, pins, pin order and power straps: its
+abstract is the drop's and the low-power revision's byte for byte, because the abstract obstructs M1 to M7 over
+the whole block apart from the pin access. It takes the low-power revision's place in your floorplan. All masks
+differ, and the macros stand elsewhere inside the block (flow/floorplan_w256.json). Time the chip with the
+derivative's own models. Its core clock latency at SS is 256.9 ps in sign-off's figures (251.2 ps for the
+low-power revision), and the model check found every port group of its six models within the 5 ps limit, the
+``lbl_valid`` setup arc at SS nearest it (4.76 ps pessimistic).
+
+It draws 64.2 mW on the sustained workload at TT, against 64.4 mW for the low-power revision: the nine macros
+leak 1.16 mW where the eighteen leaked 2.32 mW, and the wider capture and write paths add about 1 mW. Each access
+of a 256x256 macro costs the same 1.345 pJ an edge as one of a 256x128, so a bank accessed in every cycle pays
+2.94 mW of clock power as before, for twice the bits. The specification counts each 256x256 macro at 4.0 mW for
+IR, 36 mW over the nine as over the eighteen, and the static IR drop is 0.86% on VDD (0.90% for the low-power
+revision). Setup at SS is +30.1 ps and hold at FF +7.7 ps, and the clock skew over flops and the nine SRAM pins
+is 33.7 ps at SS. runs/w256.rst records the derivative.

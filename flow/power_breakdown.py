@@ -122,6 +122,7 @@ def main():
           f" {'leak mW':>7s}")
     macro_clock = macro_other = macro_leak = 0.0
     enabled_total = 0.0
+    macros = 0
     for name, cell, internal, switching, leakage, total in sorted(rows):
         if not cell.startswith("fakeram"):
             continue
@@ -137,11 +138,12 @@ def main():
         macro_leak += leakage * mw
         enabled = ce[1] * core_cycles
         enabled_total += enabled
+        macros += 1
         print(f"  {name:36s} {ce[1]:8.4f} {enabled:8.0f} {we[1] * core_cycles:7.0f} {clock_mw:7.3f} {other:8.4f}"
               f" {leakage * mw:7.3f}")
     print(f"  {'all':36s} {'':8s} {enabled_total:8.0f} {'':7s} {macro_clock:7.3f} {macro_other:8.4f}"
           f" {macro_leak:7.3f}")
-    print(f"  enabled bank-cycles per core cycle: {enabled_total / core_cycles:.4f} of 18")
+    print(f"  enabled bank-cycles per core cycle: {enabled_total / core_cycles:.4f} of {macros}")
 
     # Units by group
     print()

@@ -167,3 +167,35 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      - 0
      - 0
      - 53.41%
+   * - w256.rst, run w256-0, floorplan and grid stages before the plan's review (no attempt), uncommitted
+     - power grid, 9 macros
+     -
+     -
+     -
+     -
+     -
+     -
+   * - w256.rst, run w256-1, the reviewed RTL with the released stages, uncommitted
+     - routed, 0 overflow (13.17%)
+     - +10.6 (global routes)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 1 (M4 spacing between two macros)
+     - 
+   * - w256.rst, run w256-2, label bank 0.144 um further east, 0cf0c0a
+     - routed, 0 overflow (13.27%), 1,894 hold cells
+     - +25.3 (extracted)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 53.32%, 53.80%
+   * - w256-record.txt, the derivative with --record, 2bcbf87
+     - sign-off, PASS, 64.2 mW
+     - +30.1
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 53.80%

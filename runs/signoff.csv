@@ -79,3 +79,19 @@ hessian_tsa_snr_lp,setup_slack_ns,0.024146
 hessian_tsa_snr_lp,synth_cells,49295
 hessian_tsa_snr_lp,timed_endpoints,49871
 hessian_tsa_snr_lp,wire_length_um,470245
+hessian_tsa_snr_w256,bench_cycles_per_symbol,20.0109
+hessian_tsa_snr_w256,bench_lanes,6
+hessian_tsa_snr_w256,cell_area_um2,9439.86
+hessian_tsa_snr_w256,core_area_um2,64738.1
+hessian_tsa_snr_w256,die_area_um2,66135.9
+hessian_tsa_snr_w256,excepted_endpoints,2848
+hessian_tsa_snr_w256,exceptions,10
+hessian_tsa_snr_w256,hold_slack_ns,0.007693
+hessian_tsa_snr_w256,mac_slots_per_symbol,120.065
+hessian_tsa_snr_w256,max_delays_ns,0.9
+hessian_tsa_snr_w256,period_ns,0.91428
+hessian_tsa_snr_w256,power_mw,64.17
+hessian_tsa_snr_w256,setup_slack_ns,0.030131
+hessian_tsa_snr_w256,synth_cells,51361
+hessian_tsa_snr_w256,timed_endpoints,51449
+hessian_tsa_snr_w256,wire_length_um,547202
