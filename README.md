@@ -7,7 +7,8 @@ error power per polarization less a calibrated noise power. The block is one fla
 clock of 1.09375 GHz, an AHB-Lite register interface on a 400 MHz fabric clock, six MAC lanes, about 46,400
 cells at synthesis and 18 `fakeram_256x128` macros.
 
-It comes in five revisions with the same outline, pins, SRAM placement and power grid. The base revision
+It comes in six revisions with the same outline and pins; the first five also share their SRAM placement and
+power grid. The base revision
 `hessian_tsa` is built from rtl/, frozen at commit 11ae5bc. The final RTL drop `hessian_tsa_snr` adds signal
 and error power per tributary (XI, XQ, YI, YQ); it is the patch eco/snr_rtl.patch on a copy of the frozen RTL,
 laid out on the base's floorplan database. Its first metal fix `hessian_tsa_snr_eco1` adds an interrupt for
@@ -18,7 +19,10 @@ laid out anew on every layer in the drop's floorplan, so that a chip can take it
 (runs/grade-150.rst). The low-power revision `hessian_tsa_snr_lp` is the fix's RTL with a clock gate in front of
 each SRAM (eco/lp_rtl.patch), open only in the cycles that access that bank, laid out anew in the drop's
 floorplan at 1.09375 GHz; it draws 64.4 mW on the sustained workload against the fix's 117.0 mW
-(runs/low-power.rst).
+(runs/low-power.rst). The derivative `hessian_tsa_snr_w256` is the low-power revision's function on nine
+`fakeram7_256x256` macros, eight sample banks and one label bank (eco/w256_rtl.patch), laid out anew in the
+drop's outline and pins on a floorplan database of its own, for chips that build their memories from that
+macro; it draws 64.2 mW (runs/w256.rst).
 
 ![Routed base layout, coloured by unit](runs/route-base.png)
 
@@ -26,9 +30,13 @@ floorplan at 1.09375 GHz; it draws 64.4 mW on the sustained workload against the
 
 ![Routed low-power revision, its 18 SRAM clock gates ringed](runs/route-lp.png)
 
-All five revisions are **signed off**. **Release 1.4 is commit ad801ea**, on which `signoff run --release`
+![Routed 256x256 derivative, its nine SRAM clock gates ringed](runs/route-w256.png)
+
+All six revisions are **signed off**. **Release 1.4 is commit ad801ea**, on which `signoff run --release`
 passed for the base, the drop, the fix, the 150 GBd grade and the low-power revision from a clean checkout
-(runs/release-1.4.rst). The first four are unchanged from release 1.3 (commit e9b5ec7, runs/release-1.3.rst),
+(runs/release-1.4.rst). The 256x256 derivative is signed off by its record run (`signoff run --record`, SIGNOFF
+PASS with 30 checks) on the working build of commit 2bcbf87 (runs/w256-record.txt); release 1.5, with all six,
+has not been run yet. The first four are unchanged from release 1.3 (commit e9b5ec7, runs/release-1.3.rst),
 whose layouts the release run rebuilt byte for byte with the same recorded figures. Releases 1.2 (commit
 6509ba3), 1.1 (commit ad46efe) and 1.0 (commit f2481f7) stay buildable from their commits. The low-power
 revision meets the specification's 75 mW with 64.4 mW.
@@ -41,35 +49,62 @@ on the working build of commit ad801ea, and the low-power revision's clock repor
 (runs/low-power.rst). The recorded figures of runs/signoff.csv come from the record runs on commit 4c614cc for
 the base and the drop (runs/signoff-record.txt), on commit 5121e92 for the fix (runs/eco1.rst), on commit
 3e43287 for the grade (runs/grade-150-record.txt) and on commit 77662e0 for the low-power revision
-(runs/low-power-record.txt), and the release run matched them.
+(runs/low-power-record.txt), and the release run matched them. The derivative's column comes from its record
+run on commit 2bcbf87, its clock report, path tables and own checks, and `make w256-abort` and `make intent` on
+the working build of commit 7c3df1a (runs/w256.rst).
 
-| Target | Specification | Base | Drop | Fix | 150 GBd grade | Low-power revision | Run |
-|---|---|---|---|---|---|---|---|
-| Core clock period, longest `set_max_delay` | 1/128 of the symbol rate; a crossing within one core period | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 853.33 ps, 850 ps | 914.28 ps, 900 ps | sign-off `sdc` |
-| Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 12 bench runs | bit-exact in all 12 bench runs, per tributary too | bit-exact in all 12 bench runs, and `irq_done` and the flags against the model at every edge of `abort_interrupt` | bit-exact in all 12 bench runs, on the fix's RTL and the grade's netlist | bit-exact in all 12 bench runs, on the fix's bench, the revision's RTL and netlist | sign-off `bench` |
-| `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.033 * 6 = 120.20 | 20.011 * 6 = 120.07 | sign-off `goals` |
-| Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | 6 | 6 | 6 | 6 | runs/lanes.rst |
-| Cells at synthesis | about 50,000; drop about 8% more | 46,404 | 49,286 (+6.2%) | 49,178 for the resynthesized fix (the layout keeps the drop's cells) | 52,181 (+6.1% on the fix, synthesized at 853.33 ps) | 49,295 | sign-off `size` |
-| Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.52% of the cells, 1.04% of their area | the same cells, 1.44%, 0.97% | 8 taken, 632 spares left | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | `make check-floorplan`, views/*/\*_spares.csv |
-| Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | sign-off `mutants` |
-| Surviving mutants of three draws | a test for each | 9, each caught by an intent check outside sign-off | the same 9, each caught | the drop's 4 in the default draw, and the same 9, each caught by its intent check | the fix's RTL: the fix's intent run covers it | the fix's 9, each caught by its intent check, and 2 edits that hold an SRAM gate open, caught by the gate check | `make intent` |
-| Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | sign-off `coverage` |
-| Setup slack, func and shift, SS | not negative | +36.7 ps, +436.6 ps | +21.7 ps, +380.2 ps | +21.7 ps, +380.2 ps | +27.4 ps, +354.1 ps at 853.33 ps | +24.1 ps, +385.6 ps | sign-off `slack` |
-| Hold slack, func and shift, FF | not negative | +5.9 ps, +5.9 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +6.4 ps, +6.4 ps | sign-off `slack` |
-| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 280.3 ps, 38.6 ps | 290.4 ps, 39.6 ps | 290.4 ps, 39.6 ps | 295.5 ps, 33.8 ps | 281.3 ps, 21.9 ps (SRAM pins 261.5 to 279.7 ps, behind their gates) | `make clock-report`, `make snr-clock-report`, `make eco1-clock-report`, `make g150-clock-report`, `make lp-clock-report` |
-| SLVT share | at most 35% of cells | 13.0% | 5.9% | 5.9% | 9.5% | 7.4% | the same |
-| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 52.03%, 52.56% (51.90%, 52.43% without spares) | 52.89%, 53.40% (52.76%, 53.27% without spares) | the drop's cells, 53.40% routed | 53.26%, 53.73% (grade's target at most 56%) | 52.91%, 53.41% (target at most 56%) | `make check-floorplan`, sign-off `placement` |
-| Outline | 1.6:1, frozen at RTL freeze | 325.30 x 203.31 um | the same | the same | the same | the same | sign-off `goals` |
-| Pin edges, macro rows and orientations, layers | as planned | all pass | all pass | all pass, the taken spare flop on its chain | all pass | all pass, each SRAM clock behind its own gate | `make check-floorplan`, `make snr-check-floorplan`, `make eco1-check-floorplan`, `make lp-check-floorplan` |
-| Pins and macros against the base's | equal | | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | `make compare-layouts`, sign-off `frozen` |
-| Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418 flops, fabric chain of 372 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 756 | fabric chain of 757 with the taken flop, inverted | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | `make scan-shift-final`, `make snr-scan-shift`, `make eco1-scan-shift`, `make g150-scan-shift`, `make lp-scan-shift` |
-| Abstract in a chip | every edge's pins reached, supplies joined | 257 nets routed, 0 violations, 0 unrouted, 30 of 30 straps joined | the same | the same pins and shapes as the drop's; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract apart from its name; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | `make integration-trial` |
-| Timing models | func and shift at SS, TT and FF | 6 models, every port group within 1.6 ps of flat timing | 6 models, within 2.7 ps | 6 models, within 0.48 ps | 6 models, within 2.83 ps | 6 models, within 0.48 ps but `label_in` setup, 2.91 ps at TT and 5.10 ps at SS (listed miss, pessimistic) | `make model-check` |
-| Power on the sustained workload at TT | no limit; at most 75 mW for the low-power revision | 117.4 mW | 117.0 mW | 117.0 mW | 123.7 mW (leakage 2.4 mW) | 64.4 mW (leakage 2.4 mW) | sign-off `power` |
-| Static IR drop | 3% per rail | 1.17% (SRAM power is an estimate) | 1.29% | 1.29% | 1.17% | 0.90% | sign-off `ir` |
-| DRC, LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | sign-off `drc`, `lvs` |
-| Equivalence with the RTL | proved | proved | proved | proved against the resynthesized fix | proved | proved | sign-off `equiv`, `make equivalence` |
-| Metal-only change | base layers, clock tree, pins and M5 to M9 as released | | | 0 cells added, removed, resized or moved; 26 nets rerouted; 0 changes on M5 to M9 and V4 to V8 | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | sign-off `frozen`, runs/eco1.rst |
+| Target | Specification | Base | Drop | Fix | 150 GBd grade | Low-power revision | 256x256 derivative | Run |
+|---|---|---|---|---|---|---|---|---|
+| Core clock period, longest `set_max_delay` | 1/128 of the symbol rate; a crossing within one core period | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 853.33 ps, 850 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | sign-off `sdc` |
+| Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 12 bench runs | bit-exact in all 12 bench runs, per tributary too | bit-exact in all 12 bench runs, and `irq_done` and the flags against the model at every edge of `abort_interrupt` | bit-exact in all 12 bench runs, on the fix's RTL and the grade's netlist | bit-exact in all 12 bench runs, on the fix's bench, the revision's RTL and netlist | bit-exact in all 12 bench runs, on the fix's bench, the derivative's RTL and netlist; equal to the low-power revision at every port and edge in 339 captures stopped by a reset (`make w256-abort`) | sign-off `bench` |
+| `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.033 * 6 = 120.20 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | sign-off `goals` |
+| Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | 6 | 6 | 6 | 6 | 6 | runs/lanes.rst |
+| Cells at synthesis | about 50,000; drop about 8% more | 46,404 | 49,286 (+6.2%) | 49,178 for the resynthesized fix (the layout keeps the drop's cells) | 52,181 (+6.1% on the fix, synthesized at 853.33 ps) | 49,295 | 51,361 (+4.2% on the low-power revision) | sign-off `size` |
+| Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.52% of the cells, 1.04% of their area | the same cells, 1.44%, 0.97% | 8 taken, 632 spares left | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | `make check-floorplan`, views/*/\*_spares.csv |
+| Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 29 of 30, 15 of 20 | sign-off `mutants` |
+| Surviving mutants of three draws | a test for each | 9, each caught by an intent check outside sign-off | the same 9, each caught | the drop's 4 in the default draw, and the same 9, each caught by its intent check | the fix's RTL: the fix's intent run covers it | the fix's 9, each caught by its intent check, and 2 edits that hold an SRAM gate open, caught by the gate check | the low-power revision's 9 and 2 gate edits, and the inverted gate clock of the default draw, each caught by `make intent`; the held word's load of the control draw, caught by `make w256-abort` | `make intent` |
+| Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | sign-off `coverage` |
+| Setup slack, func and shift, SS | not negative | +36.7 ps, +436.6 ps | +21.7 ps, +380.2 ps | +21.7 ps, +380.2 ps | +27.4 ps, +354.1 ps at 853.33 ps | +24.1 ps, +385.6 ps | +30.1 ps, +413.1 ps | sign-off `slack` |
+| Hold slack, func and shift, FF | not negative | +5.9 ps, +5.9 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +6.4 ps, +6.4 ps | +7.7 ps, +7.7 ps | sign-off `slack` |
+| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 280.3 ps, 38.6 ps | 290.4 ps, 39.6 ps | 290.4 ps, 39.6 ps | 295.5 ps, 33.8 ps | 281.3 ps, 21.9 ps (SRAM pins 261.5 to 279.7 ps, behind their gates) | 293.4 ps, 33.7 ps (SRAM pins 259.7 to 274.4 ps, behind their gates) | `make clock-report`, `make snr-clock-report`, `make eco1-clock-report`, `make g150-clock-report`, `make lp-clock-report`, `make w256-clock-report` |
+| SLVT share | at most 35% of cells | 13.0% | 5.9% | 5.9% | 9.5% | 7.4% | 6.3% | the same |
+| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 52.03%, 52.56% (51.90%, 52.43% without spares) | 52.89%, 53.40% (52.76%, 53.27% without spares) | the drop's cells, 53.40% routed | 53.26%, 53.73% (grade's target at most 56%) | 52.91%, 53.41% (target at most 56%) | 53.32%, 53.80% (target at most 56%) | `make check-floorplan`, sign-off `placement` |
+| Outline | 1.6:1, frozen at RTL freeze | 325.30 x 203.31 um | the same | the same | the same | the same | the same | sign-off `goals` |
+| Pin edges, macro rows and orientations, layers | as planned | all pass | all pass | all pass, the taken spare flop on its chain | all pass | all pass, each SRAM clock behind its own gate | all pass against flow/floorplan_w256.json, each SRAM clock behind its own gate | `make check-floorplan`, `make snr-check-floorplan`, `make eco1-check-floorplan`, `make lp-check-floorplan`, `make w256-check-floorplan` |
+| Pins and macros against the base's | equal | | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins equal, 9 SRAMs at the places of flow/floorplan_w256.json; outline, pins and pin order equal to the drop's | `make compare-layouts`, sign-off `frozen` |
+| Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418 flops, fabric chain of 372 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 756 | fabric chain of 757 with the taken flop, inverted | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,548 to 1,549 flops, fabric chain of 757 | `make scan-shift-final`, `make snr-scan-shift`, `make eco1-scan-shift`, `make g150-scan-shift`, `make lp-scan-shift`, `make w256-scan-shift` |
+| Abstract in a chip | every edge's pins reached, supplies joined | 257 nets routed, 0 violations, 0 unrouted, 30 of 30 straps joined | the same | the same pins and shapes as the drop's; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract apart from its name; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | `make integration-trial` |
+| Timing models | func and shift at SS, TT and FF | 6 models, every port group within 1.6 ps of flat timing | 6 models, within 2.7 ps | 6 models, within 0.48 ps | 6 models, within 2.83 ps | 6 models, within 0.48 ps but `label_in` setup, 2.91 ps at TT and 5.10 ps at SS (listed miss, pessimistic) | 6 models, within 4.76 ps (`label_in` setup at SS, pessimistic) | `make model-check` |
+| Power on the sustained workload at TT | no limit; at most 75 mW for the low-power revision | 117.4 mW | 117.0 mW | 117.0 mW | 123.7 mW (leakage 2.4 mW) | 64.4 mW (leakage 2.4 mW) | 64.2 mW (leakage 1.2 mW) | sign-off `power` |
+| Static IR drop | 3% per rail | 1.17% (SRAM power is an estimate) | 1.29% | 1.29% | 1.17% | 0.90% | 0.86% (each SRAM counted at 4.0 mW) | sign-off `ir` |
+| DRC, LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | sign-off `drc`, `lvs` |
+| Equivalence with the RTL | proved | proved | proved | proved against the resynthesized fix | proved | proved | proved | sign-off `equiv`, `make equivalence` |
+| Metal-only change | base layers, clock tree, pins and M5 to M9 as released | | | 0 cells added, removed, resized or moved; 26 nets rerouted; 0 changes on M5 to M9 and V4 to V8 | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | sign-off `frozen`, runs/eco1.rst |
+
+## Changes since release 1.4
+
+- The 256x256 derivative `hessian_tsa_snr_w256` (Hessian-TSA plan, section Derivative on the 256x256 SRAM;
+  runs/w256.rst): the low-power revision's RTL with eco/w256_rtl.patch, eight sample banks and one label bank of
+  `fakeram7_256x256`. A sample word holds two beats and a label word sixteen, with interleaved bits. A capture
+  that a reset stops flushes its held beat, and the eighth beat of a label group writes the group, each by a
+  write that merges the old half at the macro's pins, so the stores hold what the low-power revision's hold.
+  The plan was reviewed before the first layout run (W-1 to W-12 in the design review); the review found that
+  the first RTL changed an analysis after a stopped capture, and the merging writes answer it.
+- Its floorplan (flow/make_floorplan_w256.py, flow/floorplan_w256.json): the drop's outline and pins, each
+  sample bank where a back-to-back pair stood, facing its own channel, and the label bank at the north row's
+  east end. `make w256` lays it out on a floorplan database of its own with the released stages and the
+  low-power revision's gate step. Run w256-2 met every target; run w256-1 left one M4 spacing violation between
+  two macros.
+- The stage scripts, the SDC's SRAM derate and the own checks take the SRAM by name (`SRAM_MACRO`, `--sram`,
+  `--floorplan`, the design description's `macros`); the released revisions' layouts and views rebuild byte
+  for byte.
+- tests/w256_abort (`make w256-abort`, in CI) compares the derivative with the low-power revision at every port
+  and edge over 339 captures stopped by a reset, counts its read selects, and catches the control draw's new
+  survivor. flow/routing_map.py measures routing use by region (`make w256-routing`).
+- `make intent` gains a run of its own in test mode for the low-power revision and the derivative, where the
+  SRAM gate check's test-mode part fires (447,408 times over the 18 banks, 223,704 over the nine) and catches the
+  test enable tied low, and an edit that inverts a gate's clock. The model check's listed miss now carries its
+  traced cause.
 
 ## Changes from release 1.3 to 1.4
 
@@ -140,25 +175,39 @@ the base and the drop (runs/signoff-record.txt), on commit 5121e92 for the fix (
 
 ## What is closed and what is open
 
-Closed: the specification with the drop's section, its metal fix, the 150 GBd grade and the low-power
-revision, the reference model and its cases, the RTL of every revision at full size, the bench of each with
-mutants and coverage, one set of constraints for both modes of every revision, the layout of the base, the
-drop, the grade and the low-power revision through GDS with their spare cells, the fix made in M1 to M4 alone
-on the drop's routed layout, the comparison of each revision's pins and SRAMs with the base's, the hand-off
-views of all five (`make views`), the integration trial of all five, the model check of all five with two
-listed misses, the intent runs of the base, the drop, the fix and the low-power revision, the low-power
-revision's power goal (64.4 mW against 75 mW), and every sign-off check of all five.
+Closed: the specification with the drop's section, its metal fix, the 150 GBd grade, the low-power revision and
+the 256x256 derivative, the reference model and its cases, the RTL of every revision at full size, the bench of
+each with mutants and coverage, one set of constraints for both modes of every revision, the layout of the
+base, the drop, the grade, the low-power revision and the derivative through GDS with their spare cells, the
+fix made in M1 to M4 alone on the drop's routed layout, the comparison of each revision's pins with the base's
+and of its SRAMs with the base's or, for the derivative, with its own floorplan, the hand-off views of all six
+(`make views`), the integration trial of all six, the model check of all six with two listed misses, the intent
+runs of the base, the drop, the fix, the low-power revision and the derivative, the power goal of the
+low-power revision (64.4 mW) and of the derivative (64.2 mW) against 75 mW, and every sign-off check of all
+six.
 
 Open, and written down where it applies:
 
+- Release 1.5, the release run of all six revisions from a clean checkout, has not been run yet.
 - The low-power revision's timing model of `lbl_valid` setup at SS is 5.10 ps pessimistic against flat timing,
-  over the model check's 5 ps limit, in both modes. It stays a listed miss of `make model-check`
-  (tests/model_check/listed_misses.txt); its cause was not found. The revision's gate check in test mode did
-  not fire in any bench run, since the locked bench does not use the macros in test mode; the floorplan check
-  traces each gate's test enable to `test_mode` instead. A gate held open changes only power, so the two edits
-  that hold one open are survivors of any port test, caught by the gate check in `make intent`. The intent run
-  covers the RTL, not the routed netlist. Measures (b) to (d) of the plan were not taken, since (a) met the
-  target with 10.6 mW to spare.
+  over the model check's 5 ps limit, in both modes. The model writer times the input arcs with `lbl_ready` at
+  the last load of its tables (184.32 fF), and in that layout the `lbl_ready` port net also drives the gate
+  that joins `lbl_valid` and `lbl_ready`; only a new layout would clear it, so it stays a listed miss of
+  `make model-check` (tests/model_check/listed_misses.txt). The derivative's same arc is 4.76 ps pessimistic,
+  inside the limit, and was not traced. A gate held open changes only power, so the two edits that hold one
+  open are survivors of any port test, caught by the gate check in `make intent`; so is the derivative's
+  default-draw survivor, a gate's clock inverted, which zero-delay simulation cannot show at the ports. The
+  intent runs cover the RTL, not the routed netlist. The test-mode run checks the gates, not the test-mode
+  results of the power accumulators, which the interface does not specify. Measures (b) to (d) of the
+  low-power plan were not taken, since (a) met the target with 10.6 mW to spare.
+- The derivative: its control draw's survivor (the held word's load) is caught by `make w256-abort`, not by
+  the locked bench, which has no stopped capture followed by an analysis; sign-off still counts it (15 of 20,
+  against 70%). `make w256-abort` runs one lane count, one seed and N of 256 and 512. A new capture started
+  right after an abort, which the two-cycle flush could meet, was reasoned to be impossible (a start takes
+  several fabric cycles through the synchronizers) and was not simulated. Its wire is 16.4% longer than the
+  low-power revision's, of which the doubled channel write nets and the merging selects were estimated, not
+  traced net by net. The west strips next to the capture pins stayed empty. CI runs the derivative's early
+  check, placed floorplan check and `make w256-abort`, not its bench with mutants, which `make signoff` runs.
 
 - The DRC deck runs on a sample of the die's windows, as the sign-off command chooses them. The kit has no
   antenna rules, so antennas are not judged.
@@ -202,18 +251,20 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 | Command | What it does |
 |---|---|
 | `make test` | What CI runs: the model's self-checks, the bench of each revision (the fix's and the low-power revision's too) with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check. Its steps run two at a time. It took 14.2 minutes with an empty HOME on a clean clone of commit ad801ea, while `make intent` ran beside it |
-| `make signoff` | Rebuilds all five revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all five) |
+| `make signoff` | Rebuilds all six revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all six) |
+| `make w256` | The 256x256 derivative: synthesis and layout on its own floorplan database in build/w256 |
+| `make w256-abort`, `make w256-paths`, `make w256-routing`, `make w256-picture` | The derivative against the low-power revision at every port after stopped captures, with its read select coverage; its gate enable and SRAM paths with sign-off's parasitics; its routing use by region against the low-power revision's; its layout picture with its gates ringed |
 | `make lp` | The low-power revision: synthesis and layout on the drop's floorplan database in build/lp |
 | `make lp-paths`, `make lp-drop-power`, `make lp-picture` | The revision's gate enable and SRAM paths with sign-off's parasitics, the drop's power broken down, and the revision's layout picture with its gates ringed |
 | `make g150` | The 150 GBd grade: synthesis at 853.33 ps and layout on the drop's floorplan database in build/g150 |
 | `make g150-start`, `make g150-paths` | The drop's layout timed at the grade's period, and the grade's layout, with sign-off's parasitics, the failing or nearest endpoints grouped by unit and class |
 | `make eco1` | The metal fix on the drop's routed database: spare connections, routing of the changed nets with the rest held, and the final views |
 | `make eco1-record` | The fix's changed nets drawn over the placement, and its wiring by layer against the drop's |
-| `make views` | The hand-off views of all five revisions under build/views/ (views/README.rst) |
-| `make compare-layouts` | The drop's pins and SRAMs against the base's, then broken copies that must fail |
+| `make views` | The hand-off views of all six revisions under build/views/ (views/README.rst) |
+| `make compare-layouts` | Each revision's pins and SRAMs against the base's (the derivative's SRAMs against flow/floorplan_w256.json), then broken copies that must fail |
 | `make integration-trial` | Routes a test die to every pin of each revision's abstract, then broken copies that must fail |
 | `make model-check` | Compares each timing model with the routed block timed flat, then broken models that must fail |
-| `make intent` | The bench of each revision with the intent checks, then the nine surviving mutants, and for the low-power revision the SRAM gate check with its edits |
+| `make intent` | The bench of each revision with the intent checks, then the nine surviving mutants, and for the low-power revision and the derivative the SRAM gate check with its edits and a run of its own in test mode |
 | `make spare-maps` | The spare map of each revision; `python3 flow/find_spares.py --def X --instance Y` lists the nearest free spares |
 | `make picture` | The layout picture of the placed DEF (`python3 flow/picture.py --def X --output Y` draws any DEF) |
 | `make lanes` | Synthesis at 3 to 6 lanes, the counts of runs/lanes.rst |
