@@ -185,6 +185,8 @@ w256-check-floorplan-placed: build/w256/build/flow/3_stitch.def
 	python3 tests/floorplan_check/break_sram_gate.py build/w256/build/flow/3_stitch.def \
 	  --design eco/hessian_tsa_snr_w256.json --floorplan flow/floorplan_w256.json --cell ICGx8DC_ASAP7_75t_R \
 	  --bank 'g_label_bank[0].u_bank' --out build/w256/broken_gates
+	python3 tests/floorplan_check/run.py build/w256/build/flow/3_stitch.def --design eco/hessian_tsa_snr_w256.json \
+	  --floorplan flow/floorplan_w256.json --sram fakeram7_256x256 --out build/w256/floorplan_check
 
 # Break the drop's power down by group, unit and SRAM pin, with the workload's bank accesses, from sign-off's
 # power check on the drop's routed layout

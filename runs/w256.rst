@@ -278,6 +278,9 @@ Checks of the derivative
   test-mode check 223,704 times over the nine banks and caught the test enable tied low.
 - Floorplan and scan check with the ``sram gates`` item for nine banks on the stitched and the routed layout,
   each against flow/floorplan_w256.json, and the item seen failing on two broken copies of the label bank's gate.
+  The check's other items, which learned the nine-macro description, failed on eight broken copies of the
+  stitched layout (tests/floorplan_check/run.py with ``--floorplan flow/floorplan_w256.json``), among them a
+  sample bank flipped and one mirrored.
 - Scan shift through all 8 chains and the four-state run on the routed netlist pass (``make w256-scan-shift``,
   ``make w256-xcheck``).
 - ``make compare-layouts``: 259 pins equal to the base's and 9 macros at the places of flow/floorplan_w256.json;

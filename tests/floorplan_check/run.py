@@ -8,6 +8,8 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+SRAM = "fakeram_256x128"
+OPTIONS = []
 
 
 def move_pin_across(text):
@@ -21,8 +23,15 @@ def move_pin_across(text):
 
 def flip_macro(text):
     # Turn the first north bank upside down
-    pattern = re.compile(r"(- g_sample_bank\\\[0\\\]\.u_bank\.u_macro fakeram_256x128 .*?\)\s+)FN(\s)")
+    pattern = re.compile(r"(- g_sample_bank\\\[0\\\]\.u_bank\.u_macro " + re.escape(SRAM) + r" .*?\)\s+)F?N(\s)")
     return pattern.sub(lambda match: match.group(1) + "FS" + match.group(2), text, count=1)
+
+
+def turn_macro(text):
+    # Mirror the first north bank, so that its pins face the other way
+    pattern = re.compile(r"(- g_sample_bank\\\[0\\\]\.u_bank\.u_macro " + re.escape(SRAM) + r" .*?\)\s+)(F?N)(\s)")
+    return pattern.sub(lambda match: match.group(1) + ("N" if match.group(2) == "FN" else "FN") + match.group(3), text,
+                       count=1)
 
 
 def unscan_flop(text):
@@ -58,7 +67,8 @@ def truncate(text):
 
 CASES = [
     ("pin moved to the wrong edge", move_pin_across, ["FAIL pin edges", "FAIL pin places"]),
-    ("north bank flipped", flip_macro, ["FAIL macro places", "FAIL macro rows", "FAIL keep-outs"]),
+    ("north bank flipped", flip_macro, ["FAIL macro places", "FAIL macro rows"]),
+    ("north bank mirrored", turn_macro, ["FAIL macro places", "FAIL keep-outs"]),
     ("pin escape unblocked", unblock_escape, ["FAIL keep-outs"]),
     ("signal pin on a supply layer", raise_pin, ["FAIL routing layers"]),
     ("flop left without scan", unscan_flop, ["FAIL scan flops"]),
@@ -68,7 +78,7 @@ CASES = [
 
 
 def check(path):
-    run = subprocess.run([sys.executable, os.path.join(ROOT, "flow/check_floorplan.py"), "--def", path],
+    run = subprocess.run([sys.executable, os.path.join(ROOT, "flow/check_floorplan.py"), "--def", path, *OPTIONS],
                          capture_output=True, text=True)
     return run.returncode, run.stdout.splitlines(), run.stderr
 
@@ -77,7 +87,13 @@ def main():
     parser = argparse.ArgumentParser(description="Show that the floorplan check fails on broken layouts.")
     parser.add_argument("layout", nargs="?", default=os.path.join(ROOT, "build/flow/3_place.def"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build/floorplan_check"))
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
+    parser.add_argument("--floorplan", default=os.path.join(ROOT, "flow/floorplan.json"))
+    parser.add_argument("--sram", default="fakeram_256x128", help="the SRAM macro of the layout")
     arguments = parser.parse_args()
+    global SRAM, OPTIONS
+    SRAM = arguments.sram
+    OPTIONS = ["--design", arguments.design, "--floorplan", arguments.floorplan]
 
     if not os.path.isfile(arguments.layout):
         print(f"floorplan_check: FAIL, there is no layout {arguments.layout}")
