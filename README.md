@@ -32,11 +32,11 @@ macro; it draws 64.2 mW (runs/w256.rst).
 
 ![Routed 256x256 derivative, its nine SRAM clock gates ringed](runs/route-w256.png)
 
-All six revisions are **signed off**. **Release 1.4 is commit ad801ea**, on which `signoff run --release`
-passed for the base, the drop, the fix, the 150 GBd grade and the low-power revision from a clean checkout
-(runs/release-1.4.rst). The 256x256 derivative is signed off by its record run (`signoff run --record`, SIGNOFF
-PASS with 30 checks) on the working build of commit 2bcbf87 (runs/w256-record.txt); release 1.5, with all six,
-has not been run yet. The first four are unchanged from release 1.3 (commit e9b5ec7, runs/release-1.3.rst),
+All six revisions are **signed off**. **Release 1.5 is commit ee05acf**, on which `signoff run --release`
+passed for the base, the drop, the fix, the 150 GBd grade, the low-power revision and the 256x256 derivative
+from a clean checkout in 142 minutes (runs/release-1.5.rst). The first five are unchanged from release 1.4
+(commit ad801ea, runs/release-1.4.rst), whose layouts the release run rebuilt byte for byte with the same
+recorded figures. Later commits change only tests and documents. The first four are unchanged from release 1.3 (commit e9b5ec7, runs/release-1.3.rst),
 whose layouts the release run rebuilt byte for byte with the same recorded figures. Releases 1.2 (commit
 6509ba3), 1.1 (commit ad46efe) and 1.0 (commit f2481f7) stay buildable from their commits. The low-power
 revision meets the specification's 75 mW with 64.4 mW.
@@ -44,13 +44,13 @@ revision meets the specification's 75 mW with 64.4 mW.
 ## Targets and results
 
 The figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
-ad801ea, which ended SIGNOFF PASS for all five revisions (runs/release-1.4.txt), the intent run `make intent`
-on the working build of commit ad801ea, and the low-power revision's clock report and path tables
+ee05acf, which ended SIGNOFF PASS for all six revisions (runs/release-1.5.txt), the intent run `make intent`
+on the working build of commit 7c3df1a, and the low-power revision's clock report and path tables
 (runs/low-power.rst). The recorded figures of runs/signoff.csv come from the record runs on commit 4c614cc for
 the base and the drop (runs/signoff-record.txt), on commit 5121e92 for the fix (runs/eco1.rst), on commit
 3e43287 for the grade (runs/grade-150-record.txt) and on commit 77662e0 for the low-power revision
-(runs/low-power-record.txt), and the release run matched them. The derivative's column comes from its record
-run on commit 2bcbf87, its clock report, path tables and own checks, and `make w256-abort` and `make intent` on
+(runs/low-power-record.txt), and the release run matched them. The derivative's column comes from the release 1.5 run (runs/release-1.5.txt),
+which matched its record run on commit 2bcbf87, its clock report, path tables and own checks, and `make w256-abort` and `make intent` on
 the working build of commit 7c3df1a (runs/w256.rst).
 
 | Target | Specification | Base | Drop | Fix | 150 GBd grade | Low-power revision | 256x256 derivative | Run |
@@ -81,7 +81,7 @@ the working build of commit 7c3df1a (runs/w256.rst).
 | Equivalence with the RTL | proved | proved | proved | proved against the resynthesized fix | proved | proved | proved | sign-off `equiv`, `make equivalence` |
 | Metal-only change | base layers, clock tree, pins and M5 to M9 as released | | | 0 cells added, removed, resized or moved; 26 nets rerouted; 0 changes on M5 to M9 and V4 to V8 | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | sign-off `frozen`, runs/eco1.rst |
 
-## Changes since release 1.4
+## Changes from release 1.4 to 1.5
 
 - The 256x256 derivative `hessian_tsa_snr_w256` (Hessian-TSA plan, section Derivative on the 256x256 SRAM;
   runs/w256.rst): the low-power revision's RTL with eco/w256_rtl.patch, eight sample banks and one label bank of
@@ -188,7 +188,6 @@ six.
 
 Open, and written down where it applies:
 
-- Release 1.5, the release run of all six revisions from a clean checkout, has not been run yet.
 - The low-power revision's timing model of `lbl_valid` setup at SS is 5.10 ps pessimistic against flat timing,
   over the model check's 5 ps limit, in both modes. The model writer times the input arcs with `lbl_ready` at
   the last load of its tables (184.32 fF), and in that layout the `lbl_ready` port net also drives the gate
@@ -250,7 +249,7 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the model's self-checks, the bench of each revision (the fix's and the low-power revision's too) with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check. Its steps run two at a time. It took 14.2 minutes with an empty HOME on a clean clone of commit ad801ea, while `make intent` ran beside it |
+| `make test` | What CI runs: the model's self-checks, the bench of each revision (the fix's and the low-power revision's too) with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, the derivative's comparison with the low-power revision after stopped captures (`make w256-abort`) and the routing use test. Its steps run two at a time. It took 20.6 minutes with an empty HOME on a clean clone of commit 7c3df1a, while the release run and `make intent` ran beside it |
 | `make signoff` | Rebuilds all six revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all six) |
 | `make w256` | The 256x256 derivative: synthesis and layout on its own floorplan database in build/w256 |
 | `make w256-abort`, `make w256-paths`, `make w256-routing`, `make w256-picture` | The derivative against the low-power revision at every port after stopped captures, with its read select coverage; its gate enable and SRAM paths with sign-off's parasitics; its routing use by region against the low-power revision's; its layout picture with its gates ringed |
