@@ -249,7 +249,7 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the model's self-checks, the bench of each revision (the fix's and the low-power revision's too) with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, the derivative's comparison with the low-power revision after stopped captures (`make w256-abort`) and the routing use test. Its steps run two at a time. It took 20.6 minutes with an empty HOME on a clean clone of commit 7c3df1a, while the release run and `make intent` ran beside it |
+| `make test` | What CI runs: the model's self-checks, the bench of each revision (the fix's and the low-power revision's too) with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, the derivative's comparison with the low-power revision after stopped captures (`make w256-abort`) and the routing use test. Its steps run two at a time. It took 19.9 minutes with an empty HOME on a clean clone of commit 482e272, alone on the machine (20.6 minutes on commit 7c3df1a with the release run and `make intent` beside it) |
 | `make signoff` | Rebuilds all six revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all six) |
 | `make w256` | The 256x256 derivative: synthesis and layout on its own floorplan database in build/w256 |
 | `make w256-abort`, `make w256-paths`, `make w256-routing`, `make w256-picture` | The derivative against the low-power revision at every port after stopped captures, with its read select coverage; its gate enable and SRAM paths with sign-off's parasitics; its routing use by region against the low-power revision's; its layout picture with its gates ringed |
