@@ -632,3 +632,66 @@ w256-paths: build/w256/build/flow/6_final.def
 	  PATH_CHECK=min PATH_COUNT=20 PATH_TO='g_*u_macro/*' $(W256_ENV) $(LAYOUT) \
 	  -log build/w256/paths/ff_sram_in.log flow/path_report.tcl > /dev/null
 	for log in build/w256/paths/*.log; do echo "$$log"; grep -A4 "^slack_ps" $$log; done
+
+# Lay out the compact derivative in build/compact
+# It takes the 256x256 derivative's synthesized netlist unchanged and a floorplan database of its own: the smaller
+# outline, rows, tracks, pins and nine macros of flow/floorplan_compact.json. The stages after it are the
+# derivative's.
+COMPACT_ENV := SRAM_MACRO=fakeram7_256x256 EXTRA_STEPS=flow/lp_steps.tcl
+COMPACT_LAYOUT := cd build/compact && $(COMPACT_ENV) laypnr -exit -threads 8
+
+$(eval $(call stamp,compact_floorplan,flow/floorplan_compact.json flow/floorplan.tcl flow/libraries.tcl \
+	constraints/hessian_tsa.sdc))
+
+.PHONY: compact compact-place compact-route
+
+compact-place: build/compact/build/flow/3_place.odb
+compact-route: build/compact/build/flow/5_route.odb
+compact: build/compact/build/flow/6_final.odb
+
+build/compact/build/synth/hessian_tsa.v: build/w256/build/synth/hessian_tsa.v
+	mkdir -p build/compact/build/synth
+	cp build/w256/build/synth/hessian_tsa.v $@
+
+build/compact/build/flow/2_floorplan.odb: build/compact/build/synth/hessian_tsa.v build/stamps/compact_floorplan.sum
+	mkdir -p build/compact/build/flow
+	ln -sfn $(CURDIR)/flow build/compact/flow
+	ln -sfn $(CURDIR)/constraints build/compact/constraints
+	cd build/compact && FLOORPLAN_JSON=flow/floorplan_compact.json $(COMPACT_ENV) laypnr -exit -threads 8 \
+	  -log build/flow/2_floorplan.log flow/floorplan.tcl
+
+build/compact/build/flow/2_pdn.odb: build/compact/build/flow/2_floorplan.odb build/stamps/pdn.sum
+	$(COMPACT_LAYOUT) -log build/flow/2_pdn.log flow/pdn.tcl
+
+build/compact/build/flow/2_scan.odb: build/compact/build/flow/2_pdn.odb build/stamps/scan.sum
+	$(COMPACT_LAYOUT) -log build/flow/2_scan.log flow/scan_swap.tcl
+
+build/compact/build/flow/3_place.odb: build/compact/build/flow/2_scan.odb build/stamps/place.sum \
+	build/stamps/lp_steps.sum
+	$(COMPACT_LAYOUT) -log build/flow/3_place.log flow/place.tcl
+
+build/compact/build/flow/3_place.def: build/compact/build/flow/3_place.odb ;
+
+build/compact/build/flow/3_spares.odb: build/compact/build/flow/3_place.odb build/stamps/spares.sum
+	cd build/compact && python3 flow/spare_plan.py --srams 9 --def build/flow/3_place.def \
+	  --output build/flow/spare_plan.tcl
+	$(COMPACT_LAYOUT) -log build/flow/3_spares.log flow/spares.tcl
+
+build/compact/build/flow/3_stitch.odb: build/compact/build/flow/3_spares.odb build/stamps/stitch.sum
+	$(COMPACT_LAYOUT) -log build/flow/3_stitch.log flow/scan_stitch.tcl
+
+build/compact/build/flow/3_stitch.def build/compact/build/flow/3_stitch.v build/compact/build/flow/scan_chains.txt: \
+	build/compact/build/flow/3_stitch.odb ;
+
+build/compact/build/flow/4_cts.odb: build/compact/build/flow/3_stitch.odb build/stamps/cts.sum \
+	build/stamps/lp_steps.sum
+	$(COMPACT_LAYOUT) -log build/flow/4_cts.log flow/cts.tcl
+
+build/compact/build/flow/5_route.odb: build/compact/build/flow/4_cts.odb build/stamps/route.sum \
+	build/stamps/lp_steps.sum
+	$(COMPACT_LAYOUT) -log build/flow/5_route.log flow/route.tcl
+
+build/compact/build/flow/6_final.odb: build/compact/build/flow/5_route.odb build/stamps/finish.sum
+	$(COMPACT_LAYOUT) -log build/flow/6_finish.log flow/finish.tcl
+
+build/compact/build/flow/6_final.def build/compact/build/flow/6_final.v: build/compact/build/flow/6_final.odb ;
