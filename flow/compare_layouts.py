@@ -291,6 +291,70 @@ def described_macros(path, units):
     return macros
 
 
+def planned_layout(path, base, units):
+    # Move the base's pins to a floorplan description's places, keeping their edges, shapes and order
+    with open(path) as description:
+        floorplan = json.load(description)
+    die = [round(value * units) for value in floorplan["die"]]
+    old = [coordinate for corner in base["die"] for coordinate in corner]
+    old_left, old_bottom, old_right, old_top = min(old[0::2]), min(old[1::2]), max(old[0::2]), max(old[1::2])
+    places = {}
+    for group in floorplan["pins"]:
+        for index, port in enumerate(group["ports"]):
+            places[port] = (group["edge"], round((group["start"] + index * group["pitch"]) * units))
+    for edge, names in base["edges"].items():
+        for name in names:
+            if name not in places:
+                raise Unreadable(f"{path}: no place for pin {name}")
+            planned_edge, along = places[name]
+            if planned_edge != edge:
+                raise Unreadable(f"{path}: pin {name} on the {planned_edge} edge, the base has it on the {edge}")
+            pin = base["pins"][name]
+            shapes = []
+            for shape in pin["shapes"]:
+                match = re.fullmatch(r"(.*) (\S+) \( (-?\d+) (-?\d+) \) (\S+)", shape)
+                if not match:
+                    raise Unreadable(f"{path}: cannot move the base's shape '{shape}' of pin {name}")
+                x, y = int(match.group(3)), int(match.group(4))
+                if edge == "west":
+                    x, y = die[0] + x - old_left, along
+                elif edge == "east":
+                    x, y = die[2] + x - old_right, along
+                elif edge == "south":
+                    x, y = along, die[1] + y - old_bottom
+                else:
+                    x, y = along, die[3] + y - old_top
+                shapes.append(f"{match.group(1)} {match.group(2)} ( {x} {y} ) {match.group(5)}")
+            pin["shapes"] = sorted(shapes)
+    base["die"] = ((die[0], die[1]), (die[2], die[3]))
+
+
+def strap_shapes(layout):
+    # Reduce the supply pins to their straps' layers and widths, since the strap count follows the outline
+    for name, pin in layout["pins"].items():
+        if pin["use"] not in ("POWER", "GROUND"):
+            continue
+        straps = []
+        for shape in pin["shapes"]:
+            match = re.match(r"(\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", shape)
+            if not match:
+                raise Unreadable(f"{layout['path']}: cannot read the shape '{shape}' of pin {name}")
+            x0, y0, x1, y1 = (int(match.group(index)) for index in range(2, 6))
+            straps.append(f"{match.group(1)} strap {min(x1 - x0, y1 - y0)} wide")
+        pin["shapes"] = sorted(set(straps))
+
+
+def check_aspect(layout, aspect, tolerance):
+    # Hold the revision's outline to its width over height
+    xs = [x for x, _ in layout["die"]]
+    ys = [y for _, y in layout["die"]]
+    ratio = (max(xs) - min(xs)) / (max(ys) - min(ys))
+    print(f"compare_layouts: outline {(max(xs) - min(xs))} x {(max(ys) - min(ys))} units, {ratio:.4f}:1", flush=True)
+    if abs(ratio - aspect) > tolerance:
+        return [f"outline {ratio:.4f}:1, outside {aspect} within {tolerance}"]
+    return []
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the outline, pins and macros of two layouts exactly.")
     parser.add_argument("--base", required=True, help="DEF of the base revision")
@@ -298,6 +362,11 @@ def main():
     parser.add_argument("--macros", default=None,
                         help="floorplan description whose macro places the revision must match, in place of the "
                              "base's macros")
+    parser.add_argument("--plan", default=None,
+                        help="floorplan description whose outline and pin places the revision must match, the pins "
+                             "keeping the base's edges, order and shapes")
+    parser.add_argument("--aspect", type=float, default=None, help="width over height that the revision must have")
+    parser.add_argument("--aspect-tolerance", type=float, default=0.01)
     arguments = parser.parse_args()
 
     try:
@@ -314,11 +383,19 @@ def main():
         if arguments.macros:
             print(f"compare_layouts: taking the macros from {arguments.macros}", flush=True)
             base["macros"] = described_macros(arguments.macros, int(base["units"]))
-    except (OSError, ValueError, Unreadable) as error:
+        if arguments.plan:
+            print(f"compare_layouts: taking the outline and pin places from {arguments.plan}", flush=True)
+            planned_layout(arguments.plan, base, int(base["units"]))
+            strap_shapes(base)
+            strap_shapes(revision)
+    except (OSError, ValueError, KeyError, Unreadable) as error:
         print(f"compare_layouts: FAIL, {error}", flush=True)
         sys.exit(2)
 
-    differences = compare(base, revision)
+    differences = []
+    if arguments.aspect is not None:
+        differences += check_aspect(revision, arguments.aspect, arguments.aspect_tolerance)
+    differences += compare(base, revision)
     if not differences:
         print(f"compare_layouts: {len(base['pins']):,} pins and {len(base['macros'])} macros equal")
         sys.exit(0)

@@ -75,6 +75,20 @@ def move_macro(text):
     return replace(text, macro, 3, str(int(macro.group(3)) + units)), clean(macro.group(1))
 
 
+def swap_pins(text):
+    # Swap the places of the first two signal pins
+    first, second = signal_pins(text)[:2]
+    at = [(pin.group(3), pin.group(4)) for pin in (first, second)]
+    text = text[:second.start(3)] + at[0][0] + " " + at[0][1] + text[second.end(4):]
+    return text[:first.start(3)] + at[1][0] + " " + at[1][1] + text[first.end(4):], clean(first.group(1))
+
+
+def stretch_die(text):
+    # Make the die a twentieth wider
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    return replace(text, die, 3, str(int(die.group(3)) * 21 // 20)), "die area"
+
+
 def cut_pins(text):
     # End the file in the middle of the pins
     start, end = section(text, "PINS")
@@ -92,20 +106,26 @@ CASES = [
     ("macro flipped", flip_macro),
     ("pin on another layer", relayer_pin),
     ("macro moved", move_macro),
+    ("two pins swapped", swap_pins),
+    ("die stretched", stretch_die),
     ("pin section cut short", cut_pins),
     ("other units", double_units),
 ]
 
 
-def compare(base, revision):
-    run = subprocess.run([sys.executable, SCRIPT, "--base", base, "--revision", revision],
+def compare(base, revision, options):
+    run = subprocess.run([sys.executable, SCRIPT, "--base", base, "--revision", revision] + options,
                          capture_output=True, text=True, timeout=600)
     return run.returncode, run.stdout + run.stderr
 
 
 def main():
     parser = argparse.ArgumentParser(description="Show that the layout comparison fails on broken copies of a layout.")
-    parser.add_argument("layout", help="a routed DEF of the base revision")
+    parser.add_argument("layout", help="a routed DEF of the base revision, or of a revision with --plan")
+    parser.add_argument("--base", default=None, help="base DEF that a revision with a floorplan of its own keeps "
+                        "the pins of")
+    parser.add_argument("--plan", default=None, help="that revision's floorplan description")
+    parser.add_argument("--aspect", default=None, help="that revision's width over height")
     parser.add_argument("--scratch", default=os.path.join(ROOT, "build/compare_layouts"),
                         help="folder for the copies")
     arguments = parser.parse_args()
@@ -117,13 +137,19 @@ def main():
         text = source.read()
     os.makedirs(arguments.scratch, exist_ok=True)
     failures = 0
+    base = arguments.base or arguments.layout
+    options = []
+    if arguments.plan:
+        options = ["--macros", arguments.plan, "--plan", arguments.plan]
+    if arguments.aspect:
+        options += ["--aspect", arguments.aspect]
 
     # Compare the layout with its unchanged copy
     copy = os.path.join(arguments.scratch, "unchanged.def")
     with open(copy, "w") as target:
         target.write(text)
     print(f"compare_layouts test: comparing {arguments.layout} with its copy {copy}", flush=True)
-    status, output = compare(arguments.layout, copy)
+    status, output = compare(base, copy, options)
     if status != 0 or " macros equal" not in output:
         print(f"compare_layouts test: FAIL, the unchanged copy gave exit {status}\n{output}")
         failures += 1
@@ -141,7 +167,7 @@ def main():
         with open(path, "w") as target:
             target.write(broken)
         print(f"compare_layouts test: case '{case}' ({changed}), comparing with {path}", flush=True)
-        status, output = compare(arguments.layout, path)
+        status, output = compare(base, path, options)
         named = [line for line in output.splitlines() if changed in line and ("DIFF" in line or "FAIL" in line)]
         if status == 0 or not named:
             print(f"compare_layouts test: FAIL, case '{case}' gave exit {status} without naming {changed}\n{output}")
@@ -152,7 +178,7 @@ def main():
     # Name a revision that does not exist
     absent = os.path.join(arguments.scratch, "absent.def")
     print(f"compare_layouts test: case 'missing file', comparing with {absent}", flush=True)
-    status, output = compare(arguments.layout, absent)
+    status, output = compare(base, absent, options)
     if status == 0 or absent not in output.splitlines()[-1]:
         print(f"compare_layouts test: FAIL, the missing file gave exit {status}\n{output}")
         failures += 1
