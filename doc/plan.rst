@@ -1079,3 +1079,250 @@ the scan shift and four-state runs, the pins against the base's and the macros a
 (make compare-layouts), flat timing of the views (make model-check), the integration trial and make intent.
 The first layout run takes the low-power revision's stage scripts with the new floorplan database, and is judged
 at placement and global route by the band's congestion and the SRAM paths first.
+
+Compact derivative
+------------------
+
+The chip that takes the 256x256 derivative next gives the block a slot 15% smaller than the drop's: a 1.6:1
+rectangle of 56,150 to 56,250 um2. The compact derivative ``hessian_tsa_snr_compact`` is the 256x256
+derivative's synthesized netlist, unchanged, laid out anew in that outline with the same ports on the same edges
+in the same order. Every target of the 256x256 derivative stands, at 914.28 ps. Its sign-off starts ``[frozen]``
+from the 256x256 derivative's routed layout and keeps ``ports`` and ``pin_order``. The outline and the pin places
+are new.
+
+Outline
+~~~~~~~
+
+The die is 299.808 x 187.38 um: 5,552 sites of 0.054 um by 694 rows of 0.27 um, 56,178 um2 and 1.6000:1
+(flow/make_floorplan_compact.py sizes it at the middle of the area goal). The core keeps the base's margins
+(1.728 um east and west, 1.08 um north and south), so it is 296.352 x 185.22 um, 54,890 um2 against the drop's
+64,738 um2.
+
+Two rows of 84 um banks fill 168 um of the core's 185.22 um, so the band between them is 17.208 um where the
+256x256 derivative's is 33.144 um. Other arrangements were weighed and dropped:
+
+- One row of nine banks needs 299.25 um of width, more than the core's 296.352 um.
+- R90 lays a bank 84 um wide and 33.25 um tall, but turns its M4 pins onto a horizontal edge, where M4 (a
+  horizontal layer) reaches each pin only end-on.
+- A column of one bank leaves 101 um beside it, too narrow for the lanes and too tall for the band's data flow.
+
+Banks
+~~~~~
+
+The 256x256 derivative's columns move 16.272 um west (113 pitches of 0.144 um), so sample bank 0's channel lies
+against the core's west edge and the derivative's two west strips, which took no cells in run w256-2, are given
+up. Each bank keeps its orientation and channel. The north row's top edge stands at 186.288 um, on the M4 grid
+just inside the core, and the south row sits on the core's south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - x (um)
+     - y (um)
+     - Orientation
+     - Pins face
+   * - Sample 0 to 3
+     - 16.272, 63.936, 111.600, 159.264
+     - 102.288
+     - N
+     - West, into its own channel
+   * - Sample 4 to 7
+     - 16.272, 63.936, 111.600, 159.264
+     - 1.080
+     - FS
+     - West, into its own channel
+   * - Label
+     - 192.710
+     - 102.288
+     - FN
+     - East, into the east region
+
+The channels are 14.544 um (sample banks 0 and 4, against the core edge) and 14.414 um (the others) from edge to
+edge, as in the 256x256 derivative, each taking one bank's 523 pins. The label bank stands 0.196 um from sample
+bank 3, back to back, so that their full-size M4 obstructions keep the M4 spacing rule (run w256-1). Halos stay
+2 um, with a 2 um soft blockage over each pin escape.
+
+.. code-block:: text
+
+    north edge:                                   lbl_* pins (246.2 to 256.0 um)
+    +-----------------------------------------------------+-----------------+
+    |ch|S0  |ch|S1  |ch|S2  |ch|S3  |L0 >|  label writer, phase, lanes 3-5  |
+    |==band 17.2 um: capture, write trunk, window, 8:1 select==> lanes 0-2  |
+    |ch|S4  |ch|S5  |ch|S6  |ch|S7  |     lanes, sums, sequencer, power,   |
+    +-----------------------------------------------------+ registers       |
+    west edge: cap_* pins        core_clk (152.0 um)      AHB pins (225.8 to 276.4 um)
+
+Where the logic goes
+~~~~~~~~~~~~~~~~~~~~
+
+The placed cell area of run w256-2, split by unit (cells named after their unit, and unnamed gates given the unit
+of their neighbours as ``make w256-picture`` does), is 9,440 um2 without taps and fill: window 1,502, lanes
+3,910, phase 1,551, power 835, registers 396, capture 264, sequencer 188, lane sums 82 and 788 of clock, repair
+and spare cells. The compact floorplan places them by the data flow:
+
+- The capture writer next to the ``cap_*`` pins, at the band's west end and in sample bank 0's channel.
+- Each bank's write data, address and enable registers, its cycle-2 read register and its hold cells in its
+  own channel, as before (about 80 um2 a bank).
+- The write data register, the write trunk and the 8:1 read select in the band. The band's placeable height is
+  13.2 um between the halos, about 2,530 um2 west of the east region, against the window's 1,500 um2 less what
+  the channels take.
+- The lanes, sums, phase, power statistics, sequencer and register file in the east region: 68.1 um wide in the
+  north half (from 229.96 um), 103.6 um in the south half (from 194.51 um), and the band's east end, about
+  16,400 um2 for about 7,400 um2 of cells. The AHB pins sit under the register file and the label pins over the
+  label writer, as before.
+
+The east region loses 8 to 9 um of width against the 256x256 derivative (1,700 um2), and the band 16 um of height
+(3,000 um2). The west strips that the derivative gives up held nothing.
+
+Wires and channels
+~~~~~~~~~~~~~~~~~~
+
+The traced wire of the two routed layouts (runs/w256.rst, section Wire by net class) gives the wires that cross
+the band and the channels. In the band the horizontal wires are the eight 64-bit read buses from the channels to
+the 8:1 select (512), the write trunk to each channel (256 data and about 20 control) and the window's own
+wiring. The band's 17.2 um hold about 358 M4 tracks (0.048 um pitch) and 269 M6 tracks (0.064 um), less the
+grid's M6 straps (0.288 um every 5.4 um). The bank's abstract obstructs M1 to M4 only, so M5 to M7 pass over the
+banks: each row of banks adds about 1,300 M6 tracks, less the same straps, that the read buses may take on their
+way east, and M5 and M7 over the banks carry vertical wires between the band and the rows' far edges where the
+macro grid's M5 straps (every 2.7 um) leave room. The channels keep the derivative's width and wire count, so
+their vertical use is expected as in run w256-2 (12.5% mean, 28.4% worst). The pass mark is global route with
+no overflow and detailed routing with no violation.
+
+Pins
+~~~~
+
+Every edge keeps the drop's pins in the drop's order (``pin_order`` is frozen).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Pitch
+     - Place
+   * - West
+     - ``cap_*``, 130
+     - M4
+     - 0.144 um (three tracks), was 0.192 um
+     - 84.396 to 102.972 um, centred on the band
+   * - North
+     - ``lbl_*``, 18
+     - M5
+     - 0.576 um
+     - 246.204 to 255.996 um, 16.272 um west of the drop's places, over the label writer
+   * - South
+     - ``core_clk``, ``core_rst_n``
+     - M5
+     - 0.576 um
+     - 151.932 um, into sample bank 7's channel (144.85 to 159.26 um)
+   * - South
+     - AHB and ``irq_done``, 89
+     - M5
+     - 0.576 um
+     - 225.756 to 276.444 um, 16.272 um west of the drop's places
+   * - East
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, 18
+     - M4
+     - 0.576 um
+     - 88.764 to 98.556 um, centred on the band
+
+At the drop's 0.192 um the capture bus would span 24.8 um, 3.8 um beyond the band into both rows. At 0.144 um it
+spans 18.6 um, the width of a macro's own pin pitch on the same layer.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the same script (flow/pdn.tcl): rails on M1 and M2, M5 and M6 straps at 5.4 um, M7 at 21.6 um, M8 and
+M9 at 21.6 um, and M5 straps at 2.7 um over each macro's M4 supply pins. The specification's limits count each
+macro at 4.0 mW, so 36 mW of macros now stand in 15% less area, and the M8 and M9 straps fall from 15 to 14 a
+supply. Each macro keeps its own macro grid, and the path from a macro to the nearest M9 strap does not change.
+Expected drop 0.9 to 1.2% against 3% (run w256-2: 0.86%), answered by sign-off's IR check.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The tree is built as for the 256x256 derivative: each bank's clock gate placed 4.5 um out from its macro's clock
+pin (flow/lp_steps.tcl), the gates on the register tree, the clock pin entering sample bank 7's channel. The
+farthest sink is 16 um nearer to the root than before, so insertion delay and skew are expected as in run w256-2
+(293.4 and 33.7 ps) against 350 and 80 ps. Hold at the SRAM inputs is repaired by the flow with 8 ps of
+uncertainty, as before (run w256-2: 21.4 ps at FF). The denser east region may need more hold cells: about
+2,000, against 1,894.
+
+Spares
+~~~~~~
+
+The spare clusters are planned from the placed design as before (32 clusters, none within 8 um of a macro), and
+the spare map is written from the routed design.
+
+Costs against the 256x256 derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Expected against run w256-2
+   * - Area
+     - 56,178 um2 against 66,136 um2, 15.1% less
+   * - Utilization, macros counted
+     - 53.8% becomes about 63.5%, placed and routed
+   * - Wire
+     - About equal (547,202 um): the read buses and the write trunk keep their lengths, the lanes sit nearer the
+       8:1 select, and the band's wires are 16 um shorter vertically
+   * - Routing use in the band
+     - About twice the derivative's (23.3% mean, 52.3% worst of the horizontal tracks), the rest of the
+       horizontal read bus wire moving onto M6 over the banks
+   * - Buffers and hold cells
+     - About as before, hold cells about 2,000
+   * - Insertion delay and skew
+     - About 293 and 34 ps
+   * - Power on the workload
+     - About 64 mW (run w256-2: 64.17 mW), against 75
+   * - IR drop
+     - 0.9 to 1.2% against 3%
+
+Hazards
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Hazard
+     - What the floorplan does
+     - Run or check
+   * - The band's horizontal tracks overflow where the read buses converge or where the window packs
+     - M6 over the banks takes the read buses; the pass mark is global route with no overflow
+     - The global route's congestion report and flow/routing_map.py by region (make compact-routing)
+   * - The lanes crowd the channel west of sample bank 3 and 7, where the band meets the east region
+     - The placer spreads them into the east region's south half, 103.6 um wide
+     - The layout picture (make compact-picture) and the channels' routing use
+   * - The capture bus at 0.144 um on M4 next to sample bank 0's and 4's pins
+     - The bus spans 84.4 to 103.0 um, the band and 0.7 um of each row. The banks' read pins (48.3 to 85.0 um
+       on sample bank 4, 102.3 to 139.1 um on sample bank 0) face it across the 14.5 um channel
+     - The router's check and sign-off's DRC
+   * - Hold at the SRAM inputs and the gates' enables
+     - The flow's hold repair with each gate beside its pin
+     - Sign-off's hold at FF with 8 ps; make compact-paths
+   * - Insertion delay and skew over the nine gated pins
+     - The derivative's tree step
+     - make compact-clock-report
+   * - IR drop with 36 mW of macros in 15% less area
+     - The same grid and macro grids
+     - Sign-off's IR check
+   * - Pins off the plan, out of order or on another edge, or the outline off 1.6:1
+     - flow/make_floorplan_compact.py writes them, flow/floorplan.tcl places them
+     - make compare-layouts against the base with --plan and --aspect, and its test on broken copies
+
+Checks of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/hessian_tsa_snr_compact.toml includes the specification's limits of the compact derivative and judges
+its layout, its bench on the 256x256 derivative's RTL and its routed netlist, and its ports and pin order against
+the 256x256 derivative's routed layout. The project's own scripts cover the rest as for the 256x256 derivative:
+the clock report over flops and the nine SRAM clock pins, the floorplan and scan check against
+flow/floorplan_compact.json with its ``sram gates`` item, scan shift and the four-state run, the pins and
+outline against the base and the pin plan and the macros against flow/floorplan_compact.json (make
+compare-layouts), flat timing of the views (make model-check), the integration trial and make intent.
