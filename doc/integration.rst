@@ -539,7 +539,8 @@ the whole block apart from the pin access. It takes the low-power revision's pla
 differ, and the macros stand elsewhere inside the block (flow/floorplan_w256.json). Time the chip with the
 derivative's own models. Its core clock latency at SS is 256.9 ps in sign-off's figures (251.2 ps for the
 low-power revision), and the model check found every port group of its six models within the 5 ps limit, the
-``lbl_valid`` setup arc at SS nearest it (4.76 ps pessimistic).
+``lbl_valid`` setup arc at SS nearest it (4.76 ps pessimistic, since the model writer times the input arcs
+with ``lbl_ready`` at 184.32 fF and that port net also drives an internal gate, as in the low-power revision).
 
 It draws 64.2 mW on the sustained workload at TT, against 64.4 mW for the low-power revision: the nine macros
 leak 1.16 mW where the eighteen leaked 2.32 mW, and the wider capture and write paths add about 1 mW. Each access

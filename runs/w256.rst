@@ -291,8 +291,17 @@ Checks of the derivative
   all 257 nets with 0 violations and joins 30 of 30 straps.
 - ``make model-check``: the derivative's 138 rows pass; with the other revisions 826 pass and the low-power
   revision's 2 listed misses stay. The derivative's worst row is the same group as that miss, ``label_in``
-  setup at SS, 4.76 ps pessimistic in both modes (3.11 ps at TT), inside the 5 ps limit; whether the same
-  port-net load causes it was not traced.
+  setup at SS, 4.76 ps pessimistic in both modes (3.11 ps at TT), inside the 5 ps limit. It has the low-power
+  revision's cause. The derivative's ``lbl_ready`` port net also drives ``_061307_`` (the AND2 of ``lbl_valid``
+  and ``lbl_ready``), and the model writer times the input arcs with ``lbl_ready`` at 184.32 fF, the last load
+  of its output tables, not at the constraints' 4 fF. That load slows the net's falling slew from 42 ps to
+  765 ps, and the gate passes it on to every ``lbl_valid`` path. Timed flat at SS at zero input slew with
+  178.98 fF on ``lbl_ready`` (184.32 fF on the net), the block gives the model's own setup arc, 38.42 ps falling
+  and 29.43 ps rising, against 33.82 ps and 24.94 ps at 4 fF. Under the model check's constraints the same load
+  takes the flat slack from 145.79 ps to 141.19 ps, where the model gives 141.03 ps, so the load accounts for
+  4.60 ps and the other 0.16 ps is the difference that every revision shows on this group at SS. In the base,
+  the drop, the first metal fix and the 150 GBd grade the ``lbl_ready`` port net drives no internal cell. These
+  figures come from timing sessions on the routed database outside make, whose scripts are not committed.
 - SRAM paths rest on the macro's typical-only Liberty view with the SDC's 10% derate, so they are estimates,
   as sign-off's slack check notes. ``make equivalence`` proves the base alone; the derivative's RTL and netlist
   are compared by sign-off's equiv and rtl checks, which passed.
