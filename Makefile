@@ -7,6 +7,7 @@ ECO1_CONFIG := signoff/hessian_tsa_snr_eco1.toml
 G150_CONFIG := signoff/hessian_tsa_snr_150.toml
 LP_CONFIG := signoff/hessian_tsa_snr_lp.toml
 W256_CONFIG := signoff/hessian_tsa_snr_w256.toml
+COMPACT_CONFIG := signoff/hessian_tsa_snr_compact.toml
 FORCE:
 
 # Record a stage's committed inputs by content
@@ -105,7 +106,9 @@ include tools/tools.mk
 	lp-scan-shift lp-xcheck bench-lp lp-drop-power lp-picture g150-check-floorplan-placed g150-check-floorplan g150-scan-shift g150-xcheck check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
 	snr-check-floorplan compare-layouts bench-snr early-snr spare-check spare-maps intent eco1-gds eco1-check-floorplan \
 	eco1-scan-shift eco1-xcheck bench-eco1 eco1-record bench-w256 early-w256 w256-check-floorplan-placed w256-abort \
-	w256-picture w256-gds w256-check-floorplan w256-scan-shift w256-xcheck w256-routing routing-map-test
+	w256-picture w256-gds w256-check-floorplan w256-scan-shift w256-xcheck w256-routing routing-map-test \
+	early-compact compact-check-floorplan-placed compact-check-floorplan compact-picture compact-gds \
+	compact-scan-shift compact-xcheck compact-routing wire-classes
 
 # Run what CI runs
 # Two steps run side by side, since the benches and the layout stages each leave most cores idle.
@@ -115,7 +118,8 @@ test:
 
 test-steps: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-snr \
 	early-snr snr-check-floorplan bench-eco1 early-g150 g150-check-floorplan-placed bench-lp early-lp \
-	lp-check-floorplan-placed early-w256 w256-check-floorplan-placed w256-abort routing-map-test
+	lp-check-floorplan-placed early-w256 w256-check-floorplan-placed w256-abort routing-map-test early-compact \
+	compact-check-floorplan-placed
 
 # Check the reference model
 model-test:
@@ -188,6 +192,21 @@ w256-check-floorplan-placed: build/w256/build/flow/3_stitch.def
 	python3 tests/floorplan_check/run.py build/w256/build/flow/3_stitch.def --design eco/hessian_tsa_snr_w256.json \
 	  --floorplan flow/floorplan_w256.json --sram fakeram7_256x256 --out build/w256/floorplan_check
 
+# Judge the compact derivative's placed constraints and taps
+early-compact: build/compact/build/flow/3_stitch.def
+	signoff run $(COMPACT_CONFIG) --early build/compact/build/flow/3_stitch.def --out build/signoff/compact_early
+
+# Hold the compact derivative's placement to its own floorplan and the scan targets
+# The floorplan check and the SRAM clock gate item are then seen failing on broken copies.
+compact-check-floorplan-placed: build/compact/build/flow/3_stitch.def
+	python3 flow/check_floorplan.py --def build/compact/build/flow/3_stitch.def --design eco/hessian_tsa_snr_w256.json \
+	  --floorplan flow/floorplan_compact.json --chains-stitched --sram-gates ICGx8DC_ASAP7_75t_R --utilization 63
+	python3 tests/floorplan_check/break_sram_gate.py build/compact/build/flow/3_stitch.def \
+	  --design eco/hessian_tsa_snr_w256.json --floorplan flow/floorplan_compact.json --cell ICGx8DC_ASAP7_75t_R \
+	  --bank 'g_label_bank[0].u_bank' --out build/compact/broken_gates
+	python3 tests/floorplan_check/run.py build/compact/build/flow/3_stitch.def --design eco/hessian_tsa_snr_w256.json \
+	  --floorplan flow/floorplan_compact.json --sram fakeram7_256x256 --out build/compact/floorplan_check
+
 # Break the drop's power down by group, unit and SRAM pin, with the workload's bank accesses, from sign-off's
 # power check on the drop's routed layout
 lp-drop-power: build/snr/build/flow/6_final.def build/snr/build/flow/6_final.gds
@@ -242,7 +261,8 @@ spare-maps: build/views/hessian_tsa/hessian_tsa_spares.csv build/views/hessian_t
 	build/views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv \
 	build/views/hessian_tsa_snr_150/hessian_tsa_snr_150_spares.csv \
 	build/views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_spares.csv \
-	build/views/hessian_tsa_snr_w256/hessian_tsa_snr_w256_spares.csv
+	build/views/hessian_tsa_snr_w256/hessian_tsa_snr_w256_spares.csv \
+	build/views/hessian_tsa_snr_compact/hessian_tsa_snr_compact_spares.csv
 
 views-base: build/views/hessian_tsa/hessian_tsa_spares.csv
 
@@ -255,6 +275,8 @@ views-g150: build/views/hessian_tsa_snr_150/hessian_tsa_snr_150_spares.csv
 views-lp: build/views/hessian_tsa_snr_lp/hessian_tsa_snr_lp_spares.csv
 
 views-w256: build/views/hessian_tsa_snr_w256/hessian_tsa_snr_w256_spares.csv
+
+views-compact: build/views/hessian_tsa_snr_compact/hessian_tsa_snr_compact_spares.csv
 
 build/views/hessian_tsa/hessian_tsa_spares.csv: build/flow/6_final.def build/stamps/spare_map.sum
 	mkdir -p build/views/hessian_tsa
@@ -283,6 +305,11 @@ build/views/hessian_tsa_snr_w256/hessian_tsa_snr_w256_spares.csv: build/w256/bui
 	build/stamps/spare_map.sum
 	mkdir -p build/views/hessian_tsa_snr_w256
 	python3 flow/spare_map.py --def build/w256/build/flow/6_final.def --revision hessian_tsa_snr_w256 --output $@
+
+build/views/hessian_tsa_snr_compact/hessian_tsa_snr_compact_spares.csv: build/compact/build/flow/6_final.def \
+	build/stamps/spare_map.sum
+	mkdir -p build/views/hessian_tsa_snr_compact
+	python3 flow/spare_map.py --def build/compact/build/flow/6_final.def --revision hessian_tsa_snr_compact --output $@
 
 # Draw the low-power revision's routed layout with the SRAM clock gates ringed, for its run record
 lp-picture: build/lp/build/flow/6_final.def flow/picture.py
@@ -315,6 +342,70 @@ w256-routing: build/w256/build/flow/6_final.def build/lp/build/flow/6_final.def 
 	  --output build/w256/routing-w256.png --table build/w256/routing-w256.csv
 	python3 flow/routing_map.py --def build/lp/build/flow/6_final.def $(ROUTING_REGIONS) \
 	  --output build/w256/routing-lp.png --table build/w256/routing-lp.csv
+
+# Draw the compact derivative's routed layout with the SRAM clock gates ringed, and measure its routing use by
+# region against the 256x256 derivative's
+compact-picture: build/compact/build/flow/6_final.def flow/picture.py
+	python3 flow/picture.py --def build/compact/build/flow/6_final.def --output build/compact/route-compact.png \
+	  --sram fakeram7_256x256 --mark 'u_bank\.u_gate\.u_icg$$'
+
+COMPACT_REGIONS := --region band 0 85.08 192.5 102.288 --region band_east 144 85.08 192.5 102.288 \
+	--region east_north 229.96 102.288 298.08 186.3 --region east_south 194.5 1.08 298.08 85.08 \
+	--region ch2 97.19 1.08 111.6 186.3 --region ch3 144.85 1.08 159.26 186.3 \
+	--region over_banks_north 16.27 102.288 192.52 186.288 --region over_banks_south 16.27 1.08 192.52 85.08
+W256_REGIONS := --region band 0 85.08 210 118.224 --region band_east 160 85.08 210 118.224 \
+	--region east_north 246 118.224 323.568 202.23 --region east_south 210 1.08 323.568 85.08 \
+	--region ch2 113.46 1.08 127.87 202.23 --region ch3 161.12 1.08 175.54 202.23 \
+	--region over_banks_north 32.54 118.224 208.79 202.224 --region over_banks_south 32.54 1.08 208.79 85.08
+
+compact-routing: build/compact/build/flow/6_final.def build/w256/build/flow/6_final.def flow/routing_map.py
+	python3 flow/routing_map.py --def build/compact/build/flow/6_final.def $(COMPACT_REGIONS) \
+	  --output build/compact/routing-compact.png --table build/compact/routing-compact.csv
+	python3 flow/routing_map.py --def build/w256/build/flow/6_final.def $(W256_REGIONS) \
+	  --output build/compact/routing-w256.png --table build/compact/routing-w256.csv
+
+# Split the routed wire of the low-power revision, the 256x256 derivative and the compact derivative by net class
+# and region, then see the split fail on broken inputs
+WIRE_LAYOUTS := lp:build/lp/build/flow/6_final.def:flow/floorplan.json \
+	w256:build/w256/build/flow/6_final.def:flow/floorplan_w256.json \
+	compact:build/compact/build/flow/6_final.def:flow/floorplan_compact.json
+
+wire-classes: build/lp/build/flow/6_final.def build/w256/build/flow/6_final.def build/compact/build/flow/6_final.def \
+	flow/wire_classes.py flow/routing_map.py
+	mkdir -p build/wire_classes
+	for layout in $(WIRE_LAYOUTS); do \
+	  IFS=: read label def floorplan <<< "$$layout"; \
+	  python3 flow/routing_map.py --def $$def --output build/wire_classes/routing_map_$$label.png \
+	    --table build/wire_classes/routing_map_$$label.csv || exit 1; \
+	  python3 flow/wire_classes.py measure --def $$def --floorplan $$floorplan \
+	    --routing-map build/wire_classes/routing_map_$$label.csv --label $$label --csv build/wire_classes/$$label.csv \
+	    --text build/wire_classes/$$label.txt || exit 1; \
+	done
+	python3 flow/wire_classes.py compare --base build/wire_classes/lp.csv --other build/wire_classes/w256.csv \
+	  --text build/wire_classes/lp_w256.txt
+	python3 flow/wire_classes.py compare --base build/wire_classes/w256.csv --other build/wire_classes/compact.csv \
+	  --text build/wire_classes/w256_compact.txt
+	python3 tests/wire_classes/run.py --scratch build/wire_classes/test --routing-map build/wire_classes/routing_map_lp.csv
+
+# Stream the compact derivative's layout to GDS
+compact-gds: build/compact/build/flow/6_final.gds
+
+build/compact/build/flow/6_final.gds: build/compact/build/flow/6_final.def build/stamps/gds.sum
+	python3 flow/merge_gds.py --def build/compact/build/flow/6_final.def --sram fakeram7_256x256 \
+	  --output build/compact/build/flow/6_final.gds
+
+# Hold the compact derivative's routed layout to its floorplan and the scan targets, shift through every chain of
+# its routed netlist, and check it for unknowns after reset
+compact-check-floorplan: build/compact/build/flow/6_final.def
+	python3 flow/check_floorplan.py --def build/compact/build/flow/6_final.def --design eco/hessian_tsa_snr_w256.json \
+	  --floorplan flow/floorplan_compact.json --chains-stitched --sram-gates ICGx8DC_ASAP7_75t_R --utilization 63
+
+compact-scan-shift: build/compact/build/flow/6_final.odb
+	tools/scan_shift.sh build/compact/build/flow/6_final.v build/compact/build/flow/scan_chains.txt \
+	  build/compact/scan_shift
+
+compact-xcheck: build/compact/build/flow/6_final.odb
+	tools/xcheck.sh build/compact/build/flow/6_final.v build/compact/xcheck
 
 # Show the routing use measure right on a small layout and failing on bad inputs
 routing-map-test:
@@ -425,7 +516,8 @@ bench-eco1: build/eco1/rtl/applied build/eco1/tb/applied
 
 # Compare the final drop's pins and SRAMs with the base's, then see broken copies fail
 compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def build/eco1/build/flow/6_final.def \
-	build/g150/build/flow/6_final.def build/lp/build/flow/6_final.def build/w256/build/flow/6_final.def
+	build/g150/build/flow/6_final.def build/lp/build/flow/6_final.def build/w256/build/flow/6_final.def \
+	build/compact/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/snr/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/eco1/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/g150/build/flow/6_final.def
@@ -438,6 +530,10 @@ compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def build/e
 	grep "master fakeram_256x128 in the base, fakeram7_256x256 in the revision" build/compare_layouts_w256_base_macros.log \
 	  | head -1
 	python3 tests/compare_layouts/run.py build/flow/6_final.def --scratch build/compare_layouts
+	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/compact/build/flow/6_final.def \
+	  --macros flow/floorplan_compact.json --plan flow/floorplan_compact.json --aspect 1.6
+	python3 tests/compare_layouts/run.py build/compact/build/flow/6_final.def --base build/flow/6_final.def \
+	  --plan flow/floorplan_compact.json --aspect 1.6 --scratch build/compare_layouts_compact
 
 # Rebuild every revision through GDS, run the project's own checks, then the whole sign-off of each
 # SIGNOFF_FLAGS passes --record or --release to every sign-off run.
@@ -446,10 +542,12 @@ signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xch
 	integration-trial model-check build/eco1/tb/applied eco1-synth eco1-gds eco1-clock-report eco1-paths eco1-check-floorplan \
 	eco1-scan-shift eco1-xcheck eco1-record g150-gds g150-clock-report g150-check-floorplan g150-scan-shift g150-xcheck \
 	lp-gds lp-clock-report lp-paths lp-check-floorplan lp-scan-shift lp-xcheck w256-gds w256-clock-report w256-paths \
-	w256-check-floorplan w256-scan-shift w256-xcheck
+	w256-check-floorplan w256-scan-shift w256-xcheck compact-gds compact-clock-report compact-paths \
+	compact-check-floorplan compact-scan-shift compact-xcheck
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS)
 	signoff run $(SNR_CONFIG) --out build/signoff/snr $(SIGNOFF_FLAGS)
 	signoff run $(ECO1_CONFIG) --out build/signoff/eco1 $(SIGNOFF_FLAGS)
 	signoff run $(G150_CONFIG) --out build/signoff/g150 $(SIGNOFF_FLAGS)
 	signoff run $(LP_CONFIG) --out build/signoff/lp $(SIGNOFF_FLAGS)
 	signoff run $(W256_CONFIG) --out build/signoff/w256 $(SIGNOFF_FLAGS)
+	signoff run $(COMPACT_CONFIG) --out build/signoff/compact $(SIGNOFF_FLAGS)

@@ -20,6 +20,9 @@ EAST_MIN = 60.0
 BAND_MIN = 16.0
 CAPTURE_PITCH = 0.144
 
+# Standard cell area of run w256-2's routed layout without taps and fill, from which the utilization is expected
+CELL_AREA = 9440.0
+
 
 def snap(value, pitch, offset=0.0, direction=round):
     return round(offset + direction((value - offset) / pitch - (1e-9 if direction is math.ceil else 0)) * pitch, 4)
@@ -153,6 +156,12 @@ def main():
     # Write the description, sized as the base was and generated from both floorplans
     floorplan = dict(base)
     floorplan["generated_by"] = f"flow/make_floorplan_compact.py from {arguments.base} and {arguments.derivative}"
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    expected = (CELL_AREA + len(macros) * width * height) / core_area
+    floorplan["sized_from"] = {"area_goal_um2": list(AREA_GOAL), "aspect": ASPECT,
+                               "standard_cell_area_um2": CELL_AREA, "sram_area_um2": round(len(macros) * width * height, 2),
+                               "utilization": round(expected, 4)}
+    print(f"make_floorplan_compact: core {core_area:.1f} um2, expected utilization {100 * expected:.2f}%")
     floorplan["die"] = die
     floorplan["core"] = core
     floorplan["sram"] = SRAM
