@@ -105,6 +105,69 @@ Areas from the two floorplan descriptions (flow/floorplan.json, flow/floorplan_w
      - from x = 213.1 um in both halves
      - from x = 246.2 um in the north half, 210.8 um in the south half
 
+Wire by net class
+-----------------
+
+``make wire-classes`` splits the routed wire of both layouts by net class and region (flow/wire_classes.py). A
+net's class comes from the registers, macro pins or ports that bound its stage, followed through buffers and
+gates, so repair buffers stay with their net. Its totals equal the router's per-layer figures and the routing
+map's. Classes, against run lp-1's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Low-power revision
+     - Derivative
+     - Change
+   * - Read buses (macro to cycle-2 register to 8:1 select, label read)
+     - 79,136 um
+     - 74,549 um
+     - -4,587 um (-5.8%)
+   * - Write data and merging selects
+     - 92,493 um
+     - 154,255 um
+     - +61,762 um (+66.8%)
+   * - SRAM address, enable and write
+     - 13,391 um
+     - 7,066 um
+     - -6,326 um (-47.2%)
+   * - Window to lanes
+     - 39,957 um
+     - 38,861 um
+     - -1,096 um (-2.7%)
+   * - Coefficient fan-out and tap update
+     - 24,496 um
+     - 28,131 um
+     - +3,635 um (+14.8%)
+   * - Clock
+     - 21,541 um
+     - 22,339 um
+     - +798 um (+3.7%)
+   * - Scan
+     - 25,589 um
+     - 26,396 um
+     - +806 um (+3.2%)
+   * - The rest (lane arithmetic 84,336 um, phase 41,153 um, power statistics, sequencer, registers)
+     - 173,641 um
+     - 195,605 um
+     - +21,964 um (+12.6%)
+   * - All
+     - 470,245 um
+     - 547,202 um
+     - +76,956 um (+16.4%)
+
+By region, the two west strips (where sample banks 0 and 4 face, so they serve as those banks' channels) and the
+channels grow from 79,568 um to 139,364 um together, the wire over the macros from 50,005 um to 78,006 um, the
+band from 128,049 um to 155,434 um, and the east region's north half falls from 83,432 um to 40,838 um, since
+the label bank and 33 um of the region went there.
+
+Two classes carry the growth. The write data and merging selects add 61,762 um, which the plan's estimate (each
+channel's write wires doubled, 8 x 128 x about 60 um, 61,440 um) matches. The plan left out the lanes: the
+rest grows 21,964 um, 18,972 um of it in the lanes' own arithmetic, because the lanes lost the north half of the
+east region to the label bank and spread into the band and south half (run w256-2's picture). The plan's 10 to
+15% counted the write wires alone, and the lanes' spread gives the other 1.4 points.
+
 Routing use
 -----------
 
