@@ -1,7 +1,9 @@
 // Stopped capture then analysis
 `timescale 1ns/1ps
 
-module abort_tb;
+module abort_tb #(
+  parameter int LANES = 6
+);
 
   localparam realtime CORE_PERIOD   = 0.91428;
   localparam realtime FABRIC_PERIOD = 2.5;
@@ -12,6 +14,7 @@ module abort_tb;
   localparam realtime DRIVE_DELAY = 0.1;
 
   localparam logic [11:0] ADDRESS_ID             = 12'h000;
+  localparam logic [11:0] ADDRESS_CAPS           = 12'h004;
   localparam logic [11:0] ADDRESS_CTRL           = 12'h008;
   localparam logic [11:0] ADDRESS_STATUS         = 12'h00C;
   localparam logic [11:0] ADDRESS_IRQ_ENABLE     = 12'h010;
@@ -63,6 +66,7 @@ module abort_tb;
   int           noise_power;
   int           seed_a;
   int           seed_b;
+  int           seed_c;
   int           sample_beats;
   int           label_beats;
   int           sample_gaps;
@@ -71,6 +75,12 @@ module abort_tb;
   int           reset_phase_ps;
   int           live_cycles;
   string        reset_kind;
+  bit           restart;
+  int           restart_blocks;
+  int           restart_samples;
+  int           restart_labels;
+  int           restart_live;
+  string        restart_reset;
   string        trace_path;
 
   int           trace;
@@ -103,7 +113,9 @@ module abort_tb;
     end
   end
 
-  hessian_tsa dut (
+  hessian_tsa #(
+    .LANES (LANES)
+  ) dut (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .fabric_clk   (fabric_clk),
@@ -399,6 +411,41 @@ module abort_tb;
     end
   endtask
 
+  // Assert the resets of a kind
+  task automatic assert_reset(input string kind);
+    if (kind == "core" || kind == "both") core_rst_n = 1'b0;
+    if (kind == "fabric" || kind == "both") fabric_rst_n = 1'b0;
+  endtask
+
+  // Start a capture, repeating the start while the block refuses it
+  // A start is refused with ERROR until CORE_RESET clears, and a refused start has no effect.
+  task automatic start_capture(input string pattern, output int refused);
+    bit error;
+    refused = 0;
+    write_register(ADDRESS_CTRL, 32'h1, error);
+    while (error) begin
+      refused++;
+      if (refused > 100) begin
+        $fatal(1, "abort_tb: FAIL, the capture of pattern %s is refused %0d times", pattern, refused);
+      end
+      write_register(ADDRESS_CTRL, 32'h1, error);
+    end
+  endtask
+
+  // Start pattern C, with PATTERN_BLOCKS first where a fabric reset has cleared it or C is shorter
+  task automatic start_restart(input bit write_blocks);
+    bit error;
+    int refused;
+    if (write_blocks) begin
+      write_register(ADDRESS_PATTERN_BLOCKS, 32'(restart_blocks), error);
+      if (error) begin
+        $fatal(1, "abort_tb: FAIL, PATTERN_BLOCKS for pattern C is refused");
+      end
+    end
+    start_capture("C", refused);
+    note($sformatf("pattern C started after %0d refused starts", refused));
+  endtask
+
   // Stop the test at a time limit
   initial begin
     #(2_000_000.0);
@@ -413,6 +460,9 @@ module abort_tb;
     int          limit;
     bit          core_involved;
     bit          fabric_involved;
+    int          restart_value;
+    int          restart_beats;
+    bit          restart_stopped;
 
     // Read the scenario
     if (!$value$plusargs("blocks=%d", blocks)) blocks = 2;
@@ -423,6 +473,7 @@ module abort_tb;
     if (!$value$plusargs("noise_power=%d", noise_power)) noise_power = 0;
     if (!$value$plusargs("seed_a=%d", seed_a)) seed_a = 1;
     if (!$value$plusargs("seed_b=%d", seed_b)) seed_b = 2;
+    if (!$value$plusargs("seed_c=%d", seed_c)) seed_c = 3;
     if (!$value$plusargs("samples=%d", sample_beats)) sample_beats = 0;
     if (!$value$plusargs("labels=%d", label_beats)) label_beats = 0;
     if (!$value$plusargs("sample_gaps=%d", sample_gaps)) sample_gaps = 0;
@@ -431,16 +482,32 @@ module abort_tb;
     if (!$value$plusargs("phase_ps=%d", reset_phase_ps)) reset_phase_ps = 300;
     if (!$value$plusargs("live=%d", live_cycles)) live_cycles = 0;
     if (!$value$plusargs("reset=%s", reset_kind)) reset_kind = "core";
+    if (!$value$plusargs("restart=%d", restart_value)) restart_value = 0;
+    restart = restart_value != 0;
+    if (!$value$plusargs("restart_blocks=%d", restart_blocks)) restart_blocks = blocks;
+    if (!$value$plusargs("restart_samples=%d", restart_samples)) restart_samples = 64 * restart_blocks;
+    if (!$value$plusargs("restart_labels=%d", restart_labels)) restart_labels = 64 * restart_blocks;
+    if (!$value$plusargs("restart_live=%d", restart_live)) restart_live = 0;
+    if (!$value$plusargs("restart_reset=%s", restart_reset)) restart_reset = reset_kind;
     if (!$value$plusargs("trace=%s", trace_path)) trace_path = "abort_trace.txt";
     core_involved = reset_kind == "core" || reset_kind == "both";
     fabric_involved = reset_kind == "fabric" || reset_kind == "both";
     if (!core_involved && !fabric_involved) begin
       $fatal(1, "abort_tb: FAIL, unknown reset %s", reset_kind);
     end
+    if (restart_reset != "core" && restart_reset != "fabric" && restart_reset != "both") begin
+      $fatal(1, "abort_tb: FAIL, unknown reset %s", restart_reset);
+    end
     beats = 64 * blocks;
     if (sample_beats > beats || label_beats > beats) begin
       $fatal(1, "abort_tb: FAIL, more beats asked for than the pattern holds");
     end
+    restart_beats = 64 * restart_blocks;
+    if (restart_blocks < 1 || restart_blocks > blocks || restart_samples > restart_beats
+        || restart_labels > restart_beats) begin
+      $fatal(1, "abort_tb: FAIL, pattern C does not fit the pattern");
+    end
+    restart_stopped = restart_live > 0 || restart_samples < restart_beats || restart_labels < restart_beats;
     trace = $fopen(trace_path, "w");
     if (trace == 0) begin
       $fatal(1, "abort_tb: FAIL, cannot open %s", trace_path);
@@ -466,13 +533,21 @@ module abort_tb;
     #(RESET_LENGTH);
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
-    note($sformatf("scenario reset=%s blocks=%0d samples=%0d labels=%0d sample_gaps=%0d label_gaps=%0d hold=%0d phase_ps=%0d live=%0d",
-                   reset_kind, blocks, sample_beats, label_beats, sample_gaps, label_gaps, hold_cycles,
-                   reset_phase_ps, live_cycles));
+    note($sformatf("scenario lanes=%0d seeds=%0d,%0d,%0d reset=%s blocks=%0d samples=%0d labels=%0d sample_gaps=%0d label_gaps=%0d hold=%0d phase_ps=%0d live=%0d",
+                   LANES, seed_a, seed_b, seed_c, reset_kind, blocks, sample_beats, label_beats, sample_gaps,
+                   label_gaps, hold_cycles, reset_phase_ps, live_cycles));
+    if (restart) begin
+      note($sformatf("then pattern C blocks=%0d samples=%0d labels=%0d live=%0d reset=%s", restart_blocks,
+                     restart_samples, restart_labels, restart_live, restart_stopped ? restart_reset : "none"));
+    end
 
     // Configure and capture pattern A in full
     wait_idle(200, status);
     read_register(ADDRESS_ID, data);
+    read_register(ADDRESS_CAPS, data);
+    if (data[3:0] != 4'(LANES)) begin
+      $fatal(1, "abort_tb: FAIL, CAPS gives %0d lanes, the bench asked for %0d", data[3:0], LANES);
+    end
     configure();
     write_register(ADDRESS_CTRL, 32'h1, error);
     if (error) begin
@@ -504,8 +579,7 @@ module abort_tb;
         begin
           repeat (live_cycles) @(posedge core_clk);
           #(real'(reset_phase_ps) / 1000.0);
-          if (core_involved) core_rst_n = 1'b0;
-          if (fabric_involved) fabric_rst_n = 1'b0;
+          assert_reset(reset_kind);
           repeat (8) @(posedge core_clk);
           stop_streams = 1'b1;
         end
@@ -517,8 +591,7 @@ module abort_tb;
       join
       repeat (hold_cycles) @(posedge core_clk);
       #(real'(reset_phase_ps) / 1000.0);
-      if (core_involved) core_rst_n = 1'b0;
-      if (fabric_involved) fabric_rst_n = 1'b0;
+      assert_reset(reset_kind);
     end
     #(RESET_LENGTH);
     core_rst_n = 1'b1;
@@ -530,12 +603,61 @@ module abort_tb;
              labels_taken, sample_beats, label_beats);
     end
 
+    // Start pattern C at once, with its first beats already offered
+    // The first write goes out in the first fabric cycle after the reset. After a fabric reset PATTERN_BLOCKS is
+    // back at 64, so that write sets it. Pattern C is then stopped by a second reset, or runs to its end.
+    if (restart) begin
+      samples_taken = 0;
+      labels_taken = 0;
+      stop_streams = 1'b0;
+      fork
+        start_restart(fabric_involved || restart_blocks != blocks);
+        send_samples(seed_c, restart_live > 0 ? restart_beats : restart_samples, sample_gaps);
+        send_labels(seed_c, restart_live > 0 ? restart_beats : restart_labels, label_gaps);
+        if (restart_live > 0) begin
+          wait (cap_ready || lbl_ready);
+          repeat (restart_live) @(posedge core_clk);
+          #(real'(reset_phase_ps) / 1000.0);
+          assert_reset(restart_reset);
+          repeat (8) @(posedge core_clk);
+          stop_streams = 1'b1;
+        end
+      join
+      if (restart_stopped && restart_live == 0) begin
+        wait (cap_ready || lbl_ready);
+        repeat (hold_cycles) @(posedge core_clk);
+        #(real'(reset_phase_ps) / 1000.0);
+        assert_reset(restart_reset);
+      end
+      if (restart_stopped) begin
+        #(RESET_LENGTH);
+        core_rst_n = 1'b1;
+        fabric_rst_n = 1'b1;
+        note($sformatf("pattern C stopped by %s reset after %0d sample and %0d label beats", restart_reset,
+                       samples_taken, labels_taken));
+        if (restart_live == 0 && (samples_taken != restart_samples || labels_taken != restart_labels)) begin
+          $fatal(1, "abort_tb: FAIL, %0d sample and %0d label beats of pattern C taken, not %0d and %0d",
+                 samples_taken, labels_taken, restart_samples, restart_labels);
+        end
+      end else begin
+        wait_idle(restart_beats * 4 + 200, status);
+        if (status[0] || status[3] || !status[1]) begin
+          $fatal(1, "abort_tb: FAIL, the capture of pattern C ends with STATUS %08h", status);
+        end
+        note($sformatf("pattern C captured, %0d sample and %0d label beats", samples_taken, labels_taken));
+        if (samples_taken != restart_beats || labels_taken != restart_beats) begin
+          $fatal(1, "abort_tb: FAIL, pattern C took %0d sample and %0d label beats, not %0d", samples_taken,
+                 labels_taken, restart_beats);
+        end
+      end
+    end
+
     // Analyze what the stores hold
     wait_idle(200, status);
     if (status[0] || status[3]) begin
       $fatal(1, "abort_tb: FAIL, the block stays busy or in core reset, STATUS %08h", status);
     end
-    if (fabric_involved) begin
+    if (fabric_involved || restart) begin
       configure();
     end
     write_register(ADDRESS_STATUS, 32'h6, error);
@@ -545,7 +667,7 @@ module abort_tb;
       note("analysis refused");
       $fatal(1, "abort_tb: FAIL, the analysis is refused");
     end
-    limit = (pass_count * (pass_length * 20 + 64) + 400) * 2 / 5 + 200;
+    limit = (pass_count * (pass_length * (120 / LANES) + 64) + 400) * 2 / 5 + 200;
     wait_idle(limit, status);
     if (status[0]) begin
       note("analysis never completed");

@@ -23,6 +23,11 @@ CORE_PERIOD_NS = 0.91428
 RUN_SECONDS = 300
 RESULT_ADDRESSES = range(0x040, 0x0C0, 4)
 
+# Seed s gives patterns A, B and C the seeds s, s + 1 and s + 2
+# Scenarios at the first lane count and seed keep their plain names, and the others take a suffix.
+LANE_COUNTS = (6, 4)
+SEEDS = (1, 17)
+
 
 def say(message):
     print(f"w256_abort: {message}", flush=True)
@@ -77,6 +82,57 @@ def scenarios():
         for samples, labels in ((1, 9), (2, 12), (3, 15), (5, 24), (6, 0), (0, 40)):
             add(f"{reset}_b4_s{samples}_l{labels}", reset=reset, blocks=4, samples=samples, labels=labels,
                 label_offset=37, pilot_offset=(4 + 37) % 64)
+
+    # Start pattern C at once after the reset that stops pattern B
+    # A full C of the same length overwrites every beat, so only its shorter or stopped forms leave B's flushed
+    # beats and merged label groups where the analysis reads them.
+    kinds = ("core", "fabric", "both")
+    for reset in kinds:
+        other = kinds[(kinds.index(reset) + 1) % len(kinds)]
+        for samples, labels in ((1, 0), (3, 5), (0, 13), (9, 15)):
+            add(f"{reset}_s{samples}_l{labels}_new_full", reset=reset, samples=samples, labels=labels,
+                restart=1)
+        for samples, labels in ((65, 71), (67, 75), (99, 100), (127, 127)):
+            add(f"{reset}_s{samples}_l{labels}_new_b1", reset=reset, samples=samples, labels=labels, restart=1,
+                restart_blocks=1)
+        for samples, labels, restart_blocks in ((67, 75, 1), (131, 139, 2), (193, 201, 2)):
+            add(f"{reset}_b4_s{samples}_l{labels}_new_b{restart_blocks}", reset=reset, blocks=4, samples=samples,
+                labels=labels, label_offset=37, pilot_offset=(4 + 37) % 64, restart=1,
+                restart_blocks=restart_blocks)
+
+        # Stop pattern C too, over words and groups that pattern B left
+        for samples, labels, new_samples, new_labels in ((9, 11, 7, 13), (10, 17, 9, 9), (3, 9, 5, 15),
+                                                         (7, 7, 1, 8), (8, 16, 3, 3), (0, 0, 5, 9),
+                                                         (65, 73, 63, 65)):
+            add(f"{reset}_s{samples}_l{labels}_new_s{new_samples}_l{new_labels}", reset=reset, samples=samples,
+                labels=labels, restart=1, restart_samples=new_samples, restart_labels=new_labels)
+        for samples, labels, new_samples, new_labels in ((11, 13, 5, 9), (6, 10, 9, 17)):
+            add(f"{reset}_s{samples}_l{labels}_new_s{new_samples}_l{new_labels}_random", reset=reset,
+                samples=samples, labels=labels, sample_gaps=1, label_gaps=1, restart=1,
+                restart_samples=new_samples, restart_labels=new_labels)
+        add(f"{reset}_s5_l9_new_s3_l11_pairstall", reset=reset, samples=5, labels=9, sample_gaps=2, label_gaps=3,
+            restart=1, restart_samples=3, restart_labels=11)
+        add(f"{reset}_s9_l13_new_s7_l5_{other}", reset=reset, samples=9, labels=13, restart=1, restart_samples=7,
+            restart_labels=5, restart_reset=other)
+
+        # Stop both captures while their streams still send
+        for cycles, new_cycles in ((7, 5), (12, 9), (20, 14), (37, 23)):
+            add(f"{reset}_live{cycles}_new_live{new_cycles}", reset=reset, live=cycles, restart=1,
+                restart_live=new_cycles, sample_gaps=1, label_gaps=1)
+        add(f"{reset}_live11_new_full", reset=reset, live=11, restart=1, sample_gaps=2, label_gaps=3)
+        add(f"{reset}_live16_new_live6_{other}", reset=reset, live=16, restart=1, restart_live=6,
+            restart_reset=other)
+    return chosen
+
+
+def scenario_passes(lane_counts, seeds):
+    """List the lane count, seed and name suffix of each pass over the scenarios."""
+    chosen = []
+    for lanes in lane_counts:
+        for seed in seeds:
+            suffix = "".join([f"_lanes{lanes}" if lanes != LANE_COUNTS[0] else "",
+                              f"_seed{seed}" if seed != SEEDS[0] else ""])
+            chosen.append((lanes, seed, suffix))
     return chosen
 
 
@@ -99,7 +155,7 @@ def rtl_sources(folder, label):
     return sources
 
 
-def build(sources, top, folder, jobs):
+def build(sources, top, folder, jobs, parameters=()):
     """Build a bench with the simulator and return the program."""
     if folder.exists():
         shutil.rmtree(folder)
@@ -107,7 +163,7 @@ def build(sources, top, folder, jobs):
     argv = ["verilator", "--binary", "--timing", "--assert", "-j", str(jobs), "--timescale", "1ns/1ps",
             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-DFUNCTIONAL", "-DUNIT_DELAY=",
             "--x-initial", "unique", "--x-assign", "unique", "--top-module", top, "--Mdir", str(folder / "obj"),
-            *map(str, sources)]
+            *[f"-G{name}={value}" for name, value in parameters], *map(str, sources)]
     try:
         with open(folder / "build.log", "w") as log:
             done = subprocess.run(argv, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
@@ -160,7 +216,14 @@ def first_difference(left, right):
 
 
 def compare(arguments, jobs):
-    chosen = scenarios()
+    passes = scenario_passes(arguments.lane_counts, arguments.seeds)
+    chosen = []
+    pass_of = {}
+    for lanes, seed, suffix in passes:
+        seeds = [f"+seed_a={seed}", f"+seed_b={seed + 1}", f"+seed_c={seed + 2}"]
+        for name, plusargs in scenarios():
+            chosen.append((name + suffix, lanes, [*plusargs, *seeds]))
+            pass_of[name + suffix] = (lanes, seed)
     if arguments.only:
         chosen = [entry for entry in chosen if arguments.only in entry[0]]
     if not chosen:
@@ -170,37 +233,44 @@ def compare(arguments, jobs):
                                                                                      "derivative")}
 
     # Build each RTL in its own simulation, since both name their modules alike
+    # The lane count is a parameter of the top, so each lane count gets its own build.
+    lane_counts = sorted({lanes for _, lanes, _ in chosen}, key=arguments.lane_counts.index)
     programs = {}
-    with ThreadPoolExecutor(2) as pool:
-        builds = {side: pool.submit(build, [*models, *sources, BENCH], "abort_tb", arguments.out / side / "build",
-                                    max(1, jobs // 2))
-                  for side, sources in sides.items()}
-        for side, future in builds.items():
-            say(f"built the {side} RTL from {sides[side][0].parent}")
-            programs[side] = future.result()
-    say("both builds done")
+    targets = [(side, lanes) for side in sides for lanes in lane_counts]
+    with ThreadPoolExecutor(len(targets)) as pool:
+        builds = {(side, lanes): pool.submit(build, [*models, *sides[side], BENCH], "abort_tb",
+                                             arguments.out / side / f"build_lanes{lanes}",
+                                             max(1, jobs // len(targets)), [("LANES", lanes)])
+                  for side, lanes in targets}
+        for (side, lanes), future in builds.items():
+            programs[(side, lanes)] = future.result()
+            say(f"built the {side} RTL at {lanes} lanes from {sides[side][0].parent}")
+    say(f"all {len(targets)} builds done")
 
     # Run every scenario on both
-    say(f"running {len(chosen)} scenarios on both RTLs with {jobs} jobs")
-    work = [(side, name, plusargs) for name, plusargs in chosen for side in sides]
+    restarted = sum("+restart=1" in plusargs for _, _, plusargs in chosen)
+    say(f"running {len(chosen)} scenarios ({len(chosen) - restarted} stopped, {restarted} restarted at once) "
+        f"over lanes {' and '.join(map(str, lane_counts))} and seeds "
+        f"{' and '.join(map(str, arguments.seeds))} on both RTLs with {jobs} jobs")
+    work = [(side, name, lanes, plusargs) for name, lanes, plusargs in chosen for side in sides]
     for side in sides:
         (arguments.out / side / "runs").mkdir(parents=True, exist_ok=True)
     outcomes = {}
 
     def one(entry):
-        side, name, plusargs = entry
-        return (side, name), run_scenario(programs[side], arguments.out / side / "runs", name, plusargs)
+        side, name, lanes, plusargs = entry
+        return (side, name), run_scenario(programs[(side, lanes)], arguments.out / side / "runs", name, plusargs)
 
     with ThreadPoolExecutor(jobs) as pool:
         for count, (key, outcome) in enumerate(pool.map(one, work), 1):
             outcomes[key] = outcome
-            if count % 50 == 0 or count == len(work):
+            if count % 200 == 0 or count == len(work):
                 say(f"  {count} of {len(work)} runs done")
 
     # Compare the traces
     broken = []
     differing = []
-    for name, plusargs in chosen:
+    for name, _, plusargs in chosen:
         lp_passed, lp_reason, lp_lines = outcomes[("lp", name)]
         derivative_passed, derivative_reason, derivative_lines = outcomes[("derivative", name)]
         if not lp_passed or not derivative_passed:
@@ -220,18 +290,28 @@ def compare(arguments, jobs):
 
     # Show where one more beat changes the results on the lp RTL
     # A beat that no active symbol reads cannot show a difference, so this tells how much the sweeps can see.
-    for reset in ("core", "fabric", "both"):
-        for stream, letter in (("sample", "s"), ("label", "l")):
-            sweep = []
-            for count in range(0, 200):
-                outcome = outcomes.get(("lp", f"{reset}_{letter}{count}"))
-                if outcome and outcome[0]:
-                    sweep.append((count, results(outcome[2])))
-            changes = [str(count) for (_, before), (count, after) in zip(sweep, sweep[1:]) if before != after]
-            if sweep:
-                say(f"lp {reset} reset, {stream} sweep over {' '.join(str(count) for count, _ in sweep)} beats: "
-                    f"the results change at {' '.join(changes) or 'no step'}")
+    for lanes, seed, suffix in passes:
+        for reset in ("core", "fabric", "both"):
+            for stream, letter in (("sample", "s"), ("label", "l")):
+                sweep = []
+                for count in range(0, 200):
+                    outcome = outcomes.get(("lp", f"{reset}_{letter}{count}{suffix}"))
+                    if outcome and outcome[0]:
+                        sweep.append((count, results(outcome[2])))
+                changes = [str(count) for (_, before), (count, after) in zip(sweep, sweep[1:]) if before != after]
+                if sweep:
+                    say(f"lp, lanes {lanes}, seed {seed}, {reset} reset, {stream} sweep over "
+                        f"{' '.join(str(count) for count, _ in sweep)} beats: the results change at "
+                        f"{' '.join(changes) or 'no step'}")
 
+    # Count the outcomes of each pass and of the restarted scenarios
+    for lanes, seed, suffix in passes:
+        for label, restart in (("stopped", False), ("restarted", True)):
+            names = [name for name, _, plusargs in chosen
+                     if pass_of[name] == (lanes, seed) and ("+restart=1" in plusargs) == restart]
+            if names:
+                bad = [name for name in names if name in broken or name in differing]
+                say(f"lanes {lanes}, seed {seed}: {len(names) - len(bad)} of {len(names)} {label} scenarios match")
     same = len(chosen) - len(broken) - len(differing)
     say(f"{same} of {len(chosen)} scenarios match, {len(differing)} differ, {len(broken)} did not run to the end")
     if differing:
@@ -305,12 +385,16 @@ def coverage(arguments, jobs):
 
 def main():
     parser = argparse.ArgumentParser(description="Capture a pattern, stop a second capture by a reset part way, "
-                                                 "analyze, and compare every port of two RTL revisions.")
+                                                 "in some scenarios start a third at once, analyze, and compare "
+                                                 "every port of two RTL revisions.")
     parser.add_argument("--lp", help="folder of the low-power revision's RTL")
     parser.add_argument("--derivative", required=True, help="folder of the derivative's RTL")
     parser.add_argument("--out", required=True, help="folder for builds, traces and logs")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", default=None, help="scenarios whose name contains this text")
+    parser.add_argument("--lanes", default=",".join(map(str, LANE_COUNTS)),
+                        help="lane counts to build, separated by commas")
+    parser.add_argument("--seeds", default=",".join(map(str, SEEDS)), help="pattern seeds, separated by commas")
     parser.add_argument("--coverage", action="store_true",
                         help="also count the derivative's read selects over the locked bench's workload, seam "
                              "and full cases")
@@ -319,6 +403,15 @@ def main():
     arguments = parser.parse_args()
     arguments.out = Path(arguments.out).resolve()
     jobs = max(1, arguments.jobs)
+    try:
+        arguments.lane_counts = [int(value) for value in arguments.lanes.split(",") if value]
+        arguments.seeds = [int(value) for value in arguments.seeds.split(",") if value]
+    except ValueError:
+        fail(f"unreadable --lanes {arguments.lanes} or --seeds {arguments.seeds}")
+    if not arguments.lane_counts or not arguments.seeds:
+        fail("no lane count or seed named")
+    if any(lanes not in (3, 4, 5, 6) for lanes in arguments.lane_counts):
+        fail(f"the lane count must be 3 to 6, not {arguments.lanes}")
     if not arguments.lp and not arguments.coverage:
         fail("--lp is needed for the comparison")
     if shutil.which("verilator") is None:
