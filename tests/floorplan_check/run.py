@@ -61,6 +61,12 @@ def raise_pin(text):
     return pattern.sub(lambda match: match.group(1) + "M8" + match.group(2), text, count=1)
 
 
+def widen_die(text):
+    # Make the die a twentieth wider
+    die = re.search(r"^(DIEAREA\s*\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*)(-?\d+)", text, re.M)
+    return text[:die.start(2)] + str(int(die.group(2)) * 21 // 20) + text[die.end(2):]
+
+
 def truncate(text):
     return text[: len(text) // 2]
 
@@ -73,6 +79,7 @@ CASES = [
     ("signal pin on a supply layer", raise_pin, ["FAIL routing layers"]),
     ("flop left without scan", unscan_flop, ["FAIL scan flops"]),
     ("spare flop input left open", untie_spare, ["FAIL spare flops"]),
+    ("die widened", widen_die, ["FAIL outline"]),
     ("layout cut short", truncate, ["FAIL input"]),
 ]
 
