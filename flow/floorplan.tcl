@@ -96,6 +96,15 @@ foreach inst [$block getInsts] {
     $blockage setSoft
 }
 
+# Keep the placer out of the description's soft blockages, if it has any
+if {[dict exists $floorplan soft_blockages]} {
+    foreach box [dict get $floorplan soft_blockages] {
+        set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $micron)}}]]
+        $blockage setSoft
+    }
+    puts "floorplan: [llength [dict get $floorplan soft_blockages]] soft blockages from the description"
+}
+
 # Place every pin on its edge, in the order and pitch of the description
 set die [dict get $floorplan die]
 foreach group [dict get $floorplan pins] {

@@ -124,6 +124,13 @@ def main():
     if east_north[1] - east_north[0] < EAST_MIN:
         sys.exit(f"make_floorplan_compact: east region {east_north} under {EAST_MIN} um")
 
+    # Keep cells out of the band just west of sample bank 2's channel
+    # The eight read buses converge there on the 8:1 select, and with cells in it the band's gcells overflowed by
+    # a track (runs compact-0 and compact-1a).
+    mouth = north_row[1][2]
+    convergence = [round(mouth - 11.2, 1), round(band[0] + halo, 3), round(mouth + 0.8, 1), round(band[1] - halo, 3)]
+    print(f"make_floorplan_compact: soft blockage {convergence} where the read buses converge")
+
     # Place the pins on the base's edges in the base's order
     # North and south groups keep their distance to the macro columns, so the clock pin still enters the channel
     # west of sample bank 7. West and east groups are centred on the band, the capture bus at three M4 tracks a pin.
@@ -166,6 +173,7 @@ def main():
     floorplan["core"] = core
     floorplan["sram"] = SRAM
     floorplan["macros"] = macros
+    floorplan["soft_blockages"] = [convergence]
     floorplan["pins"] = pins
     with open(arguments.output, "w") as output:
         output.write(json.dumps(floorplan, indent=1) + "\n")
