@@ -640,13 +640,15 @@ w256-paths: build/w256/build/flow/6_final.def
 
 # Lay out the compact derivative in build/compact
 # It takes the 256x256 derivative's synthesized netlist unchanged and a floorplan database of its own: the smaller
-# outline, rows, tracks, pins and nine macros of flow/floorplan_compact.json. The stages after it are the
-# derivative's.
-COMPACT_ENV := SRAM_MACRO=fakeram7_256x256 EXTRA_STEPS=flow/lp_steps.tcl
+# outline, rows, tracks, pins, nine macros and soft blockage of flow/floorplan_compact.json. The stages after it
+# are the derivative's, with global placement driven by routability too (flow/compact_steps.tcl) and spare
+# clusters allowed within 4.5 um of a macro, so that the band and channels get theirs.
+COMPACT_ENV := SRAM_MACRO=fakeram7_256x256 EXTRA_STEPS=flow/compact_steps.tcl
 COMPACT_LAYOUT := cd build/compact && $(COMPACT_ENV) laypnr -exit -threads 8
 
 $(eval $(call stamp,compact_floorplan,flow/floorplan_compact.json flow/floorplan.tcl flow/libraries.tcl \
 	constraints/hessian_tsa.sdc))
+$(eval $(call stamp,compact_steps,flow/compact_steps.tcl flow/lp_steps.tcl))
 
 .PHONY: compact compact-place compact-route
 
@@ -672,13 +674,13 @@ build/compact/build/flow/2_scan.odb: build/compact/build/flow/2_pdn.odb build/st
 	$(COMPACT_LAYOUT) -log build/flow/2_scan.log flow/scan_swap.tcl
 
 build/compact/build/flow/3_place.odb: build/compact/build/flow/2_scan.odb build/stamps/place.sum \
-	build/stamps/lp_steps.sum
+	build/stamps/compact_steps.sum
 	$(COMPACT_LAYOUT) -log build/flow/3_place.log flow/place.tcl
 
 build/compact/build/flow/3_place.def: build/compact/build/flow/3_place.odb ;
 
 build/compact/build/flow/3_spares.odb: build/compact/build/flow/3_place.odb build/stamps/spares.sum
-	cd build/compact && python3 flow/spare_plan.py --srams 9 --def build/flow/3_place.def \
+	cd build/compact && python3 flow/spare_plan.py --srams 9 --keepout 4.5 --def build/flow/3_place.def \
 	  --output build/flow/spare_plan.tcl
 	$(COMPACT_LAYOUT) -log build/flow/3_spares.log flow/spares.tcl
 
@@ -689,11 +691,11 @@ build/compact/build/flow/3_stitch.def build/compact/build/flow/3_stitch.v build/
 	build/compact/build/flow/3_stitch.odb ;
 
 build/compact/build/flow/4_cts.odb: build/compact/build/flow/3_stitch.odb build/stamps/cts.sum \
-	build/stamps/lp_steps.sum
+	build/stamps/compact_steps.sum
 	$(COMPACT_LAYOUT) -log build/flow/4_cts.log flow/cts.tcl
 
 build/compact/build/flow/5_route.odb: build/compact/build/flow/4_cts.odb build/stamps/route.sum \
-	build/stamps/lp_steps.sum
+	build/stamps/compact_steps.sum
 	$(COMPACT_LAYOUT) -log build/flow/5_route.log flow/route.tcl
 
 build/compact/build/flow/6_final.odb: build/compact/build/flow/5_route.odb build/stamps/finish.sum
