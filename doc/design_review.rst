@@ -389,7 +389,9 @@ shows it. The runs are those of runs/w256.rst.
        the core reset, through the write path, which takes no reset
      - make w256-abort (tests/w256_abort: 339 scenarios of core, fabric and both resets at every sample-beat
        parity and label slot, with stalls, each followed by ANALYZE, every output compared with the low-power
-       revision's at every edge); it also runs the mutant that sign-off's control draw left alive in the flush
+       revision's at every edge); it also runs the mutant that sign-off's control draw left alive in the flush.
+       Since release 1.6 it runs them at 6 and 4 lanes with two seeds, and adds 84 scenarios a pass where a
+       new capture starts right after the reset: 1,692 in all
    * - W-2
      - Medium
      - The band's wire count did not add up (650 plus 128 is not 900), and the plan set no pass mark for it
@@ -459,3 +461,85 @@ shows it. The runs are those of runs/w256.rst.
        four-state run, the intent runs and tests/w256_abort
      - sign-off's bench and gatesim; make w256-scan-shift, w256-xcheck
 
+
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (Hessian-TSA plan, section Compact derivative) was reviewed against the
+specification, the compact derivative's limits and that section alone, before any layout run of it counted as
+an attempt. Runs compact-0 and compact-0b came before the review and are recorded as such in runs/compact.rst.
+Each row gives the failing case, the answer and the run or check that shows it. The runs are those of
+runs/compact.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Answer
+     - Test or run
+   * - C-1
+     - High
+     - The band's horizontal tracks, 358 on M4 and 268 on M6 less the M6 straps (435 after the global router's
+       0.25 adjustment), against the write trunk (276 wires) and the read buses on one side of the 8:1 select:
+       532 wires with the select at x = 80 um, 660 with it at the band's east end. The plan's own estimate (twice
+       run w256-2's worst of 52.3%) breaks its pass mark
+     - The read buses take M6 over the banks, which the abstract leaves free. The placer puts the 8:1 select at
+       x = 52 to 102 um, where the eight banks' buses meet, and there a few gcells still overflowed by a track
+       (compact-0: 6, compact-1a with routability-driven placement: 5, all at x = 82 to 96 um). A soft blockage
+       over the band from 86 to 98 um keeps cells out of that spot. Moving the select to the band's east end and
+       each bank's read register into its channel by fences made it worse (compact-1d: 31)
+     - Run compact-1: global route with no overflow, detailed routing with 0 violations; make compact-routing
+       (the band 26.4% mean, 56.4% worst of its horizontal tracks in compact-0; the rows' M6 over the banks)
+   * - C-2
+     - Medium
+     - The band's 48 rows between the halos give 2,483 um2, and the window (1,502 um2) and capture writer
+       (264 um2) alone would fill 71% of it
+     - The placer leaves much of the window in the channels and the band's east end: 1,215 um2 of cells stand
+       in the band west of the east region in run compact-0, 49% of it
+     - Run compact-0's placed layout by region; the picture of run compact-1
+   * - C-3
+     - Medium
+     - The kit's only view of fakeram7_256x256 is typical (0.7 V, 25 C): setup and hold a flat 50 ps and clock
+       to output a flat 218 ps, so SRAM paths at SS and FF are estimates
+     - The plan says so; the constraints derate the macro's cell delays by 10%, and sign-off's slack check
+       notes the estimate
+     - make compact-paths lists the SRAM input and output paths at SS and FF apart
+   * - C-4
+     - Medium
+     - With cluster centres 8 um from every macro, the band offers a strip 1.2 um tall and the channels none,
+       so the window's logic would lie up to 180 um from its spares
+     - Centres may stand 4.5 um from a macro in the compact derivative. The window's clusters then stand in
+       the band and channels (run compact-1's spare plan)
+     - The spare map of run compact-1 (views/hessian_tsa_snr_compact)
+   * - C-5
+     - Low
+     - M8 is horizontal, so its straps number about 9 a supply, not 15
+     - The plan gives M9 (15 to 14) and M8 (9 and 10 to 9 each), counted in both routed layouts, and expects
+       near 1.0% on each rail
+     - Sign-off's IR check of run compact-1, per rail
+   * - C-6
+     - Low
+     - At a 0.576 um pin pitch against M5 strap pairs every 5.4 um, about 6 of the 109 north and south M5 pins
+       stand on a core M5 strap's track at the core edge and must jog inside the 1.08 um margin
+     - The pins keep the drop's pitch; the router reaches them
+     - Run compact-1's detailed routing (0 violations) and sign-off's DRC
+   * - C-7
+     - Low
+     - The pin table placed neither ``fabric_clk`` nor ``fabric_rst_n``, and gave one place for two pins
+     - The table names every group and both places; flow/floorplan_compact.json lists every port's place
+     - make compare-layouts with ``--plan``, and its broken copies
+   * - C-8
+     - Low
+     - "About 80 um2 a bank" cannot hold 266 write-side flops and a 64-bit read register
+     - The write data, address and enable registers are shared and sit in the band; a channel holds its
+       bank's read register, read and merging selects and hold cells. The plan now says so
+     - Run compact-0's placed layout by region (channels 230 to 593 um2 of cells each)
+   * - C-9
+     - Low
+     - The outline is 22 um2 below the area goal's middle, not at it; the R90 argument named the wrong access
+     - Both sentences corrected
+     - None needed

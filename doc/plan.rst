@@ -1042,8 +1042,10 @@ Hazards
    * - A core or fabric reset with half a word held, or part of a label word packed, then ANALYZE
      - The held beat is flushed and the eighth label beat's group is written with merging writes (Capture
        writer, above), so the stores hold what the low-power revision's hold
-     - make w256-abort: 339 scenarios, each output compared at every edge with the low-power revision's; the
-       locked bench's ``core_reset``, ``both_resets`` and ``ready_reset`` cases; the four-state run
+     - make w256-abort: 1,692 scenarios (339 stopped captures at 6 and 4 lanes and two seeds, and 84 a pass
+       where a new capture starts right after the reset), each output compared at every edge with the
+       low-power revision's; the locked bench's ``core_reset``, ``both_resets`` and ``ready_reset`` cases; the
+       four-state run
    * - The seam where a pass wraps modulo the pattern length inside a word
      - The pattern length is a multiple of 64 beats, so the wrap falls on a word boundary of both stores. The
        sequencer's beat arithmetic is unchanged, and the window only splits the beat index
@@ -1093,8 +1095,9 @@ are new.
 Outline
 ~~~~~~~
 
-The die is 299.808 x 187.38 um: 5,552 sites of 0.054 um by 694 rows of 0.27 um, 56,178 um2 and 1.6000:1
-(flow/make_floorplan_compact.py sizes it at the middle of the area goal). The core keeps the base's margins
+The die is 299.808 x 187.38 um: 5,552 sites of 0.054 um by 694 rows of 0.27 um, 56,178 um2 and 1.6000:1.
+flow/make_floorplan_compact.py takes the whole rows and sites nearest the middle of the area goal at exactly
+1.6:1, which lands 22 um2 below the middle. The core keeps the base's margins
 (1.728 um east and west, 1.08 um north and south), so it is 296.352 x 185.22 um, 54,890 um2 against the drop's
 64,738 um2.
 
@@ -1102,8 +1105,9 @@ Two rows of 84 um banks fill 168 um of the core's 185.22 um, so the band between
 256x256 derivative's is 33.144 um. Other arrangements were weighed and dropped:
 
 - One row of nine banks needs 299.25 um of width, more than the core's 296.352 um.
-- R90 lays a bank 84 um wide and 33.25 um tall, but turns its M4 pins onto a horizontal edge, where M4 (a
-  horizontal layer) reaches each pin only end-on.
+- R90 lays a bank 84 um wide and 33.25 um tall, but turns its M4 pins onto a horizontal edge. There they lie
+  along M4, a horizontal layer, and can be reached only by V4 from M5, where in N each pin is met end-on by
+  its own M4 track.
 - A column of one bank leaves 101 um beside it, too narrow for the lanes and too tall for the band's data flow.
 
 Banks
@@ -1162,11 +1166,12 @@ of their neighbours as ``make w256-picture`` does), is 9,440 um2 without taps an
 and spare cells. The compact floorplan places them by the data flow:
 
 - The capture writer next to the ``cap_*`` pins, at the band's west end and in sample bank 0's channel.
-- Each bank's write data, address and enable registers, its cycle-2 read register and its hold cells in its
-  own channel, as before (about 80 um2 a bank).
+- Each bank's cycle-2 read register (64 flops), its 4:1 read select, its merging selects (128) and its hold
+  cells in its own channel, as before. The write data register (256 flops) and the address and enable
+  registers are shared by the banks and sit in the band.
 - The write data register, the write trunk and the 8:1 read select in the band. The band's placeable height is
-  13.2 um between the halos, about 2,530 um2 west of the east region, against the window's 1,500 um2 less what
-  the channels take.
+  48 rows (12.96 um) between the halos, 2,483 um2 west of the east region, against the window's 1,500 um2 and
+  the capture writer's 264 um2 less what the channels take.
 - The lanes, sums, phase, power statistics, sequencer and register file in the east region: 68.1 um wide in the
   north half (from 229.96 um), 103.6 um in the south half (from 194.51 um), and the band's east end, about
   16,400 um2 for about 7,400 um2 of cells. The AHB pins sit under the register file and the label pins over the
@@ -1188,6 +1193,16 @@ way east, and M5 and M7 over the banks carry vertical wires between the band and
 macro grid's M5 straps (every 2.7 um) leave room. The channels keep the derivative's width and wire count, so
 their vertical use is expected as in run w256-2 (12.5% mean, 28.4% worst). The pass mark is global route with
 no overflow and detailed routing with no violation.
+
+The band alone cannot take the buses. Its 358 M4 and 268 M6 tracks, less the M6 straps, give about 580
+horizontal tracks, 435 after the global router's 0.25 adjustment. The worst vertical cut carries the write
+trunk (276 wires) and the read buses of the banks on one side of the 8:1 select: 532 wires with the select at
+x = 80 um and 660 with it at the band's east end. The read buses must therefore take M6 over the banks, where
+each row offers about 1,300 tracks, and the select stands best where the buses of the west and east banks meet
+rather than at the band's east end. Where they meet, the band's own cells leave the fewest free tracks: runs
+compact-0 and compact-1a overflowed there by a track in 5 to 6 gcells (x = 82 to 96 um). The floorplan
+description therefore lists a soft blockage over the band from 86 to 98 um, just west of sample bank 2's
+channel, and the placer also spreads cells where global routing finds congestion (flow/compact_steps.tcl).
 
 Pins
 ~~~~
@@ -1216,9 +1231,9 @@ Every edge keeps the drop's pins in the drop's order (``pin_order`` is frozen).
      - ``core_clk``, ``core_rst_n``
      - M5
      - 0.576 um
-     - 151.932 um, into sample bank 7's channel (144.85 to 159.26 um)
+     - 151.932 and 152.508 um, into sample bank 7's channel (144.85 to 159.26 um)
    * - South
-     - AHB and ``irq_done``, 89
+     - ``hsel`` to ``hresp`` and ``irq_done``, with ``fabric_clk`` and ``fabric_rst_n`` among them, 89
      - M5
      - 0.576 um
      - 225.756 to 276.444 um, 16.272 um west of the drop's places
@@ -1236,9 +1251,10 @@ Power grid and IR drop
 
 The grid is the same script (flow/pdn.tcl): rails on M1 and M2, M5 and M6 straps at 5.4 um, M7 at 21.6 um, M8 and
 M9 at 21.6 um, and M5 straps at 2.7 um over each macro's M4 supply pins. The specification's limits count each
-macro at 4.0 mW, so 36 mW of macros now stand in 15% less area, and the M8 and M9 straps fall from 15 to 14 a
-supply. Each macro keeps its own macro grid, and the path from a macro to the nearest M9 strap does not change.
-Expected drop 0.9 to 1.2% against 3% (run w256-2: 0.86%), answered by sign-off's IR check.
+macro at 4.0 mW, so 36 mW of macros now stand in 15% less area. The vertical M9 straps fall from 15 to 14 a
+supply, and the horizontal M8 straps from 9 and 10 (VDD and VSS) to 9 each. Each macro keeps its own macro grid, and the path from a macro to the nearest M9 strap does not change.
+Scaled by power density from run w256-2's 0.86%, the drop is expected near 1.0% on each rail against 3%,
+answered by sign-off's IR check, which reads VDD and VSS apart.
 
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
@@ -1247,14 +1263,19 @@ The tree is built as for the 256x256 derivative: each bank's clock gate placed 4
 pin (flow/lp_steps.tcl), the gates on the register tree, the clock pin entering sample bank 7's channel. The
 farthest sink is 16 um nearer to the root than before, so insertion delay and skew are expected as in run w256-2
 (293.4 and 33.7 ps) against 350 and 80 ps. Hold at the SRAM inputs is repaired by the flow with 8 ps of
-uncertainty, as before (run w256-2: 21.4 ps at FF). The denser east region may need more hold cells: about
+uncertainty, as before (run w256-2: 21.4 ps at FF). The kit's only view of the macro is typical (0.7 V, 25 C,
+a flat 50 ps setup and hold and 218 ps clock to output), so every SRAM path at SS and FF is an estimate. The
+constraints derate the macro's cell delays by 10% for it, and make compact-paths lists the SRAM paths apart. The denser east region may need more hold cells: about
 2,000, against 1,894.
 
 Spares
 ~~~~~~
 
-The spare clusters are planned from the placed design as before (32 clusters, none within 8 um of a macro), and
-the spare map is written from the routed design.
+The spare clusters are planned from the placed design as before (32 clusters by unit), and the spare map is
+written from the routed design. The derivative kept every cluster centre 8 um from a macro. In the compact band
+that leaves a strip 1.2 um tall and no place in a channel, so the window's logic would lie up to 180 um from its
+spares. The compact derivative keeps centres 4.5 um from a macro (its halo, pin escape and half a micron), which
+lets the window's clusters stand in the band and the channels.
 
 Costs against the 256x256 derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
