@@ -47,6 +47,22 @@ hessian_tsa_snr_150,setup_slack_ns,0.027359
 hessian_tsa_snr_150,synth_cells,52181
 hessian_tsa_snr_150,timed_endpoints,49835
 hessian_tsa_snr_150,wire_length_um,468741
+hessian_tsa_snr_compact,bench_cycles_per_symbol,20.0109
+hessian_tsa_snr_compact,bench_lanes,6
+hessian_tsa_snr_compact,cell_area_um2,9493.2
+hessian_tsa_snr_compact,core_area_um2,54890.3
+hessian_tsa_snr_compact,die_area_um2,56178
+hessian_tsa_snr_compact,excepted_endpoints,2848
+hessian_tsa_snr_compact,exceptions,10
+hessian_tsa_snr_compact,hold_slack_ns,0.006284
+hessian_tsa_snr_compact,mac_slots_per_symbol,120.065
+hessian_tsa_snr_compact,max_delays_ns,0.9
+hessian_tsa_snr_compact,period_ns,0.91428
+hessian_tsa_snr_compact,power_mw,64.0755
+hessian_tsa_snr_compact,setup_slack_ns,0.024826
+hessian_tsa_snr_compact,synth_cells,51361
+hessian_tsa_snr_compact,timed_endpoints,51449
+hessian_tsa_snr_compact,wire_length_um,547023
 hessian_tsa_snr_eco1,bench_cycles_per_symbol,20.0109
 hessian_tsa_snr_eco1,bench_lanes,6
 hessian_tsa_snr_eco1,cell_area_um2,9040.04
