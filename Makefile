@@ -241,7 +241,8 @@ check-floorplan: build/flow/3_stitch.def
 # Run each revision's bench with the intent checks, then each surviving mutant, which its check must catch
 # The 150 GBd grade has the fix's RTL and bench and differs only in its core clock period, so the fix's run
 # covers it. The low-power revision's and the derivative's runs also bind the SRAM clock gate checks, run the gate
-# survivors, and run a capture and an analysis of their own in test mode.
+# survivors, and run a capture and an analysis of their own in test mode. The compact derivative has the 256x256
+# derivative's RTL and bench, so that run covers it.
 intent: build/snr/rtl/applied build/snr/tb/applied build/eco1/rtl/applied build/eco1/tb/applied build/lp/rtl/applied \
 	build/w256/rtl/applied
 	python3 tests/intent/run.py --survivors --jobs 4 --out build/intent/base

@@ -498,9 +498,10 @@ runs/compact.rst.
      - Medium
      - The band's 48 rows between the halos give 2,483 um2, and the window (1,502 um2) and capture writer
        (264 um2) alone would fill 71% of it
-     - The placer leaves much of the window in the channels and the band's east end: 1,215 um2 of cells stand
-       in the band west of the east region in run compact-0, 49% of it
-     - Run compact-0's placed layout by region; the picture of run compact-1
+     - The placer leaves much of the window in the channels and the band's east end: 1,143 um2 of cells stand
+       in the band west of the east region in run compact-1, 46% of its rows
+     - Run compact-1's routed layout, its cell area counted by region outside make; its picture
+       (make compact-picture)
    * - C-3
      - Medium
      - The kit's only view of fakeram7_256x256 is typical (0.7 V, 25 C): setup and hold a flat 50 ps and clock
@@ -537,7 +538,7 @@ runs/compact.rst.
      - "About 80 um2 a bank" cannot hold 266 write-side flops and a 64-bit read register
      - The write data, address and enable registers are shared and sit in the band; a channel holds its
        bank's read register, read and merging selects and hold cells. The plan now says so
-     - Run compact-0's placed layout by region (channels 230 to 593 um2 of cells each)
+     - Run compact-1's routed layout by region (220 to 624 um2 of cells a channel, both rows)
    * - C-9
      - Low
      - The outline is 22 um2 below the area goal's middle, not at it; the R90 argument named the wrong access
