@@ -549,3 +549,33 @@ of a 256x256 macro costs the same 1.345 pJ an edge as one of a 256x128, so a ban
 IR, 36 mW over the nine as over the eighteen, and the static IR drop is 0.86% on VDD (0.90% for the low-power
 revision). Setup at SS is +30.1 ps and hold at FF +7.7 ps, and the clock skew over flops and the nine SRAM pins
 is 33.7 ps at SS. runs/w256.rst records the derivative.
+
+Compact derivative
+------------------
+
+The compact derivative ``hessian_tsa_snr_compact`` is the 256x256 derivative's netlist in an outline 15%
+smaller, 299.808 x 187.38 um (56,178 um2 against 66,136 um2), still 1.6:1. It saves your floorplan 9,958 um2 and
+16 um of height and 25.5 um of width. Its function, ports, timing targets and power budget are the 256x256
+derivative's, and it reads the same RTL and bench.
+
+What changes for your floorplan:
+
+- The abstract (views/hessian_tsa_snr_compact/hessian_tsa_snr_compact.lef) has the new size, and the same 259
+  pins with the same layers, shapes, edges and order as the drop's. Only their places along the edges move, to
+  the pin plan of Hessian-TSA plan, section Compact derivative. The capture bus on the west edge is now at a
+  0.144 um pitch (three M4 tracks) from 84.396 to 102.972 um, where it was at 0.192 um from 89.292 um. The north
+  and south pins keep their pitch and stand 16.272 um west of their drop places, and the scan pins on the east
+  edge start at 88.764 um. Route your capture and label buses to the new places; the pin order along each edge
+  is unchanged, so no bus crosses itself.
+- The power straps keep their layers, widths and pitch (M9 vertical and M8 horizontal at 21.6 um), so there are
+  14 M9 straps of each supply where the drop has 15, and 9 M8 straps of each supply where it has 9 and 10. Join
+  your grid to them as before; the integration trial joins 28 of 28 straps.
+- The block obstructs M1 to M7 over the whole outline apart from the pin access, as before.
+
+The specification counts each macro at 4.0 mW for IR, so the block draws 36 mW of macro power in 15% less area.
+Its static IR drop is 0.79% on VDD and 0.70% on VSS (0.86% for the 256x256 derivative), against the specification's 3%. It draws
+64.1 mW on the sustained workload at TT (64.2 mW for the 256x256 derivative). Time the chip with its own
+models: its core clock latency at SS is 257.0 ps in sign-off's figures (256.9 ps for the 256x256 derivative).
+Setup at SS is +24.8 ps and hold at FF +6.3 ps, and the clock skew over flops and the nine SRAM pins is 28.0 ps
+at SS (clock report). The model check found every port group of its six models within 3.40 ps of flat timing.
+runs/compact.rst records the compact derivative.

@@ -199,3 +199,45 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      - 0
      - 0
      - 53.80%
+   * - compact.rst, run compact-0, the derivative's stages on the compact floorplan before the plan's review (no
+       attempt), uncommitted
+     - routed, 1,988 hold cells
+     - +17.4 (extracted)
+     - 0
+     - +6.0 (FF)
+     - 6 gcells one track over (16.51%)
+     - 0
+     - 
+   * - compact.rst, run compact-0b, a blockage over the whole band before the review (no attempt), by hand
+     - global route
+     -
+     -
+     -
+     - 24 gcells (17.79%)
+     -
+     -
+   * - compact.rst, runs compact-1a to -1d, routability-driven placement, padding and fences, by hand
+     - routed
+     - +28.5 (1a), +12.6 (1d)
+     - 0
+     - +7.5 (1a)
+     - 5 (1a), 11 (1b), 7 (1c), 31 (1d)
+     - 0
+     -
+   * - compact.rst, run compact-1, routability-driven placement and a soft blockage where the read buses meet,
+       387fef7
+     - routed, 0 overflow (16.59%), 2,286 hold cells
+     - +18.8 (extracted)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 62.83%, 63.50%
+   * - compact-record.txt, the compact derivative with --record, 387fef7
+     - sign-off, PASS, 64.1 mW
+     - +24.8
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 63.50%
