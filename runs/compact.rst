@@ -20,8 +20,10 @@ Runs
 ----
 
 Runs compact-0 and compact-1 went through make. The others ran the same stage scripts by hand in scratch folders,
-from run compact-0's scan database, with a steps file of their own, and were judged at global route. Their
-scripts are not committed.
+from run compact-0's scan database, each with its steps file as ``EXTRA_STEPS``, and were judged at global
+route: compact-1a with flow/compact_steps.tcl, compact-1b to -1d with runs/compact-trials/1b.tcl to 1d.tcl, and
+compact-0b with runs/compact-trials/0b.tcl run on the scan database ahead of the placement stage. The spare
+plans of compact-1a to -1d took a 4.5 um keep-out, as make does now, and that of compact-0b 8 um.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +379,7 @@ Checks of the compact derivative
   port and edge, with 4 and 6 lanes, two seeds and a new capture right after the reset. It runs the RTL, not
   the compact derivative's routed netlist.
 
-Not done or not traced: the scratch runs compact-0b and compact-1a to -1d were made by hand and their scripts
-are not committed. The cell area by region quoted in the design review was counted outside make. The hold of
+Not done or not traced: the scratch runs compact-0b and compact-1a to -1d were made by hand from the committed
+steps files, not by make. The cell area by region quoted in the design review was counted outside make. The hold of
 11.2 ps at bank 0's write data pins rests on the typical-only SRAM view. DRC ran on sign-off's sampled windows
 (114 of 570).
