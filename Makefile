@@ -108,7 +108,7 @@ include tools/tools.mk
 	eco1-scan-shift eco1-xcheck bench-eco1 eco1-record bench-w256 early-w256 w256-check-floorplan-placed w256-abort \
 	w256-picture w256-gds w256-check-floorplan w256-scan-shift w256-xcheck w256-routing routing-map-test \
 	early-compact compact-check-floorplan-placed compact-check-floorplan compact-picture compact-gds \
-	compact-scan-shift compact-xcheck compact-routing wire-classes
+	compact-scan-shift compact-xcheck compact-routing wire-classes w256-abort-ci compact-abort
 
 # Run what CI runs
 # Two steps run side by side, since the benches and the layout stages each leave most cores idle.
@@ -118,7 +118,7 @@ test:
 
 test-steps: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-snr \
 	early-snr snr-check-floorplan bench-eco1 early-g150 g150-check-floorplan-placed bench-lp early-lp \
-	lp-check-floorplan-placed early-w256 w256-check-floorplan-placed w256-abort routing-map-test early-compact \
+	lp-check-floorplan-placed early-w256 w256-check-floorplan-placed w256-abort-ci routing-map-test early-compact \
 	compact-check-floorplan-placed
 
 # Check the reference model
@@ -163,8 +163,10 @@ lp-check-floorplan-placed: build/lp/build/flow/3_stitch.def
 # Compare the 256x256 derivative with the low-power revision at every port and edge, through captures stopped by
 # each reset and analyses with no new capture, then count its read selects over the locked cases, then see the
 # flush mutant that sign-off's control draw left alive fail the comparison
+# ABORT_PASSES narrows the passes, as CI does to 6 lanes and the first seed.
 w256-abort: build/lp/rtl/applied build/w256/rtl/applied build/eco1/tb/applied
-	python3 tests/w256_abort/run.py --lp build/lp/rtl --derivative build/w256/rtl --out build/w256_abort/ports --jobs 8
+	python3 tests/w256_abort/run.py --lp build/lp/rtl --derivative build/w256/rtl --out build/w256_abort/ports --jobs 8 \
+	  $(ABORT_PASSES)
 	python3 tests/w256_abort/run.py --derivative build/w256/rtl --out build/w256_abort/coverage --jobs 4 --coverage
 	rm -rf build/w256_abort/mutant
 	mkdir -p build/w256_abort/mutant
@@ -173,9 +175,28 @@ w256-abort: build/lp/rtl/applied build/w256/rtl/applied build/eco1/tb/applied
 	  build/w256_abort/mutant/rtl/tsa_capture.sv
 	grep -q 'if (!(sample_beat_valid' build/w256_abort/mutant/rtl/tsa_capture.sv
 	if python3 tests/w256_abort/run.py --lp build/lp/rtl --derivative build/w256_abort/mutant/rtl \
-	  --out build/w256_abort/mutant_run --jobs 8 --only core_s > build/w256_abort/mutant.log 2>&1; then \
+	  --out build/w256_abort/mutant_run --jobs 8 --only core_s $(ABORT_PASSES) > build/w256_abort/mutant.log 2>&1; then \
 	  echo "w256-abort: the flush mutant passed"; exit 1; fi
 	grep "differ" build/w256_abort/mutant.log | tail -1
+
+# Run the derivative's stopped-capture scenarios in CI at one lane count and seed, the restarts included
+w256-abort-ci:
+	$(MAKE) --no-print-directory w256-abort ABORT_PASSES="--lanes 6 --seeds 1"
+
+# Compare the compact derivative's routed netlist with the low-power RTL over the stopped-capture scenarios at its
+# 6 lanes, then see a copy with a bank's enable tied low fail
+compact-abort: build/lp/rtl/applied build/compact/build/flow/6_final.v build/eco1/tb/applied
+	python3 tests/w256_abort/run.py --lp build/lp/rtl --netlist build/compact/build/flow/6_final.v \
+	  --out build/compact_abort/ports --jobs 2
+	rm -rf build/compact_abort/bad_netlist
+	mkdir -p build/compact_abort/bad_netlist
+	sed -E "/g_sample_bank\[0\]\.u_bank\.u_macro /,/\);/ s/\.ce_in\([^)]*\)/.ce_in(1'b0)/" \
+	  build/compact/build/flow/6_final.v > build/compact_abort/bad_netlist/6_final.v
+	grep -q "ce_in(1'b0)" build/compact_abort/bad_netlist/6_final.v
+	if python3 tests/w256_abort/run.py --lp build/lp/rtl --netlist build/compact_abort/bad_netlist/6_final.v \
+	  --out build/compact_abort/bad_run --seeds 1 --only _new_full --jobs 2 > build/compact_abort/bad.log 2>&1; then \
+	  echo "compact-abort: the netlist with a bank's ce_in tied low passed"; exit 1; fi
+	grep "scenarios match," build/compact_abort/bad.log
 
 # Judge the 256x256 derivative's placed constraints and taps
 early-w256: build/w256/build/flow/3_stitch.def

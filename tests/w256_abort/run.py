@@ -14,6 +14,8 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 BENCH = HERE / "abort_tb.sv"
 COVERAGE = HERE / "select_coverage.sv"
+ROUTED_SHELL = HERE / "routed_shell.sv"
+NETLIST_SIMULATION = ROOT / "tools" / "netlist_sim.sh"
 CELL_MODELS = ["asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
                "asap7sc7p5t_INVBUF_RVT_TT_201020.v"]
 LOCKED_BENCH = ["build/eco1/tb/tsa_ahb_master.sv", "build/eco1/tb/tsa_stream_source.sv",
@@ -22,6 +24,7 @@ COVERAGE_TESTS = "workload,seam,full"
 CORE_PERIOD_NS = 0.91428
 RUN_SECONDS = 300
 RESULT_ADDRESSES = range(0x040, 0x0C0, 4)
+NETLIST_LANES = 6
 
 # Seed s gives patterns A, B and C the seeds s, s + 1 and s + 2
 # Scenarios at the first lane count and seed keep their plain names, and the others take a suffix.
@@ -145,6 +148,63 @@ def cell_models():
     return models
 
 
+def netlist_models():
+    cells = Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms/asap7/verilog/stdcell"
+    models = sorted(cells.glob("asap7sc7p5t_*_RVT_TT_*.v")) + [cells / "empty.v"]
+    models += sorted((ROOT / "tb" / "models").glob("*.sv"))
+    missing = [str(path) for path in models if not path.is_file()]
+    if len(models) < 8 or missing:
+        fail(f"missing simulation models in {cells}: {' '.join(missing) or 'no RVT cell file'}")
+    return models
+
+
+def netlist_sources(netlist, folder):
+    """Copy a routed netlist onto the RVT models under its own name, and put the RTL's parameter shell on it."""
+    netlist = Path(netlist).resolve()
+    if not netlist.is_file() or netlist.stat().st_size == 0:
+        fail(f"the netlist {netlist} is missing or empty")
+    text = netlist.read_text()
+
+    # Map every threshold flavor on the RVT models
+    # The kit ships simulation models of the RVT cells only, and the three flavors share their logic.
+    text = re.sub(r"\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b", r"\1_R", text)
+
+    # Rename the top, which the shell takes over with the bench's LANES parameter
+    text, renamed = re.subn(r"^module hessian_tsa\b", "module hessian_tsa_routed", text, flags=re.M)
+    if renamed != 1:
+        fail(f"{netlist} holds module hessian_tsa {renamed} times, not once")
+    folder.mkdir(parents=True, exist_ok=True)
+    copy = folder / "netlist.v"
+    copy.write_text(text)
+    if not ROUTED_SHELL.is_file():
+        fail(f"{ROUTED_SHELL} is missing")
+    return [copy, ROUTED_SHELL]
+
+
+def functional(lines):
+    """Keep what a routed netlist and an RTL must share: the trace from the first reset's release, without scan_out,
+    and hrdata only from the first read on."""
+    kept = []
+    last_ports = None
+    read_seen = False
+    started = False
+    for line in lines:
+        started = started or " note scenario " in line
+        if not started:
+            continue
+        read_seen = read_seen or " read " in line
+        if " ports " in line:
+            ports = re.sub(r" scan_out=\S+", "", line.split(" ", 1)[1])
+            if not read_seen:
+                ports = re.sub(r"hrdata=\S+", "hrdata=-", ports)
+            if ports == last_ports:
+                continue
+            last_ports = ports
+            line = f"{line.split(' ', 1)[0]} {ports}"
+        kept.append(line)
+    return kept
+
+
 def rtl_sources(folder, label):
     folder = Path(folder).resolve()
     sources = sorted(folder.glob("*.sv"))
@@ -175,20 +235,20 @@ def build(sources, top, folder, jobs, parameters=()):
     return program
 
 
-def run_scenario(program, folder, name, plusargs):
+def run_scenario(command, folder, name, plusargs):
     """Run one scenario and return (passed, the failure line, the trace lines)."""
     trace = folder / f"{name}.trace"
     log = folder / f"{name}.log"
     trace.unlink(missing_ok=True)
     try:
         with open(log, "w") as stream:
-            done = subprocess.run([str(program), "+verilator+seed+1", *plusargs, f"+trace={trace}"], cwd=folder,
+            done = subprocess.run([*command, *plusargs, f"+trace={trace}"], cwd=folder,
                                   stdout=stream, stderr=subprocess.STDOUT, timeout=RUN_SECONDS)
         code = done.returncode
     except subprocess.TimeoutExpired:
         code = "time-out"
     text = log.read_text(errors="replace")
-    failure = re.search(r"^.*(?:%Error|FAIL).*$", text, re.M)
+    failure = re.search(r"^.*(?:%Error|FAIL|FATAL).*$", text, re.M)
     lines = trace.read_text().splitlines() if trace.is_file() else []
     complete = any(line.endswith(" note analysis complete") for line in lines)
     passed = code == 0 and not failure and "abort_tb: PASS" in text and complete
@@ -224,34 +284,57 @@ def compare(arguments, jobs):
         for name, plusargs in scenarios():
             chosen.append((name + suffix, lanes, [*plusargs, *seeds]))
             pass_of[name + suffix] = (lanes, seed)
+    if arguments.stopped_every > 1:
+        stopped = [entry for entry in chosen if "+restart=1" not in entry[2]]
+        kept = {entry[0] for entry in stopped[::arguments.stopped_every]}
+        chosen = [entry for entry in chosen if "+restart=1" in entry[2] or entry[0] in kept]
     if arguments.only:
         chosen = [entry for entry in chosen if arguments.only in entry[0]]
     if not chosen:
         fail("no scenario chosen")
-    models = cell_models()
-    sides = {"lp": rtl_sources(arguments.lp, "low-power"), "derivative": rtl_sources(arguments.derivative,
-                                                                                     "derivative")}
+    sides = {"lp": rtl_sources(arguments.lp, "low-power")}
+    models = {"lp": cell_models()}
+    if arguments.netlist:
+        sides["derivative"] = netlist_sources(arguments.netlist, arguments.out / "derivative")
+        models["derivative"] = netlist_models()
+    else:
+        sides["derivative"] = rtl_sources(arguments.derivative, "derivative")
+        models["derivative"] = models["lp"]
+    form = {"lp": "RTL", "derivative": "netlist" if arguments.netlist else "RTL"}
 
     # Build each RTL in its own simulation, since both name their modules alike
     # The lane count is a parameter of the top, so each lane count gets its own build.
     lane_counts = sorted({lanes for _, lanes, _ in chosen}, key=arguments.lane_counts.index)
     programs = {}
-    targets = [(side, lanes) for side in sides for lanes in lane_counts]
+    targets = [(side, lanes) for side in sides for lanes in lane_counts if form[side] == "RTL"]
     with ThreadPoolExecutor(len(targets)) as pool:
-        builds = {(side, lanes): pool.submit(build, [*models, *sides[side], BENCH], "abort_tb",
+        builds = {(side, lanes): pool.submit(build, [*models[side], *sides[side], BENCH], "abort_tb",
                                              arguments.out / side / f"build_lanes{lanes}",
                                              max(1, jobs // len(targets)), [("LANES", lanes)])
                   for side, lanes in targets}
         for (side, lanes), future in builds.items():
-            programs[(side, lanes)] = future.result()
+            programs[(side, lanes)] = [str(future.result()), "+verilator+seed+1"]
             say(f"built the {side} RTL at {lanes} lanes from {sides[side][0].parent}")
     say(f"all {len(targets)} builds done")
+
+    # Run the netlist in the four-state gate-level simulator instead
+    # The two-state build takes the kit's flop tables as if they were combinational, so data races through
+    # every flop on a clock edge. The netlist's own lane count takes the bench's default of LANES.
+    if form["derivative"] == "netlist":
+        if not os.access(NETLIST_SIMULATION, os.X_OK):
+            fail(f"{NETLIST_SIMULATION} is missing or cannot run")
+        listing = arguments.out / "derivative" / "sources.f"
+        listing.write_text("".join(f"{path}\n" for path in [*models["derivative"], *sides["derivative"], BENCH]))
+        for lanes in lane_counts:
+            programs[("derivative", lanes)] = [str(NETLIST_SIMULATION), "abort_tb", str(listing)]
+        say(f"listed the netlist {arguments.netlist} and {len(models['derivative'])} models in {listing}")
 
     # Run every scenario on both
     restarted = sum("+restart=1" in plusargs for _, _, plusargs in chosen)
     say(f"running {len(chosen)} scenarios ({len(chosen) - restarted} stopped, {restarted} restarted at once) "
         f"over lanes {' and '.join(map(str, lane_counts))} and seeds "
-        f"{' and '.join(map(str, arguments.seeds))} on both RTLs with {jobs} jobs")
+        f"{' and '.join(map(str, arguments.seeds))} on the lp RTL and the derivative {form['derivative']} with "
+        f"{jobs} jobs")
     work = [(side, name, lanes, plusargs) for name, lanes, plusargs in chosen for side in sides]
     for side in sides:
         (arguments.out / side / "runs").mkdir(parents=True, exist_ok=True)
@@ -273,6 +356,9 @@ def compare(arguments, jobs):
     for name, _, plusargs in chosen:
         lp_passed, lp_reason, lp_lines = outcomes[("lp", name)]
         derivative_passed, derivative_reason, derivative_lines = outcomes[("derivative", name)]
+        if arguments.netlist:
+            lp_lines = functional(lp_lines)
+            derivative_lines = functional(derivative_lines)
         if not lp_passed or not derivative_passed:
             broken.append(name)
             say(f"  {name}: FAIL, lp: {lp_reason or 'pass'}; derivative: {derivative_reason or 'pass'}")
@@ -386,15 +472,20 @@ def coverage(arguments, jobs):
 def main():
     parser = argparse.ArgumentParser(description="Capture a pattern, stop a second capture by a reset part way, "
                                                  "in some scenarios start a third at once, analyze, and compare "
-                                                 "every port of two RTL revisions.")
+                                                 "every port of the low-power RTL with a derivative's RTL or routed "
+                                                 "netlist.")
     parser.add_argument("--lp", help="folder of the low-power revision's RTL")
-    parser.add_argument("--derivative", required=True, help="folder of the derivative's RTL")
+    parser.add_argument("--derivative", help="folder of the derivative's RTL")
+    parser.add_argument("--netlist", help="routed gate netlist of the derivative, simulated in its place with "
+                                          "scan_en and test_mode low")
     parser.add_argument("--out", required=True, help="folder for builds, traces and logs")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", default=None, help="scenarios whose name contains this text")
-    parser.add_argument("--lanes", default=",".join(map(str, LANE_COUNTS)),
-                        help="lane counts to build, separated by commas")
+    parser.add_argument("--lanes", default=None,
+                        help="lane counts to build, separated by commas; a netlist takes its own count alone")
     parser.add_argument("--seeds", default=",".join(map(str, SEEDS)), help="pattern seeds, separated by commas")
+    parser.add_argument("--stopped-every", type=int, default=1,
+                        help="keep every this many stopped scenarios, and every restarted one")
     parser.add_argument("--coverage", action="store_true",
                         help="also count the derivative's read selects over the locked bench's workload, seam "
                              "and full cases")
@@ -403,6 +494,12 @@ def main():
     arguments = parser.parse_args()
     arguments.out = Path(arguments.out).resolve()
     jobs = max(1, arguments.jobs)
+    if bool(arguments.derivative) == bool(arguments.netlist):
+        fail("name the derivative by exactly one of --derivative and --netlist")
+    if arguments.netlist and arguments.coverage:
+        fail("--coverage reads the RTL and takes --derivative")
+    if arguments.lanes is None:
+        arguments.lanes = str(NETLIST_LANES) if arguments.netlist else ",".join(map(str, LANE_COUNTS))
     try:
         arguments.lane_counts = [int(value) for value in arguments.lanes.split(",") if value]
         arguments.seeds = [int(value) for value in arguments.seeds.split(",") if value]
@@ -412,6 +509,10 @@ def main():
         fail("no lane count or seed named")
     if any(lanes not in (3, 4, 5, 6) for lanes in arguments.lane_counts):
         fail(f"the lane count must be 3 to 6, not {arguments.lanes}")
+    if arguments.netlist and arguments.lane_counts != [NETLIST_LANES]:
+        fail(f"the netlist is built at {NETLIST_LANES} lanes alone, not {arguments.lanes}")
+    if arguments.stopped_every < 1:
+        fail(f"--stopped-every must be 1 or more, not {arguments.stopped_every}")
     if not arguments.lp and not arguments.coverage:
         fail("--lp is needed for the comparison")
     if shutil.which("verilator") is None:
