@@ -376,8 +376,15 @@ Checks of the compact derivative
 - ``make intent``: the compact derivative has the 256x256 derivative's RTL and bench, whose run covers it; it was
   not run again for it.
 - ``make w256-abort`` runs on that RTL too: 1,692 of 1,692 scenarios equal to the low-power revision at every
-  port and edge, with 4 and 6 lanes, two seeds and a new capture right after the reset. It runs the RTL, not
-  the compact derivative's routed netlist.
+  port and edge, with 4 and 6 lanes, two seeds and a new capture right after the reset.
+- ``make compact-abort`` runs the same scenarios on the compact derivative's routed netlist at its 6 lanes, both
+  seeds (846: 678 stopped captures and 168 restarts), in four states without cell delays: all 846 match the
+  low-power RTL at every port and edge, with the first reset, ``scan_out`` and ``hrdata`` before its first read
+  left out of the comparison. A copy with sample bank 0's ``ce_in`` tied low differs in every scenario run. These
+  figures come from the rule's command lines run before the rule was added (23 minutes, and 127 of 127 scenarios
+  differing in the broken copy's larger sample); the rule itself was not run to the end. Verilator passed a
+  flop's new value on through the next flop on the same edge with the kit's flop models, so the netlist runs in
+  the project's gate-level simulator.
 
 Not done or not traced: the scratch runs compact-0b and compact-1a to -1d were made by hand from the committed
 steps files, not by make. The cell area by region quoted in the design review was counted outside make. The hold of
