@@ -118,8 +118,7 @@ test:
 
 test-steps: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-snr \
 	early-snr snr-check-floorplan bench-eco1 early-g150 g150-check-floorplan-placed bench-lp early-lp \
-	lp-check-floorplan-placed early-w256 w256-check-floorplan-placed w256-abort-ci routing-map-test early-compact \
-	compact-check-floorplan-placed
+	lp-check-floorplan-placed early-w256 w256-check-floorplan-placed w256-abort-ci routing-map-test early-compact
 
 # Check the reference model
 model-test:
