@@ -1167,9 +1167,9 @@ and spare cells. The compact floorplan places them by the data flow:
 
 - The capture writer next to the ``cap_*`` pins, at the band's west end and in sample bank 0's channel.
 - Each bank's cycle-2 read register (64 flops), its 4:1 read select, its merging selects (128) and its hold
-  cells in its own channel, as before. The write data register (256 flops) and the address and enable
-  registers are shared by the banks and sit in the band.
-- The write data register, the write trunk and the 8:1 read select in the band. The band's placeable height is
+  cells in its own channel, as before.
+- The registers that the banks share (write data, 256 flops, and the address and enable registers), the write
+  trunk and the 8:1 read select in the band. The band's placeable height is
   48 rows (12.96 um) between the halos, 2,483 um2 west of the east region, against the window's 1,500 um2 and
   the capture writer's 264 um2 less what the channels take.
 - The lanes, sums, phase, power statistics, sequencer and register file in the east region: 68.1 um wide in the
@@ -1186,7 +1186,7 @@ Wires and channels
 The traced wire of the two routed layouts (runs/w256.rst, section Wire by net class) gives the wires that cross
 the band and the channels. In the band the horizontal wires are the eight 64-bit read buses from the channels to
 the 8:1 select (512), the write trunk to each channel (256 data and about 20 control) and the window's own
-wiring. The band's 17.2 um hold about 358 M4 tracks (0.048 um pitch) and 269 M6 tracks (0.064 um), less the
+wiring. The band's 17.2 um hold about 358 M4 tracks (0.048 um pitch) and 268 M6 tracks (0.064 um), less the
 grid's M6 straps (0.288 um every 5.4 um). The bank's abstract obstructs M1 to M4 only, so M5 to M7 pass over the
 banks: each row of banks adds about 1,300 M6 tracks, less the same straps, that the read buses may take on their
 way east, and M5 and M7 over the banks carry vertical wires between the band and the rows' far edges where the
@@ -1252,8 +1252,8 @@ Power grid and IR drop
 The grid is the same script (flow/pdn.tcl): rails on M1 and M2, M5 and M6 straps at 5.4 um, M7 at 21.6 um, M8 and
 M9 at 21.6 um, and M5 straps at 2.7 um over each macro's M4 supply pins. The specification's limits count each
 macro at 4.0 mW, so 36 mW of macros now stand in 15% less area. The vertical M9 straps fall from 15 to 14 a
-supply, and the horizontal M8 straps from 9 and 10 (VDD and VSS) to 9 each. Each macro keeps its own macro grid, and the path from a macro to the nearest M9 strap does not change.
-Scaled by power density from run w256-2's 0.86%, the drop is expected near 1.0% on each rail against 3%,
+supply, and the horizontal M8 straps from 9 and 10 (VDD and VSS) to 9 each. Each macro keeps its own macro
+grid, and the path from a macro to the nearest M9 strap does not change. Scaled by power density from run w256-2's 0.86%, the drop is expected near 1.0% on each rail against 3%,
 answered by sign-off's IR check, which reads VDD and VSS apart.
 
 Clock tree and hold
@@ -1265,8 +1265,8 @@ farthest sink is 16 um nearer to the root than before, so insertion delay and sk
 (293.4 and 33.7 ps) against 350 and 80 ps. Hold at the SRAM inputs is repaired by the flow with 8 ps of
 uncertainty, as before (run w256-2: 21.4 ps at FF). The kit's only view of the macro is typical (0.7 V, 25 C,
 a flat 50 ps setup and hold and 218 ps clock to output), so every SRAM path at SS and FF is an estimate. The
-constraints derate the macro's cell delays by 10% for it, and make compact-paths lists the SRAM paths apart. The denser east region may need more hold cells: about
-2,000, against 1,894.
+constraints derate the macro's cell delays by 10% for it, and make compact-paths lists the SRAM paths apart.
+The denser east region may need more hold cells: about 2,000, against 1,894.
 
 Spares
 ~~~~~~
