@@ -7,8 +7,8 @@ error power per polarization less a calibrated noise power. The block is one fla
 clock of 1.09375 GHz, an AHB-Lite register interface on a 400 MHz fabric clock, six MAC lanes, about 46,400
 cells at synthesis and 18 `fakeram_256x128` macros.
 
-It comes in six revisions with the same outline and pins; the first five also share their SRAM placement and
-power grid. The base revision
+It comes in seven revisions. The first six have the same outline and pins, and the first five also share their
+SRAM placement and power grid. The base revision
 `hessian_tsa` is built from rtl/, frozen at commit 11ae5bc. The final RTL drop `hessian_tsa_snr` adds signal
 and error power per tributary (XI, XQ, YI, YQ); it is the patch eco/snr_rtl.patch on a copy of the frozen RTL,
 laid out on the base's floorplan database. Its first metal fix `hessian_tsa_snr_eco1` adds an interrupt for
@@ -22,7 +22,10 @@ floorplan at 1.09375 GHz; it draws 64.4 mW on the sustained workload against the
 (runs/low-power.rst). The derivative `hessian_tsa_snr_w256` is the low-power revision's function on nine
 `fakeram7_256x256` macros, eight sample banks and one label bank (eco/w256_rtl.patch), laid out anew in the
 drop's outline and pins on a floorplan database of its own, for chips that build their memories from that
-macro; it draws 64.2 mW (runs/w256.rst).
+macro; it draws 64.2 mW (runs/w256.rst). The compact derivative `hessian_tsa_snr_compact` is that derivative's
+netlist laid out anew in an outline 15% smaller, 299.81 x 187.38 um (56,178 um2), with the same pins on the
+same edges in the same order, for a chip that gives the block a smaller slot; it draws 64.1 mW
+(runs/compact.rst).
 
 ![Routed base layout, coloured by unit](runs/route-base.png)
 
@@ -32,54 +35,82 @@ macro; it draws 64.2 mW (runs/w256.rst).
 
 ![Routed 256x256 derivative, its nine SRAM clock gates ringed](runs/route-w256.png)
 
-All six revisions are **signed off**. **Release 1.5 is commit ee05acf**, on which `signoff run --release`
-passed for the base, the drop, the fix, the 150 GBd grade, the low-power revision and the 256x256 derivative
-from a clean checkout in 142 minutes (runs/release-1.5.rst). The first five are unchanged from release 1.4
-(commit ad801ea, runs/release-1.4.rst), whose layouts the release run rebuilt byte for byte with the same
-recorded figures. Later commits change only tests and documents. The first four are unchanged from release 1.3 (commit e9b5ec7, runs/release-1.3.rst),
-whose layouts the release run rebuilt byte for byte with the same recorded figures. Releases 1.2 (commit
-6509ba3), 1.1 (commit ad46efe) and 1.0 (commit f2481f7) stay buildable from their commits. The low-power
-revision meets the specification's 75 mW with 64.4 mW.
+![Routed compact derivative, its nine SRAM clock gates ringed](runs/route-compact.png)
+
+All seven revisions are **signed off**. **Release 1.6 is commit 78e350f**, on which `signoff run --release`
+passed for the base, the drop, the fix, the 150 GBd grade, the low-power revision, the 256x256 derivative and the
+compact derivative from a clean checkout in 214 minutes, with CI beside it for part of the time (runs/release-1.6.rst). The first six are unchanged
+from release 1.5 (commit ee05acf, runs/release-1.5.rst), whose layouts the release run rebuilt byte for byte with the
+same recorded figures and views. Later commits change only tests and documents. Releases 1.4 (commit ad801ea), 1.3 (commit
+e9b5ec7), 1.2 (commit 6509ba3), 1.1 (commit ad46efe) and 1.0 (commit f2481f7) stay buildable from their commits.
+The low-power revision and both derivatives meet the specification's 75 mW with 64.4, 64.2 and 64.1 mW.
 
 ## Targets and results
 
 The figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
-ee05acf, which ended SIGNOFF PASS for all six revisions (runs/release-1.5.txt), the intent run `make intent`
+78e350f, which ended SIGNOFF PASS for all seven revisions (runs/release-1.6.txt), the intent run `make intent`
 on the working build of commit 7c3df1a, and the low-power revision's clock report and path tables
 (runs/low-power.rst). The recorded figures of runs/signoff.csv come from the record runs on commit 4c614cc for
 the base and the drop (runs/signoff-record.txt), on commit 5121e92 for the fix (runs/eco1.rst), on commit
 3e43287 for the grade (runs/grade-150-record.txt) and on commit 77662e0 for the low-power revision
-(runs/low-power-record.txt), and the release run matched them. The derivative's column comes from the release 1.5 run (runs/release-1.5.txt),
-which matched its record run on commit 2bcbf87, its clock report, path tables and own checks, and `make w256-abort` and `make intent` on
-the working build of commit 7c3df1a (runs/w256.rst).
+(runs/low-power-record.txt), and the release run matched them. The 256x256 derivative's column comes from the release run,
+which matched its record run on commit 2bcbf87, its clock report, path tables and own checks, and `make intent` on
+the working build of commit 7c3df1a (runs/w256.rst). The compact derivative's column comes from the release run,
+which matched its record run on commit 387fef7, and from its clock report, path tables and own checks on the
+working build of that commit (runs/compact.rst).
 
-| Target | Specification | Base | Drop | Fix | 150 GBd grade | Low-power revision | 256x256 derivative | Run |
-|---|---|---|---|---|---|---|---|---|
-| Core clock period, longest `set_max_delay` | 1/128 of the symbol rate; a crossing within one core period | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 853.33 ps, 850 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | sign-off `sdc` |
-| Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 12 bench runs | bit-exact in all 12 bench runs, per tributary too | bit-exact in all 12 bench runs, and `irq_done` and the flags against the model at every edge of `abort_interrupt` | bit-exact in all 12 bench runs, on the fix's RTL and the grade's netlist | bit-exact in all 12 bench runs, on the fix's bench, the revision's RTL and netlist | bit-exact in all 12 bench runs, on the fix's bench, the derivative's RTL and netlist; equal to the low-power revision at every port and edge in 339 captures stopped by a reset (`make w256-abort`) | sign-off `bench` |
-| `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.033 * 6 = 120.20 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | sign-off `goals` |
-| Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | 6 | 6 | 6 | 6 | 6 | runs/lanes.rst |
-| Cells at synthesis | about 50,000; drop about 8% more | 46,404 | 49,286 (+6.2%) | 49,178 for the resynthesized fix (the layout keeps the drop's cells) | 52,181 (+6.1% on the fix, synthesized at 853.33 ps) | 49,295 | 51,361 (+4.2% on the low-power revision) | sign-off `size` |
-| Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.52% of the cells, 1.04% of their area | the same cells, 1.44%, 0.97% | 8 taken, 632 spares left | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | `make check-floorplan`, views/*/\*_spares.csv |
-| Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 29 of 30, 15 of 20 | sign-off `mutants` |
-| Surviving mutants of three draws | a test for each | 9, each caught by an intent check outside sign-off | the same 9, each caught | the drop's 4 in the default draw, and the same 9, each caught by its intent check | the fix's RTL: the fix's intent run covers it | the fix's 9, each caught by its intent check, and 2 edits that hold an SRAM gate open, caught by the gate check | the low-power revision's 9 and 2 gate edits, and the inverted gate clock of the default draw, each caught by `make intent`; the held word's load of the control draw, caught by `make w256-abort` | `make intent` |
-| Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | sign-off `coverage` |
-| Setup slack, func and shift, SS | not negative | +36.7 ps, +436.6 ps | +21.7 ps, +380.2 ps | +21.7 ps, +380.2 ps | +27.4 ps, +354.1 ps at 853.33 ps | +24.1 ps, +385.6 ps | +30.1 ps, +413.1 ps | sign-off `slack` |
-| Hold slack, func and shift, FF | not negative | +5.9 ps, +5.9 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +6.4 ps, +6.4 ps | +7.7 ps, +7.7 ps | sign-off `slack` |
-| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 280.3 ps, 38.6 ps | 290.4 ps, 39.6 ps | 290.4 ps, 39.6 ps | 295.5 ps, 33.8 ps | 281.3 ps, 21.9 ps (SRAM pins 261.5 to 279.7 ps, behind their gates) | 293.4 ps, 33.7 ps (SRAM pins 259.7 to 274.4 ps, behind their gates) | `make clock-report`, `make snr-clock-report`, `make eco1-clock-report`, `make g150-clock-report`, `make lp-clock-report`, `make w256-clock-report` |
-| SLVT share | at most 35% of cells | 13.0% | 5.9% | 5.9% | 9.5% | 7.4% | 6.3% | the same |
-| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 52.03%, 52.56% (51.90%, 52.43% without spares) | 52.89%, 53.40% (52.76%, 53.27% without spares) | the drop's cells, 53.40% routed | 53.26%, 53.73% (grade's target at most 56%) | 52.91%, 53.41% (target at most 56%) | 53.32%, 53.80% (target at most 56%) | `make check-floorplan`, sign-off `placement` |
-| Outline | 1.6:1, frozen at RTL freeze | 325.30 x 203.31 um | the same | the same | the same | the same | the same | sign-off `goals` |
-| Pin edges, macro rows and orientations, layers | as planned | all pass | all pass | all pass, the taken spare flop on its chain | all pass | all pass, each SRAM clock behind its own gate | all pass against flow/floorplan_w256.json, each SRAM clock behind its own gate | `make check-floorplan`, `make snr-check-floorplan`, `make eco1-check-floorplan`, `make lp-check-floorplan`, `make w256-check-floorplan` |
-| Pins and macros against the base's | equal | | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins equal, 9 SRAMs at the places of flow/floorplan_w256.json; outline, pins and pin order equal to the drop's | `make compare-layouts`, sign-off `frozen` |
-| Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418 flops, fabric chain of 372 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 756 | fabric chain of 757 with the taken flop, inverted | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,548 to 1,549 flops, fabric chain of 757 | `make scan-shift-final`, `make snr-scan-shift`, `make eco1-scan-shift`, `make g150-scan-shift`, `make lp-scan-shift`, `make w256-scan-shift` |
-| Abstract in a chip | every edge's pins reached, supplies joined | 257 nets routed, 0 violations, 0 unrouted, 30 of 30 straps joined | the same | the same pins and shapes as the drop's; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract apart from its name; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | `make integration-trial` |
-| Timing models | func and shift at SS, TT and FF | 6 models, every port group within 1.6 ps of flat timing | 6 models, within 2.7 ps | 6 models, within 0.48 ps | 6 models, within 2.83 ps | 6 models, within 0.48 ps but `label_in` setup, 2.91 ps at TT and 5.10 ps at SS (listed miss, pessimistic) | 6 models, within 4.76 ps (`label_in` setup at SS, pessimistic) | `make model-check` |
-| Power on the sustained workload at TT | no limit; at most 75 mW for the low-power revision | 117.4 mW | 117.0 mW | 117.0 mW | 123.7 mW (leakage 2.4 mW) | 64.4 mW (leakage 2.4 mW) | 64.2 mW (leakage 1.2 mW) | sign-off `power` |
-| Static IR drop | 3% per rail | 1.17% (SRAM power is an estimate) | 1.29% | 1.29% | 1.17% | 0.90% | 0.86% (each SRAM counted at 4.0 mW) | sign-off `ir` |
-| DRC, LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | sign-off `drc`, `lvs` |
-| Equivalence with the RTL | proved | proved | proved | proved against the resynthesized fix | proved | proved | proved | sign-off `equiv`, `make equivalence` |
-| Metal-only change | base layers, clock tree, pins and M5 to M9 as released | | | 0 cells added, removed, resized or moved; 26 nets rerouted; 0 changes on M5 to M9 and V4 to V8 | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | sign-off `frozen`, runs/eco1.rst |
+| Target | Specification | Base | Drop | Fix | 150 GBd grade | Low-power revision | 256x256 derivative | Compact derivative | Run |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock period, longest `set_max_delay` | 1/128 of the symbol rate; a crossing within one core period | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 853.33 ps, 850 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | sign-off `sdc` |
+| Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 12 bench runs | bit-exact in all 12 bench runs, per tributary too | bit-exact in all 12 bench runs, and `irq_done` and the flags against the model at every edge of `abort_interrupt` | bit-exact in all 12 bench runs, on the fix's RTL and the grade's netlist | bit-exact in all 12 bench runs, on the fix's bench, the revision's RTL and netlist | bit-exact in all 12 bench runs, on the fix's bench, the derivative's RTL and netlist; equal to the low-power revision at every port and edge in 339 captures stopped by a reset (`make w256-abort`) | the 256x256 derivative's RTL: bit-exact in all 12 bench runs, and on its routed netlist | sign-off `bench` |
+| `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.033 * 6 = 120.20 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | sign-off `goals` |
+| Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | 6 | 6 | 6 | 6 | 6 | 6 | runs/lanes.rst |
+| Cells at synthesis | about 50,000; drop about 8% more | 46,404 | 49,286 (+6.2%) | 49,178 for the resynthesized fix (the layout keeps the drop's cells) | 52,181 (+6.1% on the fix, synthesized at 853.33 ps) | 49,295 | 51,361 (+4.2% on the low-power revision) | 51,361 (the 256x256 derivative's netlist) | sign-off `size` |
+| Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.52% of the cells, 1.04% of their area | the same cells, 1.44%, 0.97% | 8 taken, 632 spares left | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken, the window's clusters in the band and channels | `make check-floorplan`, views/*/\*_spares.csv |
+| Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | sign-off `mutants` |
+| Surviving mutants of three draws | a test for each | 9, each caught by an intent check outside sign-off | the same 9, each caught | the drop's 4 in the default draw, and the same 9, each caught by its intent check | the fix's RTL: the fix's intent run covers it | the fix's 9, each caught by its intent check, and 2 edits that hold an SRAM gate open, caught by the gate check | the low-power revision's 9 and 2 gate edits, and the inverted gate clock of the default draw, each caught by `make intent`; the held word's load of the control draw, caught by `make w256-abort` | the 256x256 derivative's RTL and bench: its runs cover it | `make intent` |
+| Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | sign-off `coverage` |
+| Setup slack, func and shift, SS | not negative | +36.7 ps, +436.6 ps | +21.7 ps, +380.2 ps | +21.7 ps, +380.2 ps | +27.4 ps, +354.1 ps at 853.33 ps | +24.1 ps, +385.6 ps | +30.1 ps, +413.1 ps | +24.8 ps, +434.4 ps | sign-off `slack` |
+| Hold slack, func and shift, FF | not negative | +5.9 ps, +5.9 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +6.4 ps, +6.4 ps | +7.7 ps, +7.7 ps | +6.3 ps, +6.3 ps | sign-off `slack` |
+| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 280.3 ps, 38.6 ps | 290.4 ps, 39.6 ps | 290.4 ps, 39.6 ps | 295.5 ps, 33.8 ps | 281.3 ps, 21.9 ps (SRAM pins 261.5 to 279.7 ps, behind their gates) | 293.4 ps, 33.7 ps (SRAM pins 259.7 to 274.4 ps, behind their gates) | 286.5 ps, 28.0 ps (SRAM pins 258.5 to 276.9 ps, behind their gates) | `make clock-report`, `make snr-clock-report`, `make eco1-clock-report`, `make g150-clock-report`, `make lp-clock-report`, `make w256-clock-report`, `make compact-clock-report` |
+| SLVT share | at most 35% of cells | 13.0% | 5.9% | 5.9% | 9.5% | 7.4% | 6.3% | 7.5% | the same |
+| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 52.03%, 52.56% (51.90%, 52.43% without spares) | 52.89%, 53.40% (52.76%, 53.27% without spares) | the drop's cells, 53.40% routed | 53.26%, 53.73% (grade's target at most 56%) | 52.91%, 53.41% (target at most 56%) | 53.32%, 53.80% (target at most 56%) | 62.83%, 63.50% (near 63% by its floorplan) | `make check-floorplan`, sign-off `placement` |
+| Outline | 1.6:1, frozen at RTL freeze; the compact derivative 15% smaller | 325.30 x 203.31 um | the same | the same | the same | the same | the same | 299.81 x 187.38 um, 1.6000:1, 56,178 um2 (goal 56,150 to 56,250 um2) | sign-off `goals` |
+| Pin edges, macro rows and orientations, layers | as planned | all pass | all pass | all pass, the taken spare flop on its chain | all pass | all pass, each SRAM clock behind its own gate | all pass against flow/floorplan_w256.json, each SRAM clock behind its own gate | all pass against flow/floorplan_compact.json, each SRAM clock behind its own gate | `make check-floorplan`, `make snr-check-floorplan`, `make eco1-check-floorplan`, `make lp-check-floorplan`, `make w256-check-floorplan`, `make compact-check-floorplan` |
+| Pins and macros against the base's | equal | | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins equal, 9 SRAMs at the places of flow/floorplan_w256.json; outline, pins and pin order equal to the drop's | 259 pins on the base's edges in its order, at the places of flow/floorplan_compact.json, 9 SRAMs at its places, 1.6000:1; ports and pin order equal to the 256x256 derivative's | `make compare-layouts`, sign-off `frozen` |
+| Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418 flops, fabric chain of 372 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 756 | fabric chain of 757 with the taken flop, inverted | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,548 to 1,549 flops, fabric chain of 757 | 7 core chains of 1,548 to 1,549 flops, fabric chain of 757 | `make scan-shift-final`, `make snr-scan-shift`, `make eco1-scan-shift`, `make g150-scan-shift`, `make lp-scan-shift`, `make w256-scan-shift`, `make compact-scan-shift` |
+| Abstract in a chip | every edge's pins reached, supplies joined | 257 nets routed, 0 violations, 0 unrouted, 30 of 30 straps joined | the same | the same pins and shapes as the drop's; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract apart from its name; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | new outline and pin places; 257 nets, 0 violations, 0 unrouted, 28 of 28 straps | `make integration-trial` |
+| Timing models | func and shift at SS, TT and FF | 6 models, every port group within 1.6 ps of flat timing | 6 models, within 2.7 ps | 6 models, within 0.48 ps | 6 models, within 2.83 ps | 6 models, within 0.48 ps but `label_in` setup, 2.91 ps at TT and 5.10 ps at SS (listed miss, pessimistic) | 6 models, within 4.76 ps (`label_in` setup at SS, pessimistic) | 6 models, within 3.40 ps (`label_in` setup at SS, pessimistic) | `make model-check` |
+| Power on the sustained workload at TT | no limit; at most 75 mW for the low-power revision | 117.4 mW | 117.0 mW | 117.0 mW | 123.7 mW (leakage 2.4 mW) | 64.4 mW (leakage 2.4 mW) | 64.2 mW (leakage 1.2 mW) | 64.1 mW (leakage 1.2 mW) | sign-off `power` |
+| Static IR drop | 3% per rail | 1.17% (SRAM power is an estimate) | 1.29% | 1.29% | 1.17% | 0.90% | 0.86% (each SRAM counted at 4.0 mW) | 0.79% on VDD, 0.70% on VSS (each SRAM counted at 4.0 mW) | sign-off `ir` |
+| DRC, LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | sign-off `drc`, `lvs` |
+| Equivalence with the RTL | proved | proved | proved | proved against the resynthesized fix | proved | proved | proved | proved | sign-off `equiv`, `make equivalence` |
+| Metal-only change | base layers, clock tree, pins and M5 to M9 as released | | | 0 cells added, removed, resized or moved; 26 nets rerouted; 0 changes on M5 to M9 and V4 to V8 | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | sign-off `frozen`, runs/eco1.rst |
+
+## Changes from release 1.5 to 1.6
+
+- The compact derivative `hessian_tsa_snr_compact` (Hessian-TSA plan, section Compact derivative;
+  runs/compact.rst): the 256x256 derivative's netlist in an outline of 299.808 x 187.38 um, 15% smaller, with
+  the drop's pins on the drop's edges in the drop's order at the places of a new pin plan. Its floorplan
+  (flow/make_floorplan_compact.py, flow/floorplan_compact.json) moves the derivative's columns 16.272 um west and
+  puts the rows at the core's edges, which leaves a band of 17.2 um. The plan was reviewed before the counted
+  run (C-1 to C-9 in the design review); the review found that the band alone cannot carry the read buses.
+  `make compact` places with routability too (flow/compact_steps.tcl), keeps cells out of the band where the
+  read buses meet (a soft blockage that flow/floorplan.tcl takes from the description) and lets spare clusters
+  stand 4.5 um from a macro. Run compact-1 met every target with no ECO; run compact-0, before the review,
+  left six gcells one track over at global route.
+- `make compare-layouts` holds a revision with a floorplan of its own to the outline and pin places of its
+  description, the base's edges, order and shapes, and its width over height (`--plan`, `--aspect`); its test
+  gains broken copies with two pins swapped and the die stretched, and runs on the compact layout too. The
+  floorplan check's test gains a widened die. The integration trial accepts a block with another strap count.
+- flow/wire_classes.py (`make wire-classes`) splits routed wire by net class and region; runs/w256.rst traces the
+  256x256 derivative's 16.4% over the low-power revision to the write data and merging selects (+61,762 um, as
+  planned) and the lanes (+18,972 um).
+- `make w256-abort` runs its 339 stopped captures at 6 and 4 lanes with two seeds and adds 84 scenarios a pass
+  where a new capture starts right after the reset: 1,692 in all (CI runs the 423 of 6 lanes and the first
+  seed). `make compact-abort` runs the 846 of 6 lanes on the compact derivative's routed netlist.
+- The 256x256 derivative's `lbl_valid` setup arc at SS (4.76 ps pessimistic) has the low-power revision's
+  traced cause, written in runs/w256.rst and on the listed miss's row.
 
 ## Changes from release 1.4 to 1.5
 
@@ -175,16 +206,17 @@ the working build of commit 7c3df1a (runs/w256.rst).
 
 ## What is closed and what is open
 
-Closed: the specification with the drop's section, its metal fix, the 150 GBd grade, the low-power revision and
-the 256x256 derivative, the reference model and its cases, the RTL of every revision at full size, the bench of
+Closed: the specification with the drop's section, its metal fix, the 150 GBd grade, the low-power revision,
+the 256x256 derivative and the compact derivative's outline, the reference model and its cases, the RTL of every revision at full size, the bench of
 each with mutants and coverage, one set of constraints for both modes of every revision, the layout of the
-base, the drop, the grade, the low-power revision and the derivative through GDS with their spare cells, the
+base, the drop, the grade, the low-power revision and both derivatives through GDS with their spare cells, the
 fix made in M1 to M4 alone on the drop's routed layout, the comparison of each revision's pins with the base's
-and of its SRAMs with the base's or, for the derivative, with its own floorplan, the hand-off views of all six
-(`make views`), the integration trial of all six, the model check of all six with two listed misses, the intent
-runs of the base, the drop, the fix, the low-power revision and the derivative, the power goal of the
-low-power revision (64.4 mW) and of the derivative (64.2 mW) against 75 mW, and every sign-off check of all
-six.
+and of its SRAMs with the base's or, for the derivatives, with their own floorplans, the compact derivative's
+outline, aspect and pin places against its pin plan, the hand-off views of all seven (`make views`), the
+integration trial of all seven, the model check of all seven with two listed misses, the intent runs of the
+base, the drop, the fix, the low-power revision and the 256x256 derivative (whose RTL the compact derivative
+shares), the power goal of the low-power revision (64.4 mW) and of the derivatives (64.2 and 64.1 mW) against
+75 mW, and every sign-off check of all seven.
 
 Open, and written down where it applies:
 
@@ -192,21 +224,26 @@ Open, and written down where it applies:
   over the model check's 5 ps limit, in both modes. The model writer times the input arcs with `lbl_ready` at
   the last load of its tables (184.32 fF), and in that layout the `lbl_ready` port net also drives the gate
   that joins `lbl_valid` and `lbl_ready`; only a new layout would clear it, so it stays a listed miss of
-  `make model-check` (tests/model_check/listed_misses.txt). The derivative's same arc is 4.76 ps pessimistic,
-  inside the limit, and was not traced. A gate held open changes only power, so the two edits that hold one
+  `make model-check` (tests/model_check/listed_misses.txt). The 256x256 derivative's same arc is 4.76 ps
+  pessimistic, inside the limit, with the same cause (runs/w256.rst); the compact derivative's is 3.40 ps. A gate held open changes only power, so the two edits that hold one
   open are survivors of any port test, caught by the gate check in `make intent`; so is the derivative's
   default-draw survivor, a gate's clock inverted, which zero-delay simulation cannot show at the ports. The
   intent runs cover the RTL, not the routed netlist. The test-mode run checks the gates, not the test-mode
   results of the power accumulators, which the interface does not specify. Measures (b) to (d) of the
   low-power plan were not taken, since (a) met the target with 10.6 mW to spare.
-- The derivative: its control draw's survivor (the held word's load) is caught by `make w256-abort`, not by
-  the locked bench, which has no stopped capture followed by an analysis; sign-off still counts it (15 of 20,
-  against 70%). `make w256-abort` runs one lane count, one seed and N of 256 and 512. A new capture started
-  right after an abort, which the two-cycle flush could meet, was reasoned to be impossible (a start takes
-  several fabric cycles through the synchronizers) and was not simulated. Its wire is 16.4% longer than the
-  low-power revision's, of which the doubled channel write nets and the merging selects were estimated, not
-  traced net by net. The west strips next to the capture pins stayed empty. CI runs the derivative's early
-  check, placed floorplan check and `make w256-abort`, not its bench with mutants, which `make signoff` runs.
+- The 256x256 derivative: its control draw's survivor (the held word's load) is caught by `make w256-abort`, not
+  by the locked bench, which has no stopped capture followed by an analysis; sign-off still counts it (15 of
+  20, against 70%). `make w256-abort` runs N of 256 and 512 on the RTL, not on a routed netlist. In its restart
+  scenarios no start was refused, so the bench's retry on an error never ran. The west strips next to the
+  capture pins stayed empty. CI runs the derivative's early check, placed floorplan check and `make w256-abort`,
+  not its bench with mutants, which `make signoff` runs.
+- The compact derivative: its scratch runs compact-0b and compact-1a to -1d ran by hand from the steps files in
+  runs/compact-trials, not by make. The cell area by region in the design review was counted outside make. Its hold at the SRAM
+  inputs (+11.2 ps at FF, bank 0's write data) rests on the typical-only SRAM view. Its IR drop fell from the
+  256x256 derivative's 0.86% to 0.79%, which was not traced. `make intent` runs its RTL, which is the 256x256 derivative's, and
+  `make compact-abort` its routed netlist at 6 lanes; its figures come from the rule's command lines run before
+  the rule was added, and the rule was not run to the end. CI runs its early check and placed
+  floorplan check, not a layout to GDS.
 
 - The DRC deck runs on a sample of the die's windows, as the sign-off command chooses them. The kit has no
   antenna rules, so antennas are not judged.
@@ -249,8 +286,11 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the model's self-checks, the bench of each revision (the fix's and the low-power revision's too) with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, the derivative's comparison with the low-power revision after stopped captures (`make w256-abort`) and the routing use test. Its steps run two at a time. It took 19.9 minutes with an empty HOME on a clean clone of commit 482e272, alone on the machine (20.6 minutes on commit 7c3df1a with the release run and `make intent` beside it) |
-| `make signoff` | Rebuilds all six revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all six) |
+| `make test` | What CI runs: the model's self-checks, the bench of each revision (the fix's and the low-power revision's too) with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision (the compact derivative's too), the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, the derivative's comparison with the low-power revision after stopped captures at 6 lanes and the first seed (`make w256-abort-ci`) and the routing use test. Its steps run two at a time. It took 30.5 minutes with an empty HOME on a clean clone of commit 4ce1570, with the release run of 1.6 beside it (34.0 minutes on commit 8f00d1d, which also ran the compact derivative's placed floorplan check, beside the same run); it was not timed alone in this release |
+| `make signoff` | Rebuilds all seven revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all seven) |
+| `make compact` | The compact derivative: layout of the 256x256 derivative's netlist on its own floorplan database in build/compact |
+| `make compact-abort` | The stopped-capture scenarios on the compact derivative's routed netlist against the low-power RTL, then a broken netlist that must fail (about 30 minutes) |
+| `make compact-paths`, `make compact-routing`, `make compact-picture`, `make wire-classes` | The compact derivative's gate enable and SRAM paths with sign-off's parasitics; its routing use by region against the 256x256 derivative's; its layout picture with its gates ringed; the routed wire of the low-power revision and both derivatives by net class and region |
 | `make w256` | The 256x256 derivative: synthesis and layout on its own floorplan database in build/w256 |
 | `make w256-abort`, `make w256-paths`, `make w256-routing`, `make w256-picture` | The derivative against the low-power revision at every port after stopped captures, with its read select coverage; its gate enable and SRAM paths with sign-off's parasitics; its routing use by region against the low-power revision's; its layout picture with its gates ringed |
 | `make lp` | The low-power revision: synthesis and layout on the drop's floorplan database in build/lp |
@@ -259,8 +299,8 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 | `make g150-start`, `make g150-paths` | The drop's layout timed at the grade's period, and the grade's layout, with sign-off's parasitics, the failing or nearest endpoints grouped by unit and class |
 | `make eco1` | The metal fix on the drop's routed database: spare connections, routing of the changed nets with the rest held, and the final views |
 | `make eco1-record` | The fix's changed nets drawn over the placement, and its wiring by layer against the drop's |
-| `make views` | The hand-off views of all six revisions under build/views/ (views/README.rst) |
-| `make compare-layouts` | Each revision's pins and SRAMs against the base's (the derivative's SRAMs against flow/floorplan_w256.json), then broken copies that must fail |
+| `make views` | The hand-off views of all seven revisions under build/views/ (views/README.rst) |
+| `make compare-layouts` | Each revision's pins and SRAMs against the base's (the 256x256 derivative's SRAMs against flow/floorplan_w256.json, the compact derivative's outline, pin places and SRAMs against flow/floorplan_compact.json), then broken copies that must fail |
 | `make integration-trial` | Routes a test die to every pin of each revision's abstract, then broken copies that must fail |
 | `make model-check` | Compares each timing model with the routed block timed flat, then broken models that must fail |
 | `make intent` | The bench of each revision with the intent checks, then the nine surviving mutants, and for the low-power revision and the derivative the SRAM gate check with its edits and a run of its own in test mode |
