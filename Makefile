@@ -408,6 +408,44 @@ wire-classes: build/lp/build/flow/6_final.def build/w256/build/flow/6_final.def 
 	  --text build/wire_classes/w256_compact.txt
 	python3 tests/wire_classes/run.py --scratch build/wire_classes/test --routing-map build/wire_classes/routing_map_lp.csv
 
+# Sum the cell area of the 256x256 and compact derivatives' routed layouts by floorplan region, with fill, decap,
+# taps and macros apart, then see the sum fail on broken inputs
+.PHONY: region-area region-area-test compact-ir-spot
+
+REGION_LAYOUTS := w256:build/w256/build/flow/6_final.def:flow/floorplan_w256.json \
+	compact:build/compact/build/flow/6_final.def:flow/floorplan_compact.json
+
+region-area: build/w256/build/flow/6_final.def build/compact/build/flow/6_final.def flow/region_area.py \
+	flow/wire_classes.py
+	mkdir -p build/region_area
+	for layout in $(REGION_LAYOUTS); do \
+	  IFS=: read label def floorplan <<< "$$layout"; \
+	  PYTHONPATH=flow python3 flow/region_area.py --def $$def --floorplan $$floorplan --label $$label \
+	    --csv build/region_area/$$label.csv --text build/region_area/$$label.txt || exit 1; \
+	done
+	$(MAKE) --no-print-directory region-area-test
+
+region-area-test:
+	python3 tests/region_area/run.py --scratch build/region_area/test
+
+# Place the worst static IR spot of both derivatives' record runs against their straps and rails, then see the
+# trace fail on a copy of the compact derivative's VDD map with one broken line
+compact-ir-spot: build/w256/build/flow/6_final.def build/compact/build/flow/6_final.def flow/ir_spot.py
+	mkdir -p build/ir_spot
+	for layout in w256 compact; do for net in VDD VSS; do \
+	  python3 flow/ir_spot.py --signoff build/signoff/$$layout --def build/$$layout/build/flow/6_final.def \
+	    --net $$net --label $$layout --text build/ir_spot/$${layout}_$$net.txt || exit 1; \
+	done; done
+	rm -rf build/ir_spot/broken
+	mkdir -p build/ir_spot/broken/ir build/ir_spot/broken/power
+	cp build/signoff/compact/ir/VDD.log build/ir_spot/broken/ir/
+	cp build/signoff/compact/power/instances.tsv build/ir_spot/broken/power/
+	sed '1000s/,VDD,M1,/,VDD,M1,x/' build/signoff/compact/ir/VDD.voltage.csv > build/ir_spot/broken/ir/VDD.voltage.csv
+	grep -q ',VDD,M1,x' build/ir_spot/broken/ir/VDD.voltage.csv
+	if python3 flow/ir_spot.py --signoff build/ir_spot/broken --def build/compact/build/flow/6_final.def \
+	  > build/ir_spot/broken.log 2>&1; then echo "compact-ir-spot: the broken map passed"; exit 1; fi
+	grep "FAIL" build/ir_spot/broken.log
+
 # Stream the compact derivative's layout to GDS
 compact-gds: build/compact/build/flow/6_final.gds
 

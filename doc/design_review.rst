@@ -500,7 +500,9 @@ runs/compact.rst.
        (264 um2) alone would fill 71% of it
      - The placer leaves much of the window in the channels and the band's east end: 1,143 um2 of cells stand
        in the band west of the east region in run compact-1, 46% of its rows
-     - Run compact-1's routed layout, its cell area counted by region outside make; its picture
+     - make region-area (flow/region_area.py) on run compact-1's routed layout: 1,143 um2 in the band west of
+       the east region, 46% of the 48 rows between the halos and 43.0% of the 2,661 um2 of rows that the script
+       counts there, since it also counts the channels' rows inside the band's height; its picture
        (make compact-picture)
    * - C-3
      - Medium
@@ -538,7 +540,8 @@ runs/compact.rst.
      - "About 80 um2 a bank" cannot hold 266 write-side flops and a 64-bit read register
      - The write data, address and enable registers are shared and sit in the band; a channel holds its
        bank's read register, read and merging selects and hold cells. The plan now says so
-     - Run compact-1's routed layout by region (220 to 624 um2 of cells a channel, both rows)
+     - make region-area (flow/region_area.py) on run compact-1's routed layout: 220 to 624 um2 of cells a
+       channel, both rows together, 92 to 371 um2 a channel in one row
    * - C-9
      - Low
      - The outline is 22 um2 below the area goal's middle, not at it; the R90 argument named the wrong access

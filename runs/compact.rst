@@ -312,7 +312,61 @@ tree is 6.9 ps shorter and its skew 5.7 ps smaller, as the plan expected from th
 sinks. The layout took 392 more hold cells. The hold at the SRAM inputs fell from 21.4 ps to 11.2 ps at FF, on
 bank 0's merge flag; like every SRAM figure, it rests on the macro's typical-only view with the constraints'
 10% derate. The IR drop fell by 0.07 points although the same macro power stands in less area. Its worst spot
-is a clock buffer just south of the band's east end; why it fell was not traced.
+is a clock buffer just south of the band's east end.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The lower worst drop comes from where clock tree synthesis put its buffers, not from the grid or the outline.
+``make compact-ir-spot`` (flow/ir_spot.py) places each record run's worst point against the straps of its routed
+DEF and against the rail that feeds it. It reads sign-off's IR maps and logs of both record runs
+(build/signoff/compact/ir and build/signoff/w256/ir) and the power per instance from the same runs' power check,
+then sees the trace fail on a copy of the compact derivative's VDD map with one unreadable line.
+The grid above the rows is the same in both layouts: M8 and M9 straps 1.6 um wide every 21.6 um on the same
+tracks, 14 M9 straps a supply in the compact layout against 15. Sign-off's IR run takes a supply's M9 straps
+over their full length as its sources (its ir/VDD.tcl), so the nearest source is the nearest M9 strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - VDD, record runs
+     - 256x256 derivative
+     - Compact derivative
+   * - Straps on M8, on M9 (VSS in brackets)
+     - 9 (10), 15 (15)
+     - 9 (9), 14 (14)
+   * - Worst point
+     - ``clkbuf_5_7__f_core_clk_root8133`` (BUFx16f) at x = 162.648, y = 110.430 um, 6.00 mV
+     - ``clkbuf_leaf_215_core_clk_root7738`` (BUFx16f) at x = 222.048, y = 83.970 um, 5.54 mV
+   * - Nearest M9 strap (source), M8 strap
+     - 1.12 um, 7.25 um
+     - 4.28 um, 9.49 um
+   * - Nearest M7, M6 and M5 straps
+     - 3.55 um, 0.45 um, 1.57 um
+     - 1.85 um, 0.99 um, 1.57 um
+   * - Drop on the worst point's rail at the M5 straps on either side, 5.4 um apart
+     - 4.11 mV, 4.56 mV
+     - 4.16 mV, 4.11 mV
+   * - Power drawn from that rail between the two straps
+     - 54.5 uW (``clkbuf_5_7__f`` 27.4, ``clkbuf_leaf_104`` 12.1, ``clkbuf_4_8_0`` 8.0)
+     - 36.9 uW (``clkbuf_leaf_215`` 29.5, three flops 2.0 to 2.3 each)
+   * - Sign-off's average drop, mean over the map's cells
+     - 1.34 mV, 1.60 mV
+     - 1.67 mV, 1.86 mV
+   * - Worst drop on VSS
+     - 4.44 mV (0.63%)
+     - 4.90 mV (0.70%)
+
+In both layouts the worst point is a clock buffer on an M1 rail 1.57 um from the nearer of two M5 straps, and
+the drop at those straps is 4.1 to 4.6 mV. The compact derivative's worst point even stands further from
+its M8 and M9 straps. What differs is the load on the 5.4 um of rail between the straps. In the 256x256
+derivative the tree buffers ``clkbuf_5_7__f`` and ``clkbuf_4_8_0`` stand at the same x on the two rows that share
+the rail, with the leaf buffer ``clkbuf_leaf_104`` 3.5 um to the west, and the rail adds 1.4 to 1.9 mV above its
+straps. In the compact derivative the leaf buffer ``clkbuf_leaf_215`` stands alone and the rail adds 1.4 mV.
+Elsewhere the smaller area raises the drop as expected: the average VDD drop rose by 0.33 mV and the worst VSS
+drop by 0.46 mV. The compact derivative's worst VSS point is the leaf buffer ``clkbuf_leaf_7`` at the west end
+of a row in sample bank 2's channel (x = 99.8, y = 182.5 um), whose rail starts 4.6 um east of the nearest M5
+strap, which stands over bank 1, and so is fed from the east only.
 
 Power by group
 ~~~~~~~~~~~~~~
@@ -371,6 +425,17 @@ Checks of the compact derivative
   stretched. Sign-off's frozen check: ports and pin order equal to the 256x256 derivative's.
 - ``make model-check``: the compact derivative's 138 rows pass, the worst ``label_in`` setup at SS, 3.40 ps
   pessimistic; with the other revisions 964 pass and the low-power revision's 2 listed misses stay.
+- ``make region-area`` (flow/region_area.py, which takes the regions of flow/wire_classes.py from each floorplan
+  description): run compact-1's routed layout holds 9,493.2 um2 of cells (59,598, as sign-off counts them)
+  besides 706.2 um2 of fill, 15,876.3 um2 of decap and 224.9 um2 of taps. The band west of the east region holds
+  1,143.5 um2, the band's east end south of the label bank 90.2 um2 and the east region 2,320.7 um2 north and
+  4,475.4 um2 south. A channel holds 91.8 um2 (sample bank 4) to 371.2 um2 (sample bank 7), or 219.6 to
+  624.4 um2 over both rows. These match the figures of the design review (C-2, C-8). Its 46% share of the band
+  rests on the plan's 48 rows between the halos (2,483 um2), while the script counts 2,661 um2 of rows there,
+  the channels' rows inside the band's height included, and gives 43.0%. The 256x256 derivative's routed layout
+  holds 9,439.9 um2 of cells, 2,524.8 um2 of them in the band west of the east region and 59.7 to 223.4 um2 in a
+  channel. The script's test fails on all seven broken inputs, among them a component line without its place,
+  an unknown master and a floorplan description whose regions stop 20 um short of the core.
 - ``make integration-trial``: the new abstract in the trial's top, 257 nets routed with 0 violations and 28 of 28
   straps joined.
 - ``make intent``: the compact derivative has the 256x256 derivative's RTL and bench, whose run covers it; it was
@@ -380,13 +445,30 @@ Checks of the compact derivative
 - ``make compact-abort`` runs the same scenarios on the compact derivative's routed netlist at its 6 lanes, both
   seeds (846: 678 stopped captures and 168 restarts), in four states without cell delays: all 846 match the
   low-power RTL at every port and edge, with the first reset, ``scan_out`` and ``hrdata`` before its first read
-  left out of the comparison. A copy with sample bank 0's ``ce_in`` tied low differs in every scenario run. These
-  figures come from the rule's command lines run before the rule was added (23 minutes, and 127 of 127 scenarios
-  differing in the broken copy's larger sample); the rule itself was not run to the end. Verilator passed a
-  flop's new value on through the next flop on the same edge with the kit's flop models, so the netlist runs in
-  the project's gate-level simulator.
+  left out of the comparison. A copy with sample bank 0's ``ce_in`` tied low differs in every scenario run. The
+  rule ran to its end on 24 December 2026 (21:01 to 21:23 UTC) on commit 86367b2, with its own two jobs. Its
+  three inputs were given to make as old files (``-o``), so that nothing upstream could be remade. The working
+  tree held uncommitted changes outside the rule and its inputs (other rules of the Makefile, doc/interface.rst
+  and new files of another revision). All 846 scenarios matched in 20 minutes 51 seconds, 339 of 339 stopped and
+  84 of 84 restarted at each seed. The broken copy then differed in 15 of 15 scenarios (the first seed's, each
+  with a full new capture after the reset) in 57 seconds, and make ended with exit 0 after 21 minutes 48 seconds.
+  The rule's command lines, run before the rule was added, had given the same result (846 of 846 in 23 minutes,
+  and 127 of 127 differing in the broken copy's larger sample).
+
+  ::
+
+      w256_abort: lanes 6, seed 1: 339 of 339 stopped scenarios match
+      w256_abort: lanes 6, seed 1: 84 of 84 restarted scenarios match
+      w256_abort: lanes 6, seed 17: 339 of 339 stopped scenarios match
+      w256_abort: lanes 6, seed 17: 84 of 84 restarted scenarios match
+      w256_abort: 846 of 846 scenarios match, 0 differ, 0 did not run to the end
+      w256_abort: 0 of 15 scenarios match, 15 differ, 0 did not run to the end
+
+  Verilator passed a flop's new value on through the next flop on the same edge with the kit's flop models, so
+  the netlist runs in the project's gate-level simulator.
 
 Not done or not traced: the scratch runs compact-0b and compact-1a to -1d were made by hand from the committed
-steps files, not by make. The cell area by region quoted in the design review was counted outside make. The hold of
-11.2 ps at bank 0's write data pins rests on the typical-only SRAM view. DRC ran on sign-off's sampled windows
-(114 of 570).
+steps files, not by make. The hold of 11.2 ps at bank 0's write data pins rests on the typical-only SRAM view.
+DRC ran on sign-off's sampled windows (114 of 570). The IR trace reads the voltage at cell terminals only, so the
+drop at an M5 strap is that of the nearest terminal on the rail (0.01 to 0.24 um away), and it reads neither the
+current files of sign-off's IR run nor the drop of the straps themselves.
