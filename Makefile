@@ -8,6 +8,7 @@ G150_CONFIG := signoff/hessian_tsa_snr_150.toml
 LP_CONFIG := signoff/hessian_tsa_snr_lp.toml
 W256_CONFIG := signoff/hessian_tsa_snr_w256.toml
 COMPACT_CONFIG := signoff/hessian_tsa_snr_compact.toml
+PEAK_CONFIG := signoff/hessian_tsa_snr_compact_peak.toml
 FORCE:
 
 # Record a stage's committed inputs by content
@@ -98,6 +99,26 @@ build/w256/rtl/applied: build/lp/rtl/applied build/stamps/w256_rtl.sum
 	cp -r build/lp/rtl build/w256/
 	rm build/w256/rtl/applied
 	patch -d build/w256 -p1 --forward --no-backup-if-mismatch < eco/w256_rtl.patch
+	touch $@
+
+# Apply the peak-error patch to a copy of the 256x256 derivative's RTL, and its bench patch to the fix's bench
+$(eval $(call stamp,peak_rtl,eco/peak_rtl.patch))
+$(eval $(call stamp,peak_bench,eco/peak_bench.patch))
+
+build/peak/rtl/applied: build/w256/rtl/applied build/stamps/peak_rtl.sum
+	rm -rf build/peak/rtl
+	mkdir -p build/peak
+	cp -r build/w256/rtl build/peak/
+	rm build/peak/rtl/applied
+	patch -d build/peak -p1 --forward --no-backup-if-mismatch < eco/peak_rtl.patch
+	touch $@
+
+build/peak/tb/applied: build/eco1/tb/applied build/stamps/peak_bench.sum
+	rm -rf build/peak/tb
+	mkdir -p build/peak
+	cp -r build/eco1/tb build/peak/
+	rm build/peak/tb/applied
+	patch -d build/peak -p1 --forward --no-backup-if-mismatch < eco/peak_bench.patch
 	touch $@
 
 include tools/tools.mk
@@ -465,6 +486,26 @@ compact-scan-shift: build/compact/build/flow/6_final.odb
 
 compact-xcheck: build/compact/build/flow/6_final.odb
 	tools/xcheck.sh build/compact/build/flow/6_final.v build/compact/xcheck
+
+# Stream the peak error power revision's layout to GDS
+peak-gds: build/peak/build/flow/6_final.gds
+
+build/peak/build/flow/6_final.gds: build/peak/build/flow/6_final.def build/stamps/gds.sum
+	python3 flow/merge_gds.py --def build/peak/build/flow/6_final.def --sram fakeram7_256x256 \
+	  --output build/peak/build/flow/6_final.gds
+
+# Hold the peak error power revision's routed layout to the compact floorplan and the scan targets, shift through
+# every chain of its routed netlist with the new registers on them, and check it for unknowns after reset
+peak-check-floorplan: build/peak/build/flow/6_final.def
+	python3 flow/check_floorplan.py --def build/peak/build/flow/6_final.def \
+	  --design eco/hessian_tsa_snr_compact_peak.json --floorplan flow/floorplan_compact.json --chains-stitched \
+	  --sram-gates ICGx8DC_ASAP7_75t_R --utilization 63
+
+peak-scan-shift: build/peak/build/flow/6_final.odb
+	tools/scan_shift.sh build/peak/build/flow/6_final.v build/peak/build/flow/scan_chains.txt build/peak/scan_shift
+
+peak-xcheck: build/peak/build/flow/6_final.odb
+	tools/xcheck.sh build/peak/build/flow/6_final.v build/peak/xcheck
 
 # Show the routing use measure right on a small layout and failing on bad inputs
 routing-map-test:

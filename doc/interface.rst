@@ -629,3 +629,85 @@ Storage
    256. Label beats are packed sixteen to a word: label beat ``j`` lies in slot ``j`` mod 16 of label word
    floor(``j`` / 16), in the one label bank. The block writes a label word when its first eight beats are
    complete and again when all sixteen are, so a group of eight beats is stored once it is complete, as before.
+
+
+Compact derivative
+------------------
+
+The derivative ``hessian_tsa_snr_compact`` is the 256x256 derivative's netlist in an outline 15% smaller than
+the drop's. Its ports, registers, figures, latencies, cycles per symbol and interrupt behave exactly as described
+above for ``hessian_tsa_snr_w256``, and ``CAPS`` reads the same value.
+
+Peak error power
+~~~~~~~~~~~~~~~~
+
+The revision ``hessian_tsa_snr_compact_peak`` is the compact derivative with the worst symbol of the last pass
+added to the results. Its ports, latencies, cycles per symbol, interrupt and every register and figure described
+above behave as in the compact derivative. On the last pass each active symbol offers, per polarization, the
+error power of that one symbol
+
+.. code-block:: text
+
+   E = e_r * e_r + e_i * e_i
+
+the term that ``ERROR`` adds before ``NOISE_POWER`` is taken off, with ``e`` as under `Analysis arithmetic`_.
+``E`` is unsigned and at most 2^31. Per polarization the block keeps the largest ``E`` over the active symbols of
+the last pass, ``PEAK_ERROR``, and the pass symbol ``i`` of the first active symbol at which that value occurred,
+``PEAK_SYMBOL``. A later symbol with an equal ``E`` does not move ``PEAK_SYMBOL``. ``i`` counts every symbol of
+the last pass, active or not, from 0 to ``PASS_LENGTH`` - 1; the symbol's position in the pattern is ``p`` = ``i``
+mod ``N``, which equals ``i`` when ``PASS_LENGTH`` <= ``N``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x004
+     - ``CAPS``
+     - RO
+     - 0x116 (six lanes)
+     - [3:0] ``LANES``, [7:4] revision (1), [8] ``PEAK``: reads 1, the peak registers below are present.
+       Bit 8 reads 0 in every other revision
+   * - 0x064
+     - ``PEAK_ERROR_X``
+     - RO
+     - 0
+     - [31:0] largest ``E`` of polarization X
+   * - 0x068
+     - ``PEAK_SYMBOL_X``
+     - RO
+     - 0
+     - [12:0] pass symbol ``i`` at which ``PEAK_ERROR_X`` first occurred
+   * - 0x06C
+     - ``PEAK_ERROR_Y``
+     - RO
+     - 0
+     - [31:0] largest ``E`` of polarization Y
+   * - 0x070
+     - ``PEAK_SYMBOL_Y``
+     - RO
+     - 0
+     - [12:0] pass symbol ``i`` at which ``PEAK_ERROR_Y`` first occurred
+
+The four registers are results, and they behave as the other result registers:
+
+- **When they are valid.** They are loaded at the same ``fabric_clk`` edge as the other results, the edge that
+  sets ``STATUS.DONE`` at the end of an analysis that ends normally. A read once ``DONE`` is set returns the new
+  values; a read in the cycle in which the analysis ends follows `Where requests meet`_.
+- **No active symbol.** If the last pass had no active symbol (``SYMBOLS_COUNTED`` reads 0), both registers of
+  each polarization read 0. If every active symbol had ``E`` = 0, ``PEAK_ERROR`` reads 0 and ``PEAK_SYMBOL`` the
+  pass symbol of the first active symbol. Firmware tells the two cases apart by ``SYMBOLS_COUNTED``.
+- **Start.** A write that starts an analysis leaves the registers as they are until that analysis ends normally.
+  Each analysis finds its peaks afresh: nothing carries over from an earlier analysis or an earlier pass.
+  A capture leaves them as they are.
+- **Abort.** When ``core_rst_n`` stops an analysis, the registers keep the values of the last analysis that
+  ended normally, and the next analysis loads its own values at its end.
+- **Resets.** ``fabric_rst_n`` sets all four to 0, alone or with ``core_rst_n``. ``core_rst_n`` alone leaves
+  them as they are.
+
+Writes to the four addresses are ignored with OKAY, as for the other read-only registers. The revision has no new
+port. Its change is made on the compact derivative's routed layout with the new cells in free sites and no
+existing cell moved (Hessian-TSA plan, section Functional ECO: peak error power).
