@@ -279,11 +279,12 @@ $(eval $(call view_revision,hessian_tsa_snr_150,build/g150/build/flow,$$(GRADE15
 $(eval $(call view_revision,hessian_tsa_snr_lp,build/lp/build/flow))
 $(eval $(call view_revision,hessian_tsa_snr_w256,build/w256/build/flow,$$(W256_ENV)))
 $(eval $(call view_revision,hessian_tsa_snr_compact,build/compact/build/flow,$$(COMPACT_ENV)))
+$(eval $(call view_revision,hessian_tsa_snr_compact_peak,build/peak/build/flow,$$(PEAK_ENV)))
 
 # Write the views of every revision
-.PHONY: views-eco1 views-g150 views-lp views-w256 views-compact
+.PHONY: views-eco1 views-g150 views-lp views-w256 views-compact views-peak
 
-views: views-base views-snr views-eco1 views-g150 views-lp views-w256 views-compact
+views: views-base views-snr views-eco1 views-g150 views-lp views-w256 views-compact views-peak
 
 views-base: $(call view_files,hessian_tsa)
 
@@ -299,11 +300,13 @@ views-w256: $(call view_files,hessian_tsa_snr_w256)
 
 views-compact: $(call view_files,hessian_tsa_snr_compact)
 
+views-peak: $(call view_files,hessian_tsa_snr_compact_peak)
+
 # Integration trial
 # Route a test die to every signal pin of each revision's abstract and join its grid to the block's supply straps,
 # then see a copy with a pin moved under the obstruction and a copy with the straps covered fail
 TRIAL_REVISIONS := hessian_tsa hessian_tsa_snr hessian_tsa_snr_eco1 hessian_tsa_snr_150 hessian_tsa_snr_lp \
-	hessian_tsa_snr_w256 hessian_tsa_snr_compact
+	hessian_tsa_snr_w256 hessian_tsa_snr_compact hessian_tsa_snr_compact_peak
 
 .PHONY: integration-trial
 
@@ -333,7 +336,7 @@ integration-trial: $(foreach revision,$(TRIAL_REVISIONS),build/views/$(revision)
 MODEL_CHECK_TOOLS := --router "laypnr -exit -threads 1" --sta "sta -no_splash -exit"
 model_check_models = $(foreach mode,func shift,$(foreach corner,ss tt ff,build/views/$(1)/$(1)_$(mode)_$(corner).lib))
 MODEL_CHECK_REVISIONS := hessian_tsa hessian_tsa_snr hessian_tsa_snr_eco1 hessian_tsa_snr_150 hessian_tsa_snr_lp \
-	hessian_tsa_snr_w256 hessian_tsa_snr_compact
+	hessian_tsa_snr_w256 hessian_tsa_snr_compact hessian_tsa_snr_compact_peak
 
 .PHONY: model-check
 
@@ -351,6 +354,8 @@ model-check: $(foreach revision,$(MODEL_CHECK_REVISIONS),$(call model_check_mode
 	  --environment hessian_tsa_snr_w256 "$(W256_ENV)" \
 	  --revision hessian_tsa_snr_compact build/compact/build/flow/6_final.odb build/views/hessian_tsa_snr_compact \
 	  --environment hessian_tsa_snr_compact "$(COMPACT_ENV)" \
+	  --revision hessian_tsa_snr_compact_peak build/peak/build/flow/6_final.odb \
+	  build/views/hessian_tsa_snr_compact_peak --environment hessian_tsa_snr_compact_peak "$(PEAK_ENV)" \
 	  --listed tests/model_check/listed_misses.txt \
 	  | tee build/model_check/table.txt
 	python3 tests/model_check/run.py $(MODEL_CHECK_TOOLS) --database build/flow/6_final.odb \
@@ -731,3 +736,55 @@ compact-paths: build/compact/build/flow/6_final.def
 	  PATH_CHECK=min PATH_COUNT=20 PATH_TO='g_*u_macro/*' $(COMPACT_ENV) $(LAYOUT) \
 	  -log build/compact/paths/ff_sram_in.log flow/path_report.tcl > /dev/null
 	for log in build/compact/paths/*.log; do echo "$$log"; grep -A4 "^slack_ps" $$log; done
+
+# Make the peak error power revision in build/peak by a functional ECO on the compact derivative's routed layout
+# The change's RTL is synthesized with the block's script and the read multiplexer patch with its own. The patch
+# copies the new registers' cones from that netlist into a copy of the compact derivative's routed database, which
+# eco/peak_eco.tcl places in free sites, hooks to the clock and scan, repairs and routes. The stages after it are
+# the compact derivative's.
+PEAK_ENV := SRAM_MACRO=fakeram7_256x256
+
+$(eval $(call stamp,peak_synth,eco/hessian_tsa_snr_compact_peak.json constraints/hessian_tsa.sdc tools/synth.tcl))
+$(eval $(call stamp,peak_read_patch,eco/peak_read_patch.sv eco/peak_read_patch.sdc tools/synth_patch.tcl))
+$(eval $(call stamp,peak_patch,eco/peak_patch.py))
+$(eval $(call stamp,peak_eco,eco/peak_eco.tcl flow/scenes.tcl flow/extra_steps.tcl))
+
+.PHONY: peak-synth peak peak-clock-report
+
+peak-synth: build/peak/build/synth/hessian_tsa.v
+peak: build/peak/build/flow/6_final.odb
+
+build/peak/build/synth/hessian_tsa.v: build/peak/rtl/applied build/stamps/peak_synth.sum
+	$(PEAK_ENV) $(SYNTHESIS) tools/synth.tcl eco/hessian_tsa_snr_compact_peak.json build/peak/build/synth
+
+build/peak/build/patch/peak_read_patch.v: build/stamps/peak_read_patch.sum
+	$(SYNTHESIS) tools/synth_patch.tcl eco/peak_read_patch.sv peak_read_patch eco/peak_read_patch.sdc \
+	  build/peak/build/patch
+
+build/peak/build/flow/peak_patch.tcl: build/peak/build/synth/hessian_tsa.v build/peak/build/patch/peak_read_patch.v \
+	build/compact/build/synth/hessian_tsa.v build/compact/build/flow/6_final.v build/stamps/peak_patch.sum
+	mkdir -p build/peak/build/flow
+	python3 eco/peak_patch.py --new build/peak/build/synth/hessian_tsa.v --old build/compact/build/synth/hessian_tsa.v \
+	  --layout build/compact/build/flow/6_final.v --read-patch build/peak/build/patch/peak_read_patch.v \
+	  --tcl build/peak/build/flow/peak_patch.tcl --list build/peak/build/flow/peak_patch.txt
+
+build/peak/build/flow/5_route.odb: build/peak/build/flow/peak_patch.tcl build/compact/build/flow/6_final.odb \
+	build/stamps/peak_eco.sum
+	cp build/compact/build/flow/6_final.odb build/peak/build/flow/5_start.odb
+	ln -sfn $(CURDIR)/flow build/peak/flow
+	ln -sfn $(CURDIR)/constraints build/peak/constraints
+	ln -sfn $(CURDIR)/eco build/peak/eco
+	cd build/peak && $(PEAK_ENV) laypnr -exit -threads 8 -log build/flow/5_eco.log eco/peak_eco.tcl
+
+build/peak/build/flow/scan_chains.txt build/peak/build/flow/peak_removed.txt: build/peak/build/flow/5_route.odb ;
+
+build/peak/build/flow/6_final.odb: build/peak/build/flow/5_route.odb build/stamps/finish.sum
+	cd build/peak && $(PEAK_ENV) laypnr -exit -threads 8 -log build/flow/6_finish.log flow/finish.tcl
+
+build/peak/build/flow/6_final.def build/peak/build/flow/6_final.v: build/peak/build/flow/6_final.odb ;
+
+# Measure the revision's core clock insertion delay and skew, at the flops and the nine gated SRAM clock pins, and
+# its SLVT share
+peak-clock-report: build/peak/build/flow/6_final.odb build/stamps/clock_report.sum
+	CLOCK_REPORT_DB=build/peak/build/flow/6_final.odb $(PEAK_ENV) $(LAYOUT) \
+	  -log build/peak/build/flow/6_clock_report.log flow/clock_report.tcl
