@@ -507,6 +507,15 @@ peak-scan-shift: build/peak/build/flow/6_final.odb
 peak-xcheck: build/peak/build/flow/6_final.odb
 	tools/xcheck.sh build/peak/build/flow/6_final.v build/peak/xcheck
 
+# Hold the revision's abstract and timing models to the compact derivative's committed ones, then see the
+# comparison pass on a renamed copy of those and fail on broken copies
+.PHONY: peak-views-compare
+
+peak-views-compare: $(call view_files,hessian_tsa_snr_compact_peak)
+	python3 flow/compare_views.py --base views/hessian_tsa_snr_compact \
+	  --revision build/views/hessian_tsa_snr_compact_peak --output build/views_compare/peak.txt
+	python3 tests/compare_views/run.py --views views/hessian_tsa_snr_compact --scratch build/views_compare/test --jobs 2
+
 # Show the routing use measure right on a small layout and failing on bad inputs
 routing-map-test:
 	python3 tests/routing_map/run.py --scratch build/routing_map_test
