@@ -1347,3 +1347,187 @@ the clock report over flops and the nine SRAM clock pins, the floorplan and scan
 flow/floorplan_compact.json with its ``sram gates`` item, scan shift and the four-state run, the pins and
 outline against the base and the pin plan and the macros against flow/floorplan_compact.json (make
 compare-layouts), flat timing of the views (make model-check), the integration trial and make intent.
+
+
+Functional ECO: peak error power
+--------------------------------
+
+The revision ``hessian_tsa_snr_compact_peak`` adds the peak error power per polarization (Hessian-TSA interface,
+section Peak error power) to the compact derivative late, as a functional ECO on its routed layout. No cell of
+that layout moves. New cells go into free sites beside the unit that they serve, and the outline, pins, macros
+and the power grid on M8 and M9 stay as released, so that the chip re-closes by comparing views. Sign-off's
+``[frozen]`` starts from the compact derivative's routed DEF and keeps ``ports``, ``pins``, ``pin_order``,
+``outline`` and ``placement``, and M8, M9, V7 and V8. The review of this section (Hessian-TSA design review,
+section Peak error power ECO) changed the clock branch, the scan enable and the scan segments, and added the
+cycle table and the clearing events below.
+
+Logic difference
+~~~~~~~~~~~~~~~~
+
+The change's RTL (eco/peak_rtl.patch on the 256x256 derivative's RTL) is synthesized with the block's script,
+which infers no clock gate, so every new register that holds has a hold multiplexer in its D cone. The netlist
+holds every register of the compact derivative's under the same name and polarity, and 229 new ones. Among the
+kept registers only the read data register ``u_regs.hrdata`` changes its next state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - New registers
+     - Cells added
+     - What they do
+   * - Power statistics
+     - 138: ``error_term`` (32), ``peak_error_x/y`` (64), ``peak_symbol_x/y`` (26), ``symbol_index`` (13),
+       ``raise_x/y``, ``peak_seen``
+     - 696
+     - The error power of a symbol (a 32-bit adder on ``real_square`` and ``imag_square``, held for two cycles),
+       two byte-wise unsigned 32-bit comparisons with a registered result, the peaks and the last pass's symbol
+       count
+   * - Phase recovery
+     - 1: ``power_symbol``
+     - 5
+     - A strobe for every symbol of the last pass, active or not, since only this unit sees each symbol
+   * - Register file
+     - 90: ``peak_error_x/y`` and ``peak_symbol_x/y``
+     - 334
+     - The result copies on the existing result clock gate, each with the fabric reset's AND gate in its D
+       input (90 gates and 5 buffers), and a read patch of 149 cells ahead of ``hrdata``
+
+No cell is removed. The compact derivative's read multiplexer stays, since it reads zero at the four new words
+and at bit 8 of ``CAPS``. The read patch (eco/peak_read_patch.sv, synthesized alone against a 300 ps virtual
+clock) computes the register file's read enable and the new words from the bus ports and the address
+registers, and ORs them into each ``hrdata`` D input. Equivalence checking proves the patched layout against the
+resynthesized netlist, register by register, so it also proves each tap's polarity. eco/peak_patch.py copies
+every new register's input cone from that netlist, up to registers, ports and the named cells of the reset
+synchronizers, so the new cells are the change's own gates and the new registers keep their names. It names
+each copied cell after its unit (``peak_power_*``, ``peak_phase_*``, ``peak_regs_*``, ``peak_read_*``) and writes
+the patch's list of cells, registers and taps.
+
+Cycle table and clearing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A symbol takes 20 core cycles at six lanes. Cycle 0 below is the one in which the phase unit offers an active
+symbol ``i`` of the last pass (``power_valid``) and strobes ``power_symbol``, which it does for every symbol of
+the last pass from the same step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - X
+     - Y
+   * - 0
+     - ``power_valid``, ``power_symbol``; ``symbol_index`` steps from ``i`` - 1 to ``i`` at the edge that ends
+       it
+     -
+   * - 3
+     - the error is the squarer's operand
+     -
+   * - 5
+     - ``square_target[1]``: ``real_square`` and ``imag_square`` hold ``e_r^2`` and ``e_i^2``
+     - the error is the squarer's operand
+   * - 6, 7
+     - ``error_term`` holds E_X (``term_target[1]`` in 6); ``raise_x`` is registered at the end of 6 and the
+       peak loads at the end of 7
+     - ``square_target[3]`` in 7
+   * - 8, 9
+     -
+     - ``error_term`` holds E_Y (``term_target[3]`` in 8, which also sets ``peak_seen`` at its end);
+       ``raise_y`` is registered at the end of 8 and the peak loads at the end of 9
+   * - 20
+     - the next symbol's strobe
+     -
+
+``symbol_index`` holds ``i`` from cycle 1 to cycle 20, so both loads take the right number. The power unit's
+48-bit figures end at the same edge as the Y peak: the high half of the Y tributaries adds at the end of cycle 9
+too, so the peaks are complete whenever the other results are, and the core's end of the analysis, its
+synchronization into the fabric and the result clock gate are the compact derivative's. ``power_clear``, the
+pulse that starts an analysis, clears ``symbol_index`` to all ones, ``peak_seen`` and the four peaks. Nothing
+else clears them: like the 48-bit figures they take no core reset, and the fabric copies load only on the result
+clock gate, which opens on the end of an analysis (not of a capture) and on the fabric reset. A core reset that
+stops an analysis therefore leaves the copies as they were, as it leaves the other results.
+
+Because ``peak_seen`` is set at the end of cycle 8, after both decisions of the first active symbol, that
+symbol raises both peaks, and a polarization whose errors are all zero names that symbol. The comparison is
+unsigned, so E = 2^31 (both parts of ``e`` at -32,768) raises.
+
+Taps and rerouted nets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patch reads 111 existing signals (eco/peak_patch.py's list): the 64 bits of ``real_square`` and
+``imag_square``, ``term_target[1,3]`` and ``square_target[1,3]`` (which carry the activity and the last pass),
+``power_clear``, ``step[6]`` and ``last_pass`` of the phase unit, the core reset at its synchronizer's output gate
+(one load) and the fabric reset at its gate (six loads), 19 register file bits (``address``, ``address_size``,
+``address_write``, ``bus_state``) and 19 AHB-Lite input bits (``hready``, ``hsel``, ``htrans[1]``, ``hwrite``,
+``hsize``, ``haddr``). A port is tapped after its input buffer, so that no port's capacitance changes, but the
+read patch's paths from these ports to ``hrdata`` can move their setup and hold arcs; the views' comparison lists
+every such change. A register is tapped at its QN net. The nets whose pins change lose their wires and are routed
+again, with every other wire kept where the router allows: the tapped nets, the 32 ``hrdata`` D nets, the two
+clock nets that feed the new branches, the scan enable nets that feed the new enable buffers and the scan nets
+that the new segments break, about 195 in all, with about 1,100 new nets.
+
+Where the new cells go
+~~~~~~~~~~~~~~~~~~~~~~
+
+The power statistics unit and the register file stand side by side in the south of the east region, from x =
+205 to 275 um and y = 1 to 45 um. In the compact derivative's routed layout cells fill 1,513 um2 of the 3,080 um2
+of rows there (49%), fill and decap cells 1,559 um2 and taps the rest. The new cells need about 165 um2 and raise
+the box to about 55%. Every start cell is locked, the fill and decap cells are taken out, and each new cell
+starts at the mean place of the cells that it connects to and is legalized into the nearest free sites. Fill and
+decap cells go back by name wherever no new cell covers them, and the gaps are filled anew. So about 1,200 fill
+and decap cells are taken away for good; sign-off's frozen check counts no fill, and the ECO stage lists them
+(build/peak/build/flow/peak_removed.txt). The new registers sit within about 20 um of their sources, since their
+sources are in the same two units. The phase unit's strobe flop sits between the phase unit (x = 254 to 295 um)
+and the power unit.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+The new registers get a branch of their own in each clock's tree, so that no start leaf takes a load. Along a
+nearest-neighbour path, the new registers of one clock are cut into even runs of at most 16, and each run gets a
+copy of the nearest leaf buffer of that clock, placed at the run's centre. The core registers take leaves of the
+ungated ``core_clk`` tree only, and the register file copies leaves of the result clock gate's branch, since
+their peers in the netlist are the registers on those clocks. The new leaves of a clock hang on one copy of the
+buffer that drives the nearest source leaf, fed from that buffer's own input, so the new branch has the depth of
+its neighbours and one start clock net per clock takes one more pin. The copy stands beside the buffer that it
+copies and is sized down in proportion to its leaves, so that the weak result clock gate takes only a short wire
+and a small input more. That makes nine leaves for the 139 core registers and six for the 90 register file copies.
+
+The scan enable of each run comes through a new buffer from the scan enable net of the nearest start register of
+its clock, so a start scan enable net takes one pin per run. Each clock's new registers are cut along the same
+path into even scan segments of at most 40 (35, 35, 35 and 34 on the core clock, 30, 30 and 30 on the fabric
+clock). Each segment goes in ahead of a start register of the same clock, within 60 um of the segment's ends and
+on the shortest chain in reach, and takes over that register's scan input. No segment goes ahead of a
+synchronizer stage. The chains are traced again after routing, through buffers, delay cells and inverters, with
+the inversion of every link, into the chain description that the scan shift run reads. The longest chain grows
+by at most 70 flops (4.5%), which the chip's test program must take.
+
+Repair and cost
+~~~~~~~~~~~~~~~
+
+Setup and hold are repaired without moving a cell. Before repair, every start cell and net is marked
+``dont_touch``, so that repair sizes, swaps the threshold of and buffers only the new cells and nets, and
+legalizing puts its buffers in free sites. The marks are taken off again before the fill goes back. The
+comparison path is the longest new one: from ``error_term`` through the byte comparisons to ``raise_x`` takes
+about 15 gates at SS, and the load of 45 registers from ``raise_x`` is a flop-to-flop path of its own. The taps
+load start paths that repair may not touch, so the ECO stage reports timing after placement, global routing and
+extraction, and the record compares the start and final slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Expected (estimates, to be replaced by the record run's figures)
+   * - Cells
+     - about 1,070 added (1,035 of the patch, 2 branch and 15 leaf buffers, 15 scan enable buffers, a few repair
+       buffers), 0 removed, 0 moved
+   * - Wire
+     - about 3,000 um, mostly on M2 to M4, from 1,100 short new nets and the rerouted taps
+   * - Insertion delay and skew at SS
+     - within the targets; the start sinks' arrival changes by the one pin on each clock's branch net
+   * - Hold cells
+     - a few, on the new registers' short paths
+   * - Power at TT
+     - about 0.3 mW more, most of it the clock of the 139 core registers
+   * - IR drop
+     - close to the compact derivative's 0.79%, from sign-off's IR check on the changed layout

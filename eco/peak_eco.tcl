@@ -221,10 +221,28 @@ proc nearest_path {members} {
     return $path
 }
 
-# Give the new registers leaf buffers of their own
-# Each run of at most 16 registers along the path gets a copy of the nearest leaf buffer of its clock, fed from
-# that buffer's own input, so that the new leaves sit at the depth of their neighbours and no start leaf takes
-# more load. The scan enable comes from the nearest start register of the same clock.
+# Give the new registers a branch of their own in each clock's tree
+# Each run of at most 16 registers along the path gets a copy of the nearest leaf buffer of its clock, placed at
+# the run's centre. The new leaves of a clock hang on one copy of the buffer that drives the nearest source leaf,
+# fed from that buffer's own input, so the new branch has the depth of its neighbours and only one start clock
+# net takes a load, one pin. The copy stands beside the buffer that it copies and is sized down in proportion to
+# its leaves against that buffer's, so that a weak driver above it, such as the result clock gate, takes only a
+# short wire and a small input more. The scan enable of a run comes through a new buffer from the scan enable net of the
+# nearest start register of the same clock.
+proc copy_buffer {source name input_net} {
+    set copy [odb::dbInst_create $::block [$source getMaster] $name]
+    set net [odb::dbNet_create $::block ${name}_y]
+    [find_iterm $copy A] connect $input_net
+    [find_iterm $copy Y] connect $net
+    lappend ::new_cells $copy
+    return $copy
+}
+
+proc place_at {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 set leaf_size 16
 set domains [dict create]
 foreach entry $clocks {
@@ -232,6 +250,7 @@ foreach entry $clocks {
     dict lappend domains $peers [find_inst $name]
 }
 set leaf_count 0
+set branch_count 0
 set cloned [dict create]
 set scan_domains {}
 dict for {peers members} $domains {
@@ -250,8 +269,11 @@ dict for {peers members} $domains {
     }
     lappend scan_domains [list $members $scan_peers]
     set path [nearest_path $members]
-    for {set start 0} {$start < [llength $path]} {incr start $leaf_size} {
-        set group [lrange $path $start [expr {$start + $leaf_size - 1}]]
+    set groups [expr {([llength $path] + $leaf_size - 1) / $leaf_size}]
+    set size [expr {([llength $path] + $groups - 1) / $groups}]
+    set leaves {}
+    for {set start 0} {$start < [llength $path]} {incr start $size} {
+        set group [lrange $path $start [expr {$start + $size - 1}]]
         set sum_x 0
         set sum_y 0
         foreach inst $group {
@@ -278,35 +300,64 @@ dict for {peers members} $domains {
             error "peak: no leaf buffer drives the clock of [[lindex $group 0] getName]"
         }
         dict set cloned [$source getName] 1
-        set leaf [odb::dbInst_create $block [$source getMaster] peak_clock_leaf_$leaf_count]
-        set leaf_net [odb::dbNet_create $block peak_clock_$leaf_count]
+        lappend leaves [list $group $source $center_x $center_y]
+    }
+
+    # Copy the first source leaf's own driver as the new branch's root
+    set first_source [lindex $leaves 0 1]
+    set parent_net [[find_iterm $first_source A] getNet]
+    set parent [[$parent_net getFirstOutput] getInst]
+    set grandparent_net [[find_iterm $parent A] getNet]
+    set branch [copy_buffer $parent peak_clock_branch_$branch_count $grandparent_net]
+    set parent_fanout [expr {[llength [[[find_iterm $parent Y] getNet] getITerms]] - 1}]
+    regexp {^BUFx(\d+)[a-z]*_ASAP7_75t_(\w+)$} [[$parent getMaster] getName] -> strength flavor
+    set needed [expr {$strength * [llength $leaves] / double($parent_fanout)}]
+    foreach {size master} {2 BUFx2 3 BUFx3 4 BUFx4f 6 BUFx6f 8 BUFx8 10 BUFx10 12 BUFx12f 16 BUFx16f 24 BUFx24} {
+        if {$size >= $needed} {
+            break
+        }
+    }
+    $branch swapMaster [$db findMaster ${master}_ASAP7_75t_$flavor]
+    set branch_net [[find_iterm $branch Y] getNet]
+    $branch_net setSigType CLOCK
+    lappend touched [$grandparent_net getName]
+    place_at $branch {*}[$parent getLocation]
+    puts "peak: branch peak_clock_branch_$branch_count ([[$branch getMaster] getName]) like [$parent getName]\
+        ([[$parent getMaster] getName], $parent_fanout leaves) on [$grandparent_net getName], [llength $leaves] leaves"
+
+    foreach leaf $leaves {
+        lassign $leaf group source center_x center_y
+        set copy [copy_buffer $source peak_clock_leaf_$leaf_count $branch_net]
+        set leaf_net [[find_iterm $copy Y] getNet]
         $leaf_net setSigType CLOCK
-        set parent [[find_iterm $source A] getNet]
-        [find_iterm $leaf A] connect $parent
-        [find_iterm $leaf Y] connect $leaf_net
-        lappend touched [$parent getName]
-        $leaf setLocation $center_x $center_y
-        $leaf setPlacementStatus PLACED
-        lappend new_cells $leaf
+        place_at $copy $center_x $center_y
+        set enable_source ""
+        set best_distance 0
+        foreach peer $scan_peers {
+            lassign [$peer getLocation] x y
+            set d [expr {abs($x - $center_x) + abs($y - $center_y)}]
+            if {$enable_source eq "" || $d < $best_distance} {
+                set enable_source $peer
+                set best_distance $d
+            }
+        }
+        set enable_net [[find_iterm $enable_source SE] getNet]
+        set enable [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] peak_scan_enable_$leaf_count]
+        set enable_out [odb::dbNet_create $block peak_scan_enable_${leaf_count}_y]
+        [find_iterm $enable A] connect $enable_net
+        [find_iterm $enable Y] connect $enable_out
+        lappend new_cells $enable
+        place_at $enable $center_x $center_y
+        lappend touched [$enable_net getName]
         foreach inst $group {
             [find_iterm $inst CLK] connect $leaf_net
-            set best ""
-            set best_distance 0
-            foreach peer $scan_peers {
-                set d [distance $inst $peer]
-                if {$best eq "" || $d < $best_distance} {
-                    set best $peer
-                    set best_distance $d
-                }
-            }
-            set enable_net [[find_iterm $best SE] getNet]
-            [find_iterm $inst SE] connect $enable_net
-            lappend touched [$enable_net getName]
+            [find_iterm $inst SE] connect $enable_out
         }
-        puts "peak: leaf buffer peak_clock_leaf_$leaf_count ([[$source getMaster] getName]) beside [$source getName]\
-            on [$parent getName], [llength $group] registers"
+        puts "peak: leaf peak_clock_leaf_$leaf_count ([[$source getMaster] getName]) like [$source getName],\
+            [llength $group] registers, scan enable from [$enable_net getName]"
         incr leaf_count
     }
+    incr branch_count
 }
 detailed_placement
 
@@ -433,7 +484,7 @@ foreach summary $start_summaries {
 }
 
 # Splice the new registers into the scan chains
-# Each clock's new registers are cut along the path into segments of at most 40, and each segment goes in ahead
+# Each clock's new registers are cut along the path into even segments of at most 40, and each segment goes in ahead
 # of a start register of its clock, taking over that register's scan input. Of the registers within reach of the
 # segment's ends (their two distances summing to 60 um at most), the one on the shortest chain is taken, so that
 # the chains stay near their lengths without long scan wires; with none in reach, the nearest. Synchronizer stages
@@ -444,8 +495,10 @@ set used_targets [dict create]
 foreach domain $scan_domains {
     lassign $domain members candidates
     set path [nearest_path $members]
-    for {set start 0} {$start < [llength $path]} {incr start $segment_length} {
-        set segment [lrange $path $start [expr {$start + $segment_length - 1}]]
+    set segments [expr {([llength $path] + $segment_length - 1) / $segment_length}]
+    set size [expr {([llength $path] + $segments - 1) / $segments}]
+    for {set start 0} {$start < [llength $path]} {incr start $size} {
+        set segment [lrange $path $start [expr {$start + $size - 1}]]
         set first [lindex $segment 0]
         set last [lindex $segment end]
         set target ""
@@ -494,16 +547,17 @@ report_scenes "peak: patched and placed"
 # Repair the new logic alone
 # Every start cell and net is marked dont_touch, so that repair sizes, swaps and buffers only the new cells and
 # nets, and legalizing places its buffers in free sites.
+set held {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
+        lappend held $inst
     }
 }
-set start_nets [dict create]
 foreach net [$block getNets] {
-    if {![string match peak_* [$net getName]]} {
+    if {![string match peak_* [$net getName]] && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
-        dict set start_nets [$net getName] 1
+        lappend held $net
     }
 }
 repair_design
@@ -512,6 +566,9 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::hold_margin
 set_dont_use $hold_cells
 detailed_placement
+foreach object $held {
+    $object setDoNotTouch 0
+}
 estimate_parasitics -placement
 report_scenes "peak: repaired"
 

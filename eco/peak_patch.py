@@ -267,16 +267,18 @@ def main():
         pins_out.append((name, "D", ("rewire", new_net_names[key])))
 
     # Write the patch for the layout stage
+    # The database keeps a name's brackets escaped, as the DEF writes them, so that a register's bit is not read
+    # as a bus member.
     def tcl_name(name):
-        return "{" + name + "}"
+        return "{" + name.replace("[", "\\[").replace("]", "\\]") + "}"
 
     with open(arguments.tcl, "w") as out:
         out.write("# Peak error power patch, written by eco/peak_patch.py from the change's netlist\n")
         for name, master, cell_unit in cells_out:
             out.write(f"patch_cell {tcl_name(name)} {master} {cell_unit}\n")
         for cell, pin, spec in pins_out:
-            out.write(f"patch_pin {tcl_name(cell)} {pin} {spec[0]} " + " ".join(tcl_name(part) for part in spec[1:])
-                      + "\n")
+            parts = ["{" + spec[1] + "}"] if spec[0] == "port" else [tcl_name(part) for part in spec[1:]]
+            out.write(f"patch_pin {tcl_name(cell)} {pin} {spec[0]} " + " ".join(parts) + "\n")
         for clock in sorted(set(clocks.values())):
             peers = sorted(clock_peers[clock])
             out.write(f"patch_clock_peers {tcl_name(clock)} {{" + " ".join(tcl_name(p) for p in peers) + "}\n")

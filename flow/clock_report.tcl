@@ -83,6 +83,22 @@ set mean [expr {$total / [llength $arrivals]}]
 set insertion [lindex $latest 0]
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 
+# Write every register and macro clock pin's arrival of both clocks, when asked, for comparing two layouts
+if {[info exists ::env(CLOCK_REPORT_ARRIVALS)]} {
+    set channel [open $::env(CLOCK_REPORT_ARRIVALS) w]
+    foreach clock {core_clk fabric_clk} {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || $arrival > 1e9} {
+                error "clock report: [get_full_name $pin] has no clock arrival"
+            }
+            puts $channel [format "%s %.2f %s" $clock $arrival [get_full_name $pin]]
+        }
+    }
+    close $channel
+    puts "clock report: arrivals written to $::env(CLOCK_REPORT_ARRIVALS)"
+}
+
 # Report the macros apart, since they hang on the register tree
 set macro_arrivals {}
 foreach arrival $arrivals {
