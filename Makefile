@@ -218,6 +218,21 @@ compact-abort: build/lp/rtl/applied build/compact/build/flow/6_final.v build/eco
 	  echo "compact-abort: the netlist with a bank's ce_in tied low passed"; exit 1; fi
 	grep "scenarios match," build/compact_abort/bad.log
 
+# Compare the peak error power revision's routed netlist with its own RTL over the same scenarios, since its
+# CAPS reads the PEAK bit that the low-power RTL lacks, then see a copy with a bank's enable tied low fail
+peak-abort: build/peak/rtl/applied build/peak/build/flow/6_final.v build/eco1/tb/applied
+	python3 tests/w256_abort/run.py --lp build/peak/rtl --netlist build/peak/build/flow/6_final.v \
+	  --out build/peak_abort/ports --jobs 4
+	rm -rf build/peak_abort/bad_netlist
+	mkdir -p build/peak_abort/bad_netlist
+	sed -E "/g_sample_bank\[0\]\.u_bank\.u_macro /,/\);/ s/\.ce_in\([^)]*\)/.ce_in(1'b0)/" \
+	  build/peak/build/flow/6_final.v > build/peak_abort/bad_netlist/6_final.v
+	grep -q "ce_in(1'b0)" build/peak_abort/bad_netlist/6_final.v
+	if python3 tests/w256_abort/run.py --lp build/peak/rtl --netlist build/peak_abort/bad_netlist/6_final.v \
+	  --out build/peak_abort/bad_run --seeds 1 --only _new_full --jobs 4 > build/peak_abort/bad.log 2>&1; then \
+	  echo "peak-abort: the netlist with a bank's ce_in tied low passed"; exit 1; fi
+	grep "scenarios match," build/peak_abort/bad.log
+
 # Judge the 256x256 derivative's placed constraints and taps
 early-w256: build/w256/build/flow/3_stitch.def
 	signoff run $(W256_CONFIG) --early build/w256/build/flow/3_stitch.def --out build/signoff/w256_early
@@ -320,6 +335,8 @@ views-w256: build/views/hessian_tsa_snr_w256/hessian_tsa_snr_w256_spares.csv
 
 views-compact: build/views/hessian_tsa_snr_compact/hessian_tsa_snr_compact_spares.csv
 
+views-peak: build/views/hessian_tsa_snr_compact_peak/hessian_tsa_snr_compact_peak_spares.csv
+
 build/views/hessian_tsa/hessian_tsa_spares.csv: build/flow/6_final.def build/stamps/spare_map.sum
 	mkdir -p build/views/hessian_tsa
 	python3 flow/spare_map.py --def build/flow/6_final.def --revision hessian_tsa --output $@
@@ -352,6 +369,12 @@ build/views/hessian_tsa_snr_compact/hessian_tsa_snr_compact_spares.csv: build/co
 	build/stamps/spare_map.sum
 	mkdir -p build/views/hessian_tsa_snr_compact
 	python3 flow/spare_map.py --def build/compact/build/flow/6_final.def --revision hessian_tsa_snr_compact --output $@
+
+build/views/hessian_tsa_snr_compact_peak/hessian_tsa_snr_compact_peak_spares.csv: build/peak/build/flow/6_final.def \
+	build/stamps/spare_map.sum
+	mkdir -p build/views/hessian_tsa_snr_compact_peak
+	python3 flow/spare_map.py --def build/peak/build/flow/6_final.def --revision hessian_tsa_snr_compact_peak \
+	  --output $@
 
 # Draw the low-power revision's routed layout with the SRAM clock gates ringed, for its run record
 lp-picture: build/lp/build/flow/6_final.def flow/picture.py
@@ -509,7 +532,7 @@ peak-xcheck: build/peak/build/flow/6_final.odb
 
 # Hold the revision's abstract and timing models to the compact derivative's committed ones, then see the
 # comparison pass on a renamed copy of those and fail on broken copies
-.PHONY: peak-views-compare
+.PHONY: peak-views-compare peak-gds peak-check-floorplan peak-scan-shift peak-xcheck peak-abort
 
 peak-views-compare: $(call view_files,hessian_tsa_snr_compact_peak)
 	python3 flow/compare_views.py --base views/hessian_tsa_snr_compact \
@@ -626,7 +649,7 @@ bench-eco1: build/eco1/rtl/applied build/eco1/tb/applied
 # Compare the final drop's pins and SRAMs with the base's, then see broken copies fail
 compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def build/eco1/build/flow/6_final.def \
 	build/g150/build/flow/6_final.def build/lp/build/flow/6_final.def build/w256/build/flow/6_final.def \
-	build/compact/build/flow/6_final.def
+	build/compact/build/flow/6_final.def build/peak/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/snr/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/eco1/build/flow/6_final.def
 	python3 flow/compare_layouts.py --base build/flow/6_final.def --revision build/g150/build/flow/6_final.def
@@ -643,6 +666,9 @@ compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def build/e
 	  --macros flow/floorplan_compact.json --plan flow/floorplan_compact.json --aspect 1.6
 	python3 tests/compare_layouts/run.py build/compact/build/flow/6_final.def --base build/flow/6_final.def \
 	  --plan flow/floorplan_compact.json --aspect 1.6 --scratch build/compare_layouts_compact
+	python3 flow/compare_layouts.py --base build/compact/build/flow/6_final.def \
+	  --revision build/peak/build/flow/6_final.def --macros flow/floorplan_compact.json \
+	  --plan flow/floorplan_compact.json --aspect 1.6
 
 # Rebuild every revision through GDS, run the project's own checks, then the whole sign-off of each
 # SIGNOFF_FLAGS passes --record or --release to every sign-off run.
@@ -652,7 +678,8 @@ signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xch
 	eco1-scan-shift eco1-xcheck eco1-record g150-gds g150-clock-report g150-check-floorplan g150-scan-shift g150-xcheck \
 	lp-gds lp-clock-report lp-paths lp-check-floorplan lp-scan-shift lp-xcheck w256-gds w256-clock-report w256-paths \
 	w256-check-floorplan w256-scan-shift w256-xcheck compact-gds compact-clock-report compact-paths \
-	compact-check-floorplan compact-scan-shift compact-xcheck
+	compact-check-floorplan compact-scan-shift compact-xcheck build/peak/tb/applied peak-gds peak-clock-report \
+	peak-clock-compare peak-check-floorplan peak-scan-shift peak-xcheck peak-views-compare peak-abort
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS)
 	signoff run $(SNR_CONFIG) --out build/signoff/snr $(SIGNOFF_FLAGS)
 	signoff run $(ECO1_CONFIG) --out build/signoff/eco1 $(SIGNOFF_FLAGS)
@@ -660,3 +687,4 @@ signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xch
 	signoff run $(LP_CONFIG) --out build/signoff/lp $(SIGNOFF_FLAGS)
 	signoff run $(W256_CONFIG) --out build/signoff/w256 $(SIGNOFF_FLAGS)
 	signoff run $(COMPACT_CONFIG) --out build/signoff/compact $(SIGNOFF_FLAGS)
+	signoff run $(PEAK_CONFIG) --out build/signoff/peak $(SIGNOFF_FLAGS)
