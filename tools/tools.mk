@@ -749,7 +749,7 @@ $(eval $(call stamp,peak_read_patch,eco/peak_read_patch.sv eco/peak_read_patch.s
 $(eval $(call stamp,peak_patch,eco/peak_patch.py))
 $(eval $(call stamp,peak_eco,eco/peak_eco.tcl flow/scenes.tcl flow/extra_steps.tcl))
 
-.PHONY: peak-synth peak peak-clock-report
+.PHONY: peak-synth peak peak-clock-report peak-clock-compare
 
 peak-synth: build/peak/build/synth/hessian_tsa.v
 peak: build/peak/build/flow/6_final.odb
@@ -788,3 +788,23 @@ build/peak/build/flow/6_final.def build/peak/build/flow/6_final.v: build/peak/bu
 peak-clock-report: build/peak/build/flow/6_final.odb build/stamps/clock_report.sum
 	CLOCK_REPORT_DB=build/peak/build/flow/6_final.odb $(PEAK_ENV) $(LAYOUT) \
 	  -log build/peak/build/flow/6_clock_report.log flow/clock_report.tcl
+
+# Compare every clock pin's arrival in the revision with the compact derivative's, then see the comparison fail
+# on a tighter limit and on a broken arrival list
+peak-clock-compare: build/peak/build/flow/6_final.odb build/compact/build/flow/6_final.odb \
+	build/stamps/clock_report.sum flow/compare_arrivals.py
+	mkdir -p build/clock_compare
+	for layout in compact peak; do \
+	  CLOCK_REPORT_ARRIVALS=build/clock_compare/$$layout.txt CLOCK_REPORT_DB=build/$$layout/build/flow/6_final.odb \
+	    $(PEAK_ENV) $(LAYOUT) -log build/clock_compare/$$layout.log flow/clock_report.tcl > /dev/null || exit 1; \
+	done
+	python3 flow/compare_arrivals.py --start build/clock_compare/compact.txt --changed build/clock_compare/peak.txt \
+	  --limit 10 | tee build/clock_compare/peak_compact.txt
+	if python3 flow/compare_arrivals.py --start build/clock_compare/compact.txt \
+	  --changed build/clock_compare/peak.txt --limit 1 > build/clock_compare/tight.log; then \
+	  echo "peak-clock-compare: a 1 ps limit passed"; exit 1; fi
+	sed '5s/ [0-9.]* / late /' build/clock_compare/peak.txt > build/clock_compare/broken.txt
+	if python3 flow/compare_arrivals.py --start build/clock_compare/compact.txt \
+	  --changed build/clock_compare/broken.txt > build/clock_compare/broken.log 2>&1; then \
+	  echo "peak-clock-compare: a broken arrival list passed"; exit 1; fi
+	grep FAIL build/clock_compare/tight.log build/clock_compare/broken.log
