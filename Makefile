@@ -132,14 +132,20 @@ include tools/tools.mk
 	compact-scan-shift compact-xcheck compact-routing wire-classes w256-abort-ci compact-abort
 
 # Run what CI runs
-# Two steps run side by side, since the benches and the layout stages each leave most cores idle.
+# Three steps run side by side, since the benches and the layout stages each leave most cores idle.
 test:
-	$(MAKE) --no-print-directory -j2 test-steps
+	$(MAKE) --no-print-directory -j3 test-steps
 	@echo "test: every step passed"
 
-test-steps: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-snr \
-	early-snr snr-check-floorplan bench-eco1 early-g150 g150-check-floorplan-placed bench-lp early-lp \
-	lp-check-floorplan-placed early-w256 w256-check-floorplan-placed w256-abort-ci routing-map-test early-compact
+test-steps: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-peak \
+	bench-snr-ci bench-eco1-ci bench-lp-ci routing-map-test
+
+# Judge the released revisions' placed layouts, and compare the 256x256 derivative's storage with the low-power
+# revision's at one lane count and seed
+# CI leaves these out to stay near its time: their RTL, floorplans and stage scripts are released, and the release
+# run rebuilds and signs off every revision in full.
+released-checks: early-snr snr-check-floorplan early-g150 g150-check-floorplan-placed early-lp \
+	lp-check-floorplan-placed early-w256 w256-check-floorplan-placed w256-abort-ci early-compact
 
 # Check the reference model
 model-test:
@@ -162,6 +168,20 @@ early-g150: build/g150/build/flow/3_stitch.def
 	signoff run $(G150_CONFIG) --early build/g150/build/flow/3_stitch.def --out build/signoff/g150_early
 
 # Run the low-power revision's bench (the fix's) on its patched RTL, with mutants and coverage
+# Run the peak error power revision's bench on its patched RTL and bench, with mutants and coverage
+bench-peak: build/peak/rtl/applied build/peak/tb/applied
+	signoff run $(PEAK_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/peak_bench
+
+# Run the released revisions' benches alone, as CI does; their mutants and coverage run in the release
+bench-snr-ci: build/snr/rtl/applied build/snr/tb/applied
+	signoff run $(SNR_CONFIG) --only lock,design,bench --out build/signoff/snr_bench_ci
+
+bench-eco1-ci: build/eco1/rtl/applied build/eco1/tb/applied
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench_ci
+
+bench-lp-ci: build/lp/rtl/applied build/eco1/tb/applied
+	signoff run $(LP_CONFIG) --only lock,design,bench --out build/signoff/lp_bench_ci
+
 bench-lp: build/lp/rtl/applied build/eco1/tb/applied
 	signoff run $(LP_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/lp_bench
 
@@ -532,12 +552,22 @@ peak-xcheck: build/peak/build/flow/6_final.odb
 
 # Hold the revision's abstract and timing models to the compact derivative's committed ones, then see the
 # comparison pass on a renamed copy of those and fail on broken copies
-.PHONY: peak-views-compare peak-gds peak-check-floorplan peak-scan-shift peak-xcheck peak-abort
+.PHONY: bench-peak bench-snr-ci bench-eco1-ci bench-lp-ci released-checks peak-views-compare peak-record peak-gds peak-check-floorplan peak-scan-shift peak-xcheck peak-abort
 
 peak-views-compare: $(call view_files,hessian_tsa_snr_compact_peak)
 	python3 flow/compare_views.py --base views/hessian_tsa_snr_compact \
 	  --revision build/views/hessian_tsa_snr_compact_peak --output build/views_compare/peak.txt
 	python3 tests/compare_views/run.py --views views/hessian_tsa_snr_compact --scratch build/views_compare/test --jobs 2
+
+# Draw the peak revision's new cells and nets over the placement, and compare its wiring with the compact
+# derivative's by layer
+peak-record: build/peak/build/flow/6_final.def build/compact/build/flow/6_final.def eco/peak_picture.py
+	mkdir -p build/peak/record
+	python3 eco/peak_picture.py --start build/compact/build/flow/6_final.def --def build/peak/build/flow/6_final.def \
+	  --window 200 0 300 60 --output build/peak/record/peak-nets.png
+	python3 eco/wiring_table.py build/compact/build/flow/6_final.def build/peak/build/flow/6_final.def \
+	  > build/peak/record/wiring_table.csv
+	head -14 build/peak/record/wiring_table.csv
 
 # Show the routing use measure right on a small layout and failing on bad inputs
 routing-map-test:
@@ -679,7 +709,7 @@ signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xch
 	lp-gds lp-clock-report lp-paths lp-check-floorplan lp-scan-shift lp-xcheck w256-gds w256-clock-report w256-paths \
 	w256-check-floorplan w256-scan-shift w256-xcheck compact-gds compact-clock-report compact-paths \
 	compact-check-floorplan compact-scan-shift compact-xcheck build/peak/tb/applied peak-gds peak-clock-report \
-	peak-clock-compare peak-check-floorplan peak-scan-shift peak-xcheck peak-views-compare peak-abort
+	peak-clock-compare peak-check-floorplan peak-scan-shift peak-xcheck peak-views-compare peak-abort peak-record
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS)
 	signoff run $(SNR_CONFIG) --out build/signoff/snr $(SIGNOFF_FLAGS)
 	signoff run $(ECO1_CONFIG) --out build/signoff/eco1 $(SIGNOFF_FLAGS)

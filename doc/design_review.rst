@@ -547,3 +547,118 @@ runs/compact.rst.
      - The outline is 22 um2 below the area goal's middle, not at it; the R90 argument named the wrong access
      - Both sentences corrected
      - None needed
+
+Peak error power ECO
+--------------------
+
+The plan of the functional ECO (Hessian-TSA plan, section Functional ECO: peak error power) was reviewed against
+the specification and that section alone, by a reviewer with no part in it. The ECO stage had run four times while
+its script was written (runs/compact-peak.rst, trial runs); the run that the record counts came after the review.
+Each row gives the failing case, the answer and the run or check that shows it. The runs are those of
+runs/compact-peak.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Answer
+     - Test or run
+   * - P-1
+     - High
+     - Nothing ties the symbol count to the term it labels: a strobe before the terms arrive would make the last
+       symbol of a pass of 8,192 read 0, and every peak ``i`` + 1
+     - The plan now gives the cycle table. The count steps at the end of the strobe's cycle 0 and holds ``i``
+       from cycle 1 to 20, and the peaks load at the ends of cycles 7 (X) and 9 (Y). ``power_clear`` sets it to
+       all ones, so the first strobe of the last pass makes it 0
+     - The bench's peak cases (peak on the first and on the last active symbol, pass of 8,192 symbols) against
+       the model, in the record run's bench
+   * - P-2
+     - High
+     - The last Y peak can miss the fabric's load of the results
+     - The Y peak loads at the end of cycle 9, the same edge at which the high half of the Y tributaries adds,
+       so the peaks are complete whenever the other results are; the end of the analysis is unchanged. The core
+       peaks cross to the fabric as the other results do: the crossing check takes them as qualified by the
+       synchronized acknowledge, and the SDC times the two clocks apart as it does for the other results
+     - The last-symbol case in the bench; sign-off's crossings check with the peaks in the qualified entry
+   * - P-3
+     - High
+     - Rerouted tapped nets under ``dont_touch`` can lose start slack that repair may not mend, and a rerouted
+       parent clock net moves every start sink below it
+     - Kept: a buffer at every tap was not added, since the taps are one or two gate inputs each. The ECO stage
+       reports slack after placement, global routing and extraction, and the record compares the start and
+       final figures. The clock arrival of every start pin is compared with the compact derivative's (make
+       peak-clock-compare), and the plan's "unchanged" became a measured change
+     - Record run: setup +23.0 ps at SS against +24.8 ps, hold +6.3 ps unchanged; start clock pins moved by at
+       most +6.5 ps (core) and +8.9 ps (behind the result gate)
+   * - P-4
+     - High
+     - Copied leaves load a shared parent (six on the result clock gate's root), and a source leaf behind a core
+       clock gate would clock the count only when that gate is open
+     - Changed: each clock's new leaves hang on one new branch buffer, a copy of the source leaf's driver placed
+       beside it and sized to its leaves, so each clock's tree takes one pin. The core registers copy only leaves
+       of registers clocked straight by ``core_clk`` in the netlist, the register file copies only leaves of the
+       result gate's branch. A first branch at the leaves' centre put 20.7 ps on the result registers through
+       the wire on the clock gate's output; beside its source, 8.9 ps
+     - make peak-clock-compare; the ECO stage's log lists each branch, source and leaf
+   * - P-5
+     - Medium
+     - One ``peak_seen`` set at the X decision would stop a Y polarization whose errors are all zero from naming
+       its first active symbol, and a signed compare would miss E = 2^31
+     - ``peak_seen`` sets at the end of cycle 8, after both decisions of the first active symbol, and the
+       comparison is unsigned; the plan says so
+     - The bench's all-zero and saturated cases against the model
+   * - P-6
+     - Medium
+     - The events that clear the new registers are not named: a core reset or a capture could clear the copies
+     - ``power_clear`` alone clears the core peaks, the count and ``peak_seen``; no core reset reaches them. The
+       copies load only on the result gate, which opens at the end of an analysis and on the fabric reset
+     - The bench's abort-during-the-last-pass case and its core, fabric and both-reset cases
+   * - P-7
+     - Medium
+     - The read patch adds paths from the AHB-Lite inputs to ``hrdata`` that move the model's arcs
+     - Accepted and listed: the views' comparison names every AHB-Lite change; the largest is ``hready``'s setup
+       arc, up to 106 ps more at SS. Capture and label arcs move by 0.01 ps at most. The port budgets still pass
+     - make peak-views-compare; sign-off's slack and port budgets in the record run
+   * - P-8
+     - Medium
+     - High-fanout taps on the reset and scan enable nets, which repair may not touch
+     - The fabric reset takes six gate inputs and the core reset one, since synthesis shares the reset gating.
+       Each run of at most 16 new registers takes its scan enable through a new buffer, so a start scan enable
+       net takes one pin a run. The core registers but ``power_symbol`` take no reset
+     - Sign-off's electrical check (slew and capacitance) in the record run
+   * - P-9
+     - Medium
+     - Fill and decap removal contradicts "0 removed", and IR was not rerun
+     - The plan now counts them: 1,194 fill and decap cells taken away for good (875 decaps, 185.7 um2) and 540
+       put in the gaps (18.7 um2 of decap), so the block loses 167 um2 of its 15,876 um2 of decap. Sign-off's
+       frozen check counts no fill cell, and the stage lists the removed ones. IR is sign-off's check on the
+       changed layout
+     - Record run: IR and power figures; build/peak/build/flow/peak_removed.txt
+   * - P-10
+     - Medium
+     - Synthesis could gate the new registers' clocks, and 95 register file cells are unexplained
+     - The block's synthesis infers no clock gate (its script bars the gate cells, and only the RTL's own gates
+       stay), so every holding register has its multiplexer in its D cone. The 95 cells are the fabric reset's
+       AND gates of the 90 copies and five buffers
+     - Sign-off's equiv check proves the patched layout against the resynthesized netlist
+   * - P-11
+     - Low
+     - Scan polarity, uneven segments, and the chip's test program
+     - The chain trace records each link's inversion, through inverters too. Segments are now even (35, 35, 35,
+       34 and 30, 30, 30). The longest chain grows by 70 flops, which the integration notes give
+     - make peak-scan-shift: all eight chains shift
+   * - P-12
+     - Low
+     - A tap's polarity or a renamed register could defeat equivalence
+     - The new registers keep their netlist names and equiv compares register by register, so it proves every
+       tap's polarity
+     - Sign-off's equiv check
+   * - P-13
+     - Low
+     - The cost figures are not derived
+     - They are marked as estimates in the plan; the record gives the run's figures (1,069 cells, 13.4 mm of
+       wire against about 3 mm estimated, 0.32 mW)
+     - Record run
