@@ -9,6 +9,7 @@ import random
 import pytest
 
 import make_cases
+import make_peak_cases
 import tsa_model
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -334,3 +335,128 @@ def test_committed_flag_table_follows_the_model():
     index = 0x8 | 0x100 | 0x400 | 0x1000
     assert table[index] == 0x2 | 0x8 | 0x10
     assert table[index & ~0x1000] == 0x2
+
+
+PEAK = pathlib.Path(__file__).resolve().parent.parent / "tests" / "peak"
+
+
+def peak_of(errors, polarization):
+    powers = [entry[1 + polarization] for entry in errors]
+    largest = max(powers)
+    return largest, errors[powers.index(largest)][0]
+
+
+def test_peaks_take_the_first_largest_error_power():
+    config, store = tsa_model.load_case(CASES / "short")
+    records = []
+    result = tsa_model.analyze(store, config, symbol_errors=records)
+    errors = [entry for entry in records if entry[3]]
+    assert len(records) == config.pass_length
+    assert len(errors) == result.symbols_counted
+    for polarization in range(2):
+        assert peak_of(errors, polarization) == result.peaks[2 * polarization:2 * polarization + 2]
+
+    # Tie the error powers to ERROR, which sums them less NOISE_POWER
+    for polarization, figure in enumerate((result.error_x, result.error_y)):
+        total = sum(entry[1 + polarization] for entry in errors) - len(errors) * config.noise_power
+        assert total & tsa_model.RESULT_MASK == figure
+
+
+def test_peaks_ignore_noise_power():
+    config, store = tsa_model.load_case(CASES / "short")
+    quiet = tsa_model.analyze(store, dataclasses.replace(config, noise_power=0))
+    loud = tsa_model.analyze(store, dataclasses.replace(config, noise_power=0xFFFFFF))
+    assert quiet.error_x != loud.error_x
+    assert quiet.peaks == loud.peaks
+
+
+def test_zero_error_peaks_at_the_first_active_symbol():
+    store, config = clean_case(2, 0.0, 32, ref_amplitude=512)
+    records = []
+    result = tsa_model.analyze(store, config, symbol_errors=records)
+    errors = [entry for entry in records if entry[3]]
+    assert result.error_x == 0
+    assert result.peaks == (0, errors[0][0], 0, errors[0][0])
+    assert errors[0][0] == make_peak_cases.active_symbols(config)[0] > 0
+
+
+@pytest.mark.parametrize("pattern_blocks", [1, 2, 64])
+def test_every_pass_has_an_active_symbol(pattern_blocks):
+    # Pilots come every 64 positions and the seam takes at most 7, so a pass of 1,024 symbols or more always
+    # locks. The peaks' rule for a pass without an active symbol cannot be reached through the registers.
+    for pilot_offset in range(64):
+        for label_offset in (0, 1, 63, 64 * pattern_blocks + 5):
+            config = tsa_model.Config(pattern_blocks=pattern_blocks, pass_length=1024, pilot_offset=pilot_offset,
+                                      label_offset=label_offset % (128 * pattern_blocks))
+            assert activity_count(config) > 0
+
+
+@pytest.mark.parametrize("name", sorted(make_peak_cases.CASES))
+def test_committed_peak_case_regenerates_with_its_property(name):
+    config, sample_beat_words, label_beat_words = make_peak_cases.build(make_peak_cases.CASES[name])
+    folder = PEAK / name
+    assert tsa_model.read_hex(folder / "config.hex") == config.words()
+    assert tsa_model.read_hex(folder / "samples.hex") == sample_beat_words
+    assert tsa_model.read_hex(folder / "labels.hex") == label_beat_words
+
+    # Run the model on the committed files
+    committed_config, store = tsa_model.load_case(folder)
+    result, problems = make_peak_cases.case_problems(name, committed_config, store)
+    assert problems == []
+    assert result.words() == tsa_model.read_hex(folder / "expected.hex")
+    assert result.tributary_words() == tsa_model.read_hex(folder / "expected_tributary.hex")
+    assert result.peak_words() == tsa_model.read_hex(folder / "expected_peak.hex")
+
+
+def test_committed_peak_sequence_changes_every_register():
+    results = {}
+    for name in make_peak_cases.SEQUENCE:
+        values = tsa_model.read_hex(PEAK / name / "expected_peak.hex")
+        results[name] = tsa_model.Result(0, 0, 0, 0, 0, peaks=tuple(values))
+    assert make_peak_cases.sequence_problems(results) == []
+
+    # See the check fail when two neighbours share a value
+    results["zero"] = results["tie"]
+    assert make_peak_cases.sequence_problems(results)
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.CASES))
+def test_committed_case_peaks_follow_the_model(name):
+    config, store = tsa_model.load_case(CASES / name)
+    result = tsa_model.analyze(store, config)
+    assert tsa_model.read_hex(PEAK / name / "expected_peak.hex") == result.peak_words()
+
+
+# Each case with one change that takes a property away, and the problem that must then be reported
+FIRST_LABELS = make_peak_cases.CASES["first"].wrong_labels
+BROKEN_PEAK_CASES = [
+    ("first", {"wrong_labels": ()}, "not the first active symbol"),
+    ("first", {"wrong_labels": FIRST_LABELS[:2]}, "in the seam"),
+    ("first", {"transmitter": dataclasses.replace(make_peak_cases.CASES["first"].transmitter, tap_init=0x4000)},
+     "first pass's peak"),
+    ("last", {"wrong_labels": (("last+-40", 0, "far"), ("last+-40", 1, "far"))}, "not the last active symbol"),
+    ("tie", {"transmitter": dataclasses.replace(make_peak_cases.CASES["tie"].transmitter, step_shift=12)},
+     "not repeated"),
+    ("zero", {"ref_amplitude": 511}, "nonzero error power"),
+    ("saturated", {"ref_amplitude": 8000}, "does not reach 2^31"),
+]
+
+
+@pytest.mark.parametrize("name, changes, problem", BROKEN_PEAK_CASES)
+def test_peak_properties_catch_a_broken_case(name, changes, problem):
+    case = dataclasses.replace(make_peak_cases.CASES[name], **changes)
+    config, sample_beat_words, label_beat_words = make_peak_cases.build(case)
+    store = tsa_model.capture(sample_beat_words, label_beat_words)
+    _, problems = make_peak_cases.case_problems(name, config, store)
+    assert any(problem in text for text in problems), problems
+
+
+def test_committed_peaks_set_every_register_bit_both_ways():
+    peak_lists = {folder.name: tuple(tsa_model.read_hex(folder / "expected_peak.hex"))
+                  for folder in sorted(PEAK.iterdir()) if folder.is_dir()}
+    assert len(peak_lists) == len(make_peak_cases.CASES) + len(make_cases.CASES)
+    assert make_peak_cases.bit_problems(list(peak_lists.values())) == []
+
+    # See the check fail without the case that sets the high bits of PEAK_ERROR
+    del peak_lists["tie"]
+    assert make_peak_cases.bit_problems(list(peak_lists.values()))

@@ -39,6 +39,7 @@ TRIBUTARY_NAMES = (
     "SIGNAL_YQ",
     "ERROR_YQ",
 )
+PEAK_NAMES = ("PEAK_ERROR_X", "PEAK_SYMBOL_X", "PEAK_ERROR_Y", "PEAK_SYMBOL_Y")
 
 # Build the sine and tangent tables
 QUARTER_SINE = [math.floor(16384 * math.sin(2 * math.pi * i / 256) + 0.5) for i in range(65)]
@@ -157,12 +158,16 @@ class Result:
     error_y: int
     symbols_counted: int
     tributaries: tuple = (0,) * 8
+    peaks: tuple = (0,) * 4
 
     def words(self):
         return [self.signal_x, self.error_x, self.signal_y, self.error_y, self.symbols_counted]
 
     def tributary_words(self):
         return list(self.tributaries)
+
+    def peak_words(self):
+        return list(self.peaks)
 
     def snr_db(self, polarization):
         signal = signed(getattr(self, "signal_" + polarization), RESULT_BITS)
@@ -246,7 +251,7 @@ def capture(sample_beat_words, label_beat_words):
     return store
 
 
-def analyze(store, config):
+def analyze(store, config, symbol_errors=None):
     config.check()
     length = config.length
     blocks = config.pattern_blocks
@@ -292,6 +297,11 @@ def analyze(store, config):
     locked = False
     average = [[0, 0], [0, 0]]
     phase = [0, 0]
+
+    # Keep the first largest error power of each polarization for the peak revision
+    # A peak of -1 stands for no active symbol yet, so that an error power of 0 still takes the symbol.
+    peak_error = [-1, -1]
+    peak_symbol = [0, 0]
 
     for pass_index in range(config.pass_count):
         last_pass = pass_index == config.pass_count - 1
@@ -423,6 +433,18 @@ def analyze(store, config):
                     tributary[4 * output + 3] += e_imag * e_imag - noise_quadrature
                 counted += 1
 
+            # Track the peak error power of the active symbols
+            # Every symbol of the last pass is recorded with its activity, so that callers can compare the
+            # peaks with what the inactive symbols would have given.
+            if last_pass:
+                powers = [e_real * e_real + e_imag * e_imag for e_real, e_imag in error]
+                if symbol_errors is not None:
+                    symbol_errors.append((symbol, powers[0], powers[1], active))
+                for output in range(2):
+                    if active and powers[output] > peak_error[output]:
+                        peak_error[output] = powers[output]
+                        peak_symbol[output] = symbol
+
     return Result(
         signal_x=power[0] & RESULT_MASK,
         error_x=power[1] & RESULT_MASK,
@@ -430,6 +452,7 @@ def analyze(store, config):
         error_y=power[3] & RESULT_MASK,
         symbols_counted=counted,
         tributaries=tuple(value & RESULT_MASK for value in tributary),
+        peaks=(max(peak_error[0], 0), peak_symbol[0], max(peak_error[1], 0), peak_symbol[1]),
     )
 
 
@@ -550,6 +573,8 @@ def main():
         parser.add_argument("--" + name.replace("_", "-"), type=lambda text: int(text, 0),
                             help="override the register")
     parser.add_argument("--check", action="store_true", help="compare the results with expected.hex")
+    parser.add_argument("--peak", type=pathlib.Path,
+                        help="folder whose expected_peak.hex --check also compares, by default the case's own")
     arguments = parser.parse_args()
 
     # Load the case and apply overrides
@@ -570,6 +595,8 @@ def main():
     print(f"SYMBOLS_COUNTED {result.symbols_counted}")
     for name, value in zip(TRIBUTARY_NAMES, result.tributary_words()):
         print(f"{name} {value:012x} ({signed(value, RESULT_BITS)})")
+    for name, value in zip(PEAK_NAMES, result.peak_words()):
+        print(f"{name} {value:08x} ({value})")
 
     # Compare with the expected figures
     if arguments.check:
@@ -583,6 +610,20 @@ def main():
             print("MISMATCH with expected_tributary.hex: " + " ".join(f"{value:x}" for value in expected))
             return 1
         print("results equal expected_tributary.hex")
+
+        # Compare the peaks where a file holds them
+        peak_file = (arguments.peak or pathlib.Path(arguments.case)) / "expected_peak.hex"
+        if not peak_file.exists():
+            if arguments.peak:
+                print(f"MISSING {peak_file}")
+                return 1
+            print(f"no {peak_file}, peaks not compared")
+            return 0
+        expected = read_hex(peak_file)
+        if expected != result.peak_words():
+            print(f"MISMATCH with {peak_file}: " + " ".join(f"{value:x}" for value in expected))
+            return 1
+        print(f"results equal {peak_file}")
     return 0
 
 
