@@ -13,8 +13,7 @@ gds = "build/peak/build/flow/6_final.gds"
 start = "build/compact/build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "M9", "V7", "V8"]
-except = []
-reason = "the peak error power is a functional ECO on the compact derivative's routed layout: no start cell moves, the new cells go into free sites, the ports, pins, outline and macros stay, and the power grid on M8 and M9 with its vias is kept, so that the chip re-closes by comparing views"
+reason = "the peak error power is a functional ECO on the compact derivative's routed layout: no start cell moves or is removed (the read patch goes ahead of the read data registers, and only fill and decap cells give their sites to the new cells), the new cells go into free sites, the ports, pins, outline and macros stay, and the power grid on M8 and M9 with its vias is kept, so that the chip re-closes by comparing views"
 
 [[macro]]
 name = "fakeram7_256x256"
