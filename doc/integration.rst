@@ -579,3 +579,37 @@ models: its core clock latency at SS is 257.0 ps in sign-off's figures (256.9 ps
 Setup at SS is +24.8 ps and hold at FF +6.3 ps, and the clock skew over flops and the nine SRAM pins is 28.0 ps
 at SS (clock report). The model check found every port group of its six models within 3.40 ps of flat timing.
 runs/compact.rst records the compact derivative.
+
+
+Peak error power revision
+-------------------------
+
+The revision ``hessian_tsa_snr_compact_peak`` is the compact derivative with the peak error power per
+polarization (``PEAK_ERROR_X/Y``, ``PEAK_SYMBOL_X/Y`` and ``CAPS.PEAK``; Hessian-TSA interface, section Peak error
+power), made as a functional ECO on the compact derivative's routed layout. No cell of that layout moved, and the
+outline, pins, macros and power grid are the compact derivative's, so a chip that has closed around the compact
+derivative keeps most of its work.
+
+What you can keep:
+
+- The floorplan slot, the pin connections and your grid's joins to the block: the abstract
+  (views/hessian_tsa_snr_compact_peak/hessian_tsa_snr_compact_peak.lef) equals the compact derivative's apart
+  from the revision's name (``make peak-views-compare``), and the integration trial joins 28 of 28 straps.
+- The capture and label stream timing: every capture and label arc of the six timing models is within 0.01 ps
+  of the compact derivative's.
+- The IR map: the block's static drop is 0.79% on VDD and 0.70% on VSS, as before, with the same worst spot.
+  It draws 64.4 mW on the workload at TT, 0.3 mW more.
+
+What you must redo:
+
+- Swap in the new GDS, netlist, timing models and parasitics, and rerun your top's timing. The core clock
+  latency at SS in sign-off's figures is 257.2 ps (257.0 ps before).
+- Time the AHB-Lite inputs again: the read patch puts ``hready``, ``hsel``, ``htrans[1]``, ``hwrite``, ``hsize``
+  and ``haddr`` on new paths to ``hrdata``, and ``hready``'s setup arc grows by up to 106 ps at SS (72 ps at TT,
+  53 ps at FF). The block still meets its own 1.1 ns AHB-Lite budget, and build/views_compare/peak.txt lists
+  every changed arc.
+- Take the new chain lengths into your scan program: chain 0 holds 1,619 flops, chains 1 and 2 hold 1,584 and
+  1,583, and the fabric chain 847; chains 0, 2, 4, 5 and 7 invert, the others do not.
+- Firmware reads the new registers after ``DONE`` and tests ``CAPS.PEAK`` to find them.
+
+runs/compact-peak.rst records the revision.

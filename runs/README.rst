@@ -241,3 +241,35 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      - 0
      - 0
      - 63.50%
+   * - compact-peak.rst, runs peak-try1 to -try3, the peak ECO stage to global route, by hand
+     - global route
+     - -238 (try1), -275 (try2), -4.6 (try3), the stage's estimates
+     - -18,206 (try1), -2,268 (try2), -11.2 (try3)
+     - +3.0 (try1, FF)
+     -
+     -
+     - +1,035 cells
+   * - compact-peak.rst, runs peak-try4 and -try5, the ECO stage routed
+     - routed, 0 cells moved
+     - +3.8 (try4), -19.2 then +3.9 (try5), the stage's extraction
+     - 0
+     - +6.9 (FF)
+     -
+     - 0
+     -
+   * - compact-peak.rst, runs peak-signoff-a and peak-review, sign-off without the bench
+     - sign-off, FAIL (grid, parasitics), then 21 checks passed
+     - +23.0
+     - 0
+     - +6.3 (FF)
+     -
+     - 0
+     - 63.80%
+   * - compact-peak-record.txt, the peak error power revision with --record, inputs of 24b4b14
+     - sign-off, PASS, 64.4 mW, 1,069 cells added, 0 moved or removed
+     - +23.0
+     - 0
+     - +6.3 (FF)
+     -
+     - 0
+     - 63.80%

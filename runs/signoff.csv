@@ -63,6 +63,22 @@ hessian_tsa_snr_compact,setup_slack_ns,0.024826
 hessian_tsa_snr_compact,synth_cells,51361
 hessian_tsa_snr_compact,timed_endpoints,51449
 hessian_tsa_snr_compact,wire_length_um,547023
+hessian_tsa_snr_compact_peak,bench_cycles_per_symbol,20.0109
+hessian_tsa_snr_compact_peak,bench_lanes,6
+hessian_tsa_snr_compact_peak,cell_area_um2,9659.67
+hessian_tsa_snr_compact_peak,core_area_um2,54890.3
+hessian_tsa_snr_compact_peak,die_area_um2,56178
+hessian_tsa_snr_compact_peak,excepted_endpoints,3208
+hessian_tsa_snr_compact_peak,exceptions,10
+hessian_tsa_snr_compact_peak,hold_slack_ns,0.006284
+hessian_tsa_snr_compact_peak,mac_slots_per_symbol,120.065
+hessian_tsa_snr_compact_peak,max_delays_ns,0.9
+hessian_tsa_snr_compact_peak,period_ns,0.91428
+hessian_tsa_snr_compact_peak,power_mw,64.3977
+hessian_tsa_snr_compact_peak,setup_slack_ns,0.022952
+hessian_tsa_snr_compact_peak,synth_cells,52269
+hessian_tsa_snr_compact_peak,timed_endpoints,52365
+hessian_tsa_snr_compact_peak,wire_length_um,560434
 hessian_tsa_snr_eco1,bench_cycles_per_symbol,20.0109
 hessian_tsa_snr_eco1,bench_lanes,6
 hessian_tsa_snr_eco1,cell_area_um2,9040.04
