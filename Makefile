@@ -138,14 +138,14 @@ test:
 	@echo "test: every step passed"
 
 test-steps: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-peak \
-	bench-snr-ci bench-eco1-ci bench-lp-ci routing-map-test
+	bench-snr-ci bench-eco1-ci bench-lp-ci routing-map-test early-compact w256-abort-ci
 
-# Judge the released revisions' placed layouts, and compare the 256x256 derivative's storage with the low-power
-# revision's at one lane count and seed
+# Judge the released revisions' placed layouts
 # CI leaves these out to stay near its time: their RTL, floorplans and stage scripts are released, and the release
-# run rebuilds and signs off every revision in full.
+# run rebuilds and signs off every revision in full. CI keeps the compact derivative's early check, since the
+# peak revision is made on its layout.
 released-checks: early-snr snr-check-floorplan early-g150 g150-check-floorplan-placed early-lp \
-	lp-check-floorplan-placed early-w256 w256-check-floorplan-placed w256-abort-ci early-compact
+	lp-check-floorplan-placed early-w256 w256-check-floorplan-placed
 
 # Check the reference model
 model-test:

@@ -7,7 +7,7 @@ error power per polarization less a calibrated noise power. The block is one fla
 clock of 1.09375 GHz, an AHB-Lite register interface on a 400 MHz fabric clock, six MAC lanes, about 46,400
 cells at synthesis and 18 `fakeram_256x128` macros.
 
-It comes in seven revisions. The first six have the same outline and pins, and the first five also share their
+It comes in eight revisions. The first six have the same outline and pins, and the first five also share their
 SRAM placement and power grid. The base revision
 `hessian_tsa` is built from rtl/, frozen at commit 11ae5bc. The final RTL drop `hessian_tsa_snr` adds signal
 and error power per tributary (XI, XQ, YI, YQ); it is the patch eco/snr_rtl.patch on a copy of the frozen RTL,
@@ -25,7 +25,11 @@ drop's outline and pins on a floorplan database of its own, for chips that build
 macro; it draws 64.2 mW (runs/w256.rst). The compact derivative `hessian_tsa_snr_compact` is that derivative's
 netlist laid out anew in an outline 15% smaller, 299.81 x 187.38 um (56,178 um2), with the same pins on the
 same edges in the same order, for a chip that gives the block a smaller slot; it draws 64.1 mW
-(runs/compact.rst).
+(runs/compact.rst). The peak error power revision `hessian_tsa_snr_compact_peak` adds to the compact derivative
+the largest error power of one symbol per polarization and the pass symbol where it first occurred
+(`PEAK_ERROR_X/Y`, `PEAK_SYMBOL_X/Y`, `CAPS.PEAK`), made late as a functional ECO on the compact derivative's
+routed layout: 1,069 new cells in free sites, no cell moved or removed, the outline, pins, macros and power grid
+kept (eco/peak_rtl.patch, `make peak`, runs/compact-peak.rst); it draws 64.4 mW.
 
 ![Routed base layout, coloured by unit](runs/route-base.png)
 
@@ -37,13 +41,19 @@ same edges in the same order, for a chip that gives the block a smaller slot; it
 
 ![Routed compact derivative, its nine SRAM clock gates ringed](runs/route-compact.png)
 
-All seven revisions are **signed off**. **Release 1.6 is commit 78e350f**, on which `signoff run --release`
+![The peak revision's new cells and nets over the compact derivative's placement](runs/peak-nets.png)
+
+All eight revisions are **signed off**. The peak error power revision is signed off by its record run
+(`signoff run --record`, SIGNOFF PASS with 30 checks, on the working build whose inputs commit 24b4b14 holds,
+runs/compact-peak-record.txt); **release 1.7, the release run of all eight on a clean checkout, has not been run
+yet**, so the peak revision is not in a release. **Release 1.6 is commit 78e350f**, on which `signoff run --release`
 passed for the base, the drop, the fix, the 150 GBd grade, the low-power revision, the 256x256 derivative and the
 compact derivative from a clean checkout in 214 minutes, with CI beside it for part of the time (runs/release-1.6.rst). The first six are unchanged
 from release 1.5 (commit ee05acf, runs/release-1.5.rst), whose layouts the release run rebuilt byte for byte with the
 same recorded figures and views. Later commits change only tests and documents. Releases 1.4 (commit ad801ea), 1.3 (commit
 e9b5ec7), 1.2 (commit 6509ba3), 1.1 (commit ad46efe) and 1.0 (commit f2481f7) stay buildable from their commits.
-The low-power revision and both derivatives meet the specification's 75 mW with 64.4, 64.2 and 64.1 mW.
+The low-power revision, both derivatives and the peak revision meet the specification's 75 mW with 64.4, 64.2,
+64.1 and 64.4 mW.
 
 ## Targets and results
 
@@ -57,35 +67,61 @@ the base and the drop (runs/signoff-record.txt), on commit 5121e92 for the fix (
 which matched its record run on commit 2bcbf87, its clock report, path tables and own checks, and `make intent` on
 the working build of commit 7c3df1a (runs/w256.rst). The compact derivative's column comes from the release run,
 which matched its record run on commit 387fef7, and from its clock report, path tables and own checks on the
-working build of that commit (runs/compact.rst).
+working build of that commit (runs/compact.rst). The peak revision's column comes from its record run on the
+inputs of commit 24b4b14 and from its clock report, clock comparison, views comparison, model check, integration
+trial and own checks on the same working build (runs/compact-peak.rst).
 
-| Target | Specification | Base | Drop | Fix | 150 GBd grade | Low-power revision | 256x256 derivative | Compact derivative | Run |
-|---|---|---|---|---|---|---|---|---|---|
-| Core clock period, longest `set_max_delay` | 1/128 of the symbol rate; a crossing within one core period | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 853.33 ps, 850 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | sign-off `sdc` |
-| Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 12 bench runs | bit-exact in all 12 bench runs, per tributary too | bit-exact in all 12 bench runs, and `irq_done` and the flags against the model at every edge of `abort_interrupt` | bit-exact in all 12 bench runs, on the fix's RTL and the grade's netlist | bit-exact in all 12 bench runs, on the fix's bench, the revision's RTL and netlist | bit-exact in all 12 bench runs, on the fix's bench, the derivative's RTL and netlist; equal to the low-power revision at every port and edge in 339 captures stopped by a reset (`make w256-abort`) | the 256x256 derivative's RTL: bit-exact in all 12 bench runs, and on its routed netlist | sign-off `bench` |
-| `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.033 * 6 = 120.20 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | sign-off `goals` |
-| Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | 6 | 6 | 6 | 6 | 6 | 6 | runs/lanes.rst |
-| Cells at synthesis | about 50,000; drop about 8% more | 46,404 | 49,286 (+6.2%) | 49,178 for the resynthesized fix (the layout keeps the drop's cells) | 52,181 (+6.1% on the fix, synthesized at 853.33 ps) | 49,295 | 51,361 (+4.2% on the low-power revision) | 51,361 (the 256x256 derivative's netlist) | sign-off `size` |
-| Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.52% of the cells, 1.04% of their area | the same cells, 1.44%, 0.97% | 8 taken, 632 spares left | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken, the window's clusters in the band and channels | `make check-floorplan`, views/*/\*_spares.csv |
-| Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | sign-off `mutants` |
-| Surviving mutants of three draws | a test for each | 9, each caught by an intent check outside sign-off | the same 9, each caught | the drop's 4 in the default draw, and the same 9, each caught by its intent check | the fix's RTL: the fix's intent run covers it | the fix's 9, each caught by its intent check, and 2 edits that hold an SRAM gate open, caught by the gate check | the low-power revision's 9 and 2 gate edits, and the inverted gate clock of the default draw, each caught by `make intent`; the held word's load of the control draw, caught by `make w256-abort` | the 256x256 derivative's RTL and bench: its runs cover it | `make intent` |
-| Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | sign-off `coverage` |
-| Setup slack, func and shift, SS | not negative | +36.7 ps, +436.6 ps | +21.7 ps, +380.2 ps | +21.7 ps, +380.2 ps | +27.4 ps, +354.1 ps at 853.33 ps | +24.1 ps, +385.6 ps | +30.1 ps, +413.1 ps | +24.8 ps, +434.4 ps | sign-off `slack` |
-| Hold slack, func and shift, FF | not negative | +5.9 ps, +5.9 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +6.4 ps, +6.4 ps | +7.7 ps, +7.7 ps | +6.3 ps, +6.3 ps | sign-off `slack` |
-| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 280.3 ps, 38.6 ps | 290.4 ps, 39.6 ps | 290.4 ps, 39.6 ps | 295.5 ps, 33.8 ps | 281.3 ps, 21.9 ps (SRAM pins 261.5 to 279.7 ps, behind their gates) | 293.4 ps, 33.7 ps (SRAM pins 259.7 to 274.4 ps, behind their gates) | 286.5 ps, 28.0 ps (SRAM pins 258.5 to 276.9 ps, behind their gates) | `make clock-report`, `make snr-clock-report`, `make eco1-clock-report`, `make g150-clock-report`, `make lp-clock-report`, `make w256-clock-report`, `make compact-clock-report` |
-| SLVT share | at most 35% of cells | 13.0% | 5.9% | 5.9% | 9.5% | 7.4% | 6.3% | 7.5% | the same |
-| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 52.03%, 52.56% (51.90%, 52.43% without spares) | 52.89%, 53.40% (52.76%, 53.27% without spares) | the drop's cells, 53.40% routed | 53.26%, 53.73% (grade's target at most 56%) | 52.91%, 53.41% (target at most 56%) | 53.32%, 53.80% (target at most 56%) | 62.83%, 63.50% (near 63% by its floorplan) | `make check-floorplan`, sign-off `placement` |
-| Outline | 1.6:1, frozen at RTL freeze; the compact derivative 15% smaller | 325.30 x 203.31 um | the same | the same | the same | the same | the same | 299.81 x 187.38 um, 1.6000:1, 56,178 um2 (goal 56,150 to 56,250 um2) | sign-off `goals` |
-| Pin edges, macro rows and orientations, layers | as planned | all pass | all pass | all pass, the taken spare flop on its chain | all pass | all pass, each SRAM clock behind its own gate | all pass against flow/floorplan_w256.json, each SRAM clock behind its own gate | all pass against flow/floorplan_compact.json, each SRAM clock behind its own gate | `make check-floorplan`, `make snr-check-floorplan`, `make eco1-check-floorplan`, `make lp-check-floorplan`, `make w256-check-floorplan`, `make compact-check-floorplan` |
-| Pins and macros against the base's | equal | | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins equal, 9 SRAMs at the places of flow/floorplan_w256.json; outline, pins and pin order equal to the drop's | 259 pins on the base's edges in its order, at the places of flow/floorplan_compact.json, 9 SRAMs at its places, 1.6000:1; ports and pin order equal to the 256x256 derivative's | `make compare-layouts`, sign-off `frozen` |
-| Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418 flops, fabric chain of 372 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 756 | fabric chain of 757 with the taken flop, inverted | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,548 to 1,549 flops, fabric chain of 757 | 7 core chains of 1,548 to 1,549 flops, fabric chain of 757 | `make scan-shift-final`, `make snr-scan-shift`, `make eco1-scan-shift`, `make g150-scan-shift`, `make lp-scan-shift`, `make w256-scan-shift`, `make compact-scan-shift` |
-| Abstract in a chip | every edge's pins reached, supplies joined | 257 nets routed, 0 violations, 0 unrouted, 30 of 30 straps joined | the same | the same pins and shapes as the drop's; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract apart from its name; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | new outline and pin places; 257 nets, 0 violations, 0 unrouted, 28 of 28 straps | `make integration-trial` |
-| Timing models | func and shift at SS, TT and FF | 6 models, every port group within 1.6 ps of flat timing | 6 models, within 2.7 ps | 6 models, within 0.48 ps | 6 models, within 2.83 ps | 6 models, within 0.48 ps but `label_in` setup, 2.91 ps at TT and 5.10 ps at SS (listed miss, pessimistic) | 6 models, within 4.76 ps (`label_in` setup at SS, pessimistic) | 6 models, within 3.40 ps (`label_in` setup at SS, pessimistic) | `make model-check` |
-| Power on the sustained workload at TT | no limit; at most 75 mW for the low-power revision | 117.4 mW | 117.0 mW | 117.0 mW | 123.7 mW (leakage 2.4 mW) | 64.4 mW (leakage 2.4 mW) | 64.2 mW (leakage 1.2 mW) | 64.1 mW (leakage 1.2 mW) | sign-off `power` |
-| Static IR drop | 3% per rail | 1.17% (SRAM power is an estimate) | 1.29% | 1.29% | 1.17% | 0.90% | 0.86% (each SRAM counted at 4.0 mW) | 0.79% on VDD, 0.70% on VSS (each SRAM counted at 4.0 mW) | sign-off `ir` |
-| DRC, LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | sign-off `drc`, `lvs` |
-| Equivalence with the RTL | proved | proved | proved | proved against the resynthesized fix | proved | proved | proved | proved | sign-off `equiv`, `make equivalence` |
-| Metal-only change | base layers, clock tree, pins and M5 to M9 as released | | | 0 cells added, removed, resized or moved; 26 nets rerouted; 0 changes on M5 to M9 and V4 to V8 | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | sign-off `frozen`, runs/eco1.rst |
+| Target | Specification | Base | Drop | Fix | 150 GBd grade | Low-power revision | 256x256 derivative | Compact derivative | Peak revision | Run |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Core clock period, longest `set_max_delay` | 1/128 of the symbol rate; a crossing within one core period | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 853.33 ps, 850 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | sign-off `sdc` |
+| Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 12 bench runs | bit-exact in all 12 bench runs, per tributary too | bit-exact in all 12 bench runs, and `irq_done` and the flags against the model at every edge of `abort_interrupt` | bit-exact in all 12 bench runs, on the fix's RTL and the grade's netlist | bit-exact in all 12 bench runs, on the fix's bench, the revision's RTL and netlist | bit-exact in all 12 bench runs, on the fix's bench, the derivative's RTL and netlist; equal to the low-power revision at every port and edge in 339 captures stopped by a reset (`make w256-abort`) | the 256x256 derivative's RTL: bit-exact in all 12 bench runs, and on its routed netlist | bit-exact in all 12 bench runs, the peaks and their symbols too, on its RTL and netlist; equal to its RTL at every port in 846 captures stopped by a reset (`make peak-abort`) | sign-off `bench` |
+| `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.033 * 6 = 120.20 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | sign-off `goals` |
+| Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | 6 | 6 | 6 | 6 | 6 | 6 | 6 | runs/lanes.rst |
+| Cells at synthesis | about 50,000; drop about 8% more | 46,404 | 49,286 (+6.2%) | 49,178 for the resynthesized fix (the layout keeps the drop's cells) | 52,181 (+6.1% on the fix, synthesized at 853.33 ps) | 49,295 | 51,361 (+4.2% on the low-power revision) | 51,361 (the 256x256 derivative's netlist) | 52,269 for the resynthesized change (the layout keeps the compact derivative's cells and adds 1,069) | sign-off `size` |
+| Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.52% of the cells, 1.04% of their area | the same cells, 1.44%, 0.97% | 8 taken, 632 spares left | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken, the window's clusters in the band and channels | the compact derivative's 768, none taken | `make check-floorplan`, views/*/\*_spares.csv |
+| Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 17 of 20; the three in the change caught | sign-off `mutants` |
+| Surviving mutants of three draws | a test for each | 9, each caught by an intent check outside sign-off | the same 9, each caught | the drop's 4 in the default draw, and the same 9, each caught by its intent check | the fix's RTL: the fix's intent run covers it | the fix's 9, each caught by its intent check, and 2 edits that hold an SRAM gate open, caught by the gate check | the low-power revision's 9 and 2 gate edits, and the inverted gate clock of the default draw, each caught by `make intent`; the held word's load of the control draw, caught by `make w256-abort` | the 256x256 derivative's RTL and bench: its runs cover it | the four of the default draw are in released logic and survive the 256x256 derivative's bench too; `make intent` not run on it | `make intent` |
+| Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 100%, 98.6% | sign-off `coverage` |
+| Setup slack, func and shift, SS | not negative | +36.7 ps, +436.6 ps | +21.7 ps, +380.2 ps | +21.7 ps, +380.2 ps | +27.4 ps, +354.1 ps at 853.33 ps | +24.1 ps, +385.6 ps | +30.1 ps, +413.1 ps | +24.8 ps, +434.4 ps | +23.0 ps, +434.4 ps | sign-off `slack` |
+| Hold slack, func and shift, FF | not negative | +5.9 ps, +5.9 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +6.4 ps, +6.4 ps | +7.7 ps, +7.7 ps | +6.3 ps, +6.3 ps | +6.3 ps, +6.3 ps | sign-off `slack` |
+| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 280.3 ps, 38.6 ps | 290.4 ps, 39.6 ps | 290.4 ps, 39.6 ps | 295.5 ps, 33.8 ps | 281.3 ps, 21.9 ps (SRAM pins 261.5 to 279.7 ps, behind their gates) | 293.4 ps, 33.7 ps (SRAM pins 259.7 to 274.4 ps, behind their gates) | 286.5 ps, 28.0 ps (SRAM pins 258.5 to 276.9 ps, behind their gates) | 286.5 ps, 28.0 ps (SRAM pins 258.5 to 276.9 ps); start clock pins within +6.5 ps of the compact derivative's, +8.9 ps behind the result gate | `make clock-report`, `make snr-clock-report`, `make eco1-clock-report`, `make g150-clock-report`, `make lp-clock-report`, `make w256-clock-report`, `make compact-clock-report`, `make peak-clock-report`, `make peak-clock-compare` |
+| SLVT share | at most 35% of cells | 13.0% | 5.9% | 5.9% | 9.5% | 7.4% | 6.3% | 7.5% | 7.5% | the same |
+| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 52.03%, 52.56% (51.90%, 52.43% without spares) | 52.89%, 53.40% (52.76%, 53.27% without spares) | the drop's cells, 53.40% routed | 53.26%, 53.73% (grade's target at most 56%) | 52.91%, 53.41% (target at most 56%) | 53.32%, 53.80% (target at most 56%) | 62.83%, 63.50% (near 63% by its floorplan) | 63.80% routed (the compact derivative's placement and 1,069 new cells) | `make check-floorplan`, sign-off `placement` |
+| Outline | 1.6:1, frozen at RTL freeze; the compact derivative 15% smaller | 325.30 x 203.31 um | the same | the same | the same | the same | the same | 299.81 x 187.38 um, 1.6000:1, 56,178 um2 (goal 56,150 to 56,250 um2) | the compact derivative's | sign-off `goals` |
+| Pin edges, macro rows and orientations, layers | as planned | all pass | all pass | all pass, the taken spare flop on its chain | all pass | all pass, each SRAM clock behind its own gate | all pass against flow/floorplan_w256.json, each SRAM clock behind its own gate | all pass against flow/floorplan_compact.json, each SRAM clock behind its own gate | all pass against flow/floorplan_compact.json, the new flops on their chains | `make check-floorplan`, `make snr-check-floorplan`, `make eco1-check-floorplan`, `make lp-check-floorplan`, `make w256-check-floorplan`, `make compact-check-floorplan`, `make peak-check-floorplan` |
+| Pins and macros against the base's | equal | | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins equal, 9 SRAMs at the places of flow/floorplan_w256.json; outline, pins and pin order equal to the drop's | 259 pins on the base's edges in its order, at the places of flow/floorplan_compact.json, 9 SRAMs at its places, 1.6000:1; ports and pin order equal to the 256x256 derivative's | 259 pins and 9 SRAMs equal to the compact derivative's; ports, pins, pin order, outline and placement kept | `make compare-layouts`, sign-off `frozen` |
+| Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418 flops, fabric chain of 372 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 756 | fabric chain of 757 with the taken flop, inverted | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,548 to 1,549 flops, fabric chain of 757 | 7 core chains of 1,548 to 1,549 flops, fabric chain of 757 | core chains of 1,548 to 1,619 flops, fabric chain of 847, the 229 new flops on chains 0, 1, 2 and 7 | `make scan-shift-final`, `make snr-scan-shift`, `make eco1-scan-shift`, `make g150-scan-shift`, `make lp-scan-shift`, `make w256-scan-shift`, `make compact-scan-shift`, `make peak-scan-shift` |
+| Abstract in a chip | every edge's pins reached, supplies joined | 257 nets routed, 0 violations, 0 unrouted, 30 of 30 straps joined | the same | the same pins and shapes as the drop's; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract apart from its name; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | new outline and pin places; 257 nets, 0 violations, 0 unrouted, 28 of 28 straps | the compact derivative's abstract apart from its name; 257 nets, 0 violations, 0 unrouted, 28 of 28 straps | `make integration-trial` |
+| Timing models | func and shift at SS, TT and FF | 6 models, every port group within 1.6 ps of flat timing | 6 models, within 2.7 ps | 6 models, within 0.48 ps | 6 models, within 2.83 ps | 6 models, within 0.48 ps but `label_in` setup, 2.91 ps at TT and 5.10 ps at SS (listed miss, pessimistic) | 6 models, within 4.76 ps (`label_in` setup at SS, pessimistic) | 6 models, within 3.40 ps (`label_in` setup at SS, pessimistic) | 6 models, within 3.39 ps; capture and label arcs within 0.01 ps of the compact derivative's, AHB-Lite setup up to 106 ps longer (`make peak-views-compare`) | `make model-check` |
+| Power on the sustained workload at TT | no limit; at most 75 mW for the low-power revision | 117.4 mW | 117.0 mW | 117.0 mW | 123.7 mW (leakage 2.4 mW) | 64.4 mW (leakage 2.4 mW) | 64.2 mW (leakage 1.2 mW) | 64.1 mW (leakage 1.2 mW) | 64.4 mW (leakage 1.2 mW) | sign-off `power` |
+| Static IR drop | 3% per rail | 1.17% (SRAM power is an estimate) | 1.29% | 1.29% | 1.17% | 0.90% | 0.86% (each SRAM counted at 4.0 mW) | 0.79% on VDD, 0.70% on VSS (each SRAM counted at 4.0 mW) | 0.79% on VDD, 0.70% on VSS, the same worst spot | sign-off `ir` |
+| DRC, LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | sign-off `drc`, `lvs` |
+| Equivalence with the RTL | proved | proved | proved | proved against the resynthesized fix | proved | proved | proved | proved | proved against the resynthesized change | sign-off `equiv`, `make equivalence` |
+| Metal-only or functional ECO | base layers, clock tree, pins and M5 to M9 as released; for the peak revision no cell moved, pins, outline and M8 and M9 kept | | | 0 cells added, removed, resized or moved; 26 nets rerouted; 0 changes on M5 to M9 and V4 to V8 | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | a functional ECO: 1,069 cells added, 0 removed, resized or moved; 1,406 nets rerouted; M8, M9, V7 and V8 unchanged | sign-off `frozen`, runs/eco1.rst, runs/compact-peak.rst |
+
+## Changes since release 1.6 (not yet released)
+
+- The peak error power revision `hessian_tsa_snr_compact_peak` (Hessian-TSA interface, section Peak error power;
+  Hessian-TSA plan, section Functional ECO: peak error power; runs/compact-peak.rst). eco/peak_rtl.patch adds the
+  error power per symbol, a byte-wise comparison and the peaks to the power unit, a last-pass strobe to the phase
+  unit and four result registers to the register file. The model, five new cases in tests/peak/ and
+  eco/peak_bench.patch check the peaks bit-exactly in every bench run. The plan was reviewed before the counted
+  ECO run (P-1 to P-13 in the design review), which changed the clock branch, the scan enables and segments.
+- A scripted functional ECO stage (`make peak`): eco/peak_patch.py copies the new registers' cones from the
+  resynthesized netlist and puts a read patch (eco/peak_read_patch.sv) ahead of `hrdata`; eco/peak_eco.tcl
+  places the new cells in free sites with every start cell locked, gives them a clock branch per clock, scan
+  enable buffers and scan segments, repairs only new cells and nets, routes, puts the fill back and traces the
+  chains. Sign-off's `frozen` check keeps ports, pins, pin order, outline and placement, and M8, M9, V7 and V8.
+- New checks: `make peak-views-compare` (flow/compare_views.py) holds a revision's abstract and timing models to
+  another's by port group; `make peak-clock-compare` (flow/compare_arrivals.py) compares every clock pin's
+  arrival; `make peak-abort` runs the stopped-capture scenarios on the peak netlist; `make peak-record` draws the
+  new cells and compares the wiring by layer.
+- From the review of release 1.6: the compact derivative's lower IR drop is traced to its clock buffers' places
+  (`make compact-ir-spot`, runs/compact.rst); the cell area by region is counted by `make region-area`
+  (flow/region_area.py); `make compact-abort` ran to its end (846 of 846 match).
+- CI runs the base's bench and the peak revision's bench with mutants and coverage, the released revisions'
+  benches alone, and the base flow through placement; the released revisions' placed checks moved to
+  `make released-checks`, and the release run covers them. `make test` runs three steps side by side.
 
 ## Changes from release 1.5 to 1.6
 
@@ -216,7 +252,12 @@ outline, aspect and pin places against its pin plan, the hand-off views of all s
 integration trial of all seven, the model check of all seven with two listed misses, the intent runs of the
 base, the drop, the fix, the low-power revision and the 256x256 derivative (whose RTL the compact derivative
 shares), the power goal of the low-power revision (64.4 mW) and of the derivatives (64.2 and 64.1 mW) against
-75 mW, and every sign-off check of all seven.
+75 mW, and every sign-off check of all seven. The peak error power revision: its specification, model, cases,
+RTL patch and bench, the reviewed ECO plan, the scripted ECO stage on the compact derivative's routed layout with
+no cell moved or removed, its record run (SIGNOFF PASS), views, clock comparison, views comparison, model check,
+integration trial, scan shift, four-state run, floorplan check and stopped-capture scenarios. From the review of
+release 1.6: the compact derivative's IR trace, its cell area by region by make, and its stopped-capture rule run
+to its end.
 
 Open, and written down where it applies:
 
@@ -235,15 +276,23 @@ Open, and written down where it applies:
   by the locked bench, which has no stopped capture followed by an analysis; sign-off still counts it (15 of
   20, against 70%). `make w256-abort` runs N of 256 and 512 on the RTL, not on a routed netlist. In its restart
   scenarios no start was refused, so the bench's retry on an error never ran. The west strips next to the
-  capture pins stayed empty. CI runs the derivative's early check, placed floorplan check and `make w256-abort`,
-  not its bench with mutants, which `make signoff` runs.
+  capture pins stayed empty. Its early check, placed floorplan check and `make w256-abort-ci` run in `make released-checks`, not in CI, and its
+  bench with mutants in `make signoff`.
+- Release 1.7 has not been run: the release run of all eight revisions on a clean checkout is still to come, so
+  the peak revision's figures rest on its record run on the working build, and the released seven's on
+  release 1.6.
+- The peak revision: a pass with no active symbol, one of the cases asked for, cannot be set up with legal
+  settings (every pass of at least 1,024 symbols locks a segment at a pilot); the bench checks the values after
+  each reset instead. The ECO stage's trial runs were made by hand from the script of their time. The taps were
+  not buffered at their drivers, and the power unit's worst path lost 3.8 ps of setup; the result registers'
+  clock arrives up to 8.9 ps later than in the compact derivative. The AHB-Lite inputs' setup arcs grew (up to
+  106 ps for `hready` at SS), which the chip must time again. `make intent` was not run on its RTL, and its four
+  default-draw mutant survivors are in released logic. 1,194 fill and decap cells under the new cells are gone
+  (167 um2 of decap). The scan chains 0, 1, 2 and 7 are longer (up to 1,619 flops).
 - The compact derivative: its scratch runs compact-0b and compact-1a to -1d ran by hand from the steps files in
-  runs/compact-trials, not by make. The cell area by region in the design review was counted outside make. Its hold at the SRAM
-  inputs (+11.2 ps at FF, bank 0's write data) rests on the typical-only SRAM view. Its IR drop fell from the
-  256x256 derivative's 0.86% to 0.79%, which was not traced. `make intent` runs its RTL, which is the 256x256 derivative's, and
-  `make compact-abort` its routed netlist at 6 lanes; its figures come from the rule's command lines run before
-  the rule was added, and the rule was not run to the end. CI runs its early check and placed
-  floorplan check, not a layout to GDS.
+  runs/compact-trials, not by make. Its hold at the SRAM inputs (+11.2 ps at FF, bank 0's write data) rests on
+  the typical-only SRAM view. `make intent` runs its RTL, which is the 256x256 derivative's. The IR trace reads
+  voltages at cell terminals only.
 
 - The DRC deck runs on a sample of the die's windows, as the sign-off command chooses them. The kit has no
   antenna rules, so antennas are not judged.
@@ -286,8 +335,11 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the model's self-checks, the bench of each revision (the fix's and the low-power revision's too) with mutants and coverage through `signoff`, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the stitched DEF of each revision (the compact derivative's too), the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, the derivative's comparison with the low-power revision after stopped captures at 6 lanes and the first seed (`make w256-abort-ci`) and the routing use test. Its steps run two at a time. It took 30.5 minutes with an empty HOME on a clean clone of commit 4ce1570, with the release run of 1.6 beside it (34.0 minutes on commit 8f00d1d, which also ran the compact derivative's placed floorplan check, beside the same run); it was not timed alone in this release |
-| `make signoff` | Rebuilds all seven revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all seven) |
+| `make test` | What CI runs: the model's self-checks, the base's and the peak revision's benches with mutants and coverage through `signoff`, the drop's, the fix's and the low-power revision's benches alone, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the base's stitched DEF, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, and the routing use test. Its steps run three at a time. CI_TIME_PLACEHOLDER |
+| `make signoff` | Rebuilds all eight revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all eight) |
+| `make released-checks` | The released revisions' early and placed floorplan checks and the 256x256 derivative's comparison with the low-power revision at 6 lanes and the first seed, which CI left out |
+| `make peak` | The peak error power revision: synthesis of the change and of its read patch, the patch, the ECO stage on a copy of the compact derivative's routed database and the final stage in build/peak |
+| `make peak-clock-compare`, `make peak-views-compare`, `make peak-abort`, `make peak-record` | The revision's clock arrivals and views against the compact derivative's, its routed netlist in the stopped-capture scenarios against its RTL (about 13 minutes), and its record picture and wiring table |
 | `make compact` | The compact derivative: layout of the 256x256 derivative's netlist on its own floorplan database in build/compact |
 | `make compact-abort` | The stopped-capture scenarios on the compact derivative's routed netlist against the low-power RTL, then a broken netlist that must fail (about 30 minutes) |
 | `make compact-paths`, `make compact-routing`, `make compact-picture`, `make wire-classes` | The compact derivative's gate enable and SRAM paths with sign-off's parasitics; its routing use by region against the 256x256 derivative's; its layout picture with its gates ringed; the routed wire of the low-power revision and both derivatives by net class and region |
