@@ -120,7 +120,8 @@ trial and own checks on the same working build (runs/compact-peak.rst).
   (`make compact-ir-spot`, runs/compact.rst); the cell area by region is counted by `make region-area`
   (flow/region_area.py); `make compact-abort` ran to its end (846 of 846 match).
 - CI runs the base's bench and the peak revision's bench with mutants and coverage, the released revisions'
-  benches alone, and the base flow through placement; the released revisions' placed checks moved to
+  benches alone, the base flow through placement, the compact derivative's early check and the 256x256
+  derivative's stopped-capture comparison; the other released revisions' placed checks moved to
   `make released-checks`, and the release run covers them. `make test` runs three steps side by side.
 
 ## Changes from release 1.5 to 1.6
@@ -276,8 +277,8 @@ Open, and written down where it applies:
   by the locked bench, which has no stopped capture followed by an analysis; sign-off still counts it (15 of
   20, against 70%). `make w256-abort` runs N of 256 and 512 on the RTL, not on a routed netlist. In its restart
   scenarios no start was refused, so the bench's retry on an error never ran. The west strips next to the
-  capture pins stayed empty. Its early check, placed floorplan check and `make w256-abort-ci` run in `make released-checks`, not in CI, and its
-  bench with mutants in `make signoff`.
+  capture pins stayed empty. Its early check and placed floorplan check run in `make released-checks`, not in CI, which runs
+  `make w256-abort-ci`, and its bench with mutants runs in `make signoff`.
 - Release 1.7 has not been run: the release run of all eight revisions on a clean checkout is still to come, so
   the peak revision's figures rest on its record run on the working build, and the released seven's on
   release 1.6.
@@ -335,9 +336,9 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the model's self-checks, the base's and the peak revision's benches with mutants and coverage through `signoff`, the drop's, the fix's and the low-power revision's benches alone, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the base's stitched DEF, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, and the routing use test. Its steps run three at a time. CI_TIME_PLACEHOLDER |
+| `make test` | What CI runs: the model's self-checks, the base's and the peak revision's benches with mutants and coverage through `signoff`, the drop's, the fix's and the low-power revision's benches alone, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the base's stitched DEF, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, the routing use test, `signoff --early` on the compact derivative's stitched DEF and the 256x256 derivative's comparison with the low-power revision after stopped captures at 6 lanes and the first seed (`make w256-abort-ci`). Its steps run three at a time. It took 12.1 minutes alone, with an empty HOME, on a clean clone of commit 67b594b (its first form, without those two steps, 9.1 minutes on commit 52df1bd); later commits change only documents |
 | `make signoff` | Rebuilds all eight revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all eight) |
-| `make released-checks` | The released revisions' early and placed floorplan checks and the 256x256 derivative's comparison with the low-power revision at 6 lanes and the first seed, which CI left out |
+| `make released-checks` | The early and placed floorplan checks of the drop, the grade, the low-power revision and the 256x256 derivative, which CI leaves out |
 | `make peak` | The peak error power revision: synthesis of the change and of its read patch, the patch, the ECO stage on a copy of the compact derivative's routed database and the final stage in build/peak |
 | `make peak-clock-compare`, `make peak-views-compare`, `make peak-abort`, `make peak-record` | The revision's clock arrivals and views against the compact derivative's, its routed netlist in the stopped-capture scenarios against its RTL (about 13 minutes), and its record picture and wiring table |
 | `make compact` | The compact derivative: layout of the 256x256 derivative's netlist on its own floorplan database in build/compact |
