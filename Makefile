@@ -318,9 +318,9 @@ check-floorplan: build/flow/3_stitch.def
 # The 150 GBd grade has the fix's RTL and bench and differs only in its core clock period, so the fix's run
 # covers it. The low-power revision's and the derivative's runs also bind the SRAM clock gate checks, run the gate
 # survivors, and run a capture and an analysis of their own in test mode. The compact derivative has the 256x256
-# derivative's RTL and bench, so that run covers it.
+# derivative's RTL and bench, so that run covers it. The peak revision runs its own RTL and bench.
 intent: build/snr/rtl/applied build/snr/tb/applied build/eco1/rtl/applied build/eco1/tb/applied build/lp/rtl/applied \
-	build/w256/rtl/applied
+	build/w256/rtl/applied build/peak/rtl/applied build/peak/tb/applied
 	python3 tests/intent/run.py --survivors --jobs 4 --out build/intent/base
 	python3 tests/intent/run.py --survivors --jobs 4 --design eco/hessian_tsa_snr.json --out build/intent/snr
 	python3 tests/intent/run.py --survivors --jobs 4 --design eco/hessian_tsa_snr_eco1.json --out build/intent/eco1
@@ -328,6 +328,8 @@ intent: build/snr/rtl/applied build/snr/tb/applied build/eco1/rtl/applied build/
 	  --out build/intent/lp
 	python3 tests/intent/run.py --survivors --gates --test-mode --jobs 4 --design eco/hessian_tsa_snr_w256.json \
 	  --out build/intent/w256
+	python3 tests/intent/run.py --survivors --gates --test-mode --jobs 4 \
+	  --design eco/hessian_tsa_snr_compact_peak.json --out build/intent/peak
 
 # Show the spare map and finder working on the stitched layout, and failing on bad inputs
 spare-check: build/flow/3_stitch.def

@@ -171,7 +171,10 @@ Checks
   segment (a model test shows it for every pilot offset); the bench checks the reset values instead.
 - Mutants: 29 of 30 and 17 of 20 caught; the three in the change (``raise_x``, ``peak_seen``,
   ``error_term``) were caught. The four survivors are in released logic and survive on the 256x256
-  derivative's bench too. Coverage: lines 100%, branches 98.6%.
+  derivative's bench too. Coverage: lines 100%, branches 98.6%. The intent run on the revision's RTL and bench
+  (``make intent``'s new step, tests/intent/run.py with the gate and test-mode checks, 12 minutes on 8 jobs)
+  passed its 12 runs with the intent checks bound and caught 13 of 13 survivors and edits, the default draw's
+  three in the lane, the power enable and the acknowledge among them, and the test-mode edit.
 - ``make peak-check-floorplan``: 13 checks pass against flow/floorplan_compact.json, 11,827 scan flops on 8
   chains of 847 to 1,619 flops. ``make peak-scan-shift``: all eight chains shift (chain 0 grows by 70 flops in
   two segments, chains 1 and 2 by 35 and 34, chain 7 by 90 in three). ``make peak-xcheck``: no unknown control
@@ -253,4 +256,4 @@ from committed files by make. The taps were not buffered at their drivers (P-3):
 gate inputs each, and their setup cost of 1.8 ps was measured, not avoided. The result registers' clock
 arrives up to 8.9 ps later than in the compact derivative. The chip's scan program must take the longer chains
 0, 1, 2 and 7. The hold at the SRAM inputs and every SRAM figure rest on the typical-only SRAM view, and DRC on
-sign-off's sampled windows. The intent run (``make intent``) was not run on the revision's RTL.
+sign-off's sampled windows.

@@ -80,7 +80,7 @@ trial and own checks on the same working build (runs/compact-peak.rst).
 | Cells at synthesis | about 50,000; drop about 8% more | 46,404 | 49,286 (+6.2%) | 49,178 for the resynthesized fix (the layout keeps the drop's cells) | 52,181 (+6.1% on the fix, synthesized at 853.33 ps) | 49,295 | 51,361 (+4.2% on the low-power revision) | 51,361 (the 256x256 derivative's netlist) | 52,269 for the resynthesized change (the layout keeps the compact derivative's cells and adds 1,069) | sign-off `size` |
 | Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.52% of the cells, 1.04% of their area | the same cells, 1.44%, 0.97% | 8 taken, 632 spares left | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken, the window's clusters in the band and channels | the compact derivative's 768, none taken | `make check-floorplan`, views/*/\*_spares.csv |
 | Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 17 of 20; the three in the change caught | sign-off `mutants` |
-| Surviving mutants of three draws | a test for each | 9, each caught by an intent check outside sign-off | the same 9, each caught | the drop's 4 in the default draw, and the same 9, each caught by its intent check | the fix's RTL: the fix's intent run covers it | the fix's 9, each caught by its intent check, and 2 edits that hold an SRAM gate open, caught by the gate check | the low-power revision's 9 and 2 gate edits, and the inverted gate clock of the default draw, each caught by `make intent`; the held word's load of the control draw, caught by `make w256-abort` | the 256x256 derivative's RTL and bench: its runs cover it | the four of the default draw are in released logic and survive the 256x256 derivative's bench too; `make intent` not run on it | `make intent` |
+| Surviving mutants of three draws | a test for each | 9, each caught by an intent check outside sign-off | the same 9, each caught | the drop's 4 in the default draw, and the same 9, each caught by its intent check | the fix's RTL: the fix's intent run covers it | the fix's 9, each caught by its intent check, and 2 edits that hold an SRAM gate open, caught by the gate check | the low-power revision's 9 and 2 gate edits, and the inverted gate clock of the default draw, each caught by `make intent`; the held word's load of the control draw, caught by `make w256-abort` | the 256x256 derivative's RTL and bench: its runs cover it | the four of the default draw are in released logic and survive the 256x256 derivative's bench too; its own intent run catches 13 of 13 survivors and edits | `make intent` |
 | Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 100%, 98.6% | sign-off `coverage` |
 | Setup slack, func and shift, SS | not negative | +36.7 ps, +436.6 ps | +21.7 ps, +380.2 ps | +21.7 ps, +380.2 ps | +27.4 ps, +354.1 ps at 853.33 ps | +24.1 ps, +385.6 ps | +30.1 ps, +413.1 ps | +24.8 ps, +434.4 ps | +23.0 ps, +434.4 ps | sign-off `slack` |
 | Hold slack, func and shift, FF | not negative | +5.9 ps, +5.9 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +6.4 ps, +6.4 ps | +7.7 ps, +7.7 ps | +6.3 ps, +6.3 ps | +6.3 ps, +6.3 ps | sign-off `slack` |
@@ -287,8 +287,8 @@ Open, and written down where it applies:
   each reset instead. The ECO stage's trial runs were made by hand from the script of their time. The taps were
   not buffered at their drivers, and the power unit's worst path lost 3.8 ps of setup; the result registers'
   clock arrives up to 8.9 ps later than in the compact derivative. The AHB-Lite inputs' setup arcs grew (up to
-  106 ps for `hready` at SS), which the chip must time again. `make intent` was not run on its RTL, and its four
-  default-draw mutant survivors are in released logic. 1,194 fill and decap cells under the new cells are gone
+  106 ps for `hready` at SS), which the chip must time again. Its four default-draw mutant survivors are in released logic;
+  `make intent` catches them on its RTL. 1,194 fill and decap cells under the new cells are gone
   (167 um2 of decap). The scan chains 0, 1, 2 and 7 are longer (up to 1,619 flops).
 - The compact derivative: its scratch runs compact-0b and compact-1a to -1d ran by hand from the steps files in
   runs/compact-trials, not by make. Its hold at the SRAM inputs (+11.2 ps at FF, bank 0's write data) rests on
