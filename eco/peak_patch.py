@@ -260,7 +260,7 @@ def main():
                 if driver is None:
                     fail(f"read patch net {net} has no driver")
                 pins_out.append((copy_name, pin, ("new", patch_net(("read", net)))))
-    for bit, name in hrdata.items():
+    for bit, name in sorted(hrdata.items()):
         key = ("read_next", f"read_next[{bit}]")
         if key not in new_net_names:
             fail(f"read_next[{bit}] is not driven in the read patch")
