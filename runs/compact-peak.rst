@@ -247,6 +247,15 @@ build/peak/build/flow/5_eco_try1.log to 5_eco_try4.log; the slack is the stage's
      - SIGNOFF PASS, 30 checks
      -
 
+Reproduction
+------------
+
+A clean clone of commit a40d6d7, with an empty build folder, rebuilt the 256x256 derivative's synthesis, the
+compact derivative's layout and the peak revision by ``make peak`` in 3.5 minutes, and both routed DEFs came out
+byte for byte equal to the working build's, which the record run judged. The patch file's lines for the read
+data registers came in another order, which commit 4a2930a fixed; the clone then rebuilt the same patch file and
+the same DEF again.
+
 What was not done or not checked
 --------------------------------
 
