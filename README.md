@@ -50,7 +50,8 @@ yet**, so the peak revision is not in a release. **Release 1.6 is commit 78e350f
 passed for the base, the drop, the fix, the 150 GBd grade, the low-power revision, the 256x256 derivative and the
 compact derivative from a clean checkout in 214 minutes, with CI beside it for part of the time (runs/release-1.6.rst). The first six are unchanged
 from release 1.5 (commit ee05acf, runs/release-1.5.rst), whose layouts the release run rebuilt byte for byte with the
-same recorded figures and views. Later commits change only tests and documents. Releases 1.4 (commit ad801ea), 1.3 (commit
+same recorded figures and views. Commits after 78e350f add the peak revision with its scripts, checks and views, and
+change CI; no input of the seven released layouts changed (the clock report only gained an optional arrival list). Releases 1.4 (commit ad801ea), 1.3 (commit
 e9b5ec7), 1.2 (commit 6509ba3), 1.1 (commit ad46efe) and 1.0 (commit f2481f7) stay buildable from their commits.
 The low-power revision, both derivatives and the peak revision meet the specification's 75 mW with 64.4, 64.2,
 64.1 and 64.4 mW.
