@@ -552,7 +552,7 @@ Peak error power ECO
 --------------------
 
 The plan of the functional ECO (Hessian-TSA plan, section Functional ECO: peak error power) was reviewed against
-the specification and that section alone. The ECO stage had run four times while
+the specification and that section alone. The ECO stage had run five times while
 its script was written (runs/compact-peak.rst, trial runs); the run that the record counts came after the review.
 Each row gives the failing case, the answer and the run or check that shows it. The runs are those of
 runs/compact-peak.rst.
