@@ -273,3 +273,11 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      -
      - 0
      - 63.80%
+   * - release-1.7.rst, all eight revisions with --release, a001870
+     - release, PASS all eight
+     - +23.0 (peak), +24.8 (compact)
+     - 0
+     - +6.3 (FF, peak and compact)
+     -
+     - 0
+     - 63.80% (peak)

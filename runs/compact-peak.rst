@@ -1,5 +1,5 @@
 Peak error power: functional ECO on the compact derivative
-=========================================================
+==========================================================
 
 The revision ``hessian_tsa_snr_compact_peak`` keeps, per polarization, the largest error power of one symbol
 over the last pass's active symbols and the pass symbol at which it first occurred (Hessian-TSA interface,
@@ -259,7 +259,8 @@ the same DEF again.
 What was not done or not checked
 --------------------------------
 
-Release 1.7, the release run of all eight revisions, was not run in this work. The ECO stage's trial runs were
+The release run of all eight revisions followed this record: release 1.7 (runs/release-1.7.rst) rebuilt this
+layout byte for byte from a clean clone and matched this record's figures. The ECO stage's trial runs were
 made by hand from the stage script of their time, which later commits changed; only the record's layout comes
 from committed files by make. The taps were not buffered at their drivers (P-3): the start nets take one or two
 gate inputs each, and their setup cost of 1.8 ps was measured, not avoided. The result registers' clock

@@ -43,23 +43,22 @@ kept (eco/peak_rtl.patch, `make peak`, runs/compact-peak.rst); it draws 64.4 mW.
 
 ![The peak revision's new cells and nets over the compact derivative's placement](runs/peak-nets.png)
 
-All eight revisions are **signed off**. The peak error power revision is signed off by its record run
-(`signoff run --record`, SIGNOFF PASS with 30 checks, on the working build whose inputs commit 24b4b14 holds,
-runs/compact-peak-record.txt); **release 1.7, the release run of all eight on a clean checkout, has not been run
-yet**, so the peak revision is not in a release. **Release 1.6 is commit 78e350f**, on which `signoff run --release`
-passed for the base, the drop, the fix, the 150 GBd grade, the low-power revision, the 256x256 derivative and the
-compact derivative from a clean checkout in 214 minutes, with CI beside it for part of the time (runs/release-1.6.rst). The first six are unchanged
-from release 1.5 (commit ee05acf, runs/release-1.5.rst), whose layouts the release run rebuilt byte for byte with the
-same recorded figures and views. Commits after 78e350f add the peak revision with its scripts, checks and views, and
-change CI; no input of the seven released layouts changed (the clock report only gained an optional arrival list). Releases 1.4 (commit ad801ea), 1.3 (commit
-e9b5ec7), 1.2 (commit 6509ba3), 1.1 (commit ad46efe) and 1.0 (commit f2481f7) stay buildable from their commits.
+All eight revisions are **signed off**. **Release 1.7 is commit a001870**, on which `signoff run --release`
+passed for all eight, the base, the drop, the fix, the 150 GBd grade, the low-power revision, the 256x256
+derivative, the compact derivative and the peak error power revision, from a clean checkout in 232 minutes
+(runs/release-1.7.rst). The first seven are unchanged from release 1.6 (commit 78e350f, runs/release-1.6.rst):
+no input of their layouts changed, and the release run matched their recorded figures and committed views; every
+routed layout of the release run, the peak revision's included, is byte for byte that of the working build on
+which the peak revision's record run was made. Commits after a001870 change only documents. Releases 1.6
+(commit 78e350f), 1.5 (commit ee05acf), 1.4 (commit ad801ea), 1.3 (commit e9b5ec7), 1.2 (commit 6509ba3), 1.1
+(commit ad46efe) and 1.0 (commit f2481f7) stay buildable from their commits.
 The low-power revision, both derivatives and the peak revision meet the specification's 75 mW with 64.4, 64.2,
 64.1 and 64.4 mW.
 
 ## Targets and results
 
 The figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
-78e350f, which ended SIGNOFF PASS for all seven revisions (runs/release-1.6.txt), the intent run `make intent`
+a001870, which ended SIGNOFF PASS for all eight revisions (runs/release-1.7.txt), the intent run `make intent`
 on the working build of commit 7c3df1a, and the low-power revision's clock report and path tables
 (runs/low-power.rst). The recorded figures of runs/signoff.csv come from the record runs on commit 4c614cc for
 the base and the drop (runs/signoff-record.txt), on commit 5121e92 for the fix (runs/eco1.rst), on commit
@@ -68,9 +67,10 @@ the base and the drop (runs/signoff-record.txt), on commit 5121e92 for the fix (
 which matched its record run on commit 2bcbf87, its clock report, path tables and own checks, and `make intent` on
 the working build of commit 7c3df1a (runs/w256.rst). The compact derivative's column comes from the release run,
 which matched its record run on commit 387fef7, and from its clock report, path tables and own checks on the
-working build of that commit (runs/compact.rst). The peak revision's column comes from its record run on the
-inputs of commit 24b4b14 and from its clock report, clock comparison, views comparison, model check, integration
-trial and own checks on the same working build (runs/compact-peak.rst).
+working build of that commit (runs/compact.rst). The peak revision's column comes from the release run, which
+matched its record run on the inputs of commit 24b4b14, and from its clock report, clock comparison, views
+comparison, stopped-capture scenarios, model check, integration trial and own checks, which the release run
+repeated (runs/compact-peak.rst, runs/release-1.7.txt).
 
 | Target | Specification | Base | Drop | Fix | 150 GBd grade | Low-power revision | 256x256 derivative | Compact derivative | Peak revision | Run |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -100,7 +100,7 @@ trial and own checks on the same working build (runs/compact-peak.rst).
 | Equivalence with the RTL | proved | proved | proved | proved against the resynthesized fix | proved | proved | proved | proved | proved against the resynthesized change | sign-off `equiv`, `make equivalence` |
 | Metal-only or functional ECO | base layers, clock tree, pins and M5 to M9 as released; for the peak revision no cell moved, pins, outline and M8 and M9 kept | | | 0 cells added, removed, resized or moved; 26 nets rerouted; 0 changes on M5 to M9 and V4 to V8 | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | a functional ECO: 1,069 cells added, 0 removed, resized or moved; 1,406 nets rerouted; M8, M9, V7 and V8 unchanged | sign-off `frozen`, runs/eco1.rst, runs/compact-peak.rst |
 
-## Changes since release 1.6 (not yet released)
+## Changes from release 1.6 to 1.7
 
 - The peak error power revision `hessian_tsa_snr_compact_peak` (Hessian-TSA interface, section Peak error power;
   Hessian-TSA plan, section Functional ECO: peak error power; runs/compact-peak.rst). eco/peak_rtl.patch adds the
@@ -250,16 +250,17 @@ each with mutants and coverage, one set of constraints for both modes of every r
 base, the drop, the grade, the low-power revision and both derivatives through GDS with their spare cells, the
 fix made in M1 to M4 alone on the drop's routed layout, the comparison of each revision's pins with the base's
 and of its SRAMs with the base's or, for the derivatives, with their own floorplans, the compact derivative's
-outline, aspect and pin places against its pin plan, the hand-off views of all seven (`make views`), the
-integration trial of all seven, the model check of all seven with two listed misses, the intent runs of the
-base, the drop, the fix, the low-power revision and the 256x256 derivative (whose RTL the compact derivative
-shares), the power goal of the low-power revision (64.4 mW) and of the derivatives (64.2 and 64.1 mW) against
-75 mW, and every sign-off check of all seven. The peak error power revision: its specification, model, cases,
-RTL patch and bench, the reviewed ECO plan, the scripted ECO stage on the compact derivative's routed layout with
-no cell moved or removed, its record run (SIGNOFF PASS), views, clock comparison, views comparison, model check,
+outline, aspect and pin places against its pin plan, the hand-off views of all eight (`make views`), the
+integration trial of all eight, the model check of all eight with two listed misses, the intent runs of the
+base, the drop, the fix, the low-power revision, the 256x256 derivative (whose RTL the compact derivative
+shares) and the peak revision's RTL, the power goal of the low-power revision (64.4 mW), of the derivatives
+(64.2 and 64.1 mW) and of the peak revision (64.4 mW) against 75 mW, and every sign-off check of all eight in
+release 1.7. The peak error power revision: its specification, model, cases, RTL patch and bench, the reviewed
+ECO plan, the scripted ECO stage on the compact derivative's routed layout with no cell moved or removed, its
+record run and its release run (SIGNOFF PASS), views, clock comparison, views comparison, model check,
 integration trial, scan shift, four-state run, floorplan check and stopped-capture scenarios. From the review of
-release 1.6: the compact derivative's IR trace, its cell area by region by make, and its stopped-capture rule run
-to its end.
+release 1.6: CI timed alone, the compact derivative's IR trace, its cell area by region by make, and its
+stopped-capture rule run to its end.
 
 Open, and written down where it applies:
 
@@ -280,9 +281,6 @@ Open, and written down where it applies:
   scenarios no start was refused, so the bench's retry on an error never ran. The west strips next to the
   capture pins stayed empty. Its early check and placed floorplan check run in `make released-checks`, not in CI, which runs
   `make w256-abort-ci`, and its bench with mutants runs in `make signoff`.
-- Release 1.7 has not been run: the release run of all eight revisions on a clean checkout is still to come, so
-  the peak revision's figures rest on its record run on the working build, and the released seven's on
-  release 1.6.
 - The peak revision: a pass with no active symbol, one of the cases asked for, cannot be set up with legal
   settings (every pass of at least 1,024 symbols locks a segment at a pilot); the bench checks the values after
   each reset instead. The ECO stage's trial runs were made by hand from the script of their time. The taps were
@@ -353,7 +351,7 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 | `make g150-start`, `make g150-paths` | The drop's layout timed at the grade's period, and the grade's layout, with sign-off's parasitics, the failing or nearest endpoints grouped by unit and class |
 | `make eco1` | The metal fix on the drop's routed database: spare connections, routing of the changed nets with the rest held, and the final views |
 | `make eco1-record` | The fix's changed nets drawn over the placement, and its wiring by layer against the drop's |
-| `make views` | The hand-off views of all seven revisions under build/views/ (views/README.rst) |
+| `make views` | The hand-off views of all eight revisions under build/views/ (views/README.rst) |
 | `make compare-layouts` | Each revision's pins and SRAMs against the base's (the 256x256 derivative's SRAMs against flow/floorplan_w256.json, the compact derivative's outline, pin places and SRAMs against flow/floorplan_compact.json), then broken copies that must fail |
 | `make integration-trial` | Routes a test die to every pin of each revision's abstract, then broken copies that must fail |
 | `make model-check` | Compares each timing model with the routed block timed flat, then broken models that must fail |
