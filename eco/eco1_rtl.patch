@@ -21,7 +21,7 @@
          WORD_PATTERN_BLOCKS: read_value = {25'd0, cfg_pattern_blocks};
          WORD_LABEL_OFFSET:   read_value = {19'd0, cfg_label_offset};
          WORD_PILOT_OFFSET:   read_value = {26'd0, cfg_pilot_offset};
-@@ -320,12 +323,24 @@
+@@ -322,12 +325,24 @@
    end
  
    always_comb begin
@@ -48,7 +48,7 @@
    always_ff @(posedge clk) begin
      if (fabric_reset) begin
        done       <= 1'b0;
-@@ -334,7 +349,15 @@
+@@ -336,7 +351,15 @@
      end else begin
        done       <= done_next;
        irq_enable <= irq_enable_next;

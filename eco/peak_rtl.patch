@@ -1,6 +1,6 @@
 diff -ruN a/rtl/hessian_tsa.sv b/rtl/hessian_tsa.sv
---- a/rtl/hessian_tsa.sv	2026-12-24 20:57:42.185567812 +0000
-+++ b/rtl/hessian_tsa.sv	2026-12-24 20:57:42.400932910 +0000
+--- a/rtl/hessian_tsa.sv
++++ b/rtl/hessian_tsa.sv
 @@ -119,6 +119,7 @@
    logic [31:0]         update_error_y;
    logic                update_enable;
@@ -63,8 +63,8 @@ diff -ruN a/rtl/hessian_tsa.sv b/rtl/hessian_tsa.sv
  
    // Leave the scan outputs low until the chains are stitched
 diff -ruN a/rtl/tsa_phase.sv b/rtl/tsa_phase.sv
---- a/rtl/tsa_phase.sv	2026-12-24 20:57:42.184548370 +0000
-+++ b/rtl/tsa_phase.sv	2026-12-24 20:57:42.397182748 +0000
+--- a/rtl/tsa_phase.sv
++++ b/rtl/tsa_phase.sv
 @@ -20,6 +20,7 @@
    output logic [31:0] update_error_y,
    output logic        update_enable,
@@ -90,8 +90,8 @@ diff -ruN a/rtl/tsa_phase.sv b/rtl/tsa_phase.sv
    always_ff @(posedge clk) begin
      if (error_load) begin
 diff -ruN a/rtl/tsa_power.sv b/rtl/tsa_power.sv
---- a/rtl/tsa_power.sv	2026-12-24 20:57:42.183672568 +0000
-+++ b/rtl/tsa_power.sv	2026-12-24 21:13:27.436757744 +0000
+--- a/rtl/tsa_power.sv
++++ b/rtl/tsa_power.sv
 @@ -8,6 +8,7 @@
    input  logic        power_clear,
    input  logic        power_enable,
@@ -196,8 +196,8 @@ diff -ruN a/rtl/tsa_power.sv b/rtl/tsa_power.sv
 +
  endmodule
 diff -ruN a/rtl/tsa_regs.sv b/rtl/tsa_regs.sv
---- a/rtl/tsa_regs.sv	2026-12-24 20:57:42.184890952 +0000
-+++ b/rtl/tsa_regs.sv	2026-12-24 20:57:42.403302222 +0000
+--- a/rtl/tsa_regs.sv
++++ b/rtl/tsa_regs.sv
 @@ -38,7 +38,11 @@
    input  logic [47:0] result_signal_y,
    input  logic [47:0] result_error_y,
@@ -253,7 +253,7 @@ diff -ruN a/rtl/tsa_regs.sv b/rtl/tsa_regs.sv
          default:             read_value = '0;
        endcase
      end else if (current_address[11:6] == 6'd2) begin
-@@ -390,6 +406,10 @@
+@@ -392,6 +408,10 @@
        error_y         <= '0;
        symbols_counted <= '0;
        tributary       <= '0;
@@ -264,7 +264,7 @@ diff -ruN a/rtl/tsa_regs.sv b/rtl/tsa_regs.sv
      end else begin
        signal_x        <= result_signal_x;
        error_x         <= result_error_x;
-@@ -397,6 +417,10 @@
+@@ -399,6 +419,10 @@
        error_y         <= result_error_y;
        symbols_counted <= result_symbols;
        tributary       <= result_tributary;

@@ -196,7 +196,7 @@ diff -ruN a/rtl/tsa_regs.sv b/rtl/tsa_regs.sv
      end
    end
  
-@@ -356,12 +366,14 @@
+@@ -358,12 +368,14 @@
        signal_y        <= '0;
        error_y         <= '0;
        symbols_counted <= '0;

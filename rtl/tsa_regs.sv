@@ -267,16 +267,18 @@ module tsa_regs #(
   );
 
   // Run the request handshake
+  // An operation ends, and BUSY clears, at the edge that sees the acknowledge. A start taken before the
+  // acknowledge has fallen waits for it with BUSY set, so that the core sees the request low between operations.
   // A core reset ends the handshake from this side alone, because the core clears its acknowledge in reset.
   assign operation_end = start_request && acknowledge && !core_reset_in_fabric;
 
   always_ff @(posedge clk) begin
     if (fabric_reset || core_reset_in_fabric) begin
       start_request <= 1'b0;
-    end else if (start_accepted) begin
-      start_request <= 1'b1;
     end else if (acknowledge) begin
       start_request <= 1'b0;
+    end else if (start_accepted || busy) begin
+      start_request <= 1'b1;
     end
   end
 
@@ -293,7 +295,7 @@ module tsa_regs #(
       busy <= 1'b0;
     end else if (start_accepted) begin
       busy <= 1'b1;
-    end else if (!start_request && !acknowledge) begin
+    end else if (operation_end) begin
       busy <= 1'b0;
     end
   end
