@@ -178,7 +178,7 @@ snr-scan-shift: build/snr/build/flow/6_final.odb
 snr-xcheck: build/snr/build/flow/6_final.odb
 	tools/xcheck.sh build/snr/build/flow/6_final.v build/snr/xcheck
 
-# Resynthesize the first metal fix's RTL, for its equivalence proof
+# Synthesize the first metal fix's RTL at the released core period
 .PHONY: eco1-synth eco1
 
 eco1-synth: build/eco1/build/synth/hessian_tsa.v
@@ -186,43 +186,56 @@ eco1-synth: build/eco1/build/synth/hessian_tsa.v
 build/eco1/build/synth/hessian_tsa.v: build/eco1/rtl/applied build/stamps/eco1_synth.sum
 	$(SYNTHESIS) tools/synth.tcl eco/hessian_tsa_snr_eco1.json build/eco1/build/synth
 
-# Make the first metal fix on the final drop's routed database
-# The spares are connected on the released database, the changed nets are routed with every other wire held, and
-# their routes are spliced into the patched DEF, from which the final stage writes the views of the fix.
-$(eval $(call stamp,eco1_connect,eco/eco1_connect.tcl flow/libraries.tcl))
-$(eval $(call stamp,eco1_route,eco/eco1_route.tcl eco/splice_routes.py eco/eco1_load.tcl tools/wiring_check.tcl))
+# Lay out the first metal fix's RTL anew on the drop's floorplan and grid, through the base's stage scripts
+# Up to release 1.7 the fix was made in metal on the drop's routed database by eco/eco1_connect.tcl,
+# eco/eco1_route.tcl and eco/eco1_load.tcl, which name that netlist's nets and run at commit a001870 only.
+ECO1_LAYOUT := cd build/eco1 && laypnr -exit -threads 8
+
+$(eval $(call stamp,eco1_floorplan,eco/floorplan.tcl flow/libraries.tcl flow/floorplan.json))
 
 eco1: build/eco1/build/flow/6_final.odb
 
-build/eco1/build/flow/5_eco_netlist.def: build/snr/build/flow/6_final.odb build/stamps/eco1_connect.sum
+build/eco1/build/flow/2_pdn.odb: build/eco1/build/synth/hessian_tsa.v build/snr/build/flow/2_base_pdn.def \
+	build/stamps/eco1_floorplan.sum
 	mkdir -p build/eco1/build/flow
-	$(LAYOUT) -log build/eco1/build/flow/5_eco_connect.log eco/eco1_connect.tcl
-
-build/eco1/build/flow/eco1_nets.txt: build/eco1/build/flow/5_eco_netlist.def ;
-
-build/eco1/build/flow/5_route.odb: build/eco1/build/flow/5_eco_netlist.def build/stamps/eco1_route.sum
-	$(LAYOUT) -log build/eco1/build/flow/5_eco_route.log eco/eco1_route.tcl
-	python3 eco/splice_routes.py --patched build/eco1/build/flow/5_eco_netlist.def \
-	  --routes build/eco1/build/flow/5_eco_routes.def --nets build/eco1/build/flow/eco1_nets.txt \
-	  --output build/eco1/build/flow/5_eco_spliced.def
-	$(LAYOUT) -log build/eco1/build/flow/5_eco_load.log eco/eco1_load.tcl
+	FLOORPLAN_NETLIST=build/eco1/build/synth/hessian_tsa.v FLOORPLAN_DB=$@ \
+	  $(LAYOUT) -log build/eco1/build/flow/2_floorplan.log eco/floorplan.tcl
 	ln -sfn $(CURDIR)/flow build/eco1/flow
 	ln -sfn $(CURDIR)/constraints build/eco1/constraints
 
+build/eco1/build/flow/2_scan.odb: build/eco1/build/flow/2_pdn.odb build/stamps/scan.sum
+	$(ECO1_LAYOUT) -log build/flow/2_scan.log flow/scan_swap.tcl
+
+build/eco1/build/flow/3_place.odb: build/eco1/build/flow/2_scan.odb build/stamps/place.sum
+	$(ECO1_LAYOUT) -log build/flow/3_place.log flow/place.tcl
+
+build/eco1/build/flow/3_spares.odb: build/eco1/build/flow/3_place.odb build/stamps/spares.sum
+	cd build/eco1 && python3 flow/spare_plan.py --def build/flow/3_place.def --output build/flow/spare_plan.tcl
+	$(ECO1_LAYOUT) -log build/flow/3_spares.log flow/spares.tcl
+
+build/eco1/build/flow/3_stitch.odb: build/eco1/build/flow/3_spares.odb build/stamps/stitch.sum
+	$(ECO1_LAYOUT) -log build/flow/3_stitch.log flow/scan_stitch.tcl
+
+build/eco1/build/flow/3_stitch.def build/eco1/build/flow/3_stitch.v build/eco1/build/flow/scan_chains.txt: \
+	build/eco1/build/flow/3_stitch.odb ;
+
+build/eco1/build/flow/4_cts.odb: build/eco1/build/flow/3_stitch.odb build/stamps/cts.sum
+	$(ECO1_LAYOUT) -log build/flow/4_cts.log flow/cts.tcl
+
+build/eco1/build/flow/5_route.odb: build/eco1/build/flow/4_cts.odb build/stamps/route.sum
+	$(ECO1_LAYOUT) -log build/flow/5_route.log flow/route.tcl
+
 build/eco1/build/flow/6_final.odb: build/eco1/build/flow/5_route.odb build/stamps/finish.sum
-	cd build/eco1 && laypnr -exit -threads 8 -log build/flow/6_finish.log flow/finish.tcl
+	$(ECO1_LAYOUT) -log build/flow/6_finish.log flow/finish.tcl
 
 build/eco1/build/flow/6_final.def build/eco1/build/flow/6_final.v: build/eco1/build/flow/6_final.odb ;
 
-# Measure the fix's clock insertion delay, skew and SLVT share, and time the paths through its new nets
-.PHONY: eco1-clock-report eco1-paths
+# Measure the fix's clock insertion delay, skew and SLVT share
+.PHONY: eco1-clock-report
 
 eco1-clock-report: build/eco1/build/flow/6_final.odb build/stamps/clock_report.sum
 	CLOCK_REPORT_DB=build/eco1/build/flow/6_final.odb $(LAYOUT) -log build/eco1/build/flow/6_clock_report.log \
 	  flow/clock_report.tcl
-
-eco1-paths: build/eco1/build/flow/6_final.odb
-	$(LAYOUT) -log build/eco1/build/flow/6_eco_paths.log eco/eco1_paths.tcl
 
 # Write a revision's hand-off views from its routed database, GDS and netlist
 # Each timing model, one mode at one corner, comes from a session of its own, since a session with several corners
