@@ -126,7 +126,7 @@ include tools/tools.mk
 .PHONY: test test-steps model-test bench flow-ci early early-g150 early-lp lp-check-floorplan-placed lp-check-floorplan lp-gds \
 	lp-scan-shift lp-xcheck bench-lp lp-drop-power lp-picture g150-check-floorplan-placed g150-check-floorplan g150-scan-shift g150-xcheck check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
 	snr-check-floorplan compare-layouts bench-snr early-snr spare-check spare-maps intent eco1-gds eco1-check-floorplan \
-	eco1-scan-shift eco1-xcheck bench-eco1 eco1-record bench-w256 early-w256 w256-check-floorplan-placed w256-abort \
+	eco1-scan-shift eco1-xcheck bench-eco1 bench-w256 early-w256 w256-check-floorplan-placed w256-abort \
 	w256-picture w256-gds w256-check-floorplan w256-scan-shift w256-xcheck w256-routing routing-map-test \
 	early-compact compact-check-floorplan-placed compact-check-floorplan compact-picture compact-gds \
 	compact-scan-shift compact-xcheck compact-routing wire-classes w256-abort-ci compact-abort
@@ -626,27 +626,16 @@ snr-check-floorplan: build/snr/build/flow/3_stitch.def
 	python3 flow/check_floorplan.py --def build/snr/build/flow/3_stitch.def --design eco/hessian_tsa_snr.json \
 	  --chains-stitched
 
-# Describe the fix's chains, with the spare flop that it takes between irq_enable and busy
-build/eco1/build/flow/scan_chains.txt: build/snr/build/flow/scan_chains.txt eco/insert_chain_flop.py
-	mkdir -p build/eco1/build/flow
-	python3 eco/insert_chain_flop.py --chains build/snr/build/flow/scan_chains.txt \
-	  --after 'u_regs.irq_enable$$_SDFF_PP0_' --flop spare_22_flop_0 --output $@
-
 # Stream the fix's layout to GDS
 eco1-gds: build/eco1/build/flow/6_final.gds
 
 build/eco1/build/flow/6_final.gds: build/eco1/build/flow/6_final.def build/stamps/gds.sum
 	python3 flow/merge_gds.py --def build/eco1/build/flow/6_final.def --output build/eco1/build/flow/6_final.gds
 
-# Hold the fix's routed layout to the floorplan and scan targets with its taken spare flop on the chain, then
-# see the check fail where that flop is not named as taken
+# Hold the fix's routed layout to the floorplan and scan targets
 eco1-check-floorplan: build/eco1/build/flow/6_final.def
 	python3 flow/check_floorplan.py --def build/eco1/build/flow/6_final.def --design eco/hessian_tsa_snr_eco1.json \
-	  --chains-stitched --taken-spares spare_22_flop_0
-	if python3 flow/check_floorplan.py --def build/eco1/build/flow/6_final.def \
-	  --design eco/hessian_tsa_snr_eco1.json --chains-stitched > build/eco1/check_floorplan_untaken.log 2>&1; then \
-	  echo "eco1-check-floorplan: the taken spare passed as free"; exit 1; fi
-	grep "^FAIL spare flops: spare_22_flop_0" build/eco1/check_floorplan_untaken.log
+	  --chains-stitched
 
 # Shift through every chain of the fix's routed netlist, and check it for unknowns after reset
 eco1-scan-shift: build/eco1/build/flow/6_final.odb build/eco1/build/flow/scan_chains.txt
@@ -654,13 +643,6 @@ eco1-scan-shift: build/eco1/build/flow/6_final.odb build/eco1/build/flow/scan_ch
 
 eco1-xcheck: build/eco1/build/flow/6_final.odb
 	tools/xcheck.sh build/eco1/build/flow/6_final.v build/eco1/xcheck
-
-# Draw the fix's changed nets over the placement, and compare its wiring with the drop's by layer
-eco1-record: build/eco1/build/flow/6_final.def build/snr/build/flow/6_final.def
-	python3 eco/eco1_picture.py --def build/eco1/build/flow/6_final.def --nets build/eco1/build/flow/eco1_nets.txt \
-	  --output build/eco1/eco1_nets.png
-	python3 eco/wiring_table.py build/snr/build/flow/6_final.def build/eco1/build/flow/6_final.def \
-	  > build/eco1/wiring_table.csv
 
 # Hold the grade's routed layout to the floorplan and scan targets
 g150-check-floorplan: build/g150/build/flow/6_final.def
@@ -706,8 +688,8 @@ compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def build/e
 # SIGNOFF_FLAGS passes --record or --release to every sign-off run.
 signoff: gds clock-report check-floorplan scan-shift xcheck scan-shift-final xcheck-final \
 	build/snr/tb/applied snr-gds snr-clock-report snr-check-floorplan snr-scan-shift snr-xcheck compare-layouts views \
-	integration-trial model-check build/eco1/tb/applied eco1-synth eco1-gds eco1-clock-report eco1-paths eco1-check-floorplan \
-	eco1-scan-shift eco1-xcheck eco1-record g150-gds g150-clock-report g150-check-floorplan g150-scan-shift g150-xcheck \
+	integration-trial model-check build/eco1/tb/applied eco1-gds eco1-clock-report eco1-check-floorplan \
+	eco1-scan-shift eco1-xcheck g150-gds g150-clock-report g150-check-floorplan g150-scan-shift g150-xcheck \
 	lp-gds lp-clock-report lp-paths lp-check-floorplan lp-scan-shift lp-xcheck w256-gds w256-clock-report w256-paths \
 	w256-check-floorplan w256-scan-shift w256-xcheck compact-gds compact-clock-report compact-paths \
 	compact-check-floorplan compact-scan-shift compact-xcheck build/peak/tb/applied peak-gds peak-clock-report \

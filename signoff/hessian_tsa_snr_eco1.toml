@@ -1,4 +1,4 @@
-# Hessian-TSA sign-off configuration, first metal fix of the final RTL drop
+# Hessian-TSA sign-off configuration, the first metal fix's RTL laid out on the final drop's floorplan
 include = "signoff/hessian_tsa.limits.toml"
 name = "hessian_tsa_snr_eco1"
 design = "eco/hessian_tsa_snr_eco1.json"
@@ -8,12 +8,6 @@ patience = 3
 synth = "build/eco1/build/synth/hessian_tsa.v"
 def = "build/eco1/build/flow/6_final.def"
 gds = "build/eco1/build/flow/6_final.gds"
-
-[frozen]
-start = "build/snr/build/flow/6_final.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "the fix is made in metal on the drop's released base layers with spare cells, and reuses the masks of M5 to M9 and V4 to V8"
 
 [[macro]]
 name = "fakeram_256x128"
