@@ -118,7 +118,8 @@ Metal fix 1
 
 The hazards of the abort interrupt and of making it in metal were worked through against the specification and
 the patch plan (Hessian-TSA plan, section Metal fix 1). ``abort_interrupt`` is a bench run of the fix, and the
-other names are make targets or sign-off checks of its layout.
+other names are make targets or sign-off checks of its layout. The fix is now laid out anew on the drop's
+floorplan, so the rows on the metal change hold for its scripts at commit a001870, which are outside the build.
 
 .. list-table::
    :header-rows: 1
@@ -662,3 +663,53 @@ runs/compact-peak.rst.
      - They are marked as estimates in the plan; the record gives the run's figures (1,069 cells, 13.4 mm of
        wire against about 3 mm estimated, 0.32 mW)
      - Record run
+
+Start handshake
+---------------
+
+The change that clears ``BUSY`` at the edge that sets ``DONE`` and holds a start taken before the acknowledge
+has returned (Hessian-TSA plan, section Clocks and resets; Hessian-TSA interface, section Where requests meet)
+was reviewed against the specification, the plan and the RTL of the register file and the sequencer, after the
+RTL change and before the record runs of the new layouts. The reviewer worked back-to-back operations, each
+reset in each cycle around the end of an operation, and the crossing rules through both clock domains, and
+found no fault in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Answer
+     - Test or run
+   * - H-1
+     - Medium
+     - The RTL change came without its specification. The plan said that busy sets with the request, and the
+       interface did not say that a start in the cycles after ``DONE`` answers OKAY, nor that a core reset then
+       aborts a start that has not reached the core
+     - The plan's paragraph on requests and the interface's sections Operations, Where requests meet, Resets and
+       Abort interrupt give the waiting start, and land with the RTL
+     - The bench's run ``back_to_back``; ``make handshake``
+   * - H-2
+     - Medium
+     - The waiting state (``BUSY`` set, request low, acknowledge high) is new, and no test puts a reset into it
+     - tests/handshake sweeps the start over the edges around ``DONE`` and each reset, alone and together, over
+       the window, at four offsets across a core period and from random power-up states
+     - ``make handshake``: 447 of 447 scenarios pass on the base's and on the fix's RTL, and all 447 fail on the
+       register file before the change
+   * - H-3
+     - Low
+     - The latency of a waiting start was stated as up to 4 ``core_clk`` and 3 ``fabric_clk`` cycles. The
+       acknowledge falls within four core cycles of the edge that sets ``DONE``, before the second fabric edge,
+       so the request rises at the fourth fabric edge at the latest
+     - The interface gives at most 3 ``fabric_clk`` cycles more, and ready outputs within 8 ``core_clk`` and 3
+       ``fabric_clk`` cycles of the start's edge
+     - ``make handshake`` measures the ready outputs 10.2 to 11.1 ns after a start in the first cycle, within
+       the 14.8 ns bound
+   * - H-4
+     - Low
+     - The plan said that the edge that sees the acknowledge loads the results, which holds for an analysis
+       alone, and the interface left out that a fabric reset also clears ``BUSY``
+     - Both sentences are corrected
+     -

@@ -142,7 +142,12 @@ Firmware sequence
 3. Write ``CTRL.ANALYZE`` and wait for ``irq_done``. Clear ``STATUS.DONE``.
 4. Read the results. The SNR of polarization X is ``SIGNAL_X`` / ``ERROR_X``, and likewise for Y.
 
-If ``STATUS.ABORTED`` is set instead, a core reset ended the operation. Clear it and start again.
+A start is taken from the ``fabric_clk`` edge after the one that sets ``DONE``, so each step can follow the
+last at once. The block holds the start until the core has taken back its acknowledge of the last operation,
+which adds at most 3 ``fabric_clk`` cycles (Hessian-TSA interface, section Operations).
+
+If ``STATUS.ABORTED`` is set instead, a core reset ended the operation, or a start that was still waiting for
+the core. Clear it and start again. A core reset after ``DONE`` has set aborts nothing.
 
 Hand-off views
 --------------
@@ -337,58 +342,98 @@ the block pin:
 
 .. code-block:: tcl
 
-    set_max_delay 811 -ignore_clock_latency -from RESET_SOURCE -through [get_pins u_tsa/core_rst_n]
+    set_max_delay 760 -ignore_clock_latency -from RESET_SOURCE -through [get_pins u_tsa/core_rst_n]
     set_false_path -hold -through [get_pins u_tsa/core_rst_n]
-    set_max_delay 811 -ignore_clock_latency -from RESET_SOURCE -through [get_pins u_tsa/fabric_rst_n]
+    set_max_delay 760 -ignore_clock_latency -from RESET_SOURCE -through [get_pins u_tsa/fabric_rst_n]
     set_false_path -hold -through [get_pins u_tsa/fabric_rst_n]
 
-811 ps is 900 ps less the largest share in the table, so one value serves both pins, every corner and each
-of the base, the drop and the metal fix. Use ``-through`` rather than ``-to``. The static timer times the pin
+760 ps is 900 ps less the largest share in the table below, 139.4 ps for ``core_rst_n`` of the compact
+derivative and the peak revision at SS, so one value serves both pins, every corner and every revision at
+140 GBd. Use ``-through`` rather than ``-to``. The static timer times the pin
 either way, but it warns that a pin without checks is not a valid endpoint for ``-to``. If you leave the bound
 out, the pin is reported as an unconstrained endpoint.
 
-The 150 GBd grade bounds its resets to 850 ps, one core period of that grade. Its largest share is 85.6 ps
-(``core_rst_n`` at SS), so with the grade you bound each reset to 764 ps in place of 811 ps. The grade's shares
-were read from its views by the model check after its layout (runs/grade-150.rst): ``core_rst_n`` 85.6, 60.6
-and 49.0 ps and ``fabric_rst_n`` 80.2, 53.3 and 39.5 ps at SS, TT and FF.
+The 150 GBd grade bounds its resets to 850 ps, one core period of that grade. Its largest share is 93.1 ps
+(``fabric_rst_n`` at SS), so with the grade you bound each reset to 756 ps in place of 760 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Block's share of the 900 ps
+   * - Block's share of the bound
      - SS
      - TT
      - FF
    * - ``core_rst_n``, base
-     - 88.4 ps
-     - 61.7 ps
-     - 48.6 ps
+     - 87.7 ps
+     - 60.3 ps
+     - 47.2 ps
    * - ``fabric_rst_n``, base
-     - 85.3 ps
-     - 56.7 ps
-     - 41.7 ps
+     - 72.6 ps
+     - 47.5 ps
+     - 36.1 ps
    * - ``core_rst_n``, final drop
-     - 87.9 ps
-     - 61.9 ps
-     - 49.1 ps
+     - 82.8 ps
+     - 57.0 ps
+     - 46.3 ps
    * - ``fabric_rst_n``, final drop
-     - 86.2 ps
-     - 56.6 ps
-     - 42.8 ps
+     - 71.1 ps
+     - 47.3 ps
+     - 35.1 ps
    * - ``core_rst_n``, metal fix
-     - 87.9 ps
-     - 61.9 ps
-     - 49.1 ps
+     - 100.6 ps
+     - 72.0 ps
+     - 57.0 ps
    * - ``fabric_rst_n``, metal fix
-     - 86.2 ps
-     - 56.7 ps
-     - 42.9 ps
+     - 72.4 ps
+     - 48.1 ps
+     - 38.2 ps
+   * - ``core_rst_n``, 150 GBd grade (of 850 ps)
+     - 91.7 ps
+     - 65.5 ps
+     - 52.2 ps
+   * - ``fabric_rst_n``, 150 GBd grade (of 850 ps)
+     - 93.1 ps
+     - 61.3 ps
+     - 45.4 ps
+   * - ``core_rst_n``, low-power revision
+     - 84.3 ps
+     - 59.4 ps
+     - 48.6 ps
+   * - ``fabric_rst_n``, low-power revision
+     - 78.0 ps
+     - 51.3 ps
+     - 37.2 ps
+   * - ``core_rst_n``, 256x256 derivative
+     - 89.7 ps
+     - 62.9 ps
+     - 48.9 ps
+   * - ``fabric_rst_n``, 256x256 derivative
+     - 85.9 ps
+     - 56.1 ps
+     - 42.4 ps
+   * - ``core_rst_n``, compact derivative
+     - 139.4 ps
+     - 98.5 ps
+     - 79.0 ps
+   * - ``fabric_rst_n``, compact derivative
+     - 68.6 ps
+     - 45.4 ps
+     - 34.6 ps
+   * - ``core_rst_n``, peak error power revision
+     - 139.4 ps
+     - 98.5 ps
+     - 79.0 ps
+   * - ``fabric_rst_n``, peak error power revision
+     - 69.9 ps
+     - 46.2 ps
+     - 35.6 ps
 
 Each share is the delay from the pin to the later of the two first stages, plus that flop's setup time. It
 counts from a BUFx2 driver at the pin, as the block's constraints assume, so it holds a few picoseconds that
-your own driver adds again. flow/views.tcl reports the shares in its log when it writes each functional model,
-and the figures above come from the views of release 1.1 (runs/release-1.1.rst) and, for the metal fix, from
-its views rebuilt after release 1.2 (runs/eco1.rst).
+your own driver adds again. The timing models do not carry the shares, since their reset pins have no arcs.
+flow/views.tcl reports them in the log of each functional model's session
+(build/views/REVISION/REVISION_func_CORNER.log). The figures above come from those logs of the views committed
+at commit 7497f7e, written by ``make views`` on that commit's working build.
 
 How closely the models follow the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,19 +518,16 @@ Metal fix 1
 -----------
 
 The revision ``hessian_tsa_snr_eco1`` is the drop with its first metal fix, the abort interrupt (Hessian-TSA
-interface, section Abort interrupt). It changes only M1 to M4 and V1 to V3, with eight spare cells, so a chip
-that has taped out the drop at release 1.1 keeps its other masks. Its pins, outline, SRAMs, clock tree and
-power grid are those of the drop, and its abstract has the same pins and shapes (views/README.rst).
+interface, section Abort interrupt). It is laid out anew on every layer on the drop's floorplan, with the drop's
+outline, pins, pin order, SRAM places and power grid, so its abstract is the drop's byte for byte and it takes
+the drop's place in your floorplan. All masks differ from the drop's. Time the chip with the fix's own models,
+which differ from the drop's at every port group, since the two layouts are made separately. Firmware that
+waits for an abort sets ``IRQ_ENABLE`` to 3 and reads it back: 0x1 means a part without the fix, which only the
+time-out of its own operation ends.
 
-Its timing models differ from the drop's at the AHB inputs. The new register and the new term of ``irq_done``
-lie behind the write decode, so ``haddr[5:2]``, ``hready`` and ``hwdata[13:0]`` need up to 96 ps more setup
-time at SS, against the budgets that the block's constraints give them, which the block still meets. Time
-the chip with the fix's models. Firmware that waits for an abort sets ``IRQ_ENABLE`` to 3 and reads it back:
-0x1 means a part without the fix, which only the time-out of its own operation ends.
-
-The fix takes eight of the drop's 640 spares, all in the register file's clusters 18 and 22, and
-views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv marks them as used, so flow/find_spares.py no
-longer offers them. runs/eco1.rst records the fix.
+The fix has 640 spare cells of its own placement, none taken
+(views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv). runs/eco1.rst records the metal change that made
+the fix on the drop's routed layout up to release 1.7.
 
 150 GBd speed grade
 -------------------
@@ -495,7 +537,7 @@ The revision ``hessian_tsa_snr_150`` is the metal fix's logic with its core cloc
 the drop's outline with the drop's pins, pin order, SRAM places and power grid, so its abstract is the drop's
 and it takes the drop's place in your floorplan. All masks differ from the drop's and the fix's. Time the chip
 with the grade's own models, which give a core clock latency 6 to 11 ps longer than the drop's at SS, and
-bound its resets to 764 ps as above. Your neighbours of the capture and label streams keep their 365 ps and
+bound its resets to 756 ps as above. Your neighbours of the capture and label streams keep their 365 ps and
 455 ps at the grade's period.
 
 What the speed cost, against the drop at 1.09375 GHz: 6.1% more cells at synthesis, 2.4% more standard-cell
@@ -507,12 +549,12 @@ Low-power revision
 ------------------
 
 The revision ``hessian_tsa_snr_lp`` is the metal fix's logic at 1.09375 GHz with each SRAM clocked through a
-clock gate of its own, open only in the cycles that access that bank and in test mode. Nothing at its ports
-differs from the fix. It is laid out anew on every layer in the drop's outline with the drop's pins, pin order,
-SRAM places and power grid, so its abstract is the drop's and it takes the fix's place in your floorplan. All
-masks differ from the drop's and the fix's. Time the chip with the revision's own models. Its core clock
-latency at SS is 251.2 ps in sign-off's figures (252.8 ps for the fix), and its ``lbl_valid`` setup arc at SS
-is 5.10 ps pessimistic against flat timing of the block (views/README.rst).
+clock gate of its own, open only in the cycles that access that bank and in test mode. Its ports behave as the
+fix's. It is laid out anew on every layer in the drop's outline with the drop's pins, pin order, SRAM places and
+power grid, so its abstract is the drop's and it takes the fix's place in your floorplan. All masks differ from
+the drop's and the fix's. Time the chip with the revision's own models. Its core clock latency at SS is 251.2 ps
+in sign-off's figures (252.8 ps for the fix), and its ``lbl_valid`` setup arc at SS is 5.10 ps pessimistic
+against flat timing of the block (views/README.rst). Bound its resets as under Resets.
 
 It draws 64.4 mW on the sustained workload at TT, against 117.0 mW for the fix: the 18 SRAM clock pins drop from
 53.0 mW to 0.3 mW. Sign-off still counts each SRAM at 2.0 mW, 36.0 mW in all, and the logic's 25.7 mW and the
@@ -532,8 +574,8 @@ Derivative on the 256x256 SRAM
 
 The derivative ``hessian_tsa_snr_w256`` is the low-power revision's logic with its stores in nine macros of the
 kit's ``fakeram7_256x256`` (eight sample banks and one label bank) in place of eighteen ``fakeram_256x128``, so a
-chip that builds its memories from that macro needs no second SRAM type for this block. Nothing at its ports
-differs from the low-power revision, and it keeps the drop's outline, pins, pin order and power straps: its
+chip that builds its memories from that macro needs no second SRAM type for this block. Its ports behave as the
+low-power revision's, and it keeps the drop's outline, pins, pin order and power straps: its
 abstract is the drop's and the low-power revision's byte for byte, because the abstract obstructs M1 to M7 over
 the whole block apart from the pin access. It takes the low-power revision's place in your floorplan. All masks
 differ, and the macros stand elsewhere inside the block (flow/floorplan_w256.json). Time the chip with the
@@ -541,6 +583,7 @@ derivative's own models. Its core clock latency at SS is 256.9 ps in sign-off's 
 low-power revision), and the model check found every port group of its six models within the 5 ps limit, the
 ``lbl_valid`` setup arc at SS nearest it (4.76 ps pessimistic, since the model writer times the input arcs
 with ``lbl_ready`` at 184.32 fF and that port net also drives an internal gate, as in the low-power revision).
+Bound its resets as under Resets.
 
 It draws 64.2 mW on the sustained workload at TT, against 64.4 mW for the low-power revision: the nine macros
 leak 1.16 mW where the eighteen leaked 2.32 mW, and the wider capture and write paths add about 1 mW. Each access
@@ -556,7 +599,8 @@ Compact derivative
 The compact derivative ``hessian_tsa_snr_compact`` is the 256x256 derivative's netlist in an outline 15%
 smaller, 299.808 x 187.38 um (56,178 um2 against 66,136 um2), still 1.6:1. It saves your floorplan 9,958 um2 and
 16 um of height and 25.5 um of width. Its function, ports, timing targets and power budget are the 256x256
-derivative's, and it reads the same RTL and bench.
+derivative's, and it reads the same RTL and bench. Its ``core_rst_n`` share, 139.4 ps at SS, is the largest
+of all revisions and sets the bound of 760 ps under Resets.
 
 What changes for your floorplan:
 
@@ -603,7 +647,7 @@ What you can keep:
 What you must redo:
 
 - Swap in the new GDS, netlist, timing models and parasitics, and rerun your top's timing. The core clock
-  latency at SS in sign-off's figures is 257.2 ps (257.0 ps before).
+  latency at SS in sign-off's figures is 257.2 ps (257.0 ps before). Bound its resets as under Resets.
 - Time the AHB-Lite inputs again: the read patch puts ``hready``, ``hsel``, ``htrans[1]``, ``hwrite``, ``hsize``
   and ``haddr`` on new paths to ``hrdata``, and ``hready``'s setup arc grows by up to 106 ps at SS (72 ps at TT,
   53 ps at FF). The block still meets its own 1.1 ns AHB-Lite budget, and build/views_compare/peak.txt lists

@@ -145,8 +145,10 @@ Storage
 Operations
 ----------
 
-You start an operation by a write to ``CTRL``. Only one operation runs at a time, and ``STATUS.BUSY`` is set
-from the cycle of the write until the operation has ended.
+You start an operation by a write to ``CTRL``. Only one operation runs at a time. The start takes effect at the
+``fabric_clk`` edge that ends the write's wait state, called the start's edge below, and ``STATUS.BUSY`` is set
+from that edge until the edge that sets ``STATUS.DONE``, or ``STATUS.ABORTED`` if a core reset ends the operation,
+or until a fabric reset.
 
 Capture
    The block raises ``cap_ready`` and ``lbl_ready`` and takes ``N``/2 sample beats and ``N``/2 label beats.
@@ -163,6 +165,32 @@ Analysis
 
 An operation that ends normally sets ``STATUS.DONE``. An analysis that ends normally also loads the result
 registers. The block reads stored words that a capture never wrote as they are, so run a capture first.
+
+The core takes a start at the third or fourth ``core_clk`` edge after the start's edge. When the core has
+finished an operation, ``DONE`` sets at the third or fourth ``fabric_clk`` edge after the ``core_clk`` edge that
+finished it. The latencies that follow hold for any phase relation of the two clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Latency
+   * - The start's edge of a capture
+     - ``cap_ready`` and ``lbl_ready`` rise
+     - Within 8 ``core_clk`` cycles
+   * - The edge at which the last beat of a capture transfers
+     - ``DONE`` sets
+     - Within 8 ``core_clk`` and 4 ``fabric_clk`` cycles
+   * - The start's edge of an analysis
+     - ``DONE`` sets
+     - Within ``PASS_COUNT * (PASS_LENGTH * 120 / LANES + 64)`` ``core_clk`` cycles, plus 8 ``core_clk`` and
+       4 ``fabric_clk`` cycles
+
+A start taken while the acknowledge of the previous operation is still returning (see `Where requests meet`_)
+waits for it. Its request rises at the fourth ``fabric_clk`` edge after the edge that set ``DONE`` at the latest,
+so the core takes it up to 3 ``fabric_clk`` cycles later than above, and each latency from the start's edge grows
+by that much. Its ready outputs rise within 8 ``core_clk`` and 3 ``fabric_clk`` cycles of its edge.
 
 Analysis arithmetic
 -------------------
@@ -304,7 +332,8 @@ The registers are 32 bits wide at word addresses. Fields not shown read as zero 
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] ``BUSY``, [1] ``DONE`` (write 1 to clear), [2] ``ABORTED`` (write 1 to clear), [3] ``CORE_RESET``
+     - [0] ``BUSY``, [1] ``DONE`` (write 1 to clear), [2] ``ABORTED`` (write 1 to clear), [3] ``CORE_RESET``.
+       A start leaves ``DONE`` and ``ABORTED`` as they are
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -394,9 +423,12 @@ Bus responses
 -------------
 
 The slave takes a transfer at a rising edge of ``fabric_clk`` at which ``hsel``, ``htrans[1]`` and ``hready``
-are high. A read returns its data with no wait state. A write takes one wait state, so that its response can
-depend on the written value, and takes ``hwdata`` at the end of its data phase. IDLE and BUSY transfers get a
-zero-wait OKAY response. The slave answers with a two-cycle ERROR response
+are high. A read returns its data with no wait state. It returns each register as it stood just before the edge
+that ends its address phase, or for a read held through a fabric reset, just before the edge that ends the stall.
+A write takes one wait state, so that its response can depend on the written value, and takes ``hwdata`` at the
+end of its data phase. IDLE and BUSY transfers get a zero-wait OKAY response. ``hreadyout`` is high and ``hresp``
+low whenever no transfer to the block is in its data phase, outside a fabric reset. The slave answers with a
+two-cycle ERROR response
 (``hresp`` high, ``hreadyout`` low in the first cycle and high in the second), and the access has no effect,
 in these cases:
 
@@ -408,31 +440,49 @@ in these cases:
    * - Any
      - ``hsize`` is not 2 (word) or ``haddr[1:0]`` is not zero
    * - Write to 0x014 to 0x034
-     - ``STATUS.BUSY`` is set, or the value is outside the field's range (``PATTERN_BLOCKS`` 0 or above 64,
-       ``PASS_COUNT`` 0 or above 16, ``PASS_LENGTH`` below 1,024 or above 8,192)
+     - ``STATUS.BUSY`` is set, or the field's bits are outside its range (bits above the field are ignored):
+       ``PATTERN_BLOCKS`` 0 or above 64, ``PASS_COUNT`` 0 or above 16, ``PASS_LENGTH`` below 1,024 or above 8,192
    * - Write to ``CTRL`` with a bit set
      - ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` is set, both bits are set, or ``ANALYZE`` is set while
        ``LABEL_OFFSET`` >= ``N``
 
-A write to ``CTRL`` with neither bit set does nothing and answers OKAY. Writes to read-only registers are
-ignored with OKAY. ``STATUS`` and ``IRQ_ENABLE`` are the only registers that a write can change while ``BUSY``
-is set.
+A transfer with a wrong ``hsize`` or ``haddr[1:0]`` gets the ERROR response at once. A write refused for its
+value or for the block's state gets it after its wait state, and the state is that of ``STATUS`` just before the
+edge that ends the wait state. A write to ``CTRL`` with neither bit set does nothing and answers OKAY. Writes to
+read-only registers are ignored with OKAY. ``STATUS`` and ``IRQ_ENABLE`` are the only registers that a write can
+change while ``BUSY`` is set.
 
 Where requests meet
 -------------------
 
-A write that starts an operation sets ``BUSY`` in the same cycle, and the configuration registers then
-refuse writes until the operation ends. The core copies the configuration when it sees the request, so an
-operation never sees a mix of old and new values. Writing 1 to ``DONE`` in the cycle in which an operation
-ends leaves ``DONE`` set, because the set wins over the clear. The same holds for ``ABORTED``. A read of the
-result registers in the cycle in which an analysis ends returns either the old or the new values of each
-register, not necessarily of the same analysis across registers. Read them after ``DONE``.
+A write that starts an operation sets ``BUSY`` at the edge that ends its wait state, and the configuration
+registers then refuse writes while ``BUSY`` is set. The core copies the configuration when it takes the start, so
+an operation never sees a mix of old and new values.
+
+``BUSY`` clears at the edge that sets ``DONE``. A start or configuration write whose wait state ends at that edge
+is refused with ERROR, because ``BUSY`` is still set just before it. From the next edge on, a start is taken with
+OKAY, even while the core's acknowledge of the finished operation is still returning through the synchronizer.
+``BUSY`` then sets and the configuration registers refuse writes as usual, and the request to the core rises at
+the first ``fabric_clk`` edge at which the synchronized acknowledge is low, so the core sees the request low
+between operations. The latency that this adds is given under `Operations`_.
+
+A core reset sets ``ABORTED`` only while ``BUSY`` is set, that is for an operation that runs or a start that waits
+for its request. If ``CORE_RESET`` sets before the edge that would set ``DONE``, the operation is aborted even
+when the core has finished it, and the result registers keep their values. A core reset whose ``CORE_RESET`` sets
+at or after the edge that sets ``DONE`` aborts nothing, unless a start has been taken since that edge.
+
+Writing 1 to ``DONE`` in the cycle in which an operation ends leaves ``DONE`` set, because the set wins over the
+clear. The same holds for ``ABORTED``. A read of the result registers in the cycle in which an analysis ends
+returns either the old or the new values of each register, not necessarily of the same analysis across
+registers. Read them after ``DONE``.
 
 Resets
 ------
 
 Both resets are active low and may assert at any time. Each is synchronized into its own domain, at both
-assertion and release, and into the other domain.
+assertion and release, and into the other domain. A pin that changes less than the block's own share of the reset
+bound (Hessian-TSA integration notes, section Resets) before a clock edge may be taken one edge later, and the edge
+counts below include that edge.
 
 .. list-table::
    :header-rows: 1
@@ -440,19 +490,23 @@ assertion and release, and into the other domain.
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - Stops any capture or analysis. ``cap_ready`` and ``lbl_ready`` fall from a register at the third
-       ``core_clk`` edge after the pin falls at the latest. A beat that transfers before that is taken, and the
-       core logic resets one cycle after the ready outputs fall. In the fabric domain ``STATUS.CORE_RESET``
-       sets within three ``fabric_clk`` edges. A running operation then ends, ``BUSY`` clears and ``ABORTED``
-       sets. Configuration and results survive. Starts are refused with ERROR until ``CORE_RESET`` clears,
-       two to three ``fabric_clk`` edges after the core domain has left reset
+     - Stops any capture or analysis. ``cap_ready`` and ``lbl_ready`` fall from a register at the third or
+       fourth ``core_clk`` edge after the pin falls. A beat that transfers before that is taken, and the core
+       logic resets one cycle after the ready outputs fall. In the fabric domain ``STATUS.CORE_RESET`` sets at
+       the second or third ``fabric_clk`` edge after the pin falls. At the next ``fabric_clk`` edge ``BUSY``
+       clears, and if it was set, ``ABORTED`` sets. This ends a running operation or a start that waits for its
+       request. Configuration and results survive. Starts are refused with ERROR until ``CORE_RESET`` clears,
+       at the second or third ``fabric_clk`` edge after the pin rises
    * - ``fabric_rst_n`` alone
-     - Every register returns to its reset value, and ``irq_done`` falls. The core sees the reset within
-       three ``core_clk`` edges, stops any operation and returns to idle with both ready outputs low. A
-       transfer whose address phase arrives while the fabric logic is in reset, including the first cycle
-       after ``fabric_rst_n`` rises, is taken and held with ``hreadyout`` low until the logic has left reset,
-       and then completes normally. A write whose data phase is under way when ``fabric_rst_n`` falls may or
-       may not take effect, since the logic sees the reset two edges later
+     - Every register returns to its reset value at the third or fourth ``fabric_clk`` edge after the pin
+       falls, and ``irq_done`` falls at that edge. The core sees the reset at the second or third ``core_clk``
+       edge after the pin falls, stops any operation and returns to idle. Both ready outputs are low from the
+       fourth or fifth ``core_clk`` edge after the pin falls. A sample beat that transfers before they fall is
+       stored, and so is every group of eight label beats completed by then. A transfer whose address phase
+       arrives while the fabric logic is in reset, including the first cycle after ``fabric_rst_n`` rises, is
+       taken and held with ``hreadyout`` low until the logic has left reset, and then completes normally. A
+       write whose data phase is under way when ``fabric_rst_n`` falls may or may not take effect, since the
+       logic sees the reset two or three edges later
    * - Both
      - Every register returns to its reset value
 
@@ -570,9 +624,10 @@ exactly the cycles in which one of the two terms holds, and it changes at the ed
 enable, never a cycle later. A write changes a register at the edge that ends its wait state, at which
 ``hreadyout`` rises, one edge before its data phase ends. In particular:
 
-- **Abort.** When ``core_rst_n`` stops a running operation, ``ABORTED`` sets at the ``fabric_clk`` edge that
-  clears ``BUSY``, one edge after ``STATUS.CORE_RESET`` sets. With ``ABORT`` enabled, ``irq_done`` rises at
-  that same edge. A core reset while ``BUSY`` is clear aborts nothing and leaves ``irq_done`` as it is.
+- **Abort.** When ``core_rst_n`` stops a running operation or a start that waits for its request, ``ABORTED``
+  sets at the ``fabric_clk`` edge that clears ``BUSY``, one edge after ``STATUS.CORE_RESET`` sets. With
+  ``ABORT`` enabled, ``irq_done`` rises at that same edge. A core reset while ``BUSY`` is clear aborts nothing
+  and leaves ``irq_done`` as it is.
 - **Clear.** A write of 1 to ``STATUS.ABORTED`` clears the flag at the edge that ends the write's wait state,
   and ``irq_done`` falls at that edge unless ``DONE`` and ``IRQ_ENABLE.DONE`` are both set.
 - **Enable.** A write to ``IRQ_ENABLE`` takes effect at the edge that ends its wait state, including while
@@ -587,11 +642,11 @@ enable, never a cycle later. A write changes a register at the edge that ends it
 - **Abort while DONE is set.** An abort does not clear ``DONE`` from an earlier operation. Both flags are then
   set, and ``irq_done`` stays high until every enabled flag is cleared or disabled.
 - **Resets.** ``fabric_rst_n`` clears ``IRQ_ENABLE`` (both bits), ``DONE`` and ``ABORTED``, and ``irq_done``
-  falls within three ``fabric_clk`` edges of the pin's fall, as in the base revision. ``core_rst_n`` leaves
-  ``IRQ_ENABLE`` as it is.
+  falls at the third or fourth ``fabric_clk`` edge after the pin falls, as in the base revision. ``core_rst_n``
+  leaves ``IRQ_ENABLE`` as it is.
 
-The fix adds one register bit and no port. Its register is a spare flip-flop, connected in metal and placed on
-the fabric scan chain (Hessian-TSA plan, section Metal fix 1).
+The fix adds one register bit and no port. Its register is on the fabric scan chain (Hessian-TSA plan, section
+Metal fix 1).
 
 150 GBd speed grade
 -------------------

@@ -152,9 +152,12 @@ reset, so an access in the first cycle after reset is not lost even when another
 
 Requests cross as a level request and acknowledge. Configuration crosses as held data qualified by the
 synchronized request, and results as held data qualified by the synchronized acknowledge. The register file
-sets its busy flag with the request and refuses configuration writes while it is set. A core reset seen in the
-fabric domain clears busy and records the abort, so a start written during a core reset can never leave the
-block busy.
+sets its busy flag when it takes a start and refuses configuration writes while it is set. The operation ends,
+and busy clears, at the fabric edge that sees the acknowledge, which also sets ``DONE`` and drops the request,
+and after an analysis loads the results. A start taken before that acknowledge has fallen back through its synchronizer sets busy at
+once but raises the request only once it has, so the core always sees the request low between two operations.
+A core reset seen in the fabric domain clears busy and the request, and records an abort if busy was set, so a
+start written during a core reset can never leave the block busy.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +344,8 @@ It cannot reach:
 - A gated clock. The spare flops sit on the ungated roots, so a register behind a clock gate must be rebuilt
   with a recirculating mux.
 - A taken spare flop on a scan chain far from it. Near a chain link, the link can be cut in metal and the flop
-  put into it, with its scan enable from a nearby branch of the ``scan_en`` tree, as metal fix 1 does.
+  put into it, with its scan enable from a nearby branch of the ``scan_en`` tree (eco/insert_chain_flop.py
+  writes the new chain description).
 
 flow/spare_map.py writes the map of each revision's spares from its routed layout (instance, kind, cell,
 origin, nearest unit and whether a change has used it), which views/ holds. For a fix, flow/find_spares.py lists
@@ -364,7 +368,7 @@ own 48-bit sums. The fabric loads the eight figures with the base results on the
 Synthesis counts 6.2% more cells than for the base.
 
 The drop is kept as the patch eco/snr_rtl.patch (and eco/snr_bench.patch for its bench), which make applies
-to copies of the frozen RTL and testbench in build/snr. The model computes the per-tributary figures in every
+to copies of the base RTL and testbench in build/snr. The model computes the per-tributary figures in every
 case, and only the drop's bench reads them. The drop's layout starts from the base's grid database:
 eco/export_floorplan.tcl writes it without its standard cells and signal nets, and eco/floorplan.tcl reads
 that into the drop's netlist, which takes the outline, rows, tracks, pins, the SRAMs with their halos and
@@ -376,69 +380,17 @@ Metal fix 1
 -----------
 
 The first metal fix, ``hessian_tsa_snr_eco1``, adds the abort interrupt (Hessian-TSA interface, section Abort
-interrupt) to the final drop's layout at release 1.1 with eight spares and new wiring on M1 to M4 alone. Its
-RTL is eco/eco1_rtl.patch on the drop's RTL. Resynthesized, the fix differs from the drop in three places of
-tsa_regs: a new register ``irq_abort_enable`` with its write and synchronous reset, the abort term of
-``irq_done``'s next state, and bit 1 of the ``IRQ_ENABLE`` read. The patch builds each from nets of the drop's
-routed netlist, as eco/eco1_connect.tcl lists them:
+interrupt) to the final drop. Its RTL is eco/eco1_rtl.patch on the drop's RTL, which differs from the drop in
+three places of tsa_regs: a new register ``irq_abort_enable`` with its write and synchronous reset, the abort
+term of ``irq_done``'s next state, and bit 1 of the ``IRQ_ENABLE`` read. The fix is synthesized at the released
+core period and laid out anew on the drop's floorplan database through the base's stage scripts, as the drop is
+(``make eco1``). Its outline, pins, pin order, SRAMs with their halos and power grid are therefore the drop's,
+and it has 640 spare cells of its own placement, none taken.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Spare (cluster, unit)
-     - Inputs, from the drop's nets
-   * - Next state of the abort enable, inverted
-     - AO22 spare_22_ao22_0 (22, register file)
-     - not writing ``IRQ_ENABLE`` (_052402_) with the flop's QN, writing (_052403_) with ``!hwdata[1]``
-       (_020332_, after the port's hold and input buffers)
-   * - Synchronous reset
-     - NOR2 spare_22_nor2_0 (22)
-     - the AO22 and the synchronized fabric reset (net4967, a local buffer of it)
-   * - Register ``irq_abort_enable``
-     - SDFHx1 spare_22_flop_0 (22), on ``clknet_leaf_4_fabric_clk`` since the tree was built
-     - D from the NOR2, SE from ``scan_en``'s branch net3306, SI from ``irq_enable``'s QN
-   * - ``irq_done``'s next state
-     - AO22 spare_22_ao22_1 (22)
-     - the old term (``irq_enable``'s next state _052693_ and ``done``'s _052780_) with ``aborted``'s next
-       state (net7618, after its hold buffer) and the abort enable's next state. The AND gate _091315_ that
-       drove ``irq_done`` takes the AO22 on both inputs, so its M5 wire to the flop stays
-   * - Word 4 selected
-     - NOR2 spare_18_nor2_0 (18, register file)
-     - ``!addr[4]`` (_032631_) and ``addr[2] | addr[3]`` (_032650_) of the read address
-   * - Word 4 with the enable set
-     - NOR2 spare_18_nor2_1 (18)
-     - ``addr[5] | addr[6]`` (_045741_) and the flop's QN
-   * - Bit 1 of words 5 to 7, inverted
-     - INV spare_18_inv_0 (18)
-     - _045757_, the read multiplexer's term for bit 1 of words 5 to 7
-   * - Bit 1 of words 4 to 7
-     - AOI22 spare_18_aoi22_0 (18)
-     - the two NOR2 gates and the inverter, into the OA211 _090419_ in place of _045757_
-
-Each taken spare lies 10 to 16 um from the nearest cell that it connects to, along the rows and columns. Every
-tapped net had its wires on M1 to M4 only, so that rerouting it leaves the upper masks alone, and nets that
-reach M5 were not tapped (``hwdata[1]``'s input net and the fabric reset's trunk among them). No cell is added,
-moved, resized or removed, and no hold or slew repair was needed on the new nets.
-
-The new register is put on the fabric chain between ``irq_enable`` and ``busy``, which lie 11 um from it:
-``irq_enable``'s QN drives its SI, and its QN drives ``busy``'s SI. The fabric chain grows from 756 to 757
-flops and its output becomes inverted. eco/insert_chain_flop.py writes the fix's chain description, and the
-scan shift of the routed netlist passes on it.
-
-The ECO stage runs on the drop's routed database as the flow rebuilds it. eco/eco1_connect.tcl moves the pins
-(the spares and their tie nets lose the dont_touch that held them) and takes the wires off the 26 nets whose
-pins changed. eco/eco1_route.tcl reads the patched DEF, turns every other net's wiring into special wiring of
-the same net, which the router neither reroutes nor moves, and routes the 26 nets on M2 to M4, with M1 for pin
-access. eco/splice_routes.py puts their routes into the patched DEF, and the base's final stage writes the
-views. The masks that change are M1 to M4 and V1 to V3, and those of M5 to M9 and V4 to V8 are reused.
-Sign-off's frozen check keeps the base layers, the clock tree, the ports, pins, pin order and outline and the
-wiring on M5 to M9 and V4 to V8 against the drop's routed layout.
-
-The new paths are timed by eco/eco1_paths.tcl on extracted routes. Their worst setup slack at SS is 69.1 ps in
-functional mode and 79.3 ps in shift mode, both on the 900 ps bound from ``test_mode`` through the reset
-bypass to ``irq_done``, and the worst hold slack at FF is 39.3 ps, on the paths that leave the new register (run
-of eco1_paths on commit 13a607a's layout, which later commits leave unchanged).
+The scripts of the metal change that made the fix on the drop's routed layout with eight spare cells
+(eco/eco1_connect.tcl, eco/eco1_route.tcl, eco/eco1_load.tcl, eco/splice_routes.py, eco/insert_chain_flop.py,
+eco/eco1_paths.tcl and eco/eco1_picture.py) name the nets of that layout's netlist. They are outside the build
+and run at commit a001870 (runs/eco1.rst).
 
 
 150 GBd speed grade
@@ -446,7 +398,7 @@ of eco1_paths on commit 13a607a's layout, which later commits leave unchanged).
 
 The DSP's 150 GBd part runs the analyzer's core clock at 1/128 of its symbol rate, 1.171875 GHz, so the speed
 grade ``hessian_tsa_snr_150`` has a core period of 853.33 ps, 61 ps less than the drop's. Its RTL is the metal
-fix's: make applies eco/snr_rtl.patch and eco/eco1_rtl.patch to copies of the frozen RTL, and synthesis reads
+fix's: make applies eco/snr_rtl.patch and eco/eco1_rtl.patch to copies of the base RTL, and synthesis reads
 that copy, so the grade has the abort interrupt. Everything seen at the ports is the fix's (Hessian-TSA
 interface, section 150 GBd speed grade). The grade is laid out anew on every layer, but its floorplan stage
 reads the same floorplan database as the drop (eco/floorplan.tcl): the base's outline, rows, tracks, pins and
@@ -624,7 +576,7 @@ Low-power revision
 
 The 140 GBd product takes a low-power revision of the final drop, ``hessian_tsa_snr_lp``, in place of the
 metal fix. Its function is the fix's: make applies eco/snr_rtl.patch, eco/eco1_rtl.patch and then the power
-patch eco/lp_rtl.patch to copies of the frozen RTL, and nothing seen at the ports changes. The core period stays
+patch eco/lp_rtl.patch to copies of the base RTL, and nothing seen at the ports changes. The core period stays
 914.28 ps, and every target of the fix stands, with one more from the specification: at most 75 mW on the
 sustained workload at TT. The revision is laid out anew on every layer, on the drop's floorplan database
 (eco/floorplan.tcl, as for the 150 GBd grade): the base's outline, rows, tracks, pins and pin order, SRAM places,
