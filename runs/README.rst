@@ -281,3 +281,20 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      -
      - 0
      - 63.80% (peak)
+   * - busy-repair.rst, the fix's first new layout, --record on the working build
+     - sign-off, FAIL (electrical: 2 drivers over 320 ps of slew at SS)
+     - +48.6
+     - 0
+     - +4.8 (FF)
+     -
+     - 0
+     - 53.43%
+   * - busy-repair.rst, all eight revisions laid out again with the repaired start handshake, --record on the
+       working build
+     - sign-off, PASS all eight
+     - +25.9 (drop), +26.0 (grade at 853.33 ps)
+     - 0
+     - +4.8 (FF, the fix's shift mode)
+     -
+     - 0
+     - 63.92% (peak)

@@ -1,6 +1,10 @@
 Metal fix 1: abort interrupt
 ============================
 
+This record covers the fix as it was made up to release 1.7. Since the start handshake repair the fix is laid
+out anew on the drop's floorplan database, and the scripts of this metal change run at commit a001870 only
+(runs/busy-repair.rst).
+
 The fix ``hessian_tsa_snr_eco1`` lets an operation that ``core_rst_n`` aborts raise ``irq_done``, through the
 new enable ``IRQ_ENABLE.ABORT`` (Hessian-TSA interface, section Abort interrupt). It is made on the final drop's
 routed layout at release 1.1 with eight spare cells and new wiring on M1 to M4 and V1 to V3, so the masks of
