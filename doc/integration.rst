@@ -114,8 +114,9 @@ the layer's direction. The capture pins on the west edge are 0.192 um apart, and
 
 The integration trial (runs/integration-trial.rst) placed each revision's abstract in a test die 103.68 um
 larger on each side, routed a net to each of the 257 signal pins and joined a top grid to the 30 supply
-straps. The base and the drop routed with 0 violations and no unrouted net, and each supply was in one piece.
-The metal fix's abstract passed the same trial after release 1.2 (runs/eco1.rst). ``make integration-trial``
+straps. In the record run (runs/busy-repair.rst) the abstracts of all eight revisions routed with 0 violations and
+no unrouted net, each supply was in one piece, and every block strap was joined (30 of 30, and 28 of 28 for the
+compact derivative and the peak revision; build/integration/REVISION/trial.txt). ``make integration-trial``
 repeats it for every revision.
 
 Clocks and resets
@@ -154,7 +155,7 @@ Hand-off views
 
 ``make views`` writes the views of every revision under build/views/REVISION/, where REVISION is
 ``hessian_tsa`` for the base, ``hessian_tsa_snr`` for the final RTL drop and ``hessian_tsa_snr_eco1`` for its
-metal fix. The cell is named ``hessian_tsa`` in each, and the abstracts have the same pins and obstructions,
+metal fix. The cell is named ``hessian_tsa`` in each, and the three abstracts are the same file byte for byte,
 so you can swap one revision for another without touching the floorplan. The abstract, the timing models and
 the spare map of these three are also committed in views/, and sign-off compares them with the rebuilt ones.
 The 150 GBd speed grade (``hessian_tsa_snr_150``) has its views in build/views/hessian_tsa_snr_150/ and
@@ -205,8 +206,9 @@ when you time the functional mode and the shift model (REVISION_shift_*.lib) whe
 one corner in each session. Each model was written in a session with only its own corner loaded, from that
 mode's constraints without a driving cell on the clock ports, so the clock arcs start at the pin. The models
 carry their own corner's delays. For example, the clock-to-output of ``cap_ready`` at the smallest slew and load
-is 500 ps at SS, 370 ps at TT and 298 ps at FF in the base revision. Path exceptions on internal paths are left
-out, and the bounds on the crossings between the two clocks lie inside the block.
+is 546 ps at SS, 406 ps at TT and 327 ps at FF in the base revision (views/hessian_tsa/hessian_tsa_func_*.lib).
+Path exceptions on internal paths are left out, and the bounds on the crossings between the two clocks lie
+inside the block.
 
 Clocks
 ~~~~~~
@@ -228,13 +230,14 @@ Clocks
      - 7
 
 The two clocks have no phase relation, and every port is timed against one of them only. The arcs include the
-block's clock tree, so the inputs carry hold times of up to about 130 ps at the clock pin (SS, sharp slew).
+block's clock tree, so the inputs carry hold times of up to 174 ps at the clock pin (SS, sharp clock slew, in the
+256x256 derivative's functional model).
 Your tree must deliver each clock to the block pin with the insertion delay that your side of the port budgets
 assumes, knowing the latency inside the block. The models give that latency as the clock tree path from the pin to the
 block's registers. The table lists it for a rising edge with a sharp input slew, without derate, as the model
-check of the release 1.1 layouts measured it (runs/release-1.1.rst). The functional and shift models give the
-same values. The metal fix's models give the drop's values, as the model check after release 1.2 found
-(runs/eco1.rst).
+check of the record run (runs/busy-repair.rst) measured it (build/model_check/table.txt). The functional and shift
+models give the same values, and so does the routed block timed flat. The values differ from revision to
+revision, so time the chip with the revision that it carries.
 
 .. list-table::
    :header-rows: 1
@@ -244,29 +247,69 @@ same values. The metal fix's models give the drop's values, as the model check a
      - TT
      - FF
    * - ``core_clk``, base
-     - 207 to 254 ps
-     - 158 to 193 ps
-     - 130 to 159 ps
+     - 215.3 to 263.0 ps
+     - 165.5 to 203.2 ps
+     - 138.1 to 171.9 ps
    * - ``fabric_clk``, base
-     - 106 to 116 ps
-     - 79 to 86 ps
-     - 64 to 70 ps
+     - 103.1 to 114.9 ps
+     - 77.3 to 85.9 ps
+     - 62.8 to 69.9 ps
    * - ``core_clk``, final drop
-     - 217 to 263 ps
-     - 166 to 203 ps
-     - 138 to 169 ps
+     - 212.0 to 257.0 ps
+     - 163.7 to 197.1 ps
+     - 134.3 to 163.2 ps
    * - ``fabric_clk``, final drop
-     - 120 to 133 ps
-     - 90 to 101 ps
-     - 73 to 83 ps
+     - 122.0 to 135.2 ps
+     - 91.0 to 102.1 ps
+     - 74.1 to 84.2 ps
+   * - ``core_clk``, metal fix
+     - 211.6 to 257.4 ps
+     - 162.1 to 195.6 ps
+     - 134.1 to 161.9 ps
+   * - ``fabric_clk``, metal fix
+     - 120.2 to 133.5 ps
+     - 90.0 to 102.0 ps
+     - 73.4 to 84.3 ps
    * - ``core_clk``, 150 GBd grade
-     - 228 to 269 ps
-     - 175 to 205 ps
-     - 144 to 169 ps
+     - 204.4 to 246.6 ps
+     - 155.2 to 188.3 ps
+     - 126.2 to 155.2 ps
    * - ``fabric_clk``, 150 GBd grade
-     - 125 to 137 ps
-     - 93 to 104 ps
-     - 75 to 85 ps
+     - 119.3 to 133.8 ps
+     - 88.9 to 101.8 ps
+     - 72.4 to 84.2 ps
+   * - ``core_clk``, low-power revision
+     - 232.0 to 275.8 ps
+     - 176.2 to 212.6 ps
+     - 144.0 to 177.0 ps
+   * - ``fabric_clk``, low-power revision
+     - 121.3 to 134.9 ps
+     - 90.5 to 103.0 ps
+     - 73.6 to 85.7 ps
+   * - ``core_clk``, 256x256 derivative
+     - 226.6 to 268.0 ps
+     - 174.3 to 205.8 ps
+     - 142.8 to 170.4 ps
+   * - ``fabric_clk``, 256x256 derivative
+     - 121.9 to 135.0 ps
+     - 90.8 to 102.4 ps
+     - 73.8 to 84.0 ps
+   * - ``core_clk``, compact derivative
+     - 228.6 to 274.0 ps
+     - 174.8 to 206.7 ps
+     - 144.9 to 169.0 ps
+   * - ``fabric_clk``, compact derivative
+     - 123.1 to 137.8 ps
+     - 91.7 to 104.5 ps
+     - 74.5 to 85.7 ps
+   * - ``core_clk``, peak error power revision
+     - 224.8 to 274.0 ps
+     - 172.3 to 206.7 ps
+     - 143.4 to 169.0 ps
+   * - ``fabric_clk``, peak error power revision
+     - 114.9 to 144.0 ps
+     - 84.2 to 106.8 ps
+     - 67.2 to 86.5 ps
 
 Derate for on-chip variation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,10 +485,17 @@ How closely the models follow the block
 the block and its ports, with the block's clocks, uncertainties, port budgets, drivers, loads and case analysis
 and a 5% cell and net derate, and times the routed block flat at the same corner under the same constraints.
 It fails where the worst setup or hold slack of a port group, a reset's share or a clock's latency differs by
-more than 5 ps. On the release 1.1 layouts all 276 comparisons agreed within 2.7 ps, the largest being the AHB
-inputs' setup, on which the model is the more pessimistic (1.6 ps in the base at TT, 2.7 ps in the drop at
-SS). The clock latencies agreed exactly. After release 1.2 the fix's 138 comparisons agreed within 0.48 ps,
-and its clock latencies exactly (runs/eco1.rst).
+more than 5 ps, unless the row is listed with its cause (tests/model_check/listed_misses.txt). In the record run
+(runs/busy-repair.rst), 1,100 of the 1,104 comparisons of the 48 models agreed within 5 ps, and the clock latencies
+agreed exactly (build/model_check/table.txt). No model is more than 0.45 ps optimistic anywhere.
+
+The four listed misses are the ``lbl_valid`` setup arc at SS of the drop and the fix, in both modes, where the
+model is 6.73 ps (drop) and 5.18 ps (fix) more pessimistic than the flat block. In both layouts the
+``lbl_ready`` port net also drives the AND gate of ``lbl_valid`` and ``lbl_ready``, and the model writer times
+the input arcs with ``lbl_ready`` at the last load of its output tables (184.32 fF), which slows every
+``lbl_valid`` path. The model errs on the safe side, so you can use it as it is. The next largest differences
+are the same arc in the 150 GBd grade (4.38 ps), the compact derivative and the peak revision (4.22 ps each),
+and the AHB inputs' setup in the low-power revision (3.35 ps), all at SS and all pessimistic.
 
 Spare cells
 -----------
@@ -458,11 +508,53 @@ wiring, so its abstract and pins stay as they are and only its timing models and
 Power and IR drop
 -----------------
 
-The static IR drop limit of 3% per rail is shared between the block and the chip. The block's own drop,
-from its M9 straps to its cells, is 1.17% for the base and 1.29% for the drop on the sustained workload, both
-on VDD (runs/spares.rst, release 1.1). Your grid must therefore hold the drop from the bumps to the block's M9
-straps within 1.7% on VDD and on VSS. The block draws 117.4 mW on the sustained workload at TT, of which
-91.3 mW is the 18 SRAMs.
+The static IR drop limit of 3% per rail is shared between the block and the chip. The table gives the block's
+own drop, from its M9 straps to its cells, and its power on the sustained workload at TT, as sign-off's power
+and ir checks found them in the record run (runs/busy-repair.rst) (report.json in build/signoff/full, snr, eco1,
+g150, lp, w256, compact and peak, in the order of the table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Power
+     - Of it, the SRAM macro group
+     - Static IR drop, VDD and VSS
+   * - Base
+     - 117.3 mW
+     - 91.3 mW
+     - 1.10%, 0.73%
+   * - Final drop
+     - 117.5 mW
+     - 91.3 mW
+     - 1.28%, 0.73%
+   * - Metal fix 1
+     - 117.8 mW
+     - 91.3 mW
+     - 1.21%, 0.80%
+   * - 150 GBd grade
+     - 123.5 mW
+     - 95.0 mW
+     - 1.43%, 1.06%
+   * - Low-power revision
+     - 64.2 mW
+     - 38.6 mW
+     - 0.85%, 0.80%
+   * - 256x256 derivative
+     - 64.0 mW
+     - 37.5 mW
+     - 0.81%, 0.77%
+   * - Compact derivative
+     - 64.6 mW
+     - 37.5 mW
+     - 0.88%, 0.83%
+   * - Peak error power revision
+     - 64.9 mW
+     - 37.5 mW
+     - 0.88%, 0.83%
+
+Your grid must therefore hold the drop from the bumps to the block's M9 straps within 1.7% on VDD and on VSS,
+which serves every revision at 140 GBd, and within 1.5% with the 150 GBd grade.
 
 Figures that rest on the SRAM view
 ----------------------------------
@@ -478,8 +570,10 @@ What the final drop cost
 
 The final RTL drop adds the per-tributary power figures (Hessian-TSA interface, section Final RTL drop) in the
 same outline, pins, SRAM placement and power grid, which flow/compare_layouts.py and sign-off's frozen check
-confirm. runs/drop-snr.rst records the change at release 1.0, and runs/spares.rst both revisions with their
-spare cells at release 1.1. The figures of release 1.1 are:
+confirm. The figures come from the record run (runs/busy-repair.rst): sign-off's figures and checks
+(build/signoff/full/report.json and build/signoff/snr/report.json), and the placed utilization from
+flow/check_floorplan.py on the stitched placement in the same run. The global route row is that of the release
+1.1 layouts (runs/spares.rst), since no report of the record run gives it.
 
 .. list-table::
    :header-rows: 1
@@ -488,31 +582,33 @@ spare cells at release 1.1. The figures of release 1.1 are:
      - Base
      - Drop
    * - Cells at synthesis
-     - 46,404
-     - 49,286 (+6.2%)
+     - 45,674
+     - 49,423 (+8.2%)
    * - Standard-cell area, routed, with the spares
-     - 8,494 um2
-     - 9,040 um2 (+6.4%)
+     - 8,420 um2
+     - 9,073 um2 (+7.8%)
    * - Utilization, cells and SRAMs over the core, placed and routed
-     - 52.03%, 52.56%
-     - 52.89%, 53.40%
+     - 51.96%, 52.44%
+     - 52.95%, 53.45%
    * - Setup slack at SS, func and shift (TNS 0 in both)
-     - +36.7 ps, +436.6 ps
-     - +21.7 ps, +380.2 ps
+     - +52.6 ps, +395.3 ps
+     - +25.9 ps, +389.5 ps
    * - Hold slack at FF, func and shift
-     - +5.9 ps, +5.9 ps
-     - +8.5 ps, +8.5 ps
+     - +9.2 ps, +9.2 ps
+     - +8.1 ps, +8.1 ps
    * - Global route overflow and usage
      - 0, 10.70%
      - 0, 10.92%
-   * - Power, static IR drop
-     - 117.4 mW, 1.17%
-     - 117.0 mW, 1.29%
+   * - Power on the workload at TT, static IR drop on VDD
+     - 117.3 mW, 1.10%
+     - 117.5 mW, 1.28%
 
 The drop's accumulators are split into 24-bit halves with a registered carry, so its new paths stay off the
-block's worst, which lies in the power unit's base accumulators (base) and in the phase rotator (drop), both
-in logic that the drop did not change. Utilization landed at 53.4% routed, inside the 52 to 55% of its
-sign-off goal and below the 55% of the requirements' sizing, because the SRAMs are most of the counted area.
+block's worst. The worst setup path at SS lies in the phase rotator in the base (``real_cosine[0][4]`` to
+``real_cosine_product[31]``) and in lane 0's multiplier in the drop (``lane_sample[2]`` to
+``imag_real_low[19]``), both in logic that the drop did not change. Utilization is 53.45% routed, inside the
+52 to 55% of the drop's sign-off goal and below the 55% of the requirements' sizing, because the SRAMs are most
+of the counted area.
 
 Metal fix 1
 -----------
@@ -525,9 +621,35 @@ which differ from the drop's at every port group, since the two layouts are made
 waits for an abort sets ``IRQ_ENABLE`` to 3 and reads it back: 0x1 means a part without the fix, which only the
 time-out of its own operation ends.
 
-The fix has 640 spare cells of its own placement, none taken
-(views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv). runs/eco1.rst records the metal change that made
-the fix on the drop's routed layout up to release 1.7.
+The figures below come from the record run (runs/busy-repair.rst) (build/signoff/snr/report.json and
+build/signoff/eco1/report.json).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Drop
+     - Metal fix 1
+   * - Setup slack at SS, func and shift
+     - +25.9 ps, +389.5 ps
+     - +48.6 ps, +371.6 ps
+   * - Hold slack at FF, func and shift
+     - +8.1 ps, +8.1 ps
+     - +5.9 ps, +4.8 ps
+   * - Core clock latency and skew at SS, sign-off's figures
+     - 246.2 ps, 31.0 ps
+     - 245.5 ps, 33.7 ps
+   * - Utilization routed, cells and SRAMs over the core
+     - 53.45%
+     - 53.43%
+   * - Sign-off verdict in the record run
+     - PASS
+     - PASS
+
+Its routed stage ends with an electrical ECO (flow/electrical_eco.tcl), which gave 14 buffers on long nets a
+stronger cell so that no output exceeds 300 ps of slew at SS. Its spare map lists the 640 spare
+cells and 128 tie cells of its own placement, all of them free
+(views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv).
 
 150 GBd speed grade
 -------------------
@@ -536,14 +658,16 @@ The revision ``hessian_tsa_snr_150`` is the metal fix's logic with its core cloc
 150 GBd part (Hessian-TSA interface, section 150 GBd speed grade). It is laid out anew on every layer, but in
 the drop's outline with the drop's pins, pin order, SRAM places and power grid, so its abstract is the drop's
 and it takes the drop's place in your floorplan. All masks differ from the drop's and the fix's. Time the chip
-with the grade's own models, which give a core clock latency 6 to 11 ps longer than the drop's at SS, and
-bound its resets to 756 ps as above. Your neighbours of the capture and label streams keep their 365 ps and
-455 ps at the grade's period.
+with the grade's own models, which give a core clock latency 8 to 10 ps shorter than the drop's at SS (see
+Clocks), and bound its resets to 756 ps as above. Your neighbours of the capture and label streams keep their
+365 ps and 455 ps at the grade's period.
 
-What the speed cost, against the drop at 1.09375 GHz: 6.1% more cells at synthesis, 2.4% more standard-cell
-area, 0.33 points of routed utilization (53.73%), 3.8% more wire and 123.7 mW at TT on the sustained workload
-(117.0 mW for the drop), with SLVT on 9.5% of the cells (5.9%). Its static IR drop is 1.17% on VDD. The setup
-margin at SS is 27.4 ps and the hold margin at FF 8.5 ps. runs/grade-150.rst records the grade.
+What the speed cost, against the drop at 1.09375 GHz: 3.3% more cells at synthesis, 1.3% more standard-cell
+area, 0.19 points of routed utilization (53.64%), 1.3% more wire and 123.5 mW at TT on the sustained workload
+(117.5 mW for the drop), with SLVT on 11.8% of the cells (6.2%). Its static IR drop is 1.43% on VDD (see Power
+and IR drop). The setup margin at SS is 26.0 ps and the hold margin at FF 6.8 ps. The figures come from the
+record run (runs/busy-repair.rst) (build/signoff/g150/report.json against build/signoff/snr/report.json, and the
+SLVT shares from the clock reports).
 
 Low-power revision
 ------------------
@@ -552,21 +676,22 @@ The revision ``hessian_tsa_snr_lp`` is the metal fix's logic at 1.09375 GHz with
 clock gate of its own, open only in the cycles that access that bank and in test mode. Its ports behave as the
 fix's. It is laid out anew on every layer in the drop's outline with the drop's pins, pin order, SRAM places and
 power grid, so its abstract is the drop's and it takes the fix's place in your floorplan. All masks differ from
-the drop's and the fix's. Time the chip with the revision's own models. Its core clock latency at SS is 251.2 ps
-in sign-off's figures (252.8 ps for the fix), and its ``lbl_valid`` setup arc at SS is 5.10 ps pessimistic
-against flat timing of the block (views/README.rst). Bound its resets as under Resets.
+the drop's and the fix's. Time the chip with the revision's own models, which the model check of the record
+run (runs/busy-repair.rst) found within 3.35 ps of flat timing of the block. Its core clock latency at SS is 267.2 ps
+in sign-off's figures (245.5 ps for the fix). Bound its resets as under Resets.
 
-It draws 64.4 mW on the sustained workload at TT, against 117.0 mW for the fix: the 18 SRAM clock pins drop from
-53.0 mW to 0.3 mW. Sign-off still counts each SRAM at 2.0 mW, 36.0 mW in all, and the logic's 25.7 mW and the
-SRAMs' 2.3 mW of leakage are unchanged. Its static IR drop is 0.90% on VDD (1.29% for the fix), with every SRAM
-counted at 2.0 mW. Your power budget can take the lower figure only for a workload that, like the sustained
-one, enables a bank in few cycles: a bank pays 2.94 mW of clock power at 1.09375 GHz if it is accessed in every
-cycle.
+It draws 64.2 mW on the sustained workload at TT, against 117.8 mW for the fix: the SRAM macro group falls from
+91.3 mW to 38.6 mW, since each SRAM clock pin toggles only in the cycles that access its bank. Sign-off still
+counts each SRAM at 2.0 mW, 36.0 mW of that group, and the logic draws 25.5 mW against the fix's 26.5 mW. Its
+static IR drop is 0.85% on VDD (1.21% for the fix), with every SRAM counted at 2.0 mW. Your power budget can
+take the lower figure only for a workload that, like the sustained one, enables a bank in few cycles: a bank
+pays 2.94 mW of clock power at 1.09375 GHz if it is accessed in every cycle.
 
-What the saving cost, against the fix: 18 clock gates of 0.70 um2 each, 4.1% more wire from a placement of its
-own, and a routed utilization of 53.41% (53.40%). Setup at SS is +24.1 ps and hold at FF +6.4 ps, against
-+21.7 ps and +8.5 ps for the fix. The SRAM clock pins arrive at 261.5 to 279.7 ps at SS, within the registers'
-spread, and the clock skew over flops and SRAM pins is 21.9 ps. runs/low-power.rst records the revision.
+What the saving cost, against the fix: 18 clock gates of 0.70 um2 each, 0.8% more wire from a placement of its
+own, and a routed utilization of 53.49% (53.43%). Setup at SS is +32.1 ps and hold at FF +8.1 ps, against
++48.6 ps and +5.9 ps for the fix. The SRAM clock pins arrive at 269.5 to 292.8 ps at SS, against a register
+mean of 287.7 ps, and the clock skew over flops and SRAM pins is 33.9 ps (clock report). The figures come from
+the record run (runs/busy-repair.rst) (build/signoff/lp/report.json against build/signoff/eco1/report.json).
 
 
 Derivative on the 256x256 SRAM
@@ -579,19 +704,19 @@ low-power revision's, and it keeps the drop's outline, pins, pin order and power
 abstract is the drop's and the low-power revision's byte for byte, because the abstract obstructs M1 to M7 over
 the whole block apart from the pin access. It takes the low-power revision's place in your floorplan. All masks
 differ, and the macros stand elsewhere inside the block (flow/floorplan_w256.json). Time the chip with the
-derivative's own models. Its core clock latency at SS is 256.9 ps in sign-off's figures (251.2 ps for the
-low-power revision), and the model check found every port group of its six models within the 5 ps limit, the
-``lbl_valid`` setup arc at SS nearest it (4.76 ps pessimistic, since the model writer times the input arcs
-with ``lbl_ready`` at 184.32 fF and that port net also drives an internal gate, as in the low-power revision).
-Bound its resets as under Resets.
+derivative's own models. Its core clock latency at SS is 258.0 ps in sign-off's figures (267.2 ps for the
+low-power revision). The model check of the record run (runs/busy-repair.rst) found every port group of its six
+models within 2.06 ps of flat timing, the AHB inputs' setup at SS being the largest difference. Bound its
+resets as under Resets.
 
-It draws 64.2 mW on the sustained workload at TT, against 64.4 mW for the low-power revision: the nine macros
-leak 1.16 mW where the eighteen leaked 2.32 mW, and the wider capture and write paths add about 1 mW. Each access
-of a 256x256 macro costs the same 1.345 pJ an edge as one of a 256x128, so a bank accessed in every cycle pays
-2.94 mW of clock power as before, for twice the bits. The specification counts each 256x256 macro at 4.0 mW for
-IR, 36 mW over the nine as over the eighteen, and the static IR drop is 0.86% on VDD (0.90% for the low-power
-revision). Setup at SS is +30.1 ps and hold at FF +7.7 ps, and the clock skew over flops and the nine SRAM pins
-is 33.7 ps at SS. runs/w256.rst records the derivative.
+It draws 64.0 mW on the sustained workload at TT, against 64.2 mW for the low-power revision: the nine macros
+leak 1.16 mW less than the eighteen, and the logic, with its wider capture and write paths, draws 1.0 mW more.
+Each access of a 256x256 macro costs the same 1.345 pJ an edge as one of a 256x128, so a bank accessed in every
+cycle pays 2.94 mW of clock power as before, for twice the bits. The specification counts each 256x256 macro at
+4.0 mW for IR, 36 mW over the nine as over the eighteen, and the static IR drop is 0.81% on VDD (0.85% for the
+low-power revision). Setup at SS is +41.7 ps and hold at FF +7.7 ps, and the clock skew over flops and the nine
+SRAM pins is 31.1 ps at SS (clock report). The figures come from the record run (runs/busy-repair.rst)
+(build/signoff/w256/report.json against build/signoff/lp/report.json).
 
 Compact derivative
 ------------------
@@ -617,12 +742,13 @@ What changes for your floorplan:
 - The block obstructs M1 to M7 over the whole outline apart from the pin access, as before.
 
 The specification counts each macro at 4.0 mW for IR, so the block draws 36 mW of macro power in 15% less area.
-Its static IR drop is 0.79% on VDD and 0.70% on VSS (0.86% for the 256x256 derivative), against the specification's 3%. It draws
-64.1 mW on the sustained workload at TT (64.2 mW for the 256x256 derivative). Time the chip with its own
-models: its core clock latency at SS is 257.0 ps in sign-off's figures (256.9 ps for the 256x256 derivative).
-Setup at SS is +24.8 ps and hold at FF +6.3 ps, and the clock skew over flops and the nine SRAM pins is 28.0 ps
-at SS (clock report). The model check found every port group of its six models within 3.40 ps of flat timing.
-runs/compact.rst records the compact derivative.
+Its static IR drop is 0.88% on VDD and 0.83% on VSS (0.81% on VDD for the 256x256 derivative), against the
+specification's 3%. It draws 64.6 mW on the sustained workload at TT (64.0 mW for the 256x256 derivative). Time
+the chip with its own models: its core clock latency at SS is 261.8 ps in sign-off's figures (258.0 ps for the
+256x256 derivative). Setup at SS is +34.7 ps and hold at FF +8.1 ps, the clock skew over flops and the nine SRAM
+pins is 36.5 ps at SS (clock report), and the model check found every port group of its six models within
+4.22 ps of flat timing. The figures come from the record run (runs/busy-repair.rst)
+(build/signoff/compact/report.json against build/signoff/w256/report.json).
 
 
 Peak error power revision
@@ -637,23 +763,26 @@ derivative keeps most of its work.
 What you can keep:
 
 - The floorplan slot, the pin connections and your grid's joins to the block: the abstract
-  (views/hessian_tsa_snr_compact_peak/hessian_tsa_snr_compact_peak.lef) equals the compact derivative's apart
-  from the revision's name (``make peak-views-compare``), and the integration trial joins 28 of 28 straps.
+  (views/hessian_tsa_snr_compact_peak/hessian_tsa_snr_compact_peak.lef) is the compact derivative's byte for
+  byte (``make peak-views-compare``), and the integration trial joins 28 of 28 straps.
 - The capture and label stream timing: every capture and label arc of the six timing models is within 0.01 ps
   of the compact derivative's.
-- The IR map: the block's static drop is 0.79% on VDD and 0.70% on VSS, as before, with the same worst spot.
-  It draws 64.4 mW on the workload at TT, 0.3 mW more.
+- The IR map: the block's static drop is 0.88% on VDD and 0.83% on VSS, as in the compact derivative, with the
+  same worst spots. It draws 64.9 mW on the workload at TT, 0.3 mW more.
 
 What you must redo:
 
 - Swap in the new GDS, netlist, timing models and parasitics, and rerun your top's timing. The core clock
-  latency at SS in sign-off's figures is 257.2 ps (257.0 ps before). Bound its resets as under Resets.
+  latency at SS in sign-off's figures is 261.8 ps, as in the compact derivative. Bound its resets as under
+  Resets.
 - Time the AHB-Lite inputs again: the read patch puts ``hready``, ``hsel``, ``htrans[1]``, ``hwrite``, ``hsize``
-  and ``haddr`` on new paths to ``hrdata``, and ``hready``'s setup arc grows by up to 106 ps at SS (72 ps at TT,
-  53 ps at FF). The block still meets its own 1.1 ns AHB-Lite budget, and build/views_compare/peak.txt lists
+  and ``haddr`` on new paths to ``hrdata``, and ``hready``'s setup arc grows by up to 104 ps at SS (69 ps at TT,
+  50 ps at FF). The block still meets its own 1.1 ns AHB-Lite budget, and build/views_compare/peak.txt lists
   every changed arc.
-- Take the new chain lengths into your scan program: chain 0 holds 1,619 flops, chains 1 and 2 hold 1,584 and
-  1,583, and the fabric chain 847; chains 0, 2, 4, 5 and 7 invert, the others do not.
+- Take the new chain lengths into your scan program: chain 1 holds 1,618 flops, chains 0 and 2 hold 1,584 each,
+  and the fabric chain 847; chains 4, 5 and 7 invert, the others do not.
 - Firmware reads the new registers after ``DONE`` and tests ``CAPS.PEAK`` to find them.
 
-runs/compact-peak.rst records the revision.
+Setup at SS is +34.2 ps and hold at FF +5.8 ps. The figures come from the record run (runs/busy-repair.rst)
+(build/signoff/peak/report.json against build/signoff/compact/report.json, build/views_compare/peak.txt, the
+scan shift of build/peak/build/flow/scan_chains.txt, the model check and the integration trial).

@@ -4,32 +4,36 @@ Hessian-TSA is the transmitter SNR compliance analyzer of a coherent DSP for DP-
 a repeating transmitter test pattern and its symbol labels into 18 SRAM banks, runs up to 16 passes of a
 15-tap, T/2-spaced, 2x2 complex LMS equalizer with pilot-aided phase recovery over it, and reports signal and
 error power per polarization less a calibrated noise power. The block is one flat level in ASAP7 with a core
-clock of 1.09375 GHz, an AHB-Lite register interface on a 400 MHz fabric clock, six MAC lanes, about 46,400
+clock of 1.09375 GHz, an AHB-Lite register interface on a 400 MHz fabric clock, six MAC lanes, about 45,700
 cells at synthesis and 18 `fakeram_256x128` macros.
 
 It comes in eight revisions. The first six have the same outline and pins, and the first five also share their
-SRAM placement and power grid. The base revision
-`hessian_tsa` is built from rtl/, frozen at commit 11ae5bc. The final RTL drop `hessian_tsa_snr` adds signal
-and error power per tributary (XI, XQ, YI, YQ); it is the patch eco/snr_rtl.patch on a copy of the frozen RTL,
-laid out on the base's floorplan database. Its first metal fix `hessian_tsa_snr_eco1` adds an interrupt for
-an aborted operation (`IRQ_ENABLE.ABORT`) with eight spare cells and new wiring on M1 to M4 alone, on the
-drop's routed layout of release 1.1 (runs/eco1.rst). The 150 GBd speed grade `hessian_tsa_snr_150` is the
+SRAM placement and power grid. The base revision `hessian_tsa` is built from rtl/, frozen at commit 11ae5bc
+apart from the register file's start handshake, repaired at commit 4c837bb for every revision (Hessian-TSA
+interface, section Where requests meet; runs/busy-repair.rst). The final RTL drop `hessian_tsa_snr` adds signal
+and error power per tributary (XI, XQ, YI, YQ); it is the patch eco/snr_rtl.patch on a copy of the base RTL,
+laid out on the base's floorplan database. Its first metal fix `hessian_tsa_snr_eco1` adds an interrupt for an
+aborted operation (`IRQ_ENABLE.ABORT`, eco/eco1_rtl.patch) and is laid out anew on the drop's floorplan
+database like the drop. Up to release 1.7 the fix was a metal change with eight spare cells on the drop's routed
+layout; its scripts (eco/eco1_connect.tcl, eco/eco1_route.tcl, eco/eco1_load.tcl, eco/splice_routes.py,
+eco/insert_chain_flop.py, eco/eco1_paths.tcl, eco/eco1_picture.py) name that layout's nets, stay in eco/ outside
+the build and CI, and run at commit a001870 (runs/eco1.rst). The 150 GBd speed grade `hessian_tsa_snr_150` is the
 fix's RTL with its core clock at 1.171875 GHz (853.33 ps), 1/128 of 150 GBd, synthesized at that period and
 laid out anew on every layer in the drop's floorplan, so that a chip can take it in place of the drop
 (runs/grade-150.rst). The low-power revision `hessian_tsa_snr_lp` is the fix's RTL with a clock gate in front of
 each SRAM (eco/lp_rtl.patch), open only in the cycles that access that bank, laid out anew in the drop's
-floorplan at 1.09375 GHz; it draws 64.4 mW on the sustained workload against the fix's 117.0 mW
+floorplan at 1.09375 GHz; it draws 64.2 mW on the sustained workload against the fix's 117.8 mW
 (runs/low-power.rst). The derivative `hessian_tsa_snr_w256` is the low-power revision's function on nine
 `fakeram7_256x256` macros, eight sample banks and one label bank (eco/w256_rtl.patch), laid out anew in the
 drop's outline and pins on a floorplan database of its own, for chips that build their memories from that
-macro; it draws 64.2 mW (runs/w256.rst). The compact derivative `hessian_tsa_snr_compact` is that derivative's
-netlist laid out anew in an outline 15% smaller, 299.81 x 187.38 um (56,178 um2), with the same pins on the
-same edges in the same order, for a chip that gives the block a smaller slot; it draws 64.1 mW
+macro; it draws 64.0 mW (runs/w256.rst). The compact derivative `hessian_tsa_snr_compact` is that
+derivative's netlist laid out anew in an outline 15% smaller, 299.81 x 187.38 um (56,178 um2), with the same pins
+on the same edges in the same order, for a chip that gives the block a smaller slot; it draws 64.6 mW
 (runs/compact.rst). The peak error power revision `hessian_tsa_snr_compact_peak` adds to the compact derivative
 the largest error power of one symbol per polarization and the pass symbol where it first occurred
-(`PEAK_ERROR_X/Y`, `PEAK_SYMBOL_X/Y`, `CAPS.PEAK`), made late as a functional ECO on the compact derivative's
-routed layout: 1,069 new cells in free sites, no cell moved or removed, the outline, pins, macros and power grid
-kept (eco/peak_rtl.patch, `make peak`, runs/compact-peak.rst); it draws 64.4 mW.
+(`PEAK_ERROR_X/Y`, `PEAK_SYMBOL_X/Y`, `CAPS.PEAK`), made as a functional ECO on the compact derivative's routed
+layout: 1,074 new cells in free sites, no cell moved or removed, the outline, pins, macros and power grid
+kept (eco/peak_rtl.patch, `make peak`, runs/compact-peak.rst); it draws 64.9 mW.
 
 ![Routed base layout, coloured by unit](runs/route-base.png)
 
@@ -43,62 +47,85 @@ kept (eco/peak_rtl.patch, `make peak`, runs/compact-peak.rst); it draws 64.4 mW.
 
 ![The peak revision's new cells and nets over the compact derivative's placement](runs/peak-nets.png)
 
-All eight revisions are **signed off**. **Release 1.7 is commit a001870**, on which `signoff run --release`
-passed for all eight, the base, the drop, the fix, the 150 GBd grade, the low-power revision, the 256x256
-derivative, the compact derivative and the peak error power revision, from a clean checkout in 232 minutes
-(runs/release-1.7.rst). The first seven are unchanged from release 1.6 (commit 78e350f, runs/release-1.6.rst):
-no input of their layouts changed, and the release run matched their recorded figures and committed views; every
-routed layout of the release run, the peak revision's included, is byte for byte that of the working build on
-which the peak revision's record run was made. Commits after a001870 change only documents. Releases 1.6
-(commit 78e350f), 1.5 (commit ee05acf), 1.4 (commit ad801ea), 1.3 (commit e9b5ec7), 1.2 (commit 6509ba3), 1.1
-(commit ad46efe) and 1.0 (commit f2481f7) stay buildable from their commits.
-The low-power revision, both derivatives and the peak revision meet the specification's 75 mW with 64.4, 64.2,
-64.1 and 64.4 mW.
+**Release 1.7 (commit a001870) is the last release**, signed off with `signoff run --release` for all eight
+revisions from a clean checkout (runs/release-1.7.rst). It carries the start handshake that refuses a start for
+about three fabric cycles after `DONE` and lets a core reset then set `ABORTED`. The repair of that handshake
+(commit 4c837bb) changes every revision's netlist, so every revision is laid out again: seven anew, the peak
+revision again as a functional ECO on the compact derivative's new layout. On the working build, `make signoff
+SIGNOFF_FLAGS=--record` ran the project's own checks and the whole sign-off of the base and the drop, and stopped
+at the fix, which failed sign-off's electrical check. After an electrical ECO stage on the fix's routed database
+(commit 8c8bd64), the sign-off runs of the grade, the low-power revision, both derivatives, the peak revision and
+the fix were made one after another in the same way, with `--record`. All eight ended SIGNOFF PASS, the base and
+the fix with 29 checks passed and the other six with 30; the record check writes the figures in such a run rather
+than comparing them (runs/busy-repair.rst). **The repaired revisions are not released and not signed off**: the
+release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, has not been made. Releases 1.7 (commit
+a001870), 1.6 (commit 78e350f), 1.5 (commit ee05acf), 1.4 (commit ad801ea), 1.3 (commit e9b5ec7), 1.2 (commit
+6509ba3), 1.1 (commit ad46efe) and 1.0 (commit f2481f7) stay buildable from their commits. The low-power revision,
+both derivatives and the peak revision meet the specification's 75 mW with 64.2, 64.0, 64.6 and 64.9 mW.
 
 ## Targets and results
 
-The figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
-a001870, which ended SIGNOFF PASS for all eight revisions (runs/release-1.7.txt), the intent run `make intent`
-on the working build of commit 7c3df1a, and the low-power revision's clock report and path tables
-(runs/low-power.rst). The recorded figures of runs/signoff.csv come from the record runs on commit 4c614cc for
-the base and the drop (runs/signoff-record.txt), on commit 5121e92 for the fix (runs/eco1.rst), on commit
-3e43287 for the grade (runs/grade-150-record.txt) and on commit 77662e0 for the low-power revision
-(runs/low-power-record.txt), and the release run matched them. The 256x256 derivative's column comes from the release run,
-which matched its record run on commit 2bcbf87, its clock report, path tables and own checks, and `make intent` on
-the working build of commit 7c3df1a (runs/w256.rst). The compact derivative's column comes from the release run,
-which matched its record run on commit 387fef7, and from its clock report, path tables and own checks on the
-working build of that commit (runs/compact.rst). The peak revision's column comes from the release run, which
-matched its record run on the inputs of commit 24b4b14, and from its clock report, clock comparison, views
-comparison, stopped-capture scenarios, model check, integration trial and own checks, which the release run
-repeated (runs/compact-peak.rst, runs/release-1.7.txt).
+The figures come from the record runs on the working build (runs/busy-repair.rst), which ended SIGNOFF PASS for
+all eight revisions: `make signoff SIGNOFF_FLAGS=--record` with the layouts of commit 44693b5, which ran the
+project's own checks and the sign-off of the base and the drop, and the sign-off runs of the other six with
+`--record` after the fix's electrical ECO (commits 8c8bd64 and a31459a for its layout and views). runs/signoff.csv
+holds their recorded figures. The clock reports, floorplan checks, scan shift, model check, integration trial
+and the peak revision's comparisons come from the same working build. The surviving mutants' row comes from
+`make intent` on the RTL of release 1.7 (working build of commit 7c3df1a), since its run on the repaired RTL was
+stopped before its end.
 
 | Target | Specification | Base | Drop | Fix | 150 GBd grade | Low-power revision | 256x256 derivative | Compact derivative | Peak revision | Run |
 |---|---|---|---|---|---|---|---|---|---|---|
 | Core clock period, longest `set_max_delay` | 1/128 of the symbol rate; a crossing within one core period | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 853.33 ps, 850 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | 914.28 ps, 900 ps | sign-off `sdc` |
 | Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 12 bench runs | bit-exact in all 12 bench runs, per tributary too | bit-exact in all 12 bench runs, and `irq_done` and the flags against the model at every edge of `abort_interrupt` | bit-exact in all 12 bench runs, on the fix's RTL and the grade's netlist | bit-exact in all 12 bench runs, on the fix's bench, the revision's RTL and netlist | bit-exact in all 12 bench runs, on the fix's bench, the derivative's RTL and netlist; equal to the low-power revision at every port and edge in 339 captures stopped by a reset (`make w256-abort`) | the 256x256 derivative's RTL: bit-exact in all 12 bench runs, and on its routed netlist | bit-exact in all 12 bench runs, the peaks and their symbols too, on its RTL and netlist; equal to its RTL at every port in 846 captures stopped by a reset (`make peak-abort`) | sign-off `bench` |
-| `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.033 * 6 = 120.20 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | 20.011 * 6 = 120.07 | sign-off `goals` |
+| `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.06 | 20.011 * 6 = 120.06 | 20.011 * 6 = 120.06 | 20.033 * 6 = 120.20 | 20.011 * 6 = 120.06 | 20.011 * 6 = 120.06 | 20.011 * 6 = 120.06 | 20.011 * 6 = 120.06 | sign-off `goals` |
 | Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | 6 | 6 | 6 | 6 | 6 | 6 | 6 | runs/lanes.rst |
-| Cells at synthesis | about 50,000; drop about 8% more | 46,404 | 49,286 (+6.2%) | 49,178 for the resynthesized fix (the layout keeps the drop's cells) | 52,181 (+6.1% on the fix, synthesized at 853.33 ps) | 49,295 | 51,361 (+4.2% on the low-power revision) | 51,361 (the 256x256 derivative's netlist) | 52,269 for the resynthesized change (the layout keeps the compact derivative's cells and adds 1,069) | sign-off `size` |
-| Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.52% of the cells, 1.04% of their area | the same cells, 1.44%, 0.97% | 8 taken, 632 spares left | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken, the window's clusters in the band and channels | the compact derivative's 768, none taken | `make check-floorplan`, views/*/\*_spares.csv |
-| Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 17 of 20; the three in the change caught | sign-off `mutants` |
+| Cells at synthesis | about 50,000; drop about 8% more | 45,674 | 49,423 (+8.2%) | 49,404 | 51,068 (+3.4% on the fix, synthesized at 853.33 ps) | 49,443 | 51,627 (+4.4% on the low-power revision) | 51,627 (the 256x256 derivative's netlist) | 52,410 for the resynthesized change (the layout keeps the compact derivative's cells and adds 1,074) | sign-off `size` |
+| Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.48% of the cells, 1.01% of their area | 768 cells of its own placement, 1.36%, 0.94% | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken, the window's clusters in the band and channels | the compact derivative's 768, none taken | `make check-floorplan`, views/*/\*_spares.csv |
+| Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
 | Surviving mutants of three draws | a test for each | 9, each caught by an intent check outside sign-off | the same 9, each caught | the drop's 4 in the default draw, and the same 9, each caught by its intent check | the fix's RTL: the fix's intent run covers it | the fix's 9, each caught by its intent check, and 2 edits that hold an SRAM gate open, caught by the gate check | the low-power revision's 9 and 2 gate edits, and the inverted gate clock of the default draw, each caught by `make intent`; the held word's load of the control draw, caught by `make w256-abort` | the 256x256 derivative's RTL and bench: its runs cover it | the four of the default draw are in released logic and survive the 256x256 derivative's bench too; its own intent run catches 13 of 13 survivors and edits | `make intent` |
-| Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 100%, 98.6% | sign-off `coverage` |
-| Setup slack, func and shift, SS | not negative | +36.7 ps, +436.6 ps | +21.7 ps, +380.2 ps | +21.7 ps, +380.2 ps | +27.4 ps, +354.1 ps at 853.33 ps | +24.1 ps, +385.6 ps | +30.1 ps, +413.1 ps | +24.8 ps, +434.4 ps | +23.0 ps, +434.4 ps | sign-off `slack` |
-| Hold slack, func and shift, FF | not negative | +5.9 ps, +5.9 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +8.5 ps, +8.5 ps | +6.4 ps, +6.4 ps | +7.7 ps, +7.7 ps | +6.3 ps, +6.3 ps | +6.3 ps, +6.3 ps | sign-off `slack` |
-| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 280.3 ps, 38.6 ps | 290.4 ps, 39.6 ps | 290.4 ps, 39.6 ps | 295.5 ps, 33.8 ps | 281.3 ps, 21.9 ps (SRAM pins 261.5 to 279.7 ps, behind their gates) | 293.4 ps, 33.7 ps (SRAM pins 259.7 to 274.4 ps, behind their gates) | 286.5 ps, 28.0 ps (SRAM pins 258.5 to 276.9 ps, behind their gates) | 286.5 ps, 28.0 ps (SRAM pins 258.5 to 276.9 ps); start clock pins within +6.5 ps of the compact derivative's, +8.9 ps behind the result gate | `make clock-report`, `make snr-clock-report`, `make eco1-clock-report`, `make g150-clock-report`, `make lp-clock-report`, `make w256-clock-report`, `make compact-clock-report`, `make peak-clock-report`, `make peak-clock-compare` |
-| SLVT share | at most 35% of cells | 13.0% | 5.9% | 5.9% | 9.5% | 7.4% | 6.3% | 7.5% | 7.5% | the same |
-| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 52.03%, 52.56% (51.90%, 52.43% without spares) | 52.89%, 53.40% (52.76%, 53.27% without spares) | the drop's cells, 53.40% routed | 53.26%, 53.73% (grade's target at most 56%) | 52.91%, 53.41% (target at most 56%) | 53.32%, 53.80% (target at most 56%) | 62.83%, 63.50% (near 63% by its floorplan) | 63.80% routed (the compact derivative's placement and 1,069 new cells) | `make check-floorplan`, sign-off `placement` |
+| Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 100.0%, 98.6% | sign-off `coverage` |
+| Setup slack, func and shift, SS | not negative | +52.6 ps, +395.3 ps | +25.9 ps, +389.5 ps | +48.6 ps, +371.6 ps | +26.0 ps, +345.3 ps at 853.33 ps | +32.1 ps, +430.5 ps | +41.7 ps, +411.6 ps | +34.7 ps, +433.1 ps | +34.2 ps, +433.1 ps | sign-off `slack` |
+| Hold slack, func and shift, FF | not negative | +9.2 ps, +9.2 ps | +8.1 ps, +8.1 ps | +5.9 ps, +4.8 ps | +6.8 ps, +6.8 ps | +8.1 ps, +8.1 ps | +7.7 ps, +7.7 ps | +8.1 ps, +8.1 ps | +5.8 ps, +5.8 ps | sign-off `slack` |
+| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 289.3 ps, 41.5 ps | 283.0 ps, 35.8 ps | 283.5 ps, 37.1 ps | 272.2 ps, 34.7 ps | 303.4 ps, 33.9 ps (SRAM pins 269.5 to 292.8 ps, behind their gates) | 294.6 ps, 31.1 ps (SRAM pins 269.9 to 279.1 ps, behind their gates) | 301.0 ps, 36.5 ps (SRAM pins 264.5 to 276.7 ps, behind their gates) | 301.0 ps, 37.9 ps (SRAM pins 264.5 to 276.7 ps, behind their gates); start clock pins within +5.4 ps of the compact derivative's, +9.2 ps behind the result gate | `make clock-report`, `make snr-clock-report`, `make eco1-clock-report`, `make g150-clock-report`, `make lp-clock-report`, `make w256-clock-report`, `make compact-clock-report`, `make peak-clock-report`, `make peak-clock-compare` |
+| SLVT share | at most 35% of cells | 14.6% | 6.2% | 15.2% | 11.8% | 7.0% | 6.7% | 7.2% | 7.2% | the same |
+| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 51.96%, 52.44% | 52.95%, 53.45% | 52.92%, 53.43% | 53.12%, 53.64% (grade's target at most 56%) | 52.95%, 53.49% (target at most 56%) | 53.33%, 53.86% (target at most 56%) | 62.89%, 63.62% (near 63% by its floorplan) | 63.92% routed (the compact derivative's placement and 1,074 new cells) | `make check-floorplan`, sign-off `placement` |
 | Outline | 1.6:1, frozen at RTL freeze; the compact derivative 15% smaller | 325.30 x 203.31 um | the same | the same | the same | the same | the same | 299.81 x 187.38 um, 1.6000:1, 56,178 um2 (goal 56,150 to 56,250 um2) | the compact derivative's | sign-off `goals` |
-| Pin edges, macro rows and orientations, layers | as planned | all pass | all pass | all pass, the taken spare flop on its chain | all pass | all pass, each SRAM clock behind its own gate | all pass against flow/floorplan_w256.json, each SRAM clock behind its own gate | all pass against flow/floorplan_compact.json, each SRAM clock behind its own gate | all pass against flow/floorplan_compact.json, the new flops on their chains | `make check-floorplan`, `make snr-check-floorplan`, `make eco1-check-floorplan`, `make lp-check-floorplan`, `make w256-check-floorplan`, `make compact-check-floorplan`, `make peak-check-floorplan` |
+| Pin edges, macro rows and orientations, layers | as planned | all pass | all pass | all pass | all pass | all pass, each SRAM clock behind its own gate | all pass against flow/floorplan_w256.json, each SRAM clock behind its own gate | all pass against flow/floorplan_compact.json, each SRAM clock behind its own gate | all pass against flow/floorplan_compact.json, the new flops on their chains | `make check-floorplan`, `make snr-check-floorplan`, `make eco1-check-floorplan`, `make lp-check-floorplan`, `make w256-check-floorplan`, `make compact-check-floorplan`, `make peak-check-floorplan` |
 | Pins and macros against the base's | equal | | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins equal, 9 SRAMs at the places of flow/floorplan_w256.json; outline, pins and pin order equal to the drop's | 259 pins on the base's edges in its order, at the places of flow/floorplan_compact.json, 9 SRAMs at its places, 1.6000:1; ports and pin order equal to the 256x256 derivative's | 259 pins and 9 SRAMs equal to the compact derivative's; ports, pins, pin order, outline and placement kept | `make compare-layouts`, sign-off `frozen` |
-| Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418 flops, fabric chain of 372 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 756 | fabric chain of 757 with the taken flop, inverted | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,548 to 1,549 flops, fabric chain of 757 | 7 core chains of 1,548 to 1,549 flops, fabric chain of 757 | core chains of 1,548 to 1,619 flops, fabric chain of 847, the 229 new flops on chains 0, 1, 2 and 7 | `make scan-shift-final`, `make snr-scan-shift`, `make eco1-scan-shift`, `make g150-scan-shift`, `make lp-scan-shift`, `make w256-scan-shift`, `make compact-scan-shift`, `make peak-scan-shift` |
-| Abstract in a chip | every edge's pins reached, supplies joined | 257 nets routed, 0 violations, 0 unrouted, 30 of 30 straps joined | the same | the same pins and shapes as the drop's; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract apart from its name; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | new outline and pin places; 257 nets, 0 violations, 0 unrouted, 28 of 28 straps | the compact derivative's abstract apart from its name; 257 nets, 0 violations, 0 unrouted, 28 of 28 straps | `make integration-trial` |
-| Timing models | func and shift at SS, TT and FF | 6 models, every port group within 1.6 ps of flat timing | 6 models, within 2.7 ps | 6 models, within 0.48 ps | 6 models, within 2.83 ps | 6 models, within 0.48 ps but `label_in` setup, 2.91 ps at TT and 5.10 ps at SS (listed miss, pessimistic) | 6 models, within 4.76 ps (`label_in` setup at SS, pessimistic) | 6 models, within 3.40 ps (`label_in` setup at SS, pessimistic) | 6 models, within 3.39 ps; capture and label arcs within 0.01 ps of the compact derivative's, AHB-Lite setup up to 106 ps longer (`make peak-views-compare`) | `make model-check` |
-| Power on the sustained workload at TT | no limit; at most 75 mW for the low-power revision | 117.4 mW | 117.0 mW | 117.0 mW | 123.7 mW (leakage 2.4 mW) | 64.4 mW (leakage 2.4 mW) | 64.2 mW (leakage 1.2 mW) | 64.1 mW (leakage 1.2 mW) | 64.4 mW (leakage 1.2 mW) | sign-off `power` |
-| Static IR drop | 3% per rail | 1.17% (SRAM power is an estimate) | 1.29% | 1.29% | 1.17% | 0.90% | 0.86% (each SRAM counted at 4.0 mW) | 0.79% on VDD, 0.70% on VSS (each SRAM counted at 4.0 mW) | 0.79% on VDD, 0.70% on VSS, the same worst spot | sign-off `ir` |
+| Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418 flops, fabric chain of 372 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 756 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,548 to 1,549 flops, fabric chain of 757 | 7 core chains of 1,548 to 1,549 flops, fabric chain of 757 | core chains of 1,548 to 1,618 flops, fabric chain of 847, the new flops on chains 0, 1, 2 and 7 | `make scan-shift-final`, `make snr-scan-shift`, `make eco1-scan-shift`, `make g150-scan-shift`, `make lp-scan-shift`, `make w256-scan-shift`, `make compact-scan-shift`, `make peak-scan-shift` |
+| Abstract in a chip | every edge's pins reached, supplies joined | 257 nets routed, 0 violations, 0 unrouted, 30 of 30 straps joined | the same | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract apart from its name; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | new outline and pin places; 257 nets, 0 violations, 0 unrouted, 28 of 28 straps | the compact derivative's abstract apart from its name; 257 nets, 0 violations, 0 unrouted, 28 of 28 straps | `make integration-trial` |
+| Timing models | func and shift at SS, TT and FF | 6 models, every port group within 2.45 ps of flat timing | 6 models, within 3.89 ps but `label_in` setup at SS, 6.73 ps (listed miss, pessimistic) | 6 models, within 2.91 ps but `label_in` setup at SS, 5.18 ps (listed miss, pessimistic) | 6 models, within 4.38 ps | 6 models, within 3.35 ps | 6 models, within 2.06 ps | 6 models, within 4.22 ps (`label_in` setup at SS, pessimistic) | 6 models, within 4.22 ps; capture and label arcs within 0.01 ps of the compact derivative's, AHB-Lite setup up to 104 ps longer (`make peak-views-compare`) | `make model-check` |
+| Power on the sustained workload at TT | no limit; at most 75 mW for the low-power revision | 117.3 mW | 117.5 mW | 117.8 mW | 123.5 mW | 64.2 mW | 64.0 mW | 64.6 mW | 64.9 mW | sign-off `power` |
+| Static IR drop | 3% per rail | 1.10% on VDD, 0.73% on VSS | 1.28% on VDD, 0.73% on VSS | 1.21% on VDD, 0.80% on VSS | 1.43% on VDD, 1.06% on VSS | 0.85% on VDD, 0.80% on VSS | 0.81% on VDD, 0.77% on VSS | 0.88% on VDD, 0.83% on VSS | 0.88% on VDD, 0.83% on VSS | sign-off `ir` |
 | DRC, LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | sign-off `drc`, `lvs` |
-| Equivalence with the RTL | proved | proved | proved | proved against the resynthesized fix | proved | proved | proved | proved | proved against the resynthesized change | sign-off `equiv`, `make equivalence` |
-| Metal-only or functional ECO | base layers, clock tree, pins and M5 to M9 as released; for the peak revision no cell moved, pins, outline and M8 and M9 kept | | | 0 cells added, removed, resized or moved; 26 nets rerouted; 0 changes on M5 to M9 and V4 to V8 | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | not a metal fix: every layer laid out anew | a functional ECO: 1,069 cells added, 0 removed, resized or moved; 1,406 nets rerouted; M8, M9, V7 and V8 unchanged | sign-off `frozen`, runs/eco1.rst, runs/compact-peak.rst |
+| Equivalence with the RTL | proved | proved | proved | proved | proved | proved | proved | proved | proved against the resynthesized change | sign-off `equiv`, `make equivalence` |
+| Functional ECO | for the peak revision: no cell moved, pins, outline and M8 and M9 kept | | | not an ECO: every layer laid out anew, then 14 buffers resized by the electrical ECO stage | not an ECO: every layer laid out anew | not an ECO: every layer laid out anew | not an ECO: every layer laid out anew | not an ECO: every layer laid out anew | a functional ECO on the compact derivative's new layout: 1,074 cells added, 0 removed, resized or moved; 1,425 nets rerouted; M8, M9, V7 and V8 unchanged | sign-off `frozen`, runs/compact-peak.rst, runs/busy-repair.rst |
+
+## Changes after release 1.7 (not released)
+
+- The register file's start handshake (Hessian-TSA interface, sections Operations and Where requests meet;
+  Hessian-TSA plan, section Clocks and resets; runs/busy-repair.rst). `BUSY` clears at the edge that sets `DONE`,
+  and a start taken while the acknowledge of the last operation is still returning gets OKAY and waits for it,
+  at most 3 fabric cycles. Before, a start or configuration write in the three fabric cycles after `DONE` got
+  ERROR, STATUS read `BUSY` and `DONE` together, and a core reset then set `ABORTED` on a finished operation.
+  The bench's run `back_to_back` checks it in every revision; the change's review is H-1 to H-4 in the design
+  review.
+- `make handshake` (tests/handshake, in CI and `make signoff`) starts an operation at each edge around the end of
+  the one before and puts each reset, alone and together, into the start's waiting state: 447 scenarios on the
+  base's RTL and 447 on the fix's.
+- Every revision laid out again with the repaired RTL. The fix is laid out anew on the drop's floorplan
+  database like the drop (`make eco1`), since its metal change names the nets of the release 1.7 drop; the peak
+  revision's ECO stage (`make peak`) ran unchanged on the compact derivative's new layout. Views, records and
+  pictures are those of the new layouts.
+- An electrical ECO stage on the routed database (flow/electrical_eco.tcl), which the fix's route rule runs: it
+  gives every buffer over 300 ps of slew a stronger one and routes its nets again. The fix's first new layout
+  failed sign-off's electrical check with two drivers over 320 ps; the stage resized 14 buffers.
+- The model check lists the drop's and the fix's `lbl_valid` setup arc at SS (6.73 and 5.18 ps pessimistic);
+  the low-power revision's arc is within 0.17 ps on its new layout, and its listed rows are gone.
+- The interface gives the latencies of an operation, counts the extra edge of a reset pin that changes within
+  the block's share of its bound, and fills gaps in the bus responses. The integration notes list every
+  revision's reset shares and one bound for every revision at 140 GBd, 760 ps (756 ps for the grade).
 
 ## Changes from release 1.6 to 1.7
 
@@ -245,31 +272,40 @@ repeated (runs/compact-peak.rst, runs/release-1.7.txt).
 ## What is closed and what is open
 
 Closed: the specification with the drop's section, its metal fix, the 150 GBd grade, the low-power revision,
-the 256x256 derivative and the compact derivative's outline, the reference model and its cases, the RTL of every revision at full size, the bench of
-each with mutants and coverage, one set of constraints for both modes of every revision, the layout of the
-base, the drop, the grade, the low-power revision and both derivatives through GDS with their spare cells, the
-fix made in M1 to M4 alone on the drop's routed layout, the comparison of each revision's pins with the base's
-and of its SRAMs with the base's or, for the derivatives, with their own floorplans, the compact derivative's
-outline, aspect and pin places against its pin plan, the hand-off views of all eight (`make views`), the
-integration trial of all eight, the model check of all eight with two listed misses, the intent runs of the
-base, the drop, the fix, the low-power revision, the 256x256 derivative (whose RTL the compact derivative
-shares) and the peak revision's RTL, the power goal of the low-power revision (64.4 mW), of the derivatives
-(64.2 and 64.1 mW) and of the peak revision (64.4 mW) against 75 mW, and every sign-off check of all eight in
-release 1.7. The peak error power revision: its specification, model, cases, RTL patch and bench, the reviewed
-ECO plan, the scripted ECO stage on the compact derivative's routed layout with no cell moved or removed, its
-record run and its release run (SIGNOFF PASS), views, clock comparison, views comparison, model check,
-integration trial, scan shift, four-state run, floorplan check and stopped-capture scenarios. From the review of
-release 1.6: CI timed alone, the compact derivative's IR trace, its cell area by region by make, and its
-stopped-capture rule run to its end.
+the 256x256 derivative and the compact derivative's outline, the reference model and its cases, the RTL of every
+revision at full size with the repaired start handshake, the bench of each with mutants and coverage, the
+handshake's own sweep (`make handshake`), one set of constraints for both modes of every revision, the layout of
+all eight through GDS with their spare cells, the comparison of each revision's pins with the base's and of its
+SRAMs with the base's or, for the derivatives, with their own floorplans, the compact derivative's outline,
+aspect and pin places against its pin plan, the hand-off views of all eight (`make views`), the integration
+trial of all eight, the model check of all eight with four listed misses, the power goal of the low-power
+revision, the derivatives and the peak revision against 75 mW, and every sign-off check of all eight in the
+record run on the working build (SIGNOFF PASS for all eight with `--record`). Release 1.7 (commit a001870), with every sign-off
+check of all eight passed by its release run, is closed as it stands.
 
-Open, and written down where it applies:
+Open: the release of the repaired revisions. `make signoff SIGNOFF_FLAGS=--release` has to run on a clean
+checkout and end SIGNOFF PASS for all eight before they are signed off. Until then the README's figures are those
+of the record run on the working build.
 
-- The low-power revision's timing model of `lbl_valid` setup at SS is 5.10 ps pessimistic against flat timing,
-  over the model check's 5 ps limit, in both modes. The model writer times the input arcs with `lbl_ready` at
-  the last load of its tables (184.32 fF), and in that layout the `lbl_ready` port net also drives the gate
-  that joins `lbl_valid` and `lbl_ready`; only a new layout would clear it, so it stays a listed miss of
-  `make model-check` (tests/model_check/listed_misses.txt). The 256x256 derivative's same arc is 4.76 ps
-  pessimistic, inside the limit, with the same cause (runs/w256.rst); the compact derivative's is 3.40 ps. A gate held open changes only power, so the two edits that hold one
+Also open, and written down where it applies:
+
+- The AHB-Lite slave can break its own ERROR response when the fabric domain enters reset. A write refused for
+  its value or the block's state (here a configuration write while `BUSY` is set) whose address phase comes
+  right after `fabric_rst_n` falls, before the logic has seen the reset, gets the first ERROR cycle (`hresp` high,
+  `hreadyout` low); the reset then holds the transfer (`held_transfer` includes the first ERROR cycle), `hresp`
+  falls without the second ERROR cycle, and after the reset the write completes with OKAY and takes effect. The
+  interface says that an ERROR access has no effect and that a two-cycle ERROR response is given. A probe beside
+  tests/handshake showed it on the current RTL; the base and every later revision have the same code. It is not
+  repaired, since the register file's repair of this release changes only the start handshake, and no test of
+  the project holds it.
+- The timing models of the drop and the fix give the `lbl_valid` setup arc at SS 6.73 and 5.18 ps more
+  pessimistic than flat timing, over the model check's 5 ps limit, in both modes; they are listed misses of
+  `make model-check` (tests/model_check/listed_misses.txt). In both layouts the `lbl_ready` port net also drives
+  the AND2x4 that joins `lbl_valid` and `lbl_ready`, and the model writer times the input arcs with `lbl_ready`
+  at the last load of its tables (184.32 fF), as was traced on the low-power revision's layout of release 1.4.
+  Only a layout that keeps internal loads off the port net clears it; the grade, the compact derivative and
+  the peak revision have the same structure within the limit (4.38, 4.22 and 4.22 ps).
+- The low-power revision and the derivatives: a gate held open changes only power, so the two edits that hold one
   open are survivors of any port test, caught by the gate check in `make intent`; so is the derivative's
   default-draw survivor, a gate's clock inverted, which zero-delay simulation cannot show at the ports. The
   intent runs cover the RTL, not the routed netlist. The test-mode run checks the gates, not the test-mode
@@ -284,14 +320,15 @@ Open, and written down where it applies:
 - The peak revision: a pass with no active symbol, one of the cases asked for, cannot be set up with legal
   settings (every pass of at least 1,024 symbols locks a segment at a pilot); the bench checks the values after
   each reset instead. The ECO stage's trial runs were made by hand from the script of their time. The taps were
-  not buffered at their drivers, and the power unit's worst path lost 3.8 ps of setup; the result registers'
-  clock arrives up to 8.9 ps later than in the compact derivative. The AHB-Lite inputs' setup arcs grew (up to
-  106 ps for `hready` at SS), which the chip must time again. Its four default-draw mutant survivors are in released logic;
-  `make intent` catches them on its RTL. 1,194 fill and decap cells under the new cells are gone
-  (167 um2 of decap). The scan chains 0, 1, 2 and 7 are longer (up to 1,619 flops).
+  not buffered at their drivers. The result registers' clock arrives up to 9.24 ps later than in the compact
+  derivative, and the core clock pins up to 5.39 ps later (`make peak-clock-compare`). The AHB-Lite inputs' setup
+  arcs grew (up to 104 ps for `hready` at SS, `make peak-views-compare`), which the chip must time again. Its
+  default-draw mutant survivors are in released logic; `make intent` caught them on its RTL at release 1.7 and was
+  not run on the repaired RTL. 1,245 fill and decap cells under the new cells are gone, and the block's decap falls
+  from 15,804 to 15,636 um2 (counted from both routed DEFs of the working build). The scan chains 0, 1, 2 and 7 are
+  longer (up to 1,618 flops).
 - The compact derivative: its scratch runs compact-0b and compact-1a to -1d ran by hand from the steps files in
-  runs/compact-trials, not by make. Its hold at the SRAM inputs (+11.2 ps at FF, bank 0's write data) rests on
-  the typical-only SRAM view. `make intent` runs its RTL, which is the 256x256 derivative's. The IR trace reads
+  runs/compact-trials, not by make. Its hold at the SRAM inputs rests on the typical-only SRAM view. `make intent` runs its RTL, which is the 256x256 derivative's. The IR trace reads
   voltages at cell terminals only.
 
 - The DRC deck runs on a sample of the die's windows, as the sign-off command chooses them. The kit has no
@@ -312,21 +349,22 @@ Open, and written down where it applies:
 - The integration trial routes plain nets without timing and writes no GDS of the test die, so DRC, LVS and
   IR drop were not run on it. The abstract keeps M8 and M9 blocked between the supply straps, although no
   signal of the block uses them.
-- The fix's bench took 42 s of simulation in the release run of 1.2 (65 s in its record run on a loaded
-  machine), and the drop's 44.9 s in the release run of 1.1, over the 40 s that sign-off advises for its gate
-  and mutant runs; those runs finished within their time. The fix's bench merges `sweep` and `large` into one
-  run, since sign-off allows 12 runs.
-- The DRC deck's sampled windows were not checked for the fix's nets; the router's check of the whole layout
-  found no violation.
+- The benches of the drop, the fix and the later revisions but the compact derivative take more than the 40 s of
+  simulation that sign-off advises for its gate and mutant runs (41.0 s for the drop, 49.6 s for the grade and
+  52.9 s for the peak revision, the longest, in the record runs); those runs finished within their time. The fix's bench merges `sweep` and `large` into one run, since sign-off allows 12 runs.
 - The grade has no ECO stage, since its routed layout had no violation left, and no intent run of its own,
   since its RTL and bench are the fix's. No MTBF is given for its synchronizers, whose resolution time at SS
   is at least 638 ps, because the kit has no metastability figures. The SDC rounds the core scan ports' 30%
   down to 255 ps at the grade (256.0 ps exactly), as it does to 274 ps for the released revisions, and
   sign-off's sdc check accepts both. The grade's bench measures 20.033 cycles per symbol against the drop's
   20.011, for a reason reasoned but not traced (runs/grade-150.rst).
-- The fix's patch plan names nets of the drop's netlist (eco/eco1_connect.tcl checks each driver and stops if
-  a rebuilt drop names them otherwise). The abort edge in the bench's write sweeps is predicted from earlier
-  aborts, since the bus is busy with the write (runs/eco1.rst, section Bench notes).
+- The metal change that made the fix up to release 1.7 names nets of that drop's netlist (eco/eco1_connect.tcl
+  checks each driver and stops on the rebuilt drop), so it runs at commit a001870 only and is outside the build.
+  The abort edge in the bench's write sweeps is predicted from earlier aborts, since the bus is busy with the
+  write (runs/eco1.rst, section Bench notes).
+- `make intent` (the intent checks of the surviving mutants and the SRAM gate check) was not run on the repaired
+  RTL; its last run is that of release 1.7's inputs. The handshake's new waiting state is not among the states
+  that its checks read.
 
 ## Using it
 
@@ -335,7 +373,8 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the model's self-checks, the base's and the peak revision's benches with mutants and coverage through `signoff`, the drop's, the fix's and the low-power revision's benches alone, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the base's stitched DEF, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, the routing use test, `signoff --early` on the compact derivative's stitched DEF and the 256x256 derivative's comparison with the low-power revision after stopped captures at 6 lanes and the first seed (`make w256-abort-ci`). Its steps run three at a time. It took 12.1 minutes alone, with an empty HOME, on a clean clone of commit 67b594b (its first form, without those two steps, 9.1 minutes on commit 52df1bd); later commits change no step that CI runs |
+| `make test` | What CI runs: the model's self-checks, the base's and the peak revision's benches with mutants and coverage through `signoff`, the drop's, the fix's and the low-power revision's benches alone, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the base's stitched DEF, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, the routing use test, `signoff --early` on the compact derivative's stitched DEF, the 256x256 derivative's comparison with the low-power revision after stopped captures at 6 lanes and the first seed (`make w256-abort-ci`) and the handshake sweep (`make handshake`). Its steps run three at a time. It took 21.0 minutes with an empty HOME on a clean clone of commit 44693b5, beside the record runs (12.1 minutes alone on commit 67b594b, before the handshake sweep); later commits change no step that CI runs |
+| `make handshake` | Starts an operation at each edge around the end of the one before and puts each reset into the start's waiting state, on the base's and the fix's RTL (about 5 minutes with 4 jobs) |
 | `make signoff` | Rebuilds all eight revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all eight) |
 | `make released-checks` | The early and placed floorplan checks of the drop, the grade, the low-power revision and the 256x256 derivative, which CI leaves out |
 | `make peak` | The peak error power revision: synthesis of the change and of its read patch, the patch, the ECO stage on a copy of the compact derivative's routed database and the final stage in build/peak |
@@ -349,8 +388,7 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 | `make lp-paths`, `make lp-drop-power`, `make lp-picture` | The revision's gate enable and SRAM paths with sign-off's parasitics, the drop's power broken down, and the revision's layout picture with its gates ringed |
 | `make g150` | The 150 GBd grade: synthesis at 853.33 ps and layout on the drop's floorplan database in build/g150 |
 | `make g150-start`, `make g150-paths` | The drop's layout timed at the grade's period, and the grade's layout, with sign-off's parasitics, the failing or nearest endpoints grouped by unit and class |
-| `make eco1` | The metal fix on the drop's routed database: spare connections, routing of the changed nets with the rest held, and the final views |
-| `make eco1-record` | The fix's changed nets drawn over the placement, and its wiring by layer against the drop's |
+| `make eco1` | The metal fix: synthesis and layout on the drop's floorplan database in build/eco1 |
 | `make views` | The hand-off views of all eight revisions under build/views/ (views/README.rst) |
 | `make compare-layouts` | Each revision's pins and SRAMs against the base's (the 256x256 derivative's SRAMs against flow/floorplan_w256.json, the compact derivative's outline, pin places and SRAMs against flow/floorplan_compact.json), then broken copies that must fail |
 | `make integration-trial` | Routes a test die to every pin of each revision's abstract, then broken copies that must fail |
