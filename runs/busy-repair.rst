@@ -181,4 +181,5 @@ Not run
 The release run on a clean checkout, with ``--release``, was not made, so the repaired revisions are not
 released. ``make intent`` was started on the repaired RTL and stopped before its end to free the machine for
 the record runs; every survivor that it reached was caught. CI (``bash .ci/run`` with an empty HOME) passed on a
-clean clone of commit 44693b5 in 21.0 minutes, beside the record runs.
+clean clone of commit 44693b5 in 21.0 minutes beside the record runs, and on a clean clone of commit 8e7e72d, which
+records them, in 11.9 minutes alone.
