@@ -298,3 +298,11 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      -
      - 0
      - 63.92% (peak)
+   * - release-1.8.rst, all eight revisions with --release, 41470be
+     - release, PASS all eight
+     - +25.9 (drop), +26.0 (grade at 853.33 ps)
+     - 0
+     - +4.8 (FF, the fix's shift mode)
+     -
+     - 0
+     - 63.92% (peak)

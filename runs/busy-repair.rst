@@ -175,11 +175,34 @@ The reset shares of the new views (Hessian-TSA integration notes, section Resets
 derivative and the peak revision, 139.4 ps for ``core_rst_n`` at SS, so the bound for every revision at 140 GBd
 is 760 ps.
 
-Not run
+Intent checks
+-------------
+
+``make intent`` ran on the repaired RTL in the working build of commit 41470be, from 16:10 to 18:42 UTC, at a
+lower priority beside the release run (runs/release-1.8.rst). Each of its six runs builds a revision's bench with
+the intent checks, runs it clean, then runs each surviving mutant and, for the low-power revision, the 256x256
+derivative and the peak revision, each SRAM gate edit and a run in test mode. Every one was caught; the summary lines of its
+log, in the order base, drop, fix, low-power revision, 256x256 derivative (which covers the compact derivative's
+RTL) and peak revision::
+
+    intent: PASS, every one of 9 survivors caught by its check
+    intent: PASS, every one of 9 survivors caught by its check
+    intent: PASS, every one of 9 survivors caught by its check
+    intent: test mode: PASS, every one of 1 edits caught
+    intent: PASS, every one of 13 survivors caught by its check
+    intent: test mode: PASS, every one of 1 edits caught
+    intent: PASS, every one of 13 survivors caught by its check
+    intent: test mode: PASS, every one of 1 edits caught
+    intent: PASS, every one of 13 survivors caught by its check
+
+The 13 of the last three runs are the nine mutants, three gate edits and the 256x256 derivative's default-draw
+survivor (a gate's clock inverted). Its checks do not read the start's new waiting state.
+
+Release
 -------
 
-The release run on a clean checkout, with ``--release``, was not made, so the repaired revisions are not
-released. ``make intent`` was started on the repaired RTL and stopped before its end to free the machine for
-the record runs; every survivor that it reached was caught. CI (``bash .ci/run`` with an empty HOME) passed on a
-clean clone of commit 44693b5 in 21.0 minutes beside the record runs, and on a clean clone of commit 8e7e72d, which
-records them, in 11.9 minutes alone.
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of commit 41470be and ended SIGNOFF PASS for all
+eight revisions, with every figure of these record runs matched and every routed DEF byte for byte the working
+build's (runs/release-1.8.rst). CI (``bash .ci/run`` with an empty HOME) passed on a clean clone of commit 44693b5
+in 21.0 minutes beside the record runs, and on a clean clone of commit 8e7e72d, which records them, in 11.9
+minutes alone.
