@@ -114,7 +114,7 @@ the layer's direction. The capture pins on the west edge are 0.192 um apart, and
 
 The integration trial (runs/integration-trial.rst) placed each revision's abstract in a test die 103.68 um
 larger on each side, routed a net to each of the 257 signal pins and joined a top grid to the 30 supply
-straps. In the record run (runs/busy-repair.rst) the abstracts of all eight revisions routed with 0 violations and
+straps. In release 1.8's run (runs/release-1.8.rst) the abstracts of all eight revisions routed with 0 violations and
 no unrouted net, each supply was in one piece, and every block strap was joined (30 of 30, and 28 of 28 for the
 compact derivative and the peak revision; build/integration/REVISION/trial.txt). ``make integration-trial``
 repeats it for every revision.
@@ -235,7 +235,7 @@ block's clock tree, so the inputs carry hold times of up to 174 ps at the clock 
 Your tree must deliver each clock to the block pin with the insertion delay that your side of the port budgets
 assumes, knowing the latency inside the block. The models give that latency as the clock tree path from the pin to the
 block's registers. The table lists it for a rising edge with a sharp input slew, without derate, as the model
-check of the record run (runs/busy-repair.rst) measured it (build/model_check/table.txt). The functional and shift
+check of release 1.8's run (runs/release-1.8.rst) measured it (build/model_check/table.txt). The functional and shift
 models give the same values, and so does the routed block timed flat. The values differ from revision to
 revision, so time the chip with the revision that it carries.
 
@@ -485,8 +485,8 @@ How closely the models follow the block
 the block and its ports, with the block's clocks, uncertainties, port budgets, drivers, loads and case analysis
 and a 5% cell and net derate, and times the routed block flat at the same corner under the same constraints.
 It fails where the worst setup or hold slack of a port group, a reset's share or a clock's latency differs by
-more than 5 ps, unless the row is listed with its cause (tests/model_check/listed_misses.txt). In the record run
-(runs/busy-repair.rst), 1,100 of the 1,104 comparisons of the 48 models agreed within 5 ps, and the clock latencies
+more than 5 ps, unless the row is listed with its cause (tests/model_check/listed_misses.txt). In release 1.8's run
+(runs/release-1.8.rst), 1,100 of the 1,104 comparisons of the 48 models agreed within 5 ps, and the clock latencies
 agreed exactly (build/model_check/table.txt). No model is more than 0.45 ps optimistic anywhere.
 
 The four listed misses are the ``lbl_valid`` setup arc at SS of the drop and the fix, in both modes, where the
@@ -510,7 +510,7 @@ Power and IR drop
 
 The static IR drop limit of 3% per rail is shared between the block and the chip. The table gives the block's
 own drop, from its M9 straps to its cells, and its power on the sustained workload at TT, as sign-off's power
-and ir checks found them in the record run (runs/busy-repair.rst) (report.json in build/signoff/full, snr, eco1,
+and ir checks found them in release 1.8's run (runs/release-1.8.rst) (report.json in build/signoff/full, snr, eco1,
 g150, lp, w256, compact and peak, in the order of the table).
 
 .. list-table::
@@ -570,10 +570,10 @@ What the final drop cost
 
 The final RTL drop adds the per-tributary power figures (Hessian-TSA interface, section Final RTL drop) in the
 same outline, pins, SRAM placement and power grid, which flow/compare_layouts.py and sign-off's frozen check
-confirm. The figures come from the record run (runs/busy-repair.rst): sign-off's figures and checks
+confirm. The figures come from release 1.8's run (runs/release-1.8.rst): sign-off's figures and checks
 (build/signoff/full/report.json and build/signoff/snr/report.json), and the placed utilization from
 flow/check_floorplan.py on the stitched placement in the same run. The global route row is that of the release
-1.1 layouts (runs/spares.rst), since no report of the record run gives it.
+1.1 layouts (runs/spares.rst), since no report of release 1.8's run gives it.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +621,7 @@ which differ from the drop's at every port group, since the two layouts are made
 waits for an abort sets ``IRQ_ENABLE`` to 3 and reads it back: 0x1 means a part without the fix, which only the
 time-out of its own operation ends.
 
-The figures below come from the record run (runs/busy-repair.rst) (build/signoff/snr/report.json and
+The figures below come from release 1.8's run (runs/release-1.8.rst) (build/signoff/snr/report.json and
 build/signoff/eco1/report.json).
 
 .. list-table::
@@ -642,7 +642,7 @@ build/signoff/eco1/report.json).
    * - Utilization routed, cells and SRAMs over the core
      - 53.45%
      - 53.43%
-   * - Sign-off verdict in the record run
+   * - Sign-off verdict in release 1.8's run
      - PASS
      - PASS
 
@@ -665,8 +665,8 @@ Clocks), and bound its resets to 756 ps as above. Your neighbours of the capture
 What the speed cost, against the drop at 1.09375 GHz: 3.3% more cells at synthesis, 1.3% more standard-cell
 area, 0.19 points of routed utilization (53.64%), 1.3% more wire and 123.5 mW at TT on the sustained workload
 (117.5 mW for the drop), with SLVT on 11.8% of the cells (6.2%). Its static IR drop is 1.43% on VDD (see Power
-and IR drop). The setup margin at SS is 26.0 ps and the hold margin at FF 6.8 ps. The figures come from the
-record run (runs/busy-repair.rst) (build/signoff/g150/report.json against build/signoff/snr/report.json, and the
+and IR drop). The setup margin at SS is 26.0 ps and the hold margin at FF 6.8 ps. The figures come from
+release 1.8's run (runs/release-1.8.rst) (build/signoff/g150/report.json against build/signoff/snr/report.json, and the
 SLVT shares from the clock reports).
 
 Low-power revision
@@ -691,7 +691,7 @@ What the saving cost, against the fix: 18 clock gates of 0.70 um2 each, 0.8% mor
 own, and a routed utilization of 53.49% (53.43%). Setup at SS is +32.1 ps and hold at FF +8.1 ps, against
 +48.6 ps and +5.9 ps for the fix. The SRAM clock pins arrive at 269.5 to 292.8 ps at SS, against a register
 mean of 287.7 ps, and the clock skew over flops and SRAM pins is 33.9 ps (clock report). The figures come from
-the record run (runs/busy-repair.rst) (build/signoff/lp/report.json against build/signoff/eco1/report.json).
+release 1.8's run (runs/release-1.8.rst) (build/signoff/lp/report.json against build/signoff/eco1/report.json).
 
 
 Derivative on the 256x256 SRAM
@@ -705,7 +705,7 @@ abstract is the drop's and the low-power revision's byte for byte, because the a
 the whole block apart from the pin access. It takes the low-power revision's place in your floorplan. All masks
 differ, and the macros stand elsewhere inside the block (flow/floorplan_w256.json). Time the chip with the
 derivative's own models. Its core clock latency at SS is 258.0 ps in sign-off's figures (267.2 ps for the
-low-power revision). The model check of the record run (runs/busy-repair.rst) found every port group of its six
+low-power revision). The model check of release 1.8's run (runs/release-1.8.rst) found every port group of its six
 models within 2.06 ps of flat timing, the AHB inputs' setup at SS being the largest difference. Bound its
 resets as under Resets.
 
@@ -715,7 +715,7 @@ Each access of a 256x256 macro costs the same 1.345 pJ an edge as one of a 256x1
 cycle pays 2.94 mW of clock power as before, for twice the bits. The specification counts each 256x256 macro at
 4.0 mW for IR, 36 mW over the nine as over the eighteen, and the static IR drop is 0.81% on VDD (0.85% for the
 low-power revision). Setup at SS is +41.7 ps and hold at FF +7.7 ps, and the clock skew over flops and the nine
-SRAM pins is 31.1 ps at SS (clock report). The figures come from the record run (runs/busy-repair.rst)
+SRAM pins is 31.1 ps at SS (clock report). The figures come from release 1.8's run (runs/release-1.8.rst)
 (build/signoff/w256/report.json against build/signoff/lp/report.json).
 
 Compact derivative
@@ -747,7 +747,7 @@ specification's 3%. It draws 64.6 mW on the sustained workload at TT (64.0 mW fo
 the chip with its own models: its core clock latency at SS is 261.8 ps in sign-off's figures (258.0 ps for the
 256x256 derivative). Setup at SS is +34.7 ps and hold at FF +8.1 ps, the clock skew over flops and the nine SRAM
 pins is 36.5 ps at SS (clock report), and the model check found every port group of its six models within
-4.22 ps of flat timing. The figures come from the record run (runs/busy-repair.rst)
+4.22 ps of flat timing. The figures come from release 1.8's run (runs/release-1.8.rst)
 (build/signoff/compact/report.json against build/signoff/w256/report.json).
 
 
@@ -783,6 +783,6 @@ What you must redo:
   and the fabric chain 847; chains 4, 5 and 7 invert, the others do not.
 - Firmware reads the new registers after ``DONE`` and tests ``CAPS.PEAK`` to find them.
 
-Setup at SS is +34.2 ps and hold at FF +5.8 ps. The figures come from the record run (runs/busy-repair.rst)
+Setup at SS is +34.2 ps and hold at FF +5.8 ps. The figures come from release 1.8's run (runs/release-1.8.rst)
 (build/signoff/peak/report.json against build/signoff/compact/report.json, build/views_compare/peak.txt, the
 scan shift of build/peak/build/flow/scan_chains.txt, the model check and the integration trial).

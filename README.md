@@ -47,32 +47,26 @@ kept (eco/peak_rtl.patch, `make peak`, runs/compact-peak.rst); it draws 64.9 mW.
 
 ![The peak revision's new cells and nets over the compact derivative's placement](runs/peak-nets.png)
 
-**Release 1.7 (commit a001870) is the last release**, signed off with `signoff run --release` for all eight
-revisions from a clean checkout (runs/release-1.7.rst). It carries the start handshake that refuses a start for
-about three fabric cycles after `DONE` and lets a core reset then set `ABORTED`. The repair of that handshake
-(commit 4c837bb) changes every revision's netlist, so every revision is laid out again: seven anew, the peak
-revision again as a functional ECO on the compact derivative's new layout. On the working build, `make signoff
-SIGNOFF_FLAGS=--record` ran the project's own checks and the whole sign-off of the base and the drop, and stopped
-at the fix, which failed sign-off's electrical check. After an electrical ECO stage on the fix's routed database
-(commit 8c8bd64), the sign-off runs of the grade, the low-power revision, both derivatives, the peak revision and
-the fix were made one after another in the same way, with `--record`. All eight ended SIGNOFF PASS, the base and
-the fix with 29 checks passed and the other six with 30; the record check writes the figures in such a run rather
-than comparing them (runs/busy-repair.rst). **The repaired revisions are not released and not signed off**: the
-release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, has not been made. Releases 1.7 (commit
-a001870), 1.6 (commit 78e350f), 1.5 (commit ee05acf), 1.4 (commit ad801ea), 1.3 (commit e9b5ec7), 1.2 (commit
-6509ba3), 1.1 (commit ad46efe) and 1.0 (commit f2481f7) stay buildable from their commits. The low-power revision,
-both derivatives and the peak revision meet the specification's 75 mW with 64.2, 64.0, 64.6 and 64.9 mW.
+**Release 1.8 (commit 41470be) is the last release**, signed off with `signoff run --release` for all eight
+revisions from a clean checkout: all eight ended SIGNOFF PASS with nothing pending and every recorded figure
+matched (runs/release-1.8.rst). It carries the repaired start handshake (commit 4c837bb): `BUSY` clears at the
+edge that sets `DONE`, a start taken while the last operation's acknowledge is returning gets OKAY and waits for
+it, at most 3 fabric cycles, and a core reset after `DONE` no longer sets `ABORTED`. The repair changed every
+revision's netlist, so every revision was laid out again: seven anew, the peak revision again as a functional ECO
+on the compact derivative's new layout (runs/busy-repair.rst). Releases 1.7 (commit a001870), 1.6 (commit
+78e350f), 1.5 (commit ee05acf), 1.4 (commit ad801ea), 1.3 (commit e9b5ec7), 1.2 (commit 6509ba3), 1.1 (commit
+ad46efe) and 1.0 (commit f2481f7) stay buildable from their commits; releases up to 1.7 carry the old handshake,
+which refuses a start for about three fabric cycles after `DONE`. The low-power revision, both derivatives and the
+peak revision meet the specification's 75 mW with 64.2, 64.0, 64.6 and 64.9 mW.
 
 ## Targets and results
 
-The figures come from the record runs on the working build (runs/busy-repair.rst), which ended SIGNOFF PASS for
-all eight revisions: `make signoff SIGNOFF_FLAGS=--record` with the layouts of commit 44693b5, which ran the
-project's own checks and the sign-off of the base and the drop, and the sign-off runs of the other six with
-`--record` after the fix's electrical ECO (commits 8c8bd64 and a31459a for its layout and views). runs/signoff.csv
-holds their recorded figures. The clock reports, floorplan checks, scan shift, model check, integration trial
-and the peak revision's comparisons come from the same working build. The surviving mutants' row comes from
-`make intent` on the RTL of release 1.7 (working build of commit 7c3df1a), since its run on the repaired RTL was
-stopped before its end.
+The figures come from release 1.8's run (runs/release-1.8.rst): its record check matched every figure of the
+record runs on the working build (runs/busy-repair.rst, runs/signoff.csv), whose routed DEFs are byte for byte
+the release's. The clock reports, floorplan checks, scan shift, model check, integration trial and the peak
+revision's comparisons come from the same release run. The surviving mutants' row comes from
+`make intent` on the repaired RTL (working build of commit 41470be), which caught every survivor and gate edit of
+all six of its runs (runs/busy-repair.rst, section Intent checks).
 
 | Target | Specification | Base | Drop | Fix | 150 GBd grade | Low-power revision | 256x256 derivative | Compact derivative | Peak revision | Run |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -102,7 +96,7 @@ stopped before its end.
 | Equivalence with the RTL | proved | proved | proved | proved | proved | proved | proved | proved | proved against the resynthesized change | sign-off `equiv`, `make equivalence` |
 | Functional ECO | for the peak revision: no cell moved, pins, outline and M8 and M9 kept | | | not an ECO: every layer laid out anew, then 14 buffers resized by the electrical ECO stage | not an ECO: every layer laid out anew | not an ECO: every layer laid out anew | not an ECO: every layer laid out anew | not an ECO: every layer laid out anew | a functional ECO on the compact derivative's new layout: 1,074 cells added, 0 removed, resized or moved; 1,425 nets rerouted; M8, M9, V7 and V8 unchanged | sign-off `frozen`, runs/compact-peak.rst, runs/busy-repair.rst |
 
-## Changes after release 1.7 (not released)
+## Changes from release 1.7 to 1.8
 
 - The register file's start handshake (Hessian-TSA interface, sections Operations and Where requests meet;
   Hessian-TSA plan, section Clocks and resets; runs/busy-repair.rst). `BUSY` clears at the edge that sets `DONE`,
@@ -279,15 +273,11 @@ all eight through GDS with their spare cells, the comparison of each revision's 
 SRAMs with the base's or, for the derivatives, with their own floorplans, the compact derivative's outline,
 aspect and pin places against its pin plan, the hand-off views of all eight (`make views`), the integration
 trial of all eight, the model check of all eight with four listed misses, the power goal of the low-power
-revision, the derivatives and the peak revision against 75 mW, and every sign-off check of all eight in the
-record run on the working build (SIGNOFF PASS for all eight with `--record`). Release 1.7 (commit a001870), with every sign-off
-check of all eight passed by its release run, is closed as it stands.
+revision, the derivatives and the peak revision against 75 mW, and every sign-off check of all eight in
+release 1.8's run on a clean checkout (SIGNOFF PASS for all eight with `--release`, commit 41470be), and the
+intent checks of every surviving mutant and SRAM gate edit on the repaired RTL (`make intent`).
 
-Open: the release of the repaired revisions. `make signoff SIGNOFF_FLAGS=--release` has to run on a clean
-checkout and end SIGNOFF PASS for all eight before they are signed off. Until then the README's figures are those
-of the record run on the working build.
-
-Also open, and written down where it applies:
+Open, and written down where it applies:
 
 - The AHB-Lite slave can break its own ERROR response when the fabric domain enters reset. A write refused for
   its value or the block's state (here a configuration write while `BUSY` is set) whose address phase comes
@@ -323,8 +313,7 @@ Also open, and written down where it applies:
   not buffered at their drivers. The result registers' clock arrives up to 9.24 ps later than in the compact
   derivative, and the core clock pins up to 5.39 ps later (`make peak-clock-compare`). The AHB-Lite inputs' setup
   arcs grew (up to 104 ps for `hready` at SS, `make peak-views-compare`), which the chip must time again. Its
-  default-draw mutant survivors are in released logic; `make intent` caught them on its RTL at release 1.7 and was
-  not run on the repaired RTL. 1,245 fill and decap cells under the new cells are gone, and the block's decap falls
+  default-draw mutant survivors are in released logic; `make intent` catches them on its RTL (commit 41470be). 1,245 fill and decap cells under the new cells are gone, and the block's decap falls
   from 15,804 to 15,636 um2 (counted from both routed DEFs of the working build). The scan chains 0, 1, 2 and 7 are
   longer (up to 1,618 flops).
 - The compact derivative: its scratch runs compact-0b and compact-1a to -1d ran by hand from the steps files in
@@ -362,9 +351,8 @@ Also open, and written down where it applies:
   checks each driver and stops on the rebuilt drop), so it runs at commit a001870 only and is outside the build.
   The abort edge in the bench's write sweeps is predicted from earlier aborts, since the bus is busy with the
   write (runs/eco1.rst, section Bench notes).
-- `make intent` (the intent checks of the surviving mutants and the SRAM gate check) was not run on the repaired
-  RTL; its last run is that of release 1.7's inputs. The handshake's new waiting state is not among the states
-  that its checks read.
+- The intent checks of `make intent` do not read the handshake's new waiting state (a start taken while the last
+  acknowledge returns); the bench's run `back_to_back` and `make handshake` test it at the ports.
 
 ## Using it
 
