@@ -361,7 +361,7 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the model's self-checks, the base's and the peak revision's benches with mutants and coverage through `signoff`, the drop's, the fix's and the low-power revision's benches alone, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the base's stitched DEF, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, the routing use test, `signoff --early` on the compact derivative's stitched DEF, the 256x256 derivative's comparison with the low-power revision after stopped captures at 6 lanes and the first seed (`make w256-abort-ci`) and the handshake sweep (`make handshake`). Its steps run three at a time. It took 11.9 minutes alone, with an empty HOME, on a clean clone of commit 8e7e72d; later commits change only documents |
+| `make test` | What CI runs: the model's self-checks, the base's and the peak revision's benches with mutants and coverage through `signoff`, the drop's, the fix's and the low-power revision's benches alone, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the base's stitched DEF, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, the routing use test, `signoff --early` on the compact derivative's stitched DEF, the 256x256 derivative's comparison with the low-power revision after stopped captures at 6 lanes and the first seed (`make w256-abort-ci`) and the handshake sweep (`make handshake`). Its steps run three at a time. It took 10.9 minutes alone, with an empty HOME, on a clean clone of commit d5cdf4a; later commits change only documents |
 | `make handshake` | Starts an operation at each edge around the end of the one before and puts each reset into the start's waiting state, on the base's and the fix's RTL (about 5 minutes with 4 jobs) |
 | `make signoff` | Rebuilds all eight revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all eight) |
 | `make released-checks` | The early and placed floorplan checks of the drop, the grade, the low-power revision and the 256x256 derivative, which CI leaves out |
