@@ -504,9 +504,12 @@ counts below include that edge.
        fourth or fifth ``core_clk`` edge after the pin falls. A sample beat that transfers before they fall is
        stored, and so is every group of eight label beats completed by then. A transfer whose address phase
        arrives while the fabric logic is in reset, including the first cycle after ``fabric_rst_n`` rises, is
-       taken and held with ``hreadyout`` low until the logic has left reset, and then completes normally. A
+       taken and held with ``hreadyout`` low until the logic has left reset, and then completes normally. So
+       is a write whose wait state would end at the edge at which the registers return to their reset values,
+       and it is judged against those values. A
        write whose data phase is under way when ``fabric_rst_n`` falls may or may not take effect, since the
-       logic sees the reset two or three edges later
+       logic sees the reset two or three edges later. An ERROR response whose first cycle has been given ends
+       with its second cycle, whenever the reset arrives, and the refused access has no effect
    * - Both
      - Every register returns to its reset value
 

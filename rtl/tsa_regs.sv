@@ -134,14 +134,16 @@ module tsa_regs #(
   // A bus that raises hready while this slave holds hreadyout low has dropped the transfer in its own reset, so
   // the pending write is skipped and the cycle is taken as a new address phase.
   assign new_transfer  = hready && hsel && htrans[1];
-  assign held_transfer = !hready
-                         && (bus_state == BUS_STALL || bus_state == BUS_WRITE_WAIT || bus_state == BUS_ERROR_FIRST);
+  assign held_transfer = !hready && (bus_state == BUS_STALL || bus_state == BUS_WRITE_WAIT);
   assign respond       = new_transfer || (!hready && bus_state == BUS_STALL);
   assign access_error  = current_size != 3'd2 || current_address[1:0] != 2'd0;
 
   always_comb begin
     bus_state_next = BUS_IDLE;
-    if (fabric_reset) begin
+    if (bus_state == BUS_ERROR_FIRST && !hready) begin
+      // An ERROR response whose first cycle has been given ends with its second cycle, in reset too.
+      bus_state_next = BUS_ERROR_SECOND;
+    end else if (fabric_reset) begin
       if (new_transfer || held_transfer) begin
         bus_state_next = BUS_STALL;
       end
@@ -149,8 +151,6 @@ module tsa_regs #(
       if (write_error) begin
         bus_state_next = BUS_ERROR_FIRST;
       end
-    end else if (bus_state == BUS_ERROR_FIRST && !hready) begin
-      bus_state_next = BUS_ERROR_SECOND;
     end else if (respond) begin
       if (access_error) begin
         bus_state_next = BUS_ERROR_FIRST;
