@@ -123,7 +123,7 @@ build/peak/tb/applied: build/eco1/tb/applied build/stamps/peak_bench.sum
 
 include tools/tools.mk
 
-.PHONY: test test-steps model-test bench handshake flow-ci early early-g150 early-lp lp-check-floorplan-placed lp-check-floorplan lp-gds \
+.PHONY: test test-steps model-test bench handshake bus-reset flow-ci early early-g150 early-lp lp-check-floorplan-placed lp-check-floorplan lp-gds \
 	lp-scan-shift lp-xcheck bench-lp lp-drop-power lp-picture g150-check-floorplan-placed g150-check-floorplan g150-scan-shift g150-xcheck check-floorplan picture gds signoff scan-shift-final xcheck-final snr-gds \
 	snr-check-floorplan compare-layouts bench-snr early-snr spare-check spare-maps intent eco1-gds eco1-check-floorplan \
 	eco1-scan-shift eco1-xcheck bench-eco1 bench-w256 early-w256 w256-check-floorplan-placed w256-abort \
@@ -138,7 +138,7 @@ test:
 	@echo "test: every step passed"
 
 test-steps: model-test bench flow-ci equivalence early check-floorplan spare-check scan-shift xcheck bench-peak \
-	bench-snr-ci bench-eco1-ci bench-lp-ci routing-map-test early-compact w256-abort-ci handshake
+	bench-snr-ci bench-eco1-ci bench-lp-ci routing-map-test early-compact w256-abort-ci handshake bus-reset
 
 # Judge the released revisions' placed layouts
 # CI leaves these out to stay near its time: their RTL, floorplans and stage scripts are released, and the release
@@ -160,6 +160,13 @@ bench:
 handshake: build/eco1/rtl/applied
 	python3 tests/handshake/run.py --out build/handshake --jobs 4
 	python3 tests/handshake/run.py --rtl build/eco1/rtl --out build/handshake_eco1 --jobs 4
+
+# Cut refused accesses with a fabric reset, on the base's RTL and on each revision that changes the register file
+bus-reset: build/snr/rtl/applied build/eco1/rtl/applied build/peak/rtl/applied
+	python3 tests/bus_reset/run.py --out build/bus_reset --jobs 4
+	python3 tests/bus_reset/run.py --rtl build/snr/rtl --out build/bus_reset_snr --jobs 4
+	python3 tests/bus_reset/run.py --rtl build/eco1/rtl --out build/bus_reset_eco1 --jobs 4
+	python3 tests/bus_reset/run.py --rtl build/peak/rtl --out build/bus_reset_peak --jobs 4
 
 # Run the final drop's bench on its patched RTL, with mutants and coverage
 bench-snr: build/snr/rtl/applied build/snr/tb/applied
@@ -692,7 +699,7 @@ compare-layouts: build/flow/6_final.def build/snr/build/flow/6_final.def build/e
 
 # Rebuild every revision through GDS, run the project's own checks, then the whole sign-off of each
 # SIGNOFF_FLAGS passes --record or --release to every sign-off run.
-signoff: handshake gds clock-report check-floorplan scan-shift xcheck scan-shift-final xcheck-final \
+signoff: handshake bus-reset gds clock-report check-floorplan scan-shift xcheck scan-shift-final xcheck-final \
 	build/snr/tb/applied snr-gds snr-clock-report snr-check-floorplan snr-scan-shift snr-xcheck compare-layouts views \
 	integration-trial model-check build/eco1/tb/applied eco1-gds eco1-clock-report eco1-check-floorplan \
 	eco1-scan-shift eco1-xcheck g150-gds g150-clock-report g150-check-floorplan g150-scan-shift g150-xcheck \
