@@ -222,15 +222,8 @@ build/eco1/build/flow/3_stitch.def build/eco1/build/flow/3_stitch.v build/eco1/b
 build/eco1/build/flow/4_cts.odb: build/eco1/build/flow/3_stitch.odb build/stamps/cts.sum
 	$(ECO1_LAYOUT) -log build/flow/4_cts.log flow/cts.tcl
 
-# The fix's routed layout left two buffers over the slew limit, so an ECO step resizes the violating drivers and
-# routes their nets again before the final stage (flow/electrical_eco.tcl).
-$(eval $(call stamp,electrical_eco,flow/electrical_eco.tcl))
-
-build/eco1/build/flow/5_route.odb: build/eco1/build/flow/4_cts.odb build/stamps/route.sum \
-	build/stamps/electrical_eco.sum
+build/eco1/build/flow/5_route.odb: build/eco1/build/flow/4_cts.odb build/stamps/route.sum
 	$(ECO1_LAYOUT) -log build/flow/5_route.log flow/route.tcl
-	mv build/eco1/build/flow/5_route.odb build/eco1/build/flow/5_route_routed.odb
-	$(ECO1_LAYOUT) -log build/flow/5_eco.log flow/electrical_eco.tcl
 
 build/eco1/build/flow/6_final.odb: build/eco1/build/flow/5_route.odb build/stamps/finish.sum
 	$(ECO1_LAYOUT) -log build/flow/6_finish.log flow/finish.tcl
