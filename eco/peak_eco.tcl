@@ -42,6 +42,7 @@ global_route -start_incremental
 set new_cells {}
 set new_flops {}
 set touched {}
+set taps [dict create]
 set clocks {}
 set clock_peers [dict create]
 
@@ -104,6 +105,9 @@ proc patch_pin {name pin kind args} {
         }
         inst {
             set net [[find_iterm [find_inst [lindex $args 0]] [lindex $args 1]] getNet]
+            if {[dict exists $::start_cells [lindex $args 0]]} {
+                dict lappend ::taps [$net getName] $iterm
+            }
         }
         dpin {
             set net [[find_iterm [find_inst [lindex $args 0]] D] getNet]
@@ -136,6 +140,36 @@ proc patch_clock {name clock} {
 }
 
 source build/flow/peak_patch.tcl
+
+# Buffer each tapped start net at its driver
+# The new loads of a start net hang on one buffer beside the net's driver, so that the start paths through the net
+# see one small input more rather than the new pins and their wire.
+set tap_drivers [dict create]
+dict for {net_name iterms} $taps {
+    set net [$block findNet $net_name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [dict exists $start_cells [[$iterm getInst] getName]]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        error "peak: no start cell drives the tapped net $net_name"
+    }
+    set index [dict size $tap_drivers]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] peak_tap_buffer_$index]
+    lappend new_cells $buffer
+    set tap_net [odb::dbNet_create $block peak_tap_$index]
+    $tap_net setSigType SIGNAL
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    [find_iterm $buffer A] connect $net
+    [find_iterm $buffer Y] connect $tap_net
+    dict set tap_drivers [$buffer getName] [$driver getName]
+}
+puts "peak: [dict size $tap_drivers] tapped start nets buffered at their drivers"
 puts "peak: [llength $new_cells] cells added, [llength $new_flops] of them registers"
 
 # Start each new cell at the mean place of the cells it connects to
@@ -174,6 +208,9 @@ for {set round 0} {$round < 8} {incr round} {
             dict set placed [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
         }
     }
+}
+dict for {buffer_name driver_name} $tap_drivers {
+    dict set placed $buffer_name [lrange [dict get $start_cells $driver_name] 0 1]
 }
 foreach inst $new_cells {
     if {![dict exists $placed [$inst getName]]} {
@@ -227,7 +264,7 @@ proc nearest_path {members} {
 # fed from that buffer's own input, so the new branch has the depth of its neighbours and only one start clock
 # net takes a load, one pin. The copy stands beside the buffer that it copies and is sized down in proportion to
 # its leaves against that buffer's, so that a weak driver above it, such as the result clock gate, takes only a
-# short wire and a small input more. The scan enable of a run comes through a new buffer from the scan enable net of the
+# short wire and a small input more. BUFx12 stands for twelve, since its input is half of BUFx12f's. The scan enable of a run comes through a new buffer from the scan enable net of the
 # nearest start register of the same clock.
 proc copy_buffer {source name input_net} {
     set copy [odb::dbInst_create $::block [$source getMaster] $name]
@@ -312,7 +349,7 @@ dict for {peers members} $domains {
     set parent_fanout [expr {[llength [[[find_iterm $parent Y] getNet] getITerms]] - 1}]
     regexp {^BUFx(\d+)[a-z]*_ASAP7_75t_(\w+)$} [[$parent getMaster] getName] -> strength flavor
     set needed [expr {$strength * [llength $leaves] / double($parent_fanout)}]
-    foreach {size master} {2 BUFx2 3 BUFx3 4 BUFx4f 6 BUFx6f 8 BUFx8 10 BUFx10 12 BUFx12f 16 BUFx16f 24 BUFx24} {
+    foreach {size master} {2 BUFx2 3 BUFx3 4 BUFx4f 6 BUFx6f 8 BUFx8 10 BUFx10 12 BUFx12 16 BUFx16f 24 BUFx24} {
         if {$size >= $needed} {
             break
         }
@@ -545,8 +582,10 @@ estimate_parasitics -placement
 report_scenes "peak: patched and placed"
 
 # Repair the new logic alone
-# Every start cell and net is marked dont_touch, so that repair sizes, swaps and buffers only the new cells and
-# nets, and legalizing places its buffers in free sites.
+# Every start cell and every start net but the tapped ones is marked dont_touch, so that repair sizes, swaps and
+# buffers only the new cells and nets, may split the load of a tapped start net with a new buffer, and legalizing
+# places its buffers in free sites. The margin covers the slack that routing the new wires takes from the start
+# paths.
 set held {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -555,13 +594,13 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net [$block getNets] {
-    if {![string match peak_* [$net getName]] && ![$net isDoNotTouch]} {
+    if {![string match peak_* [$net getName]] && ![dict exists $taps [$net getName]] && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
         lappend held $net
     }
 }
 repair_design
-repair_timing -setup {*}$::setup_repair_options
+repair_timing -setup -setup_margin 15 {*}$::setup_repair_options
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::hold_margin
 set_dont_use $hold_cells
