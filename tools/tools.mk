@@ -812,7 +812,8 @@ peak-clock-compare: build/peak/build/flow/6_final.odb build/compact/build/flow/6
 	    $(PEAK_ENV) $(LAYOUT) -log build/clock_compare/$$layout.log flow/clock_report.tcl > /dev/null || exit 1; \
 	done
 	python3 flow/compare_arrivals.py --start build/clock_compare/compact.txt --changed build/clock_compare/peak.txt \
-	  --limit 10 | tee build/clock_compare/peak_compact.txt
+	  --limit 10 > build/clock_compare/peak_compact.txt || { cat build/clock_compare/peak_compact.txt; exit 1; }
+	cat build/clock_compare/peak_compact.txt
 	if python3 flow/compare_arrivals.py --start build/clock_compare/compact.txt \
 	  --changed build/clock_compare/peak.txt --limit 1 > build/clock_compare/tight.log; then \
 	  echo "peak-clock-compare: a 1 ps limit passed"; exit 1; fi
