@@ -588,12 +588,15 @@ runs/compact-peak.rst.
      - High
      - Rerouted tapped nets under ``dont_touch`` can lose start slack that repair may not mend, and a rerouted
        parent clock net moves every start sink below it
-     - Kept: a buffer at every tap was not added, since the taps are one or two gate inputs each. The ECO stage
-       reports slack after placement, global routing and extraction, and the record compares the start and
-       final figures. The clock arrival of every start pin is compared with the compact derivative's (make
-       peak-clock-compare), and the plan's "unchanged" became a measured change
-     - Record run: setup +23.0 ps at SS against +24.8 ps, hold +6.3 ps unchanged; start clock pins moved by at
-       most +6.5 ps (core) and +8.9 ps (behind the result gate)
+     - Taken: every tapped start net takes its new loads through a buffer beside its driver, and repair may
+       split a tapped net's load or take a tap buffer out where it does not help, to a 15 ps setup margin. A
+       clock branch loads its parent net with one input, the smaller of the buffers of its strength. The ECO
+       stage reports slack after placement, global routing and extraction, and the record compares the start
+       and final figures. The clock arrival of every start pin is compared with the compact derivative's (make
+       peak-clock-compare, 10 ps limit)
+     - Record run of the layouts with the mended register file (runs/error-reset.rst): setup +8.4 ps at SS
+       against the compact derivative's +9.8 ps, hold +4.0 ps against +5.0 ps; start clock pins moved by at
+       most +5.97 ps (core) and +9.89 ps (behind the result gate)
    * - P-4
      - High
      - Copied leaves load a shared parent (six on the result clock gate's root), and a source leaf behind a core
