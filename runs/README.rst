@@ -306,3 +306,21 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      -
      - 0
      - 63.92% (peak)
+   * - error-reset.rst, the peak revision's ECO stage unchanged on the compact derivative's new layout, router's
+       extraction
+     - ECO stage, not signed off
+     - -18.1
+     - -27.4
+     - +6.9 (FF)
+     -
+     - 0
+     - not measured
+   * - error-reset.rst, all eight revisions laid out again with the mended ERROR response, --record --only
+       size,placement,routing,slack on the working build
+     - sign-off, PARTIAL all eight (the four checks passed)
+     - +8.4 (peak)
+     - 0
+     - +4.0 (FF, the peak revision's shift mode)
+     -
+     - 0
+     - 63.79% (peak)
