@@ -156,8 +156,15 @@ build/snr/build/flow/3_stitch.def build/snr/build/flow/3_stitch.v build/snr/buil
 build/snr/build/flow/4_cts.odb: build/snr/build/flow/3_stitch.odb build/stamps/cts.sum
 	$(SNR_LAYOUT) -log build/flow/4_cts.log flow/cts.tcl
 
-build/snr/build/flow/5_route.odb: build/snr/build/flow/4_cts.odb build/stamps/route.sum
+# The drop's routed layout leaves a write data buffer over the slew limit, so an ECO step resizes the violating
+# drivers and routes their nets again before the final stage (flow/electrical_eco.tcl).
+$(eval $(call stamp,electrical_eco,flow/electrical_eco.tcl))
+
+build/snr/build/flow/5_route.odb: build/snr/build/flow/4_cts.odb build/stamps/route.sum \
+	build/stamps/electrical_eco.sum
 	$(SNR_LAYOUT) -log build/flow/5_route.log flow/route.tcl
+	mv build/snr/build/flow/5_route.odb build/snr/build/flow/5_route_routed.odb
+	$(SNR_LAYOUT) -log build/flow/5_eco.log flow/electrical_eco.tcl
 
 build/snr/build/flow/6_final.odb: build/snr/build/flow/5_route.odb build/stamps/finish.sum
 	$(SNR_LAYOUT) -log build/flow/6_finish.log flow/finish.tcl
