@@ -46,12 +46,21 @@ Layouts
 -------
 
 The seven revisions laid out from their netlists were laid out anew by the released stage scripts, with no
-change of setting. Two stages had to change.
+change of setting. Three stages had to change.
 
+- The drop's routed layout left ``rebuffer1307`` (BUFx2 on four SRAM write data inputs) at 365.4 ps of slew
+  at SS at the router's extraction. The router's limit report listed it, but the finish stage does not stop on
+  it, and it was first seen when release 1.9's run failed sign-off's electrical check on the drop::
+
+      FAIL  electrical   11 of 13 items passed, 168 s
+              fail slew/func/SS: 1 pins over; worst rebuffer1307/Y 0.3624 ns (at most 0.32)
+
+  The drop's route rule now runs the electrical ECO stage (flow/electrical_eco.tcl), which resized it to
+  BUFx4. Setup and hold at the router's extraction did not move (+29.6 ps and +7.8 ps), nor did the drop's
+  recorded figures apart from 0.03 um2 of cell area.
 - The fix's routed layout no longer has a driver over 300 ps of slew at the router's extraction, so the
   electrical ECO stage stopped with "the routed design has no violation to repair". The fix's route rule now
-  ends at the router like every other revision's, and flow/electrical_eco.tcl stays outside the build and runs
-  at commit 292c23e.
+  ends at the router.
 - The peak revision's ECO stage on the compact derivative's new layout left func setup at -18.1 ps at SS
   (router's extraction). The patch's taps took ``u_power.imag_square[8]/QN`` from 4 loads and 5.5 fF to 7 loads
   and 9.1 fF, and its launch clock came 5.9 ps later, so the path to ``u_power.term[32]`` lost 36 ps. The

@@ -17,7 +17,7 @@ hessian_tsa,timed_endpoints,46375
 hessian_tsa,wire_length_um,442320
 hessian_tsa_snr,bench_cycles_per_symbol,20.0106
 hessian_tsa_snr,bench_lanes,6
-hessian_tsa_snr,cell_area_um2,9046.09
+hessian_tsa_snr,cell_area_um2,9046.12
 hessian_tsa_snr,core_area_um2,64738.1
 hessian_tsa_snr,die_area_um2,66135.9
 hessian_tsa_snr,excepted_endpoints,2848
