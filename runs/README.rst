@@ -324,3 +324,11 @@ the fix. Timing is func mode at SS with 5% OCV unless the row says otherwise.
      -
      - 0
      - 63.79% (peak)
+   * - release-1.9.rst, all eight revisions with --release, in parts on one clone, b64c42e
+     - release, PASS all eight (the drop after its electrical ECO stage)
+     - +8.4 (peak)
+     - 0
+     - +4.0 (FF, the peak revision's shift mode)
+     -
+     - 0
+     - 63.79% (peak)
