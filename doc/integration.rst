@@ -114,7 +114,7 @@ the layer's direction. The capture pins on the west edge are 0.192 um apart, and
 
 The integration trial (runs/integration-trial.rst) placed each revision's abstract in a test die 103.68 um
 larger on each side, routed a net to each of the 257 signal pins and joined a top grid to the 30 supply
-straps. In release 1.8's run (runs/release-1.8.rst) the abstracts of all eight revisions routed with 0 violations and
+straps. In release 1.9's run (runs/release-1.9.rst) the abstracts of all eight revisions routed with 0 violations and
 no unrouted net, each supply was in one piece, and every block strap was joined (30 of 30, and 28 of 28 for the
 compact derivative and the peak revision; build/integration/REVISION/trial.txt). ``make integration-trial``
 repeats it for every revision.
@@ -206,7 +206,7 @@ when you time the functional mode and the shift model (REVISION_shift_*.lib) whe
 one corner in each session. Each model was written in a session with only its own corner loaded, from that
 mode's constraints without a driving cell on the clock ports, so the clock arcs start at the pin. The models
 carry their own corner's delays. For example, the clock-to-output of ``cap_ready`` at the smallest slew and load
-is 546 ps at SS, 406 ps at TT and 327 ps at FF in the base revision (views/hessian_tsa/hessian_tsa_func_*.lib).
+is 532 ps at SS, 382 ps at TT and 298 ps at FF in the base revision (views/hessian_tsa/hessian_tsa_func_*.lib).
 Path exceptions on internal paths are left out, and the bounds on the crossings between the two clocks lie
 inside the block.
 
@@ -230,12 +230,12 @@ Clocks
      - 7
 
 The two clocks have no phase relation, and every port is timed against one of them only. The arcs include the
-block's clock tree, so the inputs carry hold times of up to 174 ps at the clock pin (SS, sharp clock slew, in the
-256x256 derivative's functional model).
+block's clock tree, so the inputs carry hold times of up to 179 ps at the clock pin (SS, sharp clock slew, in the
+low-power revision's functional model).
 Your tree must deliver each clock to the block pin with the insertion delay that your side of the port budgets
 assumes, knowing the latency inside the block. The models give that latency as the clock tree path from the pin to the
 block's registers. The table lists it for a rising edge with a sharp input slew, without derate, as the model
-check of release 1.8's run (runs/release-1.8.rst) measured it (build/model_check/table.txt). The functional and shift
+check of release 1.9's run (runs/release-1.9.rst) measured it (build/model_check/table.txt). The functional and shift
 models give the same values, and so does the routed block timed flat. The values differ from revision to
 revision, so time the chip with the revision that it carries.
 
@@ -247,69 +247,69 @@ revision, so time the chip with the revision that it carries.
      - TT
      - FF
    * - ``core_clk``, base
-     - 215.3 to 263.0 ps
-     - 165.5 to 203.2 ps
-     - 138.1 to 171.9 ps
+     - 220.4 to 260.4 ps
+     - 169.9 to 197.4 ps
+     - 141.0 to 162.0 ps
    * - ``fabric_clk``, base
-     - 103.1 to 114.9 ps
-     - 77.3 to 85.9 ps
-     - 62.8 to 69.9 ps
+     - 105.1 to 115.4 ps
+     - 78.5 to 85.9 ps
+     - 63.8 to 69.6 ps
    * - ``core_clk``, final drop
-     - 212.0 to 257.0 ps
-     - 163.7 to 197.1 ps
-     - 134.3 to 163.2 ps
+     - 220.8 to 270.6 ps
+     - 169.4 to 206.9 ps
+     - 140.5 to 171.6 ps
    * - ``fabric_clk``, final drop
-     - 122.0 to 135.2 ps
-     - 91.0 to 102.1 ps
-     - 74.1 to 84.2 ps
+     - 121.0 to 134.2 ps
+     - 90.2 to 100.4 ps
+     - 73.3 to 82.3 ps
    * - ``core_clk``, metal fix
-     - 211.6 to 257.4 ps
-     - 162.1 to 195.6 ps
-     - 134.1 to 161.9 ps
+     - 214.8 to 259.3 ps
+     - 165.8 to 195.8 ps
+     - 134.7 to 160.6 ps
    * - ``fabric_clk``, metal fix
-     - 120.2 to 133.5 ps
-     - 90.0 to 102.0 ps
-     - 73.4 to 84.3 ps
+     - 123.5 to 137.8 ps
+     - 92.7 to 105.5 ps
+     - 75.7 to 88.0 ps
    * - ``core_clk``, 150 GBd grade
-     - 204.4 to 246.6 ps
-     - 155.2 to 188.3 ps
-     - 126.2 to 155.2 ps
+     - 207.2 to 251.6 ps
+     - 158.9 to 191.8 ps
+     - 130.2 to 158.6 ps
    * - ``fabric_clk``, 150 GBd grade
-     - 119.3 to 133.8 ps
-     - 88.9 to 101.8 ps
-     - 72.4 to 84.2 ps
+     - 120.5 to 134.0 ps
+     - 90.1 to 100.1 ps
+     - 73.3 to 81.6 ps
    * - ``core_clk``, low-power revision
-     - 232.0 to 275.8 ps
-     - 176.2 to 212.6 ps
-     - 144.0 to 177.0 ps
+     - 238.2 to 281.9 ps
+     - 184.0 to 215.5 ps
+     - 152.7 to 181.2 ps
    * - ``fabric_clk``, low-power revision
-     - 121.3 to 134.9 ps
-     - 90.5 to 103.0 ps
-     - 73.6 to 85.7 ps
+     - 121.1 to 134.6 ps
+     - 90.5 to 102.0 ps
+     - 73.7 to 83.8 ps
    * - ``core_clk``, 256x256 derivative
-     - 226.6 to 268.0 ps
-     - 174.3 to 205.8 ps
-     - 142.8 to 170.4 ps
+     - 232.1 to 272.0 ps
+     - 176.6 to 207.0 ps
+     - 145.3 to 170.8 ps
    * - ``fabric_clk``, 256x256 derivative
-     - 121.9 to 135.0 ps
-     - 90.8 to 102.4 ps
-     - 73.8 to 84.0 ps
+     - 123.0 to 136.3 ps
+     - 91.9 to 104.7 ps
+     - 75.0 to 87.0 ps
    * - ``core_clk``, compact derivative
-     - 228.6 to 274.0 ps
-     - 174.8 to 206.7 ps
-     - 144.9 to 169.0 ps
+     - 234.4 to 273.1 ps
+     - 177.4 to 209.1 ps
+     - 145.2 to 172.4 ps
    * - ``fabric_clk``, compact derivative
-     - 123.1 to 137.8 ps
-     - 91.7 to 104.5 ps
-     - 74.5 to 85.7 ps
+     - 121.0 to 134.9 ps
+     - 90.2 to 102.2 ps
+     - 73.3 to 83.9 ps
    * - ``core_clk``, peak error power revision
-     - 224.8 to 274.0 ps
-     - 172.3 to 206.7 ps
-     - 143.4 to 169.0 ps
+     - 234.4 to 273.1 ps
+     - 177.4 to 209.1 ps
+     - 145.2 to 172.9 ps
    * - ``fabric_clk``, peak error power revision
-     - 114.9 to 144.0 ps
-     - 84.2 to 106.8 ps
-     - 67.2 to 86.5 ps
+     - 112.9 to 143.1 ps
+     - 83.0 to 106.5 ps
+     - 66.3 to 86.3 ps
 
 Derate for on-chip variation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,19 +385,18 @@ the block pin:
 
 .. code-block:: tcl
 
-    set_max_delay 760 -ignore_clock_latency -from RESET_SOURCE -through [get_pins u_tsa/core_rst_n]
+    set_max_delay 806 -ignore_clock_latency -from RESET_SOURCE -through [get_pins u_tsa/core_rst_n]
     set_false_path -hold -through [get_pins u_tsa/core_rst_n]
-    set_max_delay 760 -ignore_clock_latency -from RESET_SOURCE -through [get_pins u_tsa/fabric_rst_n]
+    set_max_delay 806 -ignore_clock_latency -from RESET_SOURCE -through [get_pins u_tsa/fabric_rst_n]
     set_false_path -hold -through [get_pins u_tsa/fabric_rst_n]
 
-760 ps is 900 ps less the largest share in the table below, 139.4 ps for ``core_rst_n`` of the compact
-derivative and the peak revision at SS, so one value serves both pins, every corner and every revision at
-140 GBd. Use ``-through`` rather than ``-to``. The static timer times the pin
-either way, but it warns that a pin without checks is not a valid endpoint for ``-to``. If you leave the bound
+806 ps is 900 ps less the largest share in the table below, 94.0 ps for ``fabric_rst_n`` of the base at SS,
+so one value serves both pins, every corner and every revision at 140 GBd. Use ``-through`` rather than
+``-to``. The static timer times the pin either way, but it warns that a pin without checks is not a valid endpoint for ``-to``. If you leave the bound
 out, the pin is reported as an unconstrained endpoint.
 
-The 150 GBd grade bounds its resets to 850 ps, one core period of that grade. Its largest share is 93.1 ps
-(``fabric_rst_n`` at SS), so with the grade you bound each reset to 756 ps in place of 760 ps.
+The 150 GBd grade bounds its resets to 850 ps, one core period of that grade. Its largest share is 78.9 ps
+(``core_rst_n`` at SS), so with the grade you bound each reset to 771 ps in place of 806 ps.
 
 .. list-table::
    :header-rows: 1
@@ -407,76 +406,76 @@ The 150 GBd grade bounds its resets to 850 ps, one core period of that grade. It
      - TT
      - FF
    * - ``core_rst_n``, base
-     - 87.7 ps
-     - 60.3 ps
-     - 47.2 ps
+     - 79.4 ps
+     - 55.6 ps
+     - 45.0 ps
    * - ``fabric_rst_n``, base
-     - 72.6 ps
-     - 47.5 ps
-     - 36.1 ps
-   * - ``core_rst_n``, final drop
-     - 82.8 ps
-     - 57.0 ps
+     - 94.0 ps
+     - 62.0 ps
      - 46.3 ps
+   * - ``core_rst_n``, final drop
+     - 83.9 ps
+     - 58.5 ps
+     - 46.8 ps
    * - ``fabric_rst_n``, final drop
-     - 71.1 ps
-     - 47.3 ps
-     - 35.1 ps
+     - 65.8 ps
+     - 43.8 ps
+     - 31.5 ps
    * - ``core_rst_n``, metal fix
-     - 100.6 ps
-     - 72.0 ps
-     - 57.0 ps
+     - 89.8 ps
+     - 63.0 ps
+     - 50.3 ps
    * - ``fabric_rst_n``, metal fix
-     - 72.4 ps
-     - 48.1 ps
-     - 38.2 ps
+     - 69.1 ps
+     - 46.1 ps
+     - 33.8 ps
    * - ``core_rst_n``, 150 GBd grade (of 850 ps)
-     - 91.7 ps
-     - 65.5 ps
-     - 52.2 ps
+     - 78.9 ps
+     - 53.9 ps
+     - 42.8 ps
    * - ``fabric_rst_n``, 150 GBd grade (of 850 ps)
-     - 93.1 ps
-     - 61.3 ps
-     - 45.4 ps
+     - 77.9 ps
+     - 51.2 ps
+     - 37.4 ps
    * - ``core_rst_n``, low-power revision
-     - 84.3 ps
-     - 59.4 ps
-     - 48.6 ps
+     - 85.1 ps
+     - 58.3 ps
+     - 46.7 ps
    * - ``fabric_rst_n``, low-power revision
-     - 78.0 ps
-     - 51.3 ps
-     - 37.2 ps
+     - 75.4 ps
+     - 50.3 ps
+     - 36.5 ps
    * - ``core_rst_n``, 256x256 derivative
-     - 89.7 ps
-     - 62.9 ps
-     - 48.9 ps
+     - 88.9 ps
+     - 61.6 ps
+     - 49.4 ps
    * - ``fabric_rst_n``, 256x256 derivative
-     - 85.9 ps
-     - 56.1 ps
-     - 42.4 ps
+     - 76.6 ps
+     - 50.3 ps
+     - 37.7 ps
    * - ``core_rst_n``, compact derivative
-     - 139.4 ps
-     - 98.5 ps
-     - 79.0 ps
+     - 87.6 ps
+     - 60.6 ps
+     - 48.4 ps
    * - ``fabric_rst_n``, compact derivative
-     - 68.6 ps
-     - 45.4 ps
-     - 34.6 ps
+     - 81.3 ps
+     - 52.9 ps
+     - 39.4 ps
    * - ``core_rst_n``, peak error power revision
-     - 139.4 ps
-     - 98.5 ps
-     - 79.0 ps
+     - 87.4 ps
+     - 60.4 ps
+     - 48.3 ps
    * - ``fabric_rst_n``, peak error power revision
-     - 69.9 ps
-     - 46.2 ps
-     - 35.6 ps
+     - 82.7 ps
+     - 53.8 ps
+     - 40.2 ps
 
 Each share is the delay from the pin to the later of the two first stages, plus that flop's setup time. It
 counts from a BUFx2 driver at the pin, as the block's constraints assume, so it holds a few picoseconds that
 your own driver adds again. The timing models do not carry the shares, since their reset pins have no arcs.
 flow/views.tcl reports them in the log of each functional model's session
-(build/views/REVISION/REVISION_func_CORNER.log). The figures above come from those logs of the views committed
-at commit 7497f7e, written by ``make views`` on that commit's working build.
+(build/views/REVISION/REVISION_func_CORNER.log). The figures above come from those logs, written by ``make views``
+for the views of commit b64c42e.
 
 How closely the models follow the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -485,17 +484,18 @@ How closely the models follow the block
 the block and its ports, with the block's clocks, uncertainties, port budgets, drivers, loads and case analysis
 and a 5% cell and net derate, and times the routed block flat at the same corner under the same constraints.
 It fails where the worst setup or hold slack of a port group, a reset's share or a clock's latency differs by
-more than 5 ps, unless the row is listed with its cause (tests/model_check/listed_misses.txt). In release 1.8's run
-(runs/release-1.8.rst), 1,100 of the 1,104 comparisons of the 48 models agreed within 5 ps, and the clock latencies
+more than 5 ps, unless the row is listed with its cause (tests/model_check/listed_misses.txt). In release 1.9's run
+(runs/release-1.9.rst), 1,098 of the 1,104 comparisons of the 48 models agreed within 5 ps, and the clock latencies
 agreed exactly (build/model_check/table.txt). No model is more than 0.45 ps optimistic anywhere.
 
-The four listed misses are the ``lbl_valid`` setup arc at SS of the drop and the fix, in both modes, where the
-model is 6.73 ps (drop) and 5.18 ps (fix) more pessimistic than the flat block. In both layouts the
-``lbl_ready`` port net also drives the AND gate of ``lbl_valid`` and ``lbl_ready``, and the model writer times
-the input arcs with ``lbl_ready`` at the last load of its output tables (184.32 fF), which slows every
-``lbl_valid`` path. The model errs on the safe side, so you can use it as it is. The next largest differences
-are the same arc in the 150 GBd grade (4.38 ps), the compact derivative and the peak revision (4.22 ps each),
-and the AHB inputs' setup in the low-power revision (3.35 ps), all at SS and all pessimistic.
+The six listed misses are the ``lbl_valid`` setup arc at SS of the drop, the 150 GBd grade and the low-power
+revision, in both modes, where the model is 8.53 ps (drop, 8.54 ps in scan shift), 6.18 ps (grade) and 7.67 ps
+(low-power revision) more pessimistic than the flat block. In these three layouts the ``lbl_ready`` port net
+also drives the AND gate of ``lbl_valid`` and ``lbl_ready``, and the model writer times the input arcs with
+``lbl_ready`` at the last load of its output tables (184.32 fF), which slows every ``lbl_valid`` path. The model
+errs on the safe side, so you can use it as it is. The next largest differences are the same arc in the compact
+derivative and the peak revision at SS (5.00 ps each) and in the drop and the low-power revision at TT (4.98 ps
+and 4.83 ps), and the AHB inputs' setup in the 256x256 derivative at SS (4.68 ps), all pessimistic.
 
 Spare cells
 -----------
@@ -510,7 +510,7 @@ Power and IR drop
 
 The static IR drop limit of 3% per rail is shared between the block and the chip. The table gives the block's
 own drop, from its M9 straps to its cells, and its power on the sustained workload at TT, as sign-off's power
-and ir checks found them in release 1.8's run (runs/release-1.8.rst) (report.json in build/signoff/full, snr, eco1,
+and ir checks found them in release 1.9's run (runs/release-1.9.rst) (report.json in build/signoff/full, snr, eco1,
 g150, lp, w256, compact and peak, in the order of the table).
 
 .. list-table::
@@ -523,38 +523,38 @@ g150, lp, w256, compact and peak, in the order of the table).
    * - Base
      - 117.3 mW
      - 91.3 mW
-     - 1.10%, 0.73%
+     - 1.22%, 0.75%
    * - Final drop
-     - 117.5 mW
+     - 117.2 mW
      - 91.3 mW
-     - 1.28%, 0.73%
+     - 1.16%, 0.67%
    * - Metal fix 1
-     - 117.8 mW
+     - 117.4 mW
      - 91.3 mW
-     - 1.21%, 0.80%
+     - 1.19%, 0.68%
    * - 150 GBd grade
      - 123.5 mW
      - 95.0 mW
-     - 1.43%, 1.06%
+     - 1.35%, 1.03%
    * - Low-power revision
-     - 64.2 mW
+     - 64.8 mW
      - 38.6 mW
-     - 0.85%, 0.80%
+     - 0.78%, 0.65%
    * - 256x256 derivative
-     - 64.0 mW
+     - 64.4 mW
      - 37.5 mW
-     - 0.81%, 0.77%
+     - 0.84%, 1.03%
    * - Compact derivative
-     - 64.6 mW
+     - 64.1 mW
      - 37.5 mW
-     - 0.88%, 0.83%
+     - 0.95%, 0.83%
    * - Peak error power revision
-     - 64.9 mW
+     - 64.4 mW
      - 37.5 mW
-     - 0.88%, 0.83%
+     - 0.95%, 0.83%
 
 Your grid must therefore hold the drop from the bumps to the block's M9 straps within 1.7% on VDD and on VSS,
-which serves every revision at 140 GBd, and within 1.5% with the 150 GBd grade.
+which serves every revision at 140 GBd, and within 1.6% with the 150 GBd grade.
 
 Figures that rest on the SRAM view
 ----------------------------------
@@ -570,10 +570,10 @@ What the final drop cost
 
 The final RTL drop adds the per-tributary power figures (Hessian-TSA interface, section Final RTL drop) in the
 same outline, pins, SRAM placement and power grid, which flow/compare_layouts.py and sign-off's frozen check
-confirm. The figures come from release 1.8's run (runs/release-1.8.rst): sign-off's figures and checks
+confirm. The figures come from release 1.9's run (runs/release-1.9.rst): sign-off's figures and checks
 (build/signoff/full/report.json and build/signoff/snr/report.json), and the placed utilization from
 flow/check_floorplan.py on the stitched placement in the same run. The global route row is that of the release
-1.1 layouts (runs/spares.rst), since no report of release 1.8's run gives it.
+1.1 layouts (runs/spares.rst), since no report of release 1.9's run gives it.
 
 .. list-table::
    :header-rows: 1
@@ -582,31 +582,31 @@ flow/check_floorplan.py on the stitched placement in the same run. The global ro
      - Base
      - Drop
    * - Cells at synthesis
-     - 45,674
-     - 49,423 (+8.2%)
+     - 45,669
+     - 49,209 (+7.8%)
    * - Standard-cell area, routed, with the spares
-     - 8,420 um2
-     - 9,073 um2 (+7.8%)
+     - 8,377 um2
+     - 9,046 um2 (+8.0%)
    * - Utilization, cells and SRAMs over the core, placed and routed
-     - 51.96%, 52.44%
-     - 52.95%, 53.45%
+     - 51.91%, 52.37%
+     - 52.90%, 53.41%
    * - Setup slack at SS, func and shift (TNS 0 in both)
-     - +52.6 ps, +395.3 ps
-     - +25.9 ps, +389.5 ps
+     - +23.5 ps, +433.8 ps
+     - +33.4 ps, +385.7 ps
    * - Hold slack at FF, func and shift
-     - +9.2 ps, +9.2 ps
-     - +8.1 ps, +8.1 ps
+     - +9.3 ps, +8.3 ps
+     - +7.6 ps, +7.6 ps
    * - Global route overflow and usage
      - 0, 10.70%
      - 0, 10.92%
    * - Power on the workload at TT, static IR drop on VDD
-     - 117.3 mW, 1.10%
-     - 117.5 mW, 1.28%
+     - 117.3 mW, 1.22%
+     - 117.2 mW, 1.16%
 
 The drop's accumulators are split into 24-bit halves with a registered carry, so its new paths stay off the
-block's worst. The worst setup path at SS lies in the phase rotator in the base (``real_cosine[0][4]`` to
-``real_cosine_product[31]``) and in lane 0's multiplier in the drop (``lane_sample[2]`` to
-``imag_real_low[19]``), both in logic that the drop did not change. Utilization is 53.45% routed, inside the
+block's worst. The worst setup path at SS lies in the phase rotator in both, in the base from
+``rotator_sine[6]`` to ``imag_sine[1][19]`` and in the drop from ``rotator_sine[3]`` to ``real_sine[0][19]``,
+in logic that the drop did not change. Utilization is 53.41% routed, inside the
 52 to 55% of the drop's sign-off goal and below the 55% of the requirements' sizing, because the SRAMs are most
 of the counted area.
 
@@ -621,7 +621,7 @@ which differ from the drop's at every port group, since the two layouts are made
 waits for an abort sets ``IRQ_ENABLE`` to 3 and reads it back: 0x1 means a part without the fix, which only the
 time-out of its own operation ends.
 
-The figures below come from release 1.8's run (runs/release-1.8.rst) (build/signoff/snr/report.json and
+The figures below come from release 1.9's run (runs/release-1.9.rst) (build/signoff/snr/report.json and
 build/signoff/eco1/report.json).
 
 .. list-table::
@@ -631,25 +631,26 @@ build/signoff/eco1/report.json).
      - Drop
      - Metal fix 1
    * - Setup slack at SS, func and shift
-     - +25.9 ps, +389.5 ps
-     - +48.6 ps, +371.6 ps
+     - +33.4 ps, +385.7 ps
+     - +26.0 ps, +389.0 ps
    * - Hold slack at FF, func and shift
-     - +8.1 ps, +8.1 ps
-     - +5.9 ps, +4.8 ps
+     - +7.6 ps, +7.6 ps
+     - +8.0 ps, +8.0 ps
    * - Core clock latency and skew at SS, sign-off's figures
-     - 246.2 ps, 31.0 ps
-     - 245.5 ps, 33.7 ps
+     - 265.4 ps, 23.7 ps
+     - 248.9 ps, 32.2 ps
    * - Utilization routed, cells and SRAMs over the core
-     - 53.45%
-     - 53.43%
-   * - Sign-off verdict in release 1.8's run
+     - 53.41%
+     - 53.38%
+   * - Sign-off verdict in release 1.9's run
      - PASS
      - PASS
 
-Its routed stage ends with an electrical ECO (flow/electrical_eco.tcl), which gave 14 buffers on long nets a
-stronger cell so that no output exceeds 300 ps of slew at SS. Its spare map lists the 640 spare
-cells and 128 tie cells of its own placement, all of them free
-(views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv).
+Its routed stage ends at the router, because no output of its layout exceeds 300 ps of slew at SS. Its spare
+map lists the 640 spare cells and 128 tie cells of its own placement, all of them free
+(views/hessian_tsa_snr_eco1/hessian_tsa_snr_eco1_spares.csv). The drop's routed stage, by contrast, ends with an
+electrical ECO (flow/electrical_eco.tcl), which resizes ``rebuffer1307``, the buffer on four SRAM write data
+inputs, to BUFx4.
 
 150 GBd speed grade
 -------------------
@@ -658,15 +659,15 @@ The revision ``hessian_tsa_snr_150`` is the metal fix's logic with its core cloc
 150 GBd part (Hessian-TSA interface, section 150 GBd speed grade). It is laid out anew on every layer, but in
 the drop's outline with the drop's pins, pin order, SRAM places and power grid, so its abstract is the drop's
 and it takes the drop's place in your floorplan. All masks differ from the drop's and the fix's. Time the chip
-with the grade's own models, which give a core clock latency 8 to 10 ps shorter than the drop's at SS (see
-Clocks), and bound its resets to 756 ps as above. Your neighbours of the capture and label streams keep their
+with the grade's own models, which give a core clock latency 14 to 19 ps shorter than the drop's at SS (see
+Clocks), and bound its resets to 771 ps as above. Your neighbours of the capture and label streams keep their
 365 ps and 455 ps at the grade's period.
 
-What the speed cost, against the drop at 1.09375 GHz: 3.3% more cells at synthesis, 1.3% more standard-cell
-area, 0.19 points of routed utilization (53.64%), 1.3% more wire and 123.5 mW at TT on the sustained workload
-(117.5 mW for the drop), with SLVT on 11.8% of the cells (6.2%). Its static IR drop is 1.43% on VDD (see Power
-and IR drop). The setup margin at SS is 26.0 ps and the hold margin at FF 6.8 ps. The figures come from
-release 1.8's run (runs/release-1.8.rst) (build/signoff/g150/report.json against build/signoff/snr/report.json, and the
+What the speed cost, against the drop at 1.09375 GHz: 3.1% more cells at synthesis, 1.3% more standard-cell
+area, 0.18 points of routed utilization (53.59%), 0.6% less wire and 123.5 mW at TT on the sustained workload
+(117.2 mW for the drop), with SLVT on 11.6% of the cells (7.9%). Its static IR drop is 1.35% on VDD (see Power
+and IR drop). The setup margin at SS is 16.8 ps and the hold margin at FF 8.6 ps. The figures come from
+release 1.9's run (runs/release-1.9.rst) (build/signoff/g150/report.json against build/signoff/snr/report.json, and the
 SLVT shares from the clock reports).
 
 Low-power revision
@@ -676,22 +677,23 @@ The revision ``hessian_tsa_snr_lp`` is the metal fix's logic at 1.09375 GHz with
 clock gate of its own, open only in the cycles that access that bank and in test mode. Its ports behave as the
 fix's. It is laid out anew on every layer in the drop's outline with the drop's pins, pin order, SRAM places and
 power grid, so its abstract is the drop's and it takes the fix's place in your floorplan. All masks differ from
-the drop's and the fix's. Time the chip with the revision's own models, which the model check of the record
-run (runs/busy-repair.rst) found within 3.35 ps of flat timing of the block. Its core clock latency at SS is 267.2 ps
-in sign-off's figures (245.5 ps for the fix). Bound its resets as under Resets.
+the drop's and the fix's. Time the chip with the revision's own models, which the model check of release
+1.9's run (runs/release-1.9.rst) found within 4.83 ps of flat timing of the block, apart from the listed
+``lbl_valid`` setup arc at SS (7.67 ps pessimistic, see How closely the models follow the block). Its core
+clock latency at SS is 277.0 ps in sign-off's figures (248.9 ps for the fix). Bound its resets as under Resets.
 
-It draws 64.2 mW on the sustained workload at TT, against 117.8 mW for the fix: the SRAM macro group falls from
+It draws 64.8 mW on the sustained workload at TT, against 117.4 mW for the fix: the SRAM macro group falls from
 91.3 mW to 38.6 mW, since each SRAM clock pin toggles only in the cycles that access its bank. Sign-off still
-counts each SRAM at 2.0 mW, 36.0 mW of that group, and the logic draws 25.5 mW against the fix's 26.5 mW. Its
-static IR drop is 0.85% on VDD (1.21% for the fix), with every SRAM counted at 2.0 mW. Your power budget can
+counts each SRAM at 2.0 mW, 36.0 mW of that group, and the logic draws 26.2 mW against the fix's 26.1 mW. Its
+static IR drop is 0.78% on VDD (1.19% for the fix), with every SRAM counted at 2.0 mW. Your power budget can
 take the lower figure only for a workload that, like the sustained one, enables a bank in few cycles: a bank
 pays 2.94 mW of clock power at 1.09375 GHz if it is accessed in every cycle.
 
-What the saving cost, against the fix: 18 clock gates of 0.70 um2 each, 0.8% more wire from a placement of its
-own, and a routed utilization of 53.49% (53.43%). Setup at SS is +32.1 ps and hold at FF +8.1 ps, against
-+48.6 ps and +5.9 ps for the fix. The SRAM clock pins arrive at 269.5 to 292.8 ps at SS, against a register
-mean of 287.7 ps, and the clock skew over flops and SRAM pins is 33.9 ps (clock report). The figures come from
-release 1.8's run (runs/release-1.8.rst) (build/signoff/lp/report.json against build/signoff/eco1/report.json).
+What the saving cost, against the fix: 18 clock gates of 0.70 um2 each, 0.2% more wire from a placement of its
+own, and a routed utilization of 53.43% (53.38%). Setup at SS is +76.3 ps and hold at FF +8.1 ps, against
++26.0 ps and +8.0 ps for the fix. The SRAM clock pins arrive at 275.7 to 292.7 ps at SS, against a register
+mean of 294.9 ps, and the clock skew over flops and SRAM pins is 33.5 ps (clock report). The figures come from
+release 1.9's run (runs/release-1.9.rst) (build/signoff/lp/report.json against build/signoff/eco1/report.json).
 
 
 Derivative on the 256x256 SRAM
@@ -704,18 +706,18 @@ low-power revision's, and it keeps the drop's outline, pins, pin order and power
 abstract is the drop's and the low-power revision's byte for byte, because the abstract obstructs M1 to M7 over
 the whole block apart from the pin access. It takes the low-power revision's place in your floorplan. All masks
 differ, and the macros stand elsewhere inside the block (flow/floorplan_w256.json). Time the chip with the
-derivative's own models. Its core clock latency at SS is 258.0 ps in sign-off's figures (267.2 ps for the
-low-power revision). The model check of release 1.8's run (runs/release-1.8.rst) found every port group of its six
-models within 2.06 ps of flat timing, the AHB inputs' setup at SS being the largest difference. Bound its
+derivative's own models. Its core clock latency at SS is 267.8 ps in sign-off's figures (277.0 ps for the
+low-power revision). The model check of release 1.9's run (runs/release-1.9.rst) found every port group of its six
+models within 4.68 ps of flat timing, the AHB inputs' setup at SS being the largest difference. Bound its
 resets as under Resets.
 
-It draws 64.0 mW on the sustained workload at TT, against 64.2 mW for the low-power revision: the nine macros
-leak 1.16 mW less than the eighteen, and the logic, with its wider capture and write paths, draws 1.0 mW more.
+It draws 64.4 mW on the sustained workload at TT, against 64.8 mW for the low-power revision: the nine macros
+leak 1.16 mW less than the eighteen, and the logic, with its wider capture and write paths, draws 0.7 mW more.
 Each access of a 256x256 macro costs the same 1.345 pJ an edge as one of a 256x128, so a bank accessed in every
 cycle pays 2.94 mW of clock power as before, for twice the bits. The specification counts each 256x256 macro at
-4.0 mW for IR, 36 mW over the nine as over the eighteen, and the static IR drop is 0.81% on VDD (0.85% for the
-low-power revision). Setup at SS is +41.7 ps and hold at FF +7.7 ps, and the clock skew over flops and the nine
-SRAM pins is 31.1 ps at SS (clock report). The figures come from release 1.8's run (runs/release-1.8.rst)
+4.0 mW for IR, 36 mW over the nine as over the eighteen, and the static IR drop is 0.84% on VDD (0.78% for the
+low-power revision). Setup at SS is +45.5 ps and hold at FF +8.5 ps, and the clock skew over flops and the nine
+SRAM pins is 30.6 ps at SS (clock report). The figures come from release 1.9's run (runs/release-1.9.rst)
 (build/signoff/w256/report.json against build/signoff/lp/report.json).
 
 Compact derivative
@@ -724,8 +726,7 @@ Compact derivative
 The compact derivative ``hessian_tsa_snr_compact`` is the 256x256 derivative's netlist in an outline 15%
 smaller, 299.808 x 187.38 um (56,178 um2 against 66,136 um2), still 1.6:1. It saves your floorplan 9,958 um2 and
 16 um of height and 25.5 um of width. Its function, ports, timing targets and power budget are the 256x256
-derivative's, and it reads the same RTL and bench. Its ``core_rst_n`` share, 139.4 ps at SS, is the largest
-of all revisions and sets the bound of 760 ps under Resets.
+derivative's, and it reads the same RTL and bench. Bound its resets as under Resets.
 
 What changes for your floorplan:
 
@@ -742,12 +743,12 @@ What changes for your floorplan:
 - The block obstructs M1 to M7 over the whole outline apart from the pin access, as before.
 
 The specification counts each macro at 4.0 mW for IR, so the block draws 36 mW of macro power in 15% less area.
-Its static IR drop is 0.88% on VDD and 0.83% on VSS (0.81% on VDD for the 256x256 derivative), against the
-specification's 3%. It draws 64.6 mW on the sustained workload at TT (64.0 mW for the 256x256 derivative). Time
-the chip with its own models: its core clock latency at SS is 261.8 ps in sign-off's figures (258.0 ps for the
-256x256 derivative). Setup at SS is +34.7 ps and hold at FF +8.1 ps, the clock skew over flops and the nine SRAM
-pins is 36.5 ps at SS (clock report), and the model check found every port group of its six models within
-4.22 ps of flat timing. The figures come from release 1.8's run (runs/release-1.8.rst)
+Its static IR drop is 0.95% on VDD and 0.83% on VSS (0.84% on VDD for the 256x256 derivative), against the
+specification's 3%. It draws 64.1 mW on the sustained workload at TT (64.4 mW for the 256x256 derivative). Time
+the chip with its own models: its core clock latency at SS is 272.0 ps in sign-off's figures (267.8 ps for the
+256x256 derivative). Setup at SS is +9.8 ps and hold at FF +6.7 ps (+5.0 ps in scan shift), the clock skew
+over flops and the nine SRAM pins is 30.7 ps at SS (clock report), and the model check found every port group of its six models within
+5.00 ps of flat timing. The figures come from release 1.9's run (runs/release-1.9.rst)
 (build/signoff/compact/report.json against build/signoff/w256/report.json).
 
 
@@ -767,22 +768,23 @@ What you can keep:
   byte (``make peak-views-compare``), and the integration trial joins 28 of 28 straps.
 - The capture and label stream timing: every capture and label arc of the six timing models is within 0.01 ps
   of the compact derivative's.
-- The IR map: the block's static drop is 0.88% on VDD and 0.83% on VSS, as in the compact derivative, with the
-  same worst spots. It draws 64.9 mW on the workload at TT, 0.3 mW more.
+- The IR map: the block's static drop is 0.95% on VDD and 0.83% on VSS, as in the compact derivative, with the
+  same worst spots. It draws 64.4 mW on the workload at TT, 0.3 mW more.
 
 What you must redo:
 
 - Swap in the new GDS, netlist, timing models and parasitics, and rerun your top's timing. The core clock
-  latency at SS in sign-off's figures is 261.8 ps, as in the compact derivative. Bound its resets as under
+  latency at SS in sign-off's figures is 272.4 ps, 0.3 ps more than the compact derivative's. Bound its resets as under
   Resets.
 - Time the AHB-Lite inputs again: the read patch puts ``hready``, ``hsel``, ``htrans[1]``, ``hwrite``, ``hsize``
-  and ``haddr`` on new paths to ``hrdata``, and ``hready``'s setup arc grows by up to 104 ps at SS (69 ps at TT,
-  50 ps at FF). The block still meets its own 1.1 ns AHB-Lite budget, and build/views_compare/peak.txt lists
+  and ``haddr`` on new paths to ``hrdata``, and ``hready``'s setup arc grows by up to 98 ps at SS (67 ps at TT,
+  45 ps at FF). The block still meets its own 1.1 ns AHB-Lite budget, and build/views_compare/peak.txt lists
   every changed arc.
 - Take the new chain lengths into your scan program: chain 1 holds 1,618 flops, chains 0 and 2 hold 1,584 each,
   and the fabric chain 847; chains 4, 5 and 7 invert, the others do not.
 - Firmware reads the new registers after ``DONE`` and tests ``CAPS.PEAK`` to find them.
 
-Setup at SS is +34.2 ps and hold at FF +5.8 ps. The figures come from release 1.8's run (runs/release-1.8.rst)
+Setup at SS is +8.4 ps and hold at FF +6.7 ps (+4.0 ps in scan shift). The figures come from release 1.9's run
+(runs/release-1.9.rst)
 (build/signoff/peak/report.json against build/signoff/compact/report.json, build/views_compare/peak.txt, the
 scan shift of build/peak/build/flow/scan_chains.txt, the model check and the integration trial).

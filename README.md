@@ -10,7 +10,8 @@ cells at synthesis and 18 `fakeram_256x128` macros.
 It comes in eight revisions. The first six have the same outline and pins, and the first five also share their
 SRAM placement and power grid. The base revision `hessian_tsa` is built from rtl/, frozen at commit 11ae5bc
 apart from the register file's start handshake, repaired at commit 4c837bb for every revision (Hessian-TSA
-interface, section Where requests meet; runs/busy-repair.rst). The final RTL drop `hessian_tsa_snr` adds signal
+interface, section Where requests meet; runs/busy-repair.rst), and its ERROR response under a fabric reset,
+mended at commit 623e759 for every revision (Hessian-TSA interface, section Resets; runs/error-reset.rst). The final RTL drop `hessian_tsa_snr` adds signal
 and error power per tributary (XI, XQ, YI, YQ); it is the patch eco/snr_rtl.patch on a copy of the base RTL,
 laid out on the base's floorplan database. Its first metal fix `hessian_tsa_snr_eco1` adds an interrupt for an
 aborted operation (`IRQ_ENABLE.ABORT`, eco/eco1_rtl.patch) and is laid out anew on the drop's floorplan
@@ -22,18 +23,18 @@ fix's RTL with its core clock at 1.171875 GHz (853.33 ps), 1/128 of 150 GBd, syn
 laid out anew on every layer in the drop's floorplan, so that a chip can take it in place of the drop
 (runs/grade-150.rst). The low-power revision `hessian_tsa_snr_lp` is the fix's RTL with a clock gate in front of
 each SRAM (eco/lp_rtl.patch), open only in the cycles that access that bank, laid out anew in the drop's
-floorplan at 1.09375 GHz; it draws 64.2 mW on the sustained workload against the fix's 117.8 mW
+floorplan at 1.09375 GHz; it draws 64.8 mW on the sustained workload against the fix's 117.4 mW
 (runs/low-power.rst). The derivative `hessian_tsa_snr_w256` is the low-power revision's function on nine
 `fakeram7_256x256` macros, eight sample banks and one label bank (eco/w256_rtl.patch), laid out anew in the
 drop's outline and pins on a floorplan database of its own, for chips that build their memories from that
-macro; it draws 64.0 mW (runs/w256.rst). The compact derivative `hessian_tsa_snr_compact` is that
+macro; it draws 64.4 mW (runs/w256.rst). The compact derivative `hessian_tsa_snr_compact` is that
 derivative's netlist laid out anew in an outline 15% smaller, 299.81 x 187.38 um (56,178 um2), with the same pins
-on the same edges in the same order, for a chip that gives the block a smaller slot; it draws 64.6 mW
+on the same edges in the same order, for a chip that gives the block a smaller slot; it draws 64.1 mW
 (runs/compact.rst). The peak error power revision `hessian_tsa_snr_compact_peak` adds to the compact derivative
 the largest error power of one symbol per polarization and the pass symbol where it first occurred
 (`PEAK_ERROR_X/Y`, `PEAK_SYMBOL_X/Y`, `CAPS.PEAK`), made as a functional ECO on the compact derivative's routed
-layout: 1,074 new cells in free sites, no cell moved or removed, the outline, pins, macros and power grid
-kept (eco/peak_rtl.patch, `make peak`, runs/compact-peak.rst); it draws 64.9 mW.
+layout: 1,119 new cells in free sites, no cell moved or removed, the outline, pins, macros and power grid
+kept (eco/peak_rtl.patch, `make peak`, runs/compact-peak.rst); it draws 64.4 mW.
 
 ![Routed base layout, coloured by unit](runs/route-base.png)
 
@@ -47,26 +48,30 @@ kept (eco/peak_rtl.patch, `make peak`, runs/compact-peak.rst); it draws 64.9 mW.
 
 ![The peak revision's new cells and nets over the compact derivative's placement](runs/peak-nets.png)
 
-**Release 1.8 (commit 41470be) is the last release**, signed off with `signoff run --release` for all eight
-revisions from a clean checkout: all eight ended SIGNOFF PASS with nothing pending and every recorded figure
-matched (runs/release-1.8.rst). It carries the repaired start handshake (commit 4c837bb): `BUSY` clears at the
-edge that sets `DONE`, a start taken while the last operation's acknowledge is returning gets OKAY and waits for
-it, at most 3 fabric cycles, and a core reset after `DONE` no longer sets `ABORTED`. The repair changed every
-revision's netlist, so every revision was laid out again: seven anew, the peak revision again as a functional ECO
-on the compact derivative's new layout (runs/busy-repair.rst). Releases 1.7 (commit a001870), 1.6 (commit
-78e350f), 1.5 (commit ee05acf), 1.4 (commit ad801ea), 1.3 (commit e9b5ec7), 1.2 (commit 6509ba3), 1.1 (commit
-ad46efe) and 1.0 (commit f2481f7) stay buildable from their commits; releases up to 1.7 carry the old handshake,
-which refuses a start for about three fabric cycles after `DONE`. The low-power revision, both derivatives and the
-peak revision meet the specification's 75 mW with 64.2, 64.0, 64.6 and 64.9 mW.
+**Release 1.9 (commit b64c42e) is the last release**, signed off with `signoff run --release` for all eight
+revisions from a clean checkout, in parts after the drop's first run failed its slew check: all eight ended
+SIGNOFF PASS with nothing pending and every recorded figure matched (runs/release-1.9.rst). It carries the mended ERROR response (commit 623e759): an ERROR response whose
+first cycle has been given ends with its second cycle when the fabric reset arrives, and the refused access has
+no effect. The mend changed every revision's netlist, so every revision was laid out again: seven anew, the peak
+revision again as a functional ECO on the compact derivative's new layout, now with its tapped start nets
+buffered (runs/error-reset.rst). Release 1.8 (commit 41470be) carries the repaired start handshake
+(runs/busy-repair.rst), and releases 1.7 (commit a001870), 1.6 (commit 78e350f), 1.5 (commit ee05acf), 1.4
+(commit ad801ea), 1.3 (commit e9b5ec7), 1.2 (commit 6509ba3), 1.1 (commit ad46efe) and 1.0 (commit f2481f7)
+stay buildable from their commits; releases up to 1.8 carry the cut ERROR response, and releases up to 1.7 the
+old handshake, which refuses a start for about three fabric cycles after `DONE`. The low-power revision, both
+derivatives and the peak revision meet the specification's 75 mW with 64.8, 64.4, 64.1 and
+64.4 mW.
 
 ## Targets and results
 
-The figures come from release 1.8's run (runs/release-1.8.rst): its record check matched every figure of the
-record runs on the working build (runs/busy-repair.rst, runs/signoff.csv), whose routed DEFs are byte for byte
-the release's. The clock reports, floorplan checks, scan shift, model check, integration trial and the peak
-revision's comparisons come from the same release run. The surviving mutants' row comes from
-`make intent` on the repaired RTL (working build of commit 41470be), which caught every survivor and gate edit of
-all six of its runs (runs/busy-repair.rst, section Intent checks).
+The figures come from release 1.9's run (runs/release-1.9.rst): its record check matched every figure of
+runs/signoff.csv, whose size, placement, routing and slack figures come from the record runs on the working build
+(runs/error-reset.rst) and whose power and endpoint figures from release 1.8's record. Its routed DEFs are byte
+for byte the working build's. The clock reports, floorplan checks, scan shift, model check, integration trial
+and the peak revision's comparisons come from the same release run. The surviving mutants' row comes from
+`make intent` on the mended RTL in the working build, beside the release run, which caught every survivor and
+gate edit of all six of its runs (runs/release-1.9.rst); the mutant check of release 1.9's run left the same
+survivors as release 1.8's.
 
 | Target | Specification | Base | Drop | Fix | 150 GBd grade | Low-power revision | 256x256 derivative | Compact derivative | Peak revision | Run |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -74,27 +79,50 @@ all six of its runs (runs/busy-repair.rst, section Intent checks).
 | Power figures against the reference model | bit-exact, per polarization (and per tributary in the drop) | bit-exact in all 12 bench runs | bit-exact in all 12 bench runs, per tributary too | bit-exact in all 12 bench runs, and `irq_done` and the flags against the model at every edge of `abort_interrupt` | bit-exact in all 12 bench runs, on the fix's RTL and the grade's netlist | bit-exact in all 12 bench runs, on the fix's bench, the revision's RTL and netlist | bit-exact in all 12 bench runs, on the fix's bench, the derivative's RTL and netlist; equal to the low-power revision at every port and edge in 339 captures stopped by a reset (`make w256-abort`) | the 256x256 derivative's RTL: bit-exact in all 12 bench runs, and on its routed netlist | bit-exact in all 12 bench runs, the peaks and their symbols too, on its RTL and netlist; equal to its RTL at every port in 846 captures stopped by a reset (`make peak-abort`) | sign-off `bench` |
 | `bench_cycles_per_symbol * bench_lanes` | at most 121 | 20.011 * 6 = 120.06 | 20.011 * 6 = 120.06 | 20.011 * 6 = 120.06 | 20.033 * 6 = 120.20 | 20.011 * 6 = 120.06 | 20.011 * 6 = 120.06 | 20.011 * 6 = 120.06 | 20.011 * 6 = 120.06 | sign-off `goals` |
 | Lanes | 3 to 6, nearest 50,000 cells | 6 (45,529 cells in the count) | 6 | 6 | 6 | 6 | 6 | 6 | 6 | runs/lanes.rst |
-| Cells at synthesis | about 50,000; drop about 8% more | 45,674 | 49,423 (+8.2%) | 49,404 | 51,068 (+3.4% on the fix, synthesized at 853.33 ps) | 49,443 | 51,627 (+4.4% on the low-power revision) | 51,627 (the 256x256 derivative's netlist) | 52,410 for the resynthesized change (the layout keeps the compact derivative's cells and adds 1,074) | sign-off `size` |
-| Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.48% of the cells, 1.01% of their area | 768 cells of its own placement, 1.36%, 0.94% | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken, the window's clusters in the band and channels | the compact derivative's 768, none taken | `make check-floorplan`, views/*/\*_spares.csv |
+| Cells at synthesis | about 50,000; drop about 8% more | 45,669 | 49,209 (+7.8%) | 49,255 | 50,719 (+3.0% on the fix, synthesized at 853.33 ps) | 49,284 | 51,428 (+4.4% on the low-power revision) | 51,428 (the 256x256 derivative's netlist) | 52,416 for the resynthesized change (the layout keeps the compact derivative's cells and adds 1,119) | sign-off `size` |
+| Spare cells | about 1 to 2% of the placed cells, spread by unit | 640 spares and 128 ties in 32 clusters, 1.48% of the cells, 1.01% of their area | 768 cells of its own placement, 1.37%, 0.94% | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken | 768 cells of its own placement, none taken, the window's clusters in the band and channels | the compact derivative's 768, none taken | `make check-floorplan`, views/*/\*_spares.csv |
 | Mutants caught, all and control logic | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
 | Surviving mutants of three draws | a test for each | 9, each caught by an intent check outside sign-off | the same 9, each caught | the drop's 4 in the default draw, and the same 9, each caught by its intent check | the fix's RTL: the fix's intent run covers it | the fix's 9, each caught by its intent check, and 2 edits that hold an SRAM gate open, caught by the gate check | the low-power revision's 9 and 2 gate edits, and the inverted gate clock of the default draw, each caught by `make intent`; the held word's load of the control draw, caught by `make w256-abort` | the 256x256 derivative's RTL and bench: its runs cover it | the four of the default draw are in released logic and survive the 256x256 derivative's bench too; its own intent run catches 13 of 13 survivors and edits | `make intent` |
 | Line and branch coverage | 90% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 99.8%, 98.3% | 100.0%, 98.6% | sign-off `coverage` |
-| Setup slack, func and shift, SS | not negative | +52.6 ps, +395.3 ps | +25.9 ps, +389.5 ps | +48.6 ps, +371.6 ps | +26.0 ps, +345.3 ps at 853.33 ps | +32.1 ps, +430.5 ps | +41.7 ps, +411.6 ps | +34.7 ps, +433.1 ps | +34.2 ps, +433.1 ps | sign-off `slack` |
-| Hold slack, func and shift, FF | not negative | +9.2 ps, +9.2 ps | +8.1 ps, +8.1 ps | +5.9 ps, +4.8 ps | +6.8 ps, +6.8 ps | +8.1 ps, +8.1 ps | +7.7 ps, +7.7 ps | +8.1 ps, +8.1 ps | +5.8 ps, +5.8 ps | sign-off `slack` |
-| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 289.3 ps, 41.5 ps | 283.0 ps, 35.8 ps | 283.5 ps, 37.1 ps | 272.2 ps, 34.7 ps | 303.4 ps, 33.9 ps (SRAM pins 269.5 to 292.8 ps, behind their gates) | 294.6 ps, 31.1 ps (SRAM pins 269.9 to 279.1 ps, behind their gates) | 301.0 ps, 36.5 ps (SRAM pins 264.5 to 276.7 ps, behind their gates) | 301.0 ps, 37.9 ps (SRAM pins 264.5 to 276.7 ps, behind their gates); start clock pins within +5.4 ps of the compact derivative's, +9.2 ps behind the result gate | `make clock-report`, `make snr-clock-report`, `make eco1-clock-report`, `make g150-clock-report`, `make lp-clock-report`, `make w256-clock-report`, `make compact-clock-report`, `make peak-clock-report`, `make peak-clock-compare` |
-| SLVT share | at most 35% of cells | 14.6% | 6.2% | 15.2% | 11.8% | 7.0% | 6.7% | 7.2% | 7.2% | the same |
-| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 51.96%, 52.44% | 52.95%, 53.45% | 52.92%, 53.43% | 53.12%, 53.64% (grade's target at most 56%) | 52.95%, 53.49% (target at most 56%) | 53.33%, 53.86% (target at most 56%) | 62.89%, 63.62% (near 63% by its floorplan) | 63.92% routed (the compact derivative's placement and 1,074 new cells) | `make check-floorplan`, sign-off `placement` |
+| Setup slack, func and shift, SS | not negative | +23.5 ps, +433.8 ps | +33.4 ps, +385.7 ps | +26.0 ps, +389.0 ps | +16.8 ps, +345.3 ps at 853.33 ps | +76.3 ps, +381.4 ps | +45.5 ps, +356.9 ps | +9.8 ps, +412.1 ps | +8.4 ps, +412.0 ps | sign-off `slack` |
+| Hold slack, func and shift, FF | not negative | +9.3 ps, +8.3 ps | +7.6 ps, +7.6 ps | +8.0 ps, +8.0 ps | +8.6 ps, +8.6 ps | +8.1 ps, +8.1 ps | +8.5 ps, +8.5 ps | +6.7 ps, +5.0 ps | +6.7 ps, +4.0 ps | sign-off `slack` |
+| Core insertion delay and skew at SS | at most 350 ps, within 80 ps | 286.8 ps, 34.4 ps | 297.3 ps, 43.2 ps | 285.4 ps, 39.0 ps | 277.4 ps, 35.3 ps | 309.2 ps, 33.5 ps (SRAM pins 275.7 to 292.7 ps, behind their gates) | 298.7 ps, 30.6 ps (SRAM pins 268.2 to 276.1 ps, behind their gates) | 300.0 ps, 30.7 ps (SRAM pins 269.3 to 281.9 ps, behind their gates) | 300.0 ps, 30.7 ps (SRAM pins 269.3 to 281.9 ps, behind their gates); start clock pins within +5.97 ps of the compact derivative's, +9.89 ps behind the result gate | `make clock-report`, `make snr-clock-report`, `make eco1-clock-report`, `make g150-clock-report`, `make lp-clock-report`, `make w256-clock-report`, `make compact-clock-report`, `make peak-clock-report`, `make peak-clock-compare` |
+| SLVT share | at most 35% of cells | 6.9% | 7.9% | 6.3% | 11.6% | 15.2% | 11.4% | 7.2% | 7.2% | the same |
+| Utilization, cells and SRAMs over the core, placed and routed | 51% for the base, the drop near 55% (52 to 54% by DR-8) | 51.91%, 52.37% | 52.90%, 53.41% | 53.38% routed | 53.59% routed (grade's target at most 56%) | 53.43% routed (target at most 56%) | 53.85% routed (target at most 56%) | 63.48% routed (near 63% by its floorplan) | 63.79% routed (the compact derivative's placement and 1,119 new cells) | `make check-floorplan`, sign-off `placement` |
 | Outline | 1.6:1, frozen at RTL freeze; the compact derivative 15% smaller | 325.30 x 203.31 um | the same | the same | the same | the same | the same | 299.81 x 187.38 um, 1.6000:1, 56,178 um2 (goal 56,150 to 56,250 um2) | the compact derivative's | sign-off `goals` |
 | Pin edges, macro rows and orientations, layers | as planned | all pass | all pass | all pass | all pass | all pass, each SRAM clock behind its own gate | all pass against flow/floorplan_w256.json, each SRAM clock behind its own gate | all pass against flow/floorplan_compact.json, each SRAM clock behind its own gate | all pass against flow/floorplan_compact.json, the new flops on their chains | `make check-floorplan`, `make snr-check-floorplan`, `make eco1-check-floorplan`, `make lp-check-floorplan`, `make w256-check-floorplan`, `make compact-check-floorplan`, `make peak-check-floorplan` |
 | Pins and macros against the base's | equal | | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins and 18 SRAMs equal; outline, pins and pin order equal to the drop's | 259 pins equal, 9 SRAMs at the places of flow/floorplan_w256.json; outline, pins and pin order equal to the drop's | 259 pins on the base's edges in its order, at the places of flow/floorplan_compact.json, 9 SRAMs at its places, 1.6000:1; ports and pin order equal to the 256x256 derivative's | 259 pins and 9 SRAMs equal to the compact derivative's; ports, pins, pin order, outline and placement kept | `make compare-layouts`, sign-off `frozen` |
 | Scan | 8 chains, no clock mixed | 7 core chains of 1,417 to 1,418 flops, fabric chain of 372 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 756 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,485 to 1,486 flops, fabric chain of 757 | 7 core chains of 1,548 to 1,549 flops, fabric chain of 757 | 7 core chains of 1,548 to 1,549 flops, fabric chain of 757 | core chains of 1,548 to 1,618 flops, fabric chain of 847, the new flops on chains 0, 1, 2 and 7 | `make scan-shift-final`, `make snr-scan-shift`, `make eco1-scan-shift`, `make g150-scan-shift`, `make lp-scan-shift`, `make w256-scan-shift`, `make compact-scan-shift`, `make peak-scan-shift` |
 | Abstract in a chip | every edge's pins reached, supplies joined | 257 nets routed, 0 violations, 0 unrouted, 30 of 30 straps joined | the same | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract apart from its name; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | the drop's abstract, byte for byte; 257 nets, 0 violations, 0 unrouted, 30 of 30 straps | new outline and pin places; 257 nets, 0 violations, 0 unrouted, 28 of 28 straps | the compact derivative's abstract apart from its name; 257 nets, 0 violations, 0 unrouted, 28 of 28 straps | `make integration-trial` |
-| Timing models | func and shift at SS, TT and FF | 6 models, every port group within 2.45 ps of flat timing | 6 models, within 3.89 ps but `label_in` setup at SS, 6.73 ps (listed miss, pessimistic) | 6 models, within 2.91 ps but `label_in` setup at SS, 5.18 ps (listed miss, pessimistic) | 6 models, within 4.38 ps | 6 models, within 3.35 ps | 6 models, within 2.06 ps | 6 models, within 4.22 ps (`label_in` setup at SS, pessimistic) | 6 models, within 4.22 ps; capture and label arcs within 0.01 ps of the compact derivative's, AHB-Lite setup up to 104 ps longer (`make peak-views-compare`) | `make model-check` |
-| Power on the sustained workload at TT | no limit; at most 75 mW for the low-power revision | 117.3 mW | 117.5 mW | 117.8 mW | 123.5 mW | 64.2 mW | 64.0 mW | 64.6 mW | 64.9 mW | sign-off `power` |
-| Static IR drop | 3% per rail | 1.10% on VDD, 0.73% on VSS | 1.28% on VDD, 0.73% on VSS | 1.21% on VDD, 0.80% on VSS | 1.43% on VDD, 1.06% on VSS | 0.85% on VDD, 0.80% on VSS | 0.81% on VDD, 0.77% on VSS | 0.88% on VDD, 0.83% on VSS | 0.88% on VDD, 0.83% on VSS | sign-off `ir` |
+| Timing models | func and shift at SS, TT and FF | 6 models, every port group within 2.00 ps of flat timing | 6 models, within 4.98 ps but `label_in` setup at SS, 8.53 ps (listed miss, pessimistic) | 6 models, within 3.53 ps | 6 models, within 2.96 ps but `label_in` setup at SS, 6.18 ps (listed miss, pessimistic) | 6 models, within 4.83 ps but `label_in` setup at SS, 7.67 ps (listed miss, pessimistic) | 6 models, within 4.68 ps | 6 models, within 5.00 ps (`label_in` setup at SS, pessimistic) | 6 models, within 5.00 ps; capture and label arcs within 0.01 ps of the compact derivative's, AHB-Lite setup up to 98 ps longer (`make peak-views-compare`) | `make model-check` |
+| Power on the sustained workload at TT | no limit; at most 75 mW for the low-power revision | 117.3 mW | 117.2 mW | 117.4 mW | 123.5 mW | 64.8 mW | 64.4 mW | 64.1 mW | 64.4 mW | sign-off `power` |
+| Static IR drop | 3% per rail | 1.22% on VDD, 0.75% on VSS | 1.16% on VDD, 0.67% on VSS | 1.19% on VDD, 0.68% on VSS | 1.35% on VDD, 1.03% on VSS | 0.78% on VDD, 0.65% on VSS | 0.84% on VDD, 1.03% on VSS | 0.95% on VDD, 0.83% on VSS | 0.95% on VDD, 0.83% on VSS | sign-off `ir` |
 | DRC, LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | 0 violations, LVS passes | sign-off `drc`, `lvs` |
 | Equivalence with the RTL | proved | proved | proved | proved | proved | proved | proved | proved | proved against the resynthesized change | sign-off `equiv`, `make equivalence` |
-| Functional ECO | for the peak revision: no cell moved, pins, outline and M8 and M9 kept | | | not an ECO: every layer laid out anew, then 14 buffers resized by the electrical ECO stage | not an ECO: every layer laid out anew | not an ECO: every layer laid out anew | not an ECO: every layer laid out anew | not an ECO: every layer laid out anew | a functional ECO on the compact derivative's new layout: 1,074 cells added, 0 removed, resized or moved; 1,425 nets rerouted; M8, M9, V7 and V8 unchanged | sign-off `frozen`, runs/compact-peak.rst, runs/busy-repair.rst |
+| Functional ECO | for the peak revision: no cell moved, pins, outline and M8 and M9 kept | | not an ECO: every layer laid out anew, then 1 buffer resized by the electrical ECO stage | not an ECO: every layer laid out anew | not an ECO: every layer laid out anew | not an ECO: every layer laid out anew | not an ECO: every layer laid out anew | not an ECO: every layer laid out anew | a functional ECO on the compact derivative's new layout: 1,119 cells added, 0 removed, resized or moved; 1,511 nets rerouted; M8, M9, V7 and V8 unchanged | sign-off `frozen`, runs/compact-peak.rst, runs/error-reset.rst |
+
+## Changes from release 1.8 to 1.9
+
+- The register file's ERROR response under a fabric reset (Hessian-TSA interface, section Resets;
+  runs/error-reset.rst). An ERROR response whose first cycle has been given ends with its second cycle when the
+  logic sees the reset at the next edge, and the refused access has no effect. Before, the reset turned the
+  second cycle into a stall, and after the reset a write refused for `BUSY` completed with OKAY and took effect,
+  and other refused accesses got a second ERROR response.
+- `make bus-reset` (tests/bus_reset, in CI and `make signoff`) makes refused word writes and byte accesses with
+  `fabric_rst_n` falling in each fabric cycle from four before the address phase to one after, at eight offsets,
+  on the base's, the drop's, the fix's and the peak revision's RTL: 192 scenarios each. On the register file of
+  release 1.8 it fails 32 of them.
+- Every revision laid out again with the mended RTL. The electrical ECO stage (flow/electrical_eco.tcl) now
+  runs on the drop's routed layout, where it resizes one write data buffer that the router left at 365 ps of
+  slew, and no longer on the fix's, which has no driver over 300 ps. The peak revision's ECO stage buffers
+  each tapped start net at its driver, lets repair split a tapped net's load, and gives a clock branch of
+  strength 12 a BUFx12, since on the compact derivative's new layout the taps cost the power unit 36 ps of setup
+  and the branch moved the result registers' clock by 16 ps. `make peak-clock-compare` now stops on its own
+  failure. Views, records and pictures are those of the new layouts.
+- The model check lists the drop's, the grade's and the low-power revision's `lbl_valid` setup arc at SS (8.53,
+  6.18 and 7.67 ps pessimistic); the fix's arc is within 3.53 ps on its new layout, and its listed rows are gone.
+- The integration notes give the reset shares of the new views: one bound for every revision at 140 GBd,
+  806 ps, and 771 ps for the grade.
 
 ## Changes from release 1.7 to 1.8
 
@@ -267,34 +295,37 @@ all six of its runs (runs/busy-repair.rst, section Intent checks).
 
 Closed: the specification with the drop's section, its metal fix, the 150 GBd grade, the low-power revision,
 the 256x256 derivative and the compact derivative's outline, the reference model and its cases, the RTL of every
-revision at full size with the repaired start handshake, the bench of each with mutants and coverage, the
-handshake's own sweep (`make handshake`), one set of constraints for both modes of every revision, the layout of
+revision at full size with the repaired start handshake and the mended ERROR response, the bench of each with
+mutants and coverage, the handshake's own sweep (`make handshake`), the test of refused accesses cut by a fabric
+reset (`make bus-reset`), one set of constraints for both modes of every revision, the layout of
 all eight through GDS with their spare cells, the comparison of each revision's pins with the base's and of its
 SRAMs with the base's or, for the derivatives, with their own floorplans, the compact derivative's outline,
 aspect and pin places against its pin plan, the hand-off views of all eight (`make views`), the integration
-trial of all eight, the model check of all eight with four listed misses, the power goal of the low-power
+trial of all eight, the model check of all eight with six listed misses, the power goal of the low-power
 revision, the derivatives and the peak revision against 75 mW, and every sign-off check of all eight in
-release 1.8's run on a clean checkout (SIGNOFF PASS for all eight with `--release`, commit 41470be), and the
-intent checks of every surviving mutant and SRAM gate edit on the repaired RTL (`make intent`).
+release 1.9's run on a clean checkout (SIGNOFF PASS for all eight with `--release`, commit b64c42e), and the
+intent checks of every surviving mutant and SRAM gate edit on the mended RTL (`make intent`).
 
 Open, and written down where it applies:
 
-- The AHB-Lite slave can break its own ERROR response when the fabric domain enters reset. A write refused for
-  its value or the block's state (here a configuration write while `BUSY` is set) whose address phase comes
-  right after `fabric_rst_n` falls, before the logic has seen the reset, gets the first ERROR cycle (`hresp` high,
-  `hreadyout` low); the reset then holds the transfer (`held_transfer` includes the first ERROR cycle), `hresp`
-  falls without the second ERROR cycle, and after the reset the write completes with OKAY and takes effect. The
-  interface says that an ERROR access has no effect and that a two-cycle ERROR response is given. A probe beside
-  tests/handshake showed it on the current RTL; the base and every later revision have the same code. It is not
-  repaired, since the register file's repair of this release changes only the start handshake, and no test of
-  the project holds it.
-- The timing models of the drop and the fix give the `lbl_valid` setup arc at SS 6.73 and 5.18 ps more
-  pessimistic than flat timing, over the model check's 5 ps limit, in both modes; they are listed misses of
-  `make model-check` (tests/model_check/listed_misses.txt). In both layouts the `lbl_ready` port net also drives
-  the AND2x4 that joins `lbl_valid` and `lbl_ready`, and the model writer times the input arcs with `lbl_ready`
-  at the last load of its tables (184.32 fF), as was traced on the low-power revision's layout of release 1.4.
-  Only a layout that keeps internal loads off the port net clears it; the grade, the compact derivative and
-  the peak revision have the same structure within the limit (4.38, 4.22 and 4.22 ps).
+- The timing models of the drop, the grade and the low-power revision give the `lbl_valid` setup arc at SS
+  8.53, 6.18 and 7.67 ps more pessimistic than flat timing, over the model check's 5 ps limit, in both modes;
+  they are listed misses of `make model-check` (tests/model_check/listed_misses.txt). In these layouts the
+  `lbl_ready` port net also drives the AND2x4 that joins `lbl_valid` and `lbl_ready`, and the model writer times
+  the input arcs with `lbl_ready` at the last load of its tables (184.32 fF), as was traced on the low-power
+  revision's layout of release 1.4. Only a layout that keeps internal loads off the port net clears it; the fix
+  has the same structure within the limit (3.53 ps).
+- Release 1.9's run is not one uninterrupted `make signoff` on one commit. Make at commit def5336 passed the base
+  and stopped at the drop's slew miss; the other revisions were then signed off one after another with
+  `signoff run --release` on the same clone at commit b64c42e (the fix from def5336), and the drop last after
+  make rebuilt it and its own checks. Two runs crashed when the disk filled and were run again
+  (runs/release-1.9.rst). The finish stage reports a driver over the slew limit but does not stop on it, so a
+  layout can reach sign-off with one; the electrical ECO stage runs on the drop alone.
+- `make bus-reset` drives the fabric reset alone. The simulator has no metastability, so the register file
+  always takes the reset at the third edge after the pin falls; the fourth-edge case is only allowed for in the
+  expected outcomes. It does not check `hrdata` during an ERROR response, which the interface leaves open. The
+  interface's "every register returns to its reset value" means the registers of the register map: the
+  address-phase registers have no reset, so that a transfer that arrives in reset is kept.
 - The low-power revision and the derivatives: a gate held open changes only power, so the two edits that hold one
   open are survivors of any port test, caught by the gate check in `make intent`; so is the derivative's
   default-draw survivor, a gate's clock inverted, which zero-delay simulation cannot show at the ports. The
@@ -309,12 +340,13 @@ Open, and written down where it applies:
   `make w256-abort-ci`, and its bench with mutants runs in `make signoff`.
 - The peak revision: a pass with no active symbol, one of the cases asked for, cannot be set up with legal
   settings (every pass of at least 1,024 symbols locks a segment at a pilot); the bench checks the values after
-  each reset instead. The ECO stage's trial runs were made by hand from the script of their time. The taps were
-  not buffered at their drivers. The result registers' clock arrives up to 9.24 ps later than in the compact
-  derivative, and the core clock pins up to 5.39 ps later (`make peak-clock-compare`). The AHB-Lite inputs' setup
+  each reset instead. The ECO stage's trial runs were made by hand from the script of their time. Repair kept 36
+  of the 92 tap buffers. The result registers' clock arrives up to 9.89 ps later than in the compact derivative,
+  within 0.11 ps of the comparison's 10 ps limit, and the core clock pins up to 5.97 ps later (`make
+  peak-clock-compare`). Its setup slack at SS, +8.4 ps, is the smallest of the eight. The AHB-Lite inputs' setup
   arcs grew (up to 104 ps for `hready` at SS, `make peak-views-compare`), which the chip must time again. Its
-  default-draw mutant survivors are in released logic; `make intent` catches them on its RTL (commit 41470be). 1,245 fill and decap cells under the new cells are gone, and the block's decap falls
-  from 15,804 to 15,636 um2 (counted from both routed DEFs of the working build). The scan chains 0, 1, 2 and 7 are
+  default-draw mutant survivors are in released logic; `make intent` catches them on its RTL. 1,275 fill and decap cells under the new cells are gone, and the block's decap falls from 15,890 to
+  15,718 um2 (counted from both routed DEFs of the working build of commit b64c42e). The scan chains 0, 1, 2 and 7 are
   longer (up to 1,618 flops).
 - The compact derivative: its scratch runs compact-0b and compact-1a to -1d ran by hand from the steps files in
   runs/compact-trials, not by make. Its hold at the SRAM inputs rests on the typical-only SRAM view. `make intent` runs its RTL, which is the 256x256 derivative's. The IR trace reads
@@ -338,9 +370,10 @@ Open, and written down where it applies:
 - The integration trial routes plain nets without timing and writes no GDS of the test die, so DRC, LVS and
   IR drop were not run on it. The abstract keeps M8 and M9 blocked between the supply straps, although no
   signal of the block uses them.
-- The benches of the drop, the fix and the later revisions but the compact derivative take more than the 40 s of
-  simulation that sign-off advises for its gate and mutant runs (41.0 s for the drop, 49.6 s for the grade and
-  52.9 s for the peak revision, the longest, in the record runs); those runs finished within their time. The fix's bench merges `sweep` and `large` into one run, since sign-off allows 12 runs.
+- Several benches take more than the 40 s of simulation that sign-off advises for its gate and mutant runs: in
+  release 1.9's run 49.9 s for the grade, 50.9 s for the low-power revision, 40.3 s for the 256x256 derivative
+  and 49.0 s for the peak revision, against 39.5 s for the fix and 33.5 s for the drop (the times move
+  with the machine's load); those runs finished within their time. The fix's bench merges `sweep` and `large` into one run, since sign-off allows 12 runs.
 - The grade has no ECO stage, since its routed layout had no violation left, and no intent run of its own,
   since its RTL and bench are the fix's. No MTBF is given for its synchronizers, whose resolution time at SS
   is at least 638 ps, because the kit has no metastability figures. The SDC rounds the core scan ports' 30%
@@ -361,8 +394,9 @@ the sign-off command that judges every result. Only its verdict SIGNOFF PASS mea
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the model's self-checks, the base's and the peak revision's benches with mutants and coverage through `signoff`, the drop's, the fix's and the low-power revision's benches alone, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the base's stitched DEF, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, the routing use test, `signoff --early` on the compact derivative's stitched DEF, the 256x256 derivative's comparison with the low-power revision after stopped captures at 6 lanes and the first seed (`make w256-abort-ci`) and the handshake sweep (`make handshake`). Its steps run three at a time. It took 10.9 minutes alone, with an empty HOME, on a clean clone of commit d5cdf4a; later commits change only documents |
+| `make test` | What CI runs: the model's self-checks, the base's and the peak revision's benches with mutants and coverage through `signoff`, the drop's, the fix's and the low-power revision's benches alone, the base flow through spare cells and scan stitching, equivalence, `signoff --early` on the base's stitched DEF, the floorplan and scan checks, the spare map and finder, the scan shift and the four-state check, the routing use test, `signoff --early` on the compact derivative's stitched DEF, the 256x256 derivative's comparison with the low-power revision after stopped captures at 6 lanes and the first seed (`make w256-abort-ci`) the handshake sweep (`make handshake`) and the test of refused accesses cut by a fabric reset (`make bus-reset`). Its steps run three at a time. It took 18.1 minutes with an empty HOME on a clean clone of commit b64c42e, beside release 1.9's run (12.1 minutes on commit def5336); later commits change only documents |
 | `make handshake` | Starts an operation at each edge around the end of the one before and puts each reset into the start's waiting state, on the base's and the fix's RTL (about 5 minutes with 4 jobs) |
+| `make bus-reset` | Makes refused accesses with the fabric reset falling in each cycle around their address phase, on the base's, the drop's, the fix's and the peak revision's RTL (about 40 s) |
 | `make signoff` | Rebuilds all eight revisions through GDS and their views, runs the clock reports, the project's own checks, the integration trial and the model check, then the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` passes a flag to all eight) |
 | `make released-checks` | The early and placed floorplan checks of the drop, the grade, the low-power revision and the 256x256 derivative, which CI leaves out |
 | `make peak` | The peak error power revision: synthesis of the change and of its read patch, the patch, the ECO stage on a copy of the compact derivative's routed database and the final stage in build/peak |
